@@ -1,0 +1,336 @@
+DINARD-MPS specification
+========================
+
+DINARD-MPS separates up to ``N_PENS`` EMR pens by their resonant frequencies in
+the coil ring-down that follows each excitation burst. The AFE delivers 2,048
+interleaved 12-bit samples per burst (64 frames of channels 0 to 31) on
+``afe_clk``. We store them channel-major in two-port buffers, mix every buffer
+word against every pen's sine and cosine reference in 1,024 ``core_clk``
+cycles, reduce each channel and pen to amplitude, decay and phase slope, and
+fit each pen's coil profile. The block returns a frequency word per pen within
+1,200 core cycles of the last sample, and a 64-bit report per pen.
+
+``N_PENS`` is the sizing parameter (planned 8, accepted 4 to 10). At 8 the
+memory set is exactly twelve macros. This document fixes the arithmetic
+bit-exactly, so that the reference model, the RTL and the testbench agree.
+Ports, registers and the ring protocol are in the interface document.
+
+Units
+-----
+
+============== ========== ==============================================================
+unit           clock      job
+============== ========== ==============================================================
+mps_capture    afe_clk    pairs the even and odd sample of each channel, writes the
+                          buffers, owns the write side of the buffer handshake
+mps_mixer      core_clk   burst sequencer (buffer handshake read side, bank parity,
+                          reference fills), read pipeline, ``N_PENS`` lanes
+                          (mps_mixer_lane), holding bank
+mps_refgen     core_clk   per-pen phase, one shared sin/cos evaluator, fills the bank
+                          for the next burst, owns the table ports
+mps_estimator  core_clk   ceil(N_PENS/8) pipelined CORDIC vectoring units, log2,
+                          slopes over the four sub-windows, store words
+mps_tracker    core_clk   frequency registers and steering, X and Y profile fits,
+                          pressure, frequency words, report FIFO
+mps_regfile    core_clk   configuration and status registers, u_store and u_coef
+                          ports and their arbitration, ring access in the core
+mps_ring       ring_clk   byte-wide daisy-chain node, four-phase handshake to the core
+mps_coil_pipe  core_clk   two pipeline stages of the coil-drive bus, no reset
+mps_occ        core, afe  on-chip clock controllers at the tree roots
+============== ========== ==============================================================
+
+Wrappers hide every kit cell that the RTL names: mps_sram_2p512x32,
+mps_sram_1p64x64, mps_sram_1p256x32, mps_sram_1p256x64, mps_clock_gate
+(sg13g2_slgcp_1), mps_clock_mux, mps_sync (two flops) and mps_reset_sync.
+
+Number formats
+--------------
+
+All samples, references, products and accumulators are two's complement.
+``>>>`` is an arithmetic shift right (rounding towards minus infinity).
+``sat(x, lo, hi)`` clamps ``x`` into ``[lo, hi]``. ``wrap16(x)`` is the low 16
+bits of ``x`` read as a signed number. Division truncates towards zero.
+
+Capture and buffers
+-------------------
+
+Within a burst, sample ``n`` (0 to 2,047) belongs to frame ``f = n / 32`` and
+channel ``c = n mod 32``. The capture unit keeps the even-frame sample of each
+channel in a 32 x 12 register and writes one 32-bit word in the odd frame:
+
+* word ``{8'h00, odd[11:0], even[11:0]}``,
+* side ``s`` chosen at the burst's first sample (see the handshake below),
+* buffer ``u_buf{2s}`` for channels 0 to 15 and ``u_buf{2s+1}`` for channels
+  16 to 31,
+* address ``(c mod 16) * 32 + f / 2``.
+
+Mixer word ``w`` (0 to 1,023) therefore reads channel ``c = w / 32`` and frame
+pair ``r = w mod 32`` at address ``w mod 512`` of the first (``w < 512``) or
+second buffer of the side.
+
+Buffer handshake
+~~~~~~~~~~~~~~~~
+
+Each side ``s`` has a ``full`` level (afe to core) and ``own`` and ``done``
+levels (core to afe), each crossing through mps_sync.
+
+* Capture keeps a side pointer (0 after reset). At a valid ``sample_first`` it
+  tests side ``s`` once: if ``full``, ``own`` and ``done`` of that side all read
+  low, the burst is written to side ``s``; otherwise the whole burst is dropped
+  and counted. The decision holds for the whole burst.
+* After a correct last sample capture raises ``full[s]`` and moves the pointer
+  to the other side. A burst that ends in a window error raises nothing, and
+  the pointer stays.
+* Capture drops ``full[s]`` when it reads ``done[s]`` high.
+* The core takes a side that reads full and is neither owned nor done, raises
+  ``own[s]`` while the mixer reads it, then drops ``own[s]`` and raises
+  ``done[s]`` in the same cycle. It drops ``done[s]`` once ``full[s]`` reads low.
+* If both sides read full, the core takes the side after the one it took last
+  (side 0 after reset).
+* For the first 8 cycles after the core reset is released, and whenever
+  ``CTRL.run`` is 0, the core returns every side that reads full by raising
+  ``done`` without reading it, and counts it in ``RETURNED``. A reset of either
+  domain therefore never mixes two bursts in one side.
+
+Reference tables
+----------------
+
+The reference row for frame pair ``r`` of pen ``p`` has 48 bits:
+``[11:0]`` cos at frame ``2r``, ``[23:12]`` sin at frame ``2r``,
+``[35:24]`` cos at frame ``2r+1`` and ``[47:36]`` sin at frame ``2r+1``. The
+phase of pen ``p`` at frame ``f`` is ``theta = (f * F_p) mod 2^24`` in units of
+``2^-24`` turn, where ``F_p`` is the pen's 24-bit frequency word (phase
+increment per frame).
+
+With ``H = ceil(N_PENS/2)`` pens per stack and ``T = ceil(48 H / 64)`` tables
+per stack, the west stack (``u_ref0`` to ``u_ref{T-1}``) serves pens 0 to
+``H-1`` and the east stack the rest. Pen ``p < H`` occupies bits
+``48p`` to ``48p+47`` of the west stack's concatenated row (table ``t`` holds
+bits ``64t`` to ``64t+63``), and pen ``p >= H`` bits ``48(p-H)`` onwards of the
+east stack. Table address is ``bank * 32 + r``. At 8 pens, ``T = 3``.
+
+Sin/cos evaluator
+~~~~~~~~~~~~~~~~~
+
+One angle per cycle, pipelined. For a 24-bit phase ``theta``:
+
+* quadrant ``q = theta[23:22]``, residual ``a = theta[21:6]`` (16 bits,
+  ``2^16`` is a quarter turn),
+* ``x0 = 19898``, ``y0 = 0``, ``z0 = a`` (18-bit signed registers),
+* for ``i = 0`` to ``13``: ``d = (z >= 0) ? 1 : -1``,
+  ``x' = x - d (y >>> i)``, ``y' = y + d (x >>> i)``, ``z' = z - d A_i``,
+  with ``A_i = round(atan(2^-i) * 2^17 / pi)``:
+  32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5,
+* ``cs = sat((x + 8) >>> 4, -2047, 2047)`` and ``sn = sat((y + 8) >>> 4, -2047, 2047)``,
+* by quadrant, ``(cos, sin)`` is ``(cs, sn)``, ``(-sn, cs)``, ``(-cs, -sn)`` or
+  ``(sn, -cs)`` for ``q`` = 0, 1, 2, 3.
+
+A fill writes one pen of one row every two cycles (even-frame angle, then
+odd-frame angle) with a bit mask, so a bank takes ``32 * 2 * N_PENS`` cycles
+plus the pipeline depth (512 + depth at 8 pens). Frequencies are sampled at the
+start of the fill. Fills happen after the core reset (bank 0) and after the
+frequency words of each burst (the bank that the next burst uses). The tables
+are single-port, so a fill never overlaps the mixer, and the mixer never starts
+on a bank whose fill has not finished.
+
+Mixer
+-----
+
+Burst ``k`` after a core reset uses bank ``k mod 2``. Per word ``w``
+(channel ``c``, row ``r``) and pen ``p``, with samples ``se``, ``so`` from the
+buffer word and ``(ce, sE, co, sO)`` from the pen's row:
+
+* ``I += se * ce + so * co`` and ``Q += se * sE + so * sO``,
+* sub-window ``k = r / 8``; the accumulators restart at the first word of each
+  sub-window (eight words, 16 samples),
+* accumulators are 28-bit signed and never overflow.
+
+============ =====================================================================
+stage        work
+============ =====================================================================
+M0           word counter ``w`` drives buffer address and table row
+M1           SRAM read, captured by edge registers at the macro pins
+M2           buffer select into the sample register (one copy per mixer half),
+             table bits into the lane reference registers
+M3           per pen and I/Q, ``se*re + so*ro`` in one carry-save tree,
+             registered as sum and carry (2 x 25 bits)
+M4           ``acc = (first word ? 0 : acc) + sum + carry`` (one 3:2 row and a
+             28-bit adder, the one-cycle loop)
+============ =====================================================================
+
+At each sub-window end the ``2 N_PENS`` accumulators move to a holding bank,
+with the channel and sub-window index. The bank is stable for at least 8 cycles
+and the estimator drains it at ``ceil(N_PENS/8)`` (I, Q) pairs per cycle.
+
+Estimator
+---------
+
+For each (I, Q) pair a CORDIC vectoring unit gives magnitude ``m`` and phase
+``phi``:
+
+* if ``I < 0``: ``x0 = -I``, ``y0 = -Q``, ``z0 = 32768``; else ``x0 = I``,
+  ``y0 = Q``, ``z0 = 0`` (32-bit signed x and y, 16-bit z),
+* for ``i = 0`` to ``15``: ``d = (y < 0) ? 1 : -1``,
+  ``x' = x - d (y >>> i)``, ``y' = y + d (x >>> i)``, ``z' = z - d B_i``, with
+  ``B_i = round(atan(2^-i) * 2^15 / pi)``:
+  8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0,
+* ``m = x`` after the last step (no gain correction), ``phi = z mod 2^16``
+  (``2^16`` is a full turn).
+
+``L(m)`` is a fixed-point log2: ``L = 64 e + g`` where ``e`` is the position of
+the leading one of ``m`` and ``g`` the six bits below it (zeros shifted in
+where ``e < 6``); ``L(0) = 0``.
+
+After the fourth sub-window of a channel, for each pen, with ``m_k``, ``phi_k``
+of sub-windows ``k = 0..3``:
+
+* ``D = -3 L(m_0) - L(m_1) + L(m_2) + 3 L(m_3)``,
+* ``d_k = wrap16(phi_{k+1} - phi_k)`` for ``k = 0..2``, ``P = 3 d_0 + 4 d_1 + 3 d_2``,
+* store word ``{amp[11:0], decay[9:0], slope[9:0]}`` with
+  ``amp = min(m_0 >> 14, 4095)``, ``decay = sat(D >>> 1, -512, 511)``,
+  ``slope = sat(P >>> 3, -512, 511)``,
+* written to ``u_store`` at ``p * 32 + c`` and passed to the tracker.
+
+Tracker
+-------
+
+Per pen, as the store words of a burst arrive (channel ``c``, amplitude
+``amp_c``, slope ``sl_c``):
+
+* ``W = sum amp_c`` and ``S = sum amp_c * sl_c`` over the 32 channels,
+* corrected amplitude ``a_c = (amp_c * g_c) >> 8``, where ``g_c`` is
+  ``u_coef`` row ``c`` bits ``[15:0]`` (unsigned 8.8 coil gain),
+* ``X = ((sum_{c<16} c a_c) << 8) / sum_{c<16} a_c`` and
+  ``Y = ((sum_{c>=16} (c-16) a_c) << 8) / sum_{c>=16} a_c``, each 0 when the
+  denominator is 0 (the amplitude-weighted least-squares centre of the coil
+  profile, in channels with 8 fraction bits),
+* ``peak = max amp_c``, ``present = (W >= THRESH)``.
+
+After channel 31 the frequency of each pen is steered:
+
+* if ``CTRL.track``, the pen is enabled, ``present`` and the pen is not held
+  (below): ``F_p = sat(F_p - 8 * (S / W), 0, 2^24 - 1)``,
+* otherwise ``F_p`` is unchanged,
+* one frequency word per enabled pen then leaves on the frequency port, in pen
+  order, one per cycle, carrying the register's value after the update.
+
+Ring writes and the tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring write to ``FREQ[p]`` holds pen ``p``: the tracker skips its updates
+until a burst has been mixed with a bank whose fill started after the write.
+Each pen has a state ``free``, ``written`` or ``armed(bank)``. A ring write sets
+``written``. A fill that starts with the pen ``written`` sets ``armed`` with the
+fill's bank. At the update of a burst, a ``written`` pen is skipped, an
+``armed`` pen whose bank differs from the burst's is skipped, and an ``armed``
+pen whose bank is the burst's is updated and becomes ``free``. A ring write in
+the same cycle as an update wins: the register takes the ring's value and the
+pen is ``written``.
+
+Pressure
+~~~~~~~~
+
+With ``base_p = u_coef[32+p][23:0]``, ``sh_p = u_coef[32+p][28:24]`` and
+``delta = F_p - base_p`` (after the update, signed):
+
+* ``delta <= 0`` gives pressure 0,
+* otherwise ``seg = min(delta >> sh_p, 7)``, row ``64 + 8p + seg`` gives
+  ``y0 = [11:0]`` and ``slope = [27:12]`` (unsigned), and
+  ``pressure = min(4095, y0 + (((delta - (seg << sh_p)) * slope) >> 12))``.
+
+Reports
+~~~~~~~
+
+After the Y fit and pressure, one report per enabled pen enters the report
+FIFO in pen order. The FIFO holds 16 reports. The tracker never waits for it:
+if the free entries are fewer than the enabled pens when the burst's first
+report would enter, all reports of that burst are dropped and ``RPTDROP``
+counts the burst.
+
+=========== ============================================================
+bits        field
+=========== ============================================================
+63:60       pen
+59:48       pressure
+47:36       Y position (4.8 channels)
+35:24       X position (4.8 channels)
+23:12       peak amplitude
+11:4        burst sequence number (bursts mixed since core reset, mod 256)
+3:1         zero
+0           present
+=========== ============================================================
+
+Update latency
+--------------
+
+From the last sample of a window at the AFE port to the last frequency word
+of that burst, at most 1,200 core cycles.
+
+=========================================== =======
+step                                        cycles
+=========================================== =======
+capture, full synchronizer, start           10
+mixer reads                                 1,024
+mixer pipeline                              5
+holding-bank drain                          8
+estimator tail (CORDIC, log2, slopes)       24
+tracker frequency path                      40
+frequency words out                         N_PENS
+total at 8 pens                             1,119
+=========================================== =======
+
+Clocks, resets and modes
+------------------------
+
+========== ========== =============== ===================== =====================
+clock      period     source          tree root             insertion / skew
+========== ========== =============== ===================== =====================
+core_clk   7.8125 ns  top             core mps_occ          3.0 ns / 0.6 ns
+afe_clk    8.333 ns   AFE             afe mps_occ           2.7 ns / 0.5 ns
+ring_clk   40 ns      ring            ring clock mux        none stated
+scan_clk   40 ns      tester          both OCCs, ring mux   none stated
+========== ========== =============== ===================== =====================
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through mps_reset_sync. In ``test_mode`` the synchronizer is bypassed
+and the raw port resets the domain.
+
+=========== ================================================================
+reset       what a reset of this domain alone does
+=========== ================================================================
+core_rst_n  Mixer, estimator, tracker and regfile go idle. Configuration
+            registers, frequency registers, counters and the report FIFO take
+            their reset values; the burst in flight is dropped. ``own`` and
+            ``done`` go low, and for 8 cycles after release every full side is
+            returned unread. u_store and u_coef keep their contents. Bank 0 is
+            refilled after release. The ring node answers every frame as not
+            accepted while the core reads as in reset. The coil-drive pipeline
+            is not reset and keeps its two-cycle latency.
+afe_rst_n   Capture goes idle, both ``full`` levels go low and the burst in
+            flight is dropped. A side that the core is reading is finished
+            normally, because capture never writes an owned side.
+ring_rst_n  The ring node goes idle and the frame in flight is dropped.
+            A request already raised completes in the core with its own
+            address and data, because the hold registers have no reset.
+=========== ================================================================
+
+Every reset port must stay low for at least 160 ns (four ``ring_clk``
+periods). That covers the two ring cycles that the core's in-reset level needs
+to cross to the ring node, and the three core cycles that the reset
+synchronizer and the request synchronizer need.
+
+========= =========== ========= ==========================================================
+mode      test_mode   scan_en   clocks timed
+========= =========== ========= ==========================================================
+func      0           0         core_clk, afe_clk, ring_clk
+shift     1           1         scan_clk to every flop
+capture   1           0         core_clk and afe_clk through their OCCs, scan_clk for ring
+========= =========== ========= ==========================================================
+
+Each OCC passes ``scan_clk`` in shift. In capture it waits for ``scan_en`` to
+fall, synchronizes that to its own clock, and opens its clock gate for exactly
+two functional cycles if its select (``test_occ_core`` or ``test_occ_afe``) is
+set, then stays closed until ``scan_en`` rises. The tester sets one select per
+pattern, so core_clk and afe_clk are not timed against each other in capture.
+The OCC's own flops are not scanned. Chains never mix domains: 16 core chains,
+2 afe chains and 1 ring chain.

@@ -191,6 +191,10 @@ of sub-windows ``k = 0..3``:
   ``slope = sat(P >>> 3, -512, 511)``,
 * written to ``u_store`` at ``p * 32 + c`` and passed to the tracker.
 
+Store words are written for every pen, enabled or not. The pen enable gates
+only the steering, the frequency words and the reports. At 9 or 10 pens the
+store needs 512 words, so ``u_store`` becomes a 512 x 32 macro there.
+
 Tracker
 -------
 
@@ -210,7 +214,8 @@ After channel 31 the frequency of each pen is steered:
 
 * if ``CTRL.track``, the pen is enabled, ``present`` and the pen is not held
   (below): ``F_p = sat(F_p - 8 * (S / W), 0, 2^24 - 1)``,
-* otherwise ``F_p`` is unchanged,
+* otherwise ``F_p`` is unchanged, and so it is when ``W`` is 0 (possible only
+  with ``THRESH`` at 0),
 * one frequency word per enabled pen then leaves on the frequency port, in pen
   order, one per cycle, carrying the register's value after the update.
 
@@ -238,6 +243,9 @@ With ``base_p = u_coef[32+p][23:0]``, ``sh_p = u_coef[32+p][28:24]`` and
   ``y0 = [11:0]`` and ``slope = [27:12]`` (unsigned), and
   ``pressure = min(4095, y0 + (((delta - (seg << sh_p)) * slope) >> 12))``.
 
+Pressure and the report use the frequency register after the update cycle,
+including a ring write that won that cycle.
+
 Reports
 ~~~~~~~
 
@@ -255,7 +263,8 @@ bits        field
 47:36       Y position (4.8 channels)
 35:24       X position (4.8 channels)
 23:12       peak amplitude
-11:4        burst sequence number (bursts mixed since core reset, mod 256)
+11:4        burst sequence number: bursts mixed since the core reset before
+            this one, mod 256 (the first burst after a reset reports 0)
 3:1         zero
 0           present
 =========== ============================================================

@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. A second reading of the plan added the cases
+S1 to S5. Each row gives the failing case, its severity, the fix now in the
+specification, and the run or check that covers it. A row whose cover is not
+built yet says so.
+
+First review
+------------
+
+==== ======== ============================================= ============================================= ==================================================
+id   severity failing case                                  fix                                           covered by
+==== ======== ============================================= ============================================= ==================================================
+R1   high     At 10 pens, one (I, Q) pair drained per       ceil(N_PENS/8) CORDIC units drain that many   ``FIGURE update_latency_cycles`` of the workload
+              cycle overflows the holding bank within an    pairs per cycle; the latency is stated per    run, and the estimator's assertion that no
+              8-cycle sub-window, or stalls the mixer and   pen count.                                    holding-bank entry is overwritten before it is
+              misses 1,200 cycles.                                                                        read.
+R2   medium   At 9 or 10 pens, with pen p at bits 48p,      Each stack serves ceil(N/2) pens from its own The model's reference rows and the workload run's
+              pen 5 straddles the west and east stacks.     first table.                                  frequency words at the chosen N_PENS.
+R3   low      One sin/cos evaluator gives one angle a       A bank takes 512 cycles plus the pipeline.    Back-to-back bursts in the workload run; the
+              cycle, so a bank takes 512 cycles, not 256.   The mixer waits for the fill.                 frequency words are wrong if a bank is read
+                                                                                                          while it is written.
+R4   high     A ring write while the core is in reset       The core's in-reset level crosses to the      Runs ``reset_core``, ``reset_ring`` and
+              lands after the reset; a ring reset clears    ring node, which raises no request and        ``reset_all`` (core reset swept over each cycle
+              address and data under a raised request.      answers not accepted. The hold registers      of a ring transfer).
+                                                            have no reset. Minimum reset length 160 ns.
+R5   high     A core reset mid-burst leaves full high and   Capture writes a side only when full, own     Runs ``reset_core``, ``reset_afe`` and
+              the core re-reads the burst; a long core      and done read low at the first sample. The    ``long_core_reset``.
+              reset lets capture mix two bursts in a side.  core returns every full side after reset.
+R6   medium   A core reset forces coil_out_valid low and    mps_coil_pipe has no reset.                   Run ``coil``, and the four-state simulation
+              breaks the neighbours' two-cycle bus.                                                       after reset.
+R7   high     With the reset synchronizer in a chain, a     In test_mode the synchronizer is bypassed and Scan shift simulation through every chain, and
+              shifted 0 resets the domain mid-shift.        the raw port resets the domain.               sign-off crossings in all three modes (not run
+                                                                                                          yet).
+R8   high     The 2P read (6.96 ns with derate) plus the    Each buffer's B_CLK and its edge registers    Placed and sign-off setup at slow, with the
+              edge register's setup leaves 0.03 ns with a   share one leaf net. See also S5.              B_CLK to edge-register paths in the run record.
+              separate macro tree.
+R9   medium   Sample broadcast, a 24-row carry-save tree    M3 registers sum and carry; M4 folds them     Placed timing at slow, with the worst mixer
+              and a 25-bit add in M3 exceed 7.8 ns.         into the accumulate. One sample register per  paths in the run record.
+                                                            mixer half.
+R10  high     Counting synthesized cells would pick 10      Size is counted in final instances, from the  Trial cell counts and the N_PENS decision in
+              pens although 8 already gives about           trial's synthesized count and the first       runs/ and the specification.
+              100,000 instances.                            placement's growth.
+==== ======== ============================================= ============================================= ==================================================
+
+Second reading
+--------------
+
+==== ======== ============================================= ============================================= ==================================================
+id   severity failing case                                  fix                                           covered by
+==== ======== ============================================= ============================================= ==================================================
+S1   high     Core held in reset over two bursts; burst 3   The side is tested once, at sample_first,     Run ``long_core_reset``.
+              starts while both sides are full, the core    and the decision holds for the whole window,
+              returns them at frame 32, and frames 33 to 63 so burst 3 is dropped whole.
+              of burst 3 land in a side that holds burst 1.
+S2   medium   A frequency written over the ring during      A written pen is held until a burst has been  Run ``ring_collide``.
+              mixing is overwritten or wrongly corrected by mixed with a bank filled after the write.
+              the tracker's update.
+S3   medium   An asynchronous core reset changes the        The u_coef (and u_store) pin registers and    Not shown by RTL simulation. The RTL is read
+              address and enable pins of u_coef inside the  their arbiter reset synchronously, from a     for it, and sign-off timing covers the
+              macro's setup and hold window and can disturb reset level synchronized to core_clk.         synchronous paths.
+              a stored row that only the ring reloads.
+S4   medium   A full report FIFO either stalls the tracker  The tracker never waits. A burst whose        Run ``report_drop``.
+              past the 1,200-cycle bound or loses reports   reports do not fit is dropped whole and
+              in a way that the host cannot tell.           counted in RPTDROP.
+S5   medium   Delaying the shared leaf of B_CLK and its     The edge registers get their own leaf buffer  Clock tree build and sign-off setup at slow (not
+              edge registers moves launch and capture       beside the one of B_CLK, and only that leaf   built yet).
+              together, so it cannot mend the read path,    is delayed, within the insertion target.
+              and it raises insertion delay to 3.3 ns.
+==== ======== ============================================= ============================================= ==================================================

@@ -115,7 +115,17 @@ is always ready within the eight turnaround bytes. If the acknowledge has not
 arrived by byte 16 (a core reset in the middle of the access), the status
 reads ``late``, with bit 0 clear; the access may or may not have taken effect.
 A frame that is cut short (``ring_in_frame`` falling before byte 20) is
-forwarded as it came and takes no effect if it falls before byte 7.
+forwarded as it came and takes no effect if it falls before byte 7. A frame
+may follow byte 20 of the previous one with no gap, and a frame already
+running when the node leaves reset is forwarded unchanged. Bits 6:0 of the
+command byte are ignored. The previous access has not finished if its request
+is still raised when byte 0 arrives, or its acknowledge is still seen when
+byte 7 arrives. An acknowledge that comes after byte 16 ends the handshake but
+is not reported.
+
+A write to ``FREQ[p]`` answers with bits 23:0 of the written data, because a
+ring write wins over the tracker. A write to ``STORE`` is accepted, has no
+effect and answers 0 without ``bad address``.
 
 Registers
 ---------
@@ -144,7 +154,8 @@ address         name   access reset       fields
 =============== ====== ====== =========== ==============================================
 
 ``DROPPED`` and ``WINERR`` count events of the AFE domain and follow them by a
-few core cycles. Counters are cleared by ``core_rst_n`` only. ``u_store`` and
+few core cycles. An AFE reset alone may add one to either of them, and two
+error windows of one sample each in consecutive AFE cycles may count as one. Counters are cleared by ``core_rst_n`` only. ``u_store`` and
 ``u_coef`` are not initialised by any reset.
 
 Where requests meet

@@ -85,11 +85,13 @@ levels (core to afe), each crossing through mps_sync.
 * The core takes a side that reads full and is neither owned nor done, raises
   ``own[s]`` while the mixer reads it, then drops ``own[s]`` and raises
   ``done[s]`` in the same cycle. It drops ``done[s]`` once ``full[s]`` reads low.
-* If both sides read full, the core takes the side after the one it took last
-  (side 0 after reset).
-* For the first 8 cycles after the core reset is released, and whenever
-  ``CTRL.run`` is 0, the core returns every side that reads full by raising
-  ``done`` without reading it, and counts it in ``RETURNED``. A reset of either
+* If both sides can be taken (full, neither owned nor done), the core takes
+  the side after the one it took last (side 0 after reset).
+* For the first 8 cycles after the core reset is released (counted from the
+  first cycle after release, synchronizer included), and whenever ``CTRL.run``
+  is 0, the core returns every side that reads full by raising ``done``
+  without reading it, and counts it in ``RETURNED``. At most one side is
+  returned per cycle, side 0 first. A reset of either
   domain therefore never mixes two bursts in one side.
 
 Reference tables
@@ -148,14 +150,15 @@ buffer word and ``(ce, sE, co, sO)`` from the pen's row:
 ============ =====================================================================
 stage        work
 ============ =====================================================================
-M0           word counter ``w`` drives buffer address and table row
+M0           word counter ``w`` drives the table row through the reference
+             generator's pin registers, and the buffer address one cycle later
 M1           SRAM read, captured by edge registers at the macro pins
 M2           buffer select into the sample register (one copy per mixer half),
              table bits into the lane reference registers
 M3           per pen and I/Q, ``se*re + so*ro`` in one carry-save tree,
              registered as sum and carry (2 x 25 bits)
 M4           ``acc = (first word ? 0 : acc) + sum + carry`` (one 3:2 row and a
-             28-bit adder, the one-cycle loop)
+             28-bit adder, the one-cycle loop), then the holding bank
 ============ =====================================================================
 
 At each sub-window end the ``2 N_PENS`` accumulators move to a holding bank,
@@ -280,12 +283,12 @@ step                                        cycles
 =========================================== =======
 capture, full synchronizer, start           10
 mixer reads                                 1,024
-mixer pipeline                              5
+mixer pipeline and holding bank             7
 holding-bank drain                          8
 estimator tail (CORDIC, log2, slopes)       24
 tracker frequency path                      40
 frequency words out                         N_PENS
-total at 8 pens                             1,119
+total at 8 pens                             1,121
 =========================================== =======
 
 Clocks, resets and modes

@@ -246,8 +246,13 @@ With ``base_p = u_coef[32+p][23:0]``, ``sh_p = u_coef[32+p][28:24]`` and
   ``y0 = [11:0]`` and ``slope = [27:12]`` (unsigned), and
   ``pressure = min(4095, y0 + (((delta - (seg << sh_p)) * slope) >> 12))``.
 
-Pressure and the report use the frequency register after the update cycle,
-including a ring write that won that cycle.
+All pens are updated in one cycle. A frequency word carries ``FREQ[p]`` as
+the word leaves, and pressure uses ``FREQ[p]`` as the report is formed, so a
+ring write after the update, or one that won the update cycle, shows in both.
+An armed pen whose bank is the burst's becomes free at that burst's update,
+whether or not its register changes. A ring write in the same cycle as a fill
+start leaves the pen written, because the fill samples the frequency before
+the write.
 
 Reports
 ~~~~~~~
@@ -256,7 +261,7 @@ After the Y fit and pressure, one report per enabled pen enters the report
 FIFO in pen order. The FIFO holds 16 reports. The tracker never waits for it:
 if the free entries are fewer than the enabled pens when the burst's first
 report would enter, all reports of that burst are dropped and ``RPTDROP``
-counts the burst.
+counts the burst. Free entries are counted before a pop in the same cycle.
 
 =========== ============================================================
 bits        field

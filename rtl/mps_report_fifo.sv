@@ -1,0 +1,86 @@
+// Report FIFO whose head entry is the output register of the valid/ready port.
+module mps_report_fifo #(
+  parameter int DEPTH = 16,
+  parameter int WIDTH = 64
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  output logic [$clog2(DEPTH+1)-1:0] free,
+  output logic                       out_valid,
+  output logic [WIDTH-1:0]           out_data,
+  input  logic                       out_ready
+);
+
+  localparam int STORE_DEPTH = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]        store [STORE_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   store_count;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    pop;
+  logic                    store_empty;
+  logic                    push_to_head;
+  logic                    push_to_store;
+  logic                    refill_head;
+
+  // Where a push goes never depends on out_ready, which arrives late from the port.
+  // A push into an empty store beside a popped head therefore costs one empty cycle.
+  assign pop = out_valid && out_ready;
+  assign store_empty = (store_count == '0);
+  assign push_to_head = push && store_empty && !out_valid;
+  assign push_to_store = push && !push_to_head;
+  assign refill_head = !store_empty && (!out_valid || pop);
+  assign free = COUNT_BITS'(DEPTH) - count;
+
+  // HEAD REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+    end else if (refill_head) begin
+      out_valid <= 1'b1;
+      out_data <= store[read_pointer];
+    end else if (push_to_head) begin
+      out_valid <= 1'b1;
+      out_data <= push_data;
+    end else if (pop) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  // STORE
+  always_ff @(posedge clk) begin
+    if (push_to_store) begin
+      store[write_pointer] <= push_data;
+    end
+  end
+
+  // POINTERS AND COUNTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      store_count <= '0;
+      count <= '0;
+    end else begin
+      if (push_to_store) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (refill_head) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      store_count <= store_count + COUNT_BITS'(push_to_store) - COUNT_BITS'(refill_head);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n) !out_valid |-> store_count <= COUNT_BITS'(1));
+
+endmodule

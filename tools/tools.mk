@@ -1,0 +1,25 @@
+# TOOLS
+SYNTH ?= gatesyn
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+PNR ?= laypnr -threads $(PNR_THREADS) -no_splash -exit
+OPENROAD ?= openroad -threads $(PNR_THREADS) -no_splash -exit
+SIM ?= poppy
+EQCHECK ?= eqcheck
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_INPUTS = $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FILES)
+
+# The script writes the netlist and its reports into the folder that it is given, with the log beside them.
+# The flat build is the one that layout takes, and the units build only counts cells per unit.
+define SYNTH_RECIPE
+$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_THREADS) $(TOP) flat $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+endef
+
+define SYNTH_UNITS_RECIPE
+$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_UNITS_DIR) $(SYNTH_THREADS) $(TOP) units $(RTL_FILES) >$(SYNTH_UNITS_DIR)/synth.log 2>&1
+endef
+
+# A new tool version or command line redoes synthesis, as changed inputs do
+SYNTH_SETTINGS = $(shell $(SYNTH) --version) PDK_ROOT=$(PDK_ROOT) $(SYNTH_RECIPE)

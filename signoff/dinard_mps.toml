@@ -36,3 +36,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Test-mode port budgets of the specification: the scan ports take 40% of
+# their chain's clock period, and the functional ports, which the tester
+# holds or ignores in the test modes, take the shorter of their own budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]

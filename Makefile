@@ -1,0 +1,71 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := dinard_mps
+BUILD := build
+
+# DESIGN FILES
+# design.json lists the RTL in reading order
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+          RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Each stage depends on a stamp that scripts/stamp.sh rewrites only when the content of the stage's
+# inputs or settings changes, so a new date alone redoes nothing
+STAMP := scripts/stamp.sh
+
+.PHONY: all synth synth_units lint clean FORCE
+all: synth
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_UNITS_DIR := $(SYNTH_DIR)/units
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+synth_units: $(SYNTH_UNITS_DIR)/units.txt
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	start=$$(date +%s); $(SYNTH_RECIPE); echo "synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(SYNTH_DIR)/synth.log
+
+$(SYNTH_UNITS_DIR)/units.txt: $(SYNTH_DIR)/inputs.stamp scripts/unit_cells.py
+	mkdir -p $(SYNTH_UNITS_DIR)
+	$(SYNTH_UNITS_RECIPE)
+	python3 scripts/unit_cells.py $(SYNTH_UNITS_DIR)/$(TOP).v >$@
+	cat $@
+
+# LINT
+LINT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Warnings in the kit's models are no RTL finding, so only those on RTL files fail the target. The models set
+# a timescale that the RTL leaves to the bench.
+LINT_LOG := $(BUILD)/lint/verilator.log
+
+lint:
+	mkdir -p $(dir $(LINT_LOG))
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module $(TOP) \
+	    scripts/lint.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) >$(LINT_LOG) 2>&1 || true
+	! grep -E -A4 '^%(Error|Warning-[A-Z0-9_]+: rtl/)' $(LINT_LOG)
+	@echo "lint clean: $(words $(RTL_FILES)) files"
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

@@ -1,0 +1,90 @@
+# LAYOUT
+# Each stage reads the database of the one before from $(LAYOUT_DIR) and writes its own there.
+# A stage is redone when the content of its inputs or its settings change (scripts/stamp.sh).
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_NETLIST := $(BUILD)/synth/$(TOP).v
+LAYOUT_SDC := constraints/func.sdc
+
+# Scan flops are swapped in the pdn stage and stitched in the place stage
+SCAN_SWAP_TCL ?= flow/scan_swap.tcl
+SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
+PLACE_DENSITY ?= 0.6
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+             FUNC_SDC=$(LAYOUT_SDC) KIT_REF=$(KIT_REF) MACROS="$(MACROS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+             SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
+             PLACE_DENSITY=$(PLACE_DENSITY)
+
+.PHONY: floorplan pdn place cts route finish gds
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+pdn: $(LAYOUT_DIR)/pdn.odb
+place: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.png
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+finish: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png
+gds: $(LAYOUT_DIR)/final.gds
+
+# STAMPS
+$(LAYOUT_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/floorplan.tcl $(LAYOUT_NETLIST) $(SDC_FILES)
+
+$(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/pdn.tcl $(SCAN_SWAP_TCL) $<
+
+$(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.odb FORCE
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/place.tcl $(SCAN_STITCH_TCL) $(SDC_FILES) $<
+
+$(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/cts.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
+
+$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.odb FORCE
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/route.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
+
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/route.odb FORCE
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
+
+# STAGES
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log; \
+	echo "floorplan took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/floorplan.log
+
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.stamp
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(LAYOUT_DIR)/pdn.log; \
+	echo "pdn took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/pdn.log
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.stamp
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log; \
+	echo "place took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/place.log
+
+$(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/place.odb
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.stamp
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log; \
+	echo "cts took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/cts.log
+
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.stamp
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log; \
+	echo "route took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/route.log
+
+$(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.odb
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log; \
+	echo "finish took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/finish.log
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+
+# GDS
+# KLayout streams the final DEF with the kit's cell and SRAM layouts and its own layer map
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(LAYOUT_ENV) klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ 2>&1 | tee $(LAYOUT_DIR)/gds.log
+
+# PICTURES
+# The picture is drawn by openroad from the DEF, since it cannot read the router's database
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/$*_picture.log

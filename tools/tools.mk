@@ -23,3 +23,10 @@ endef
 
 # A new tool version or command line redoes synthesis, as changed inputs do
 SYNTH_SETTINGS = $(shell $(SYNTH) --version) PDK_ROOT=$(PDK_ROOT) $(SYNTH_RECIPE)
+
+# SIMULATION
+# Four-state netlist and RTL runs without timing checks, because the SRAM
+# models' zero-delay checks would fire
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(2) -f $(1) $(3)

@@ -69,3 +69,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+include flow/sims.mk

@@ -1,0 +1,109 @@
+# TEST SIMULATIONS
+# Shift, capture and reset benches on the netlists. Each run writes its file list and log into
+# $(SIMS_DIR)/NAME and passes only on a zero exit together with the bench's own PASS line.
+SIMS_DIR := $(BUILD)/sims
+SIM_CPUS ?= 0-3
+FINAL_NETLIST ?= $(BUILD)/layout/final.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS ?= $(BUILD)/layout/scan_chains.txt
+
+SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+SCAN_BENCH := tests/scan/scan_tb.sv
+CAPTURE_BENCH := tests/capture/capture_tb.sv
+XPROP_BENCH := tests/xprop/xprop_tb.sv
+
+# $(call sim_bench,RUN,TOP,DESIGN FILES,PLUSARGS): compile and run one bench in $(SIMS_DIR)/RUN
+define sim_bench
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set, see tools/tools.mk"; exit 1; }
+	@mkdir -p $(SIMS_DIR)/$(1)
+	@printf '%s\n' $(SIM_MODELS) $(3) > $(SIMS_DIR)/$(1)/files.f
+	@echo "$(1): $(2) on $(lastword $(filter-out %_tb.sv,$(3))), log in $(SIMS_DIR)/$(1)/sim.log"
+	@start=$$(date +%s); status=0; \
+	taskset -c $(SIM_CPUS) $(call SIM_RUN,$(SIMS_DIR)/$(1)/files.f,$(2),$(4)) >$(SIMS_DIR)/$(1)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|FATAL|[A-Z]+ (PASS|FAIL))' $(SIMS_DIR)/$(1)/sim.log | head -n 20 || true; \
+	echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s" | tee $(SIMS_DIR)/$(1)/status.txt; \
+	test $$status -eq 0 && grep -q '^[A-Z]* PASS' $(SIMS_DIR)/$(1)/sim.log
+endef
+
+# $(call sim_case,RUN,TOP,DESIGN FILES,PLUSARGS,EXPECTED): a damaged design must fail with the expected message
+define sim_case
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set, see tools/tools.mk"; exit 1; }
+	@mkdir -p $(SIMS_DIR)/$(1)
+	@printf '%s\n' $(SIM_MODELS) $(3) > $(SIMS_DIR)/$(1)/files.f
+	@echo "$(1): $(2) on $(lastword $(filter-out %_tb.sv,$(3))), log in $(SIMS_DIR)/$(1)/sim.log"
+	@status=0; \
+	taskset -c $(SIM_CPUS) $(call SIM_RUN,$(SIMS_DIR)/$(1)/files.f,$(2),$(4)) >$(SIMS_DIR)/$(1)/sim.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|FATAL|[A-Z]+ (PASS|FAIL))' $(SIMS_DIR)/$(1)/sim.log | head -n 4 || true; \
+	if test $$status -ne 0 && grep -q '^[A-Z]* FAIL' $(SIMS_DIR)/$(1)/sim.log && grep -q '$(5)' $(SIMS_DIR)/$(1)/sim.log; \
+	then echo "$(1): failed as expected"; else echo "$(1): exit $$status, without '$(5)'"; exit 1; fi
+endef
+
+.PHONY: sims sim-scan sim-capture sim-xprop sim-cases
+
+sims: sim-scan sim-capture sim-xprop
+
+# SCAN SHIFT
+$(SIMS_DIR)/scan/lengths.txt: $(SCAN_CHAINS) $(SCAN_NETLIST) tests/scan/chain_lengths.py tests/cases/netlist.py
+	mkdir -p $(dir $@)
+	python3 tests/scan/chain_lengths.py $(SCAN_CHAINS) $(SCAN_NETLIST) $@
+
+sim-scan: $(SIMS_DIR)/scan/lengths.txt $(SCAN_NETLIST) $(SCAN_BENCH)
+	$(call sim_bench,scan,scan_tb,$(SCAN_NETLIST) $(SCAN_BENCH),+lengths=$<)
+
+# CAPTURE PULSES
+# The final netlist is taken as well once the layout has written it
+CAPTURE_RUNS := sim-capture-synth $(if $(wildcard $(FINAL_NETLIST)),sim-capture-final)
+
+sim-capture: $(CAPTURE_RUNS)
+
+sim-capture-synth: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
+	$(call sim_bench,capture_synth,capture_tb,$< $(CAPTURE_BENCH))
+
+sim-capture-final: $(FINAL_NETLIST) $(CAPTURE_BENCH)
+	$(call sim_bench,capture_final,capture_tb,$< $(CAPTURE_BENCH))
+
+# RESET FROM AN UNKNOWN START
+XPROP_RUNS := sim-xprop-rtl sim-xprop-synth $(if $(wildcard $(FINAL_NETLIST)),sim-xprop-final)
+
+sim-xprop: $(XPROP_RUNS)
+
+sim-xprop-rtl: $(RTL_FILES) $(XPROP_BENCH)
+	$(call sim_bench,xprop_rtl,xprop_tb,$(RTL_FILES) $(XPROP_BENCH))
+
+sim-xprop-synth: $(SYNTH_NETLIST) $(XPROP_BENCH)
+	$(call sim_bench,xprop_synth,xprop_tb,$< $(XPROP_BENCH))
+
+sim-xprop-final: $(FINAL_NETLIST) $(XPROP_BENCH)
+	$(call sim_bench,xprop_final,xprop_tb,$< $(XPROP_BENCH))
+
+# DAMAGED DESIGNS
+# Each check is shown to fail on a copy with one known fault. The scan cases need the stitched netlist.
+CASES_DIR := $(SIMS_DIR)/cases
+
+sim-cases: sim-case-scan sim-case-capture sim-case-xprop
+
+sim-case-scan: $(SIMS_DIR)/scan/lengths.txt $(SCAN_NETLIST) $(SCAN_BENCH)
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CASES_DIR)/chain_swap.v --mode swap
+	$(call sim_case,case_chain_swap,scan_tb,$(CASES_DIR)/chain_swap.v $(SCAN_BENCH),+lengths=$<,pattern reaches scan_out\[5\] after)
+	python3 tests/cases/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CASES_DIR)/chain_cut.v --mode cut
+	$(call sim_case,case_chain_cut,scan_tb,$(CASES_DIR)/chain_cut.v $(SCAN_BENCH),+lengths=$<,pattern never reaches scan_out\[5\])
+
+sim-case-capture: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_pulses.v --domain afe --fault pulses
+	$(call sim_case,case_occ_pulses,capture_tb,$(CASES_DIR)/occ_pulses.v $(CAPTURE_BENCH),,afe root: 3 pulses in capture)
+	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_select.v --domain afe --fault select
+	$(call sim_case,case_occ_select,capture_tb,$(CASES_DIR)/occ_select.v $(CAPTURE_BENCH),,afe root: 2 pulses in capture)
+	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_latch.v --domain core --fault latch
+	$(call sim_case,case_occ_latch,capture_tb,$(CASES_DIR)/occ_latch.v $(CAPTURE_BENCH),,core root: pulse of)
+
+sim-case-xprop: $(SYNTH_NETLIST) $(XPROP_BENCH)
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/reset_tie.py $< $(CASES_DIR)/reset_tie.v --port freq_valid
+	$(call sim_case,case_reset_tie,xprop_tb,$(CASES_DIR)/reset_tie.v $(XPROP_BENCH),,freq_valid is x)

@@ -1,0 +1,195 @@
+`timescale 1ns/1fs
+// Capture pulses of both on-chip clock controllers, measured at their clock roots.
+module capture_tb;
+  localparam realtime CORE_PERIOD = 7.8125;
+  localparam realtime AFE_PERIOD = 8.333;
+  localparam realtime SCAN_PERIOD = 40.0;
+  localparam realtime CAPTURE_TIME = 160.0;   // scan_en low, about 20 functional cycles
+  localparam realtime TOLERANCE = 0.002;
+  localparam int PATTERNS = 8;
+  localparam int SHIFT_CYCLES = 6;
+
+  // CLOCKS
+  logic core_clk = 1'b0;
+  logic afe_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+
+  initial begin
+    #1.7;
+    forever #(AFE_PERIOD / 2) afe_clk = ~afe_clk;
+  end
+
+  // PORTS
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_occ_core = 1'b0;
+  logic test_occ_afe = 1'b0;
+  logic rst_n = 1'b0;
+  logic [18:0] scan_in = '0;
+  wire  [18:0] scan_out;
+
+  dinard_mps dut (
+    .core_clk       (core_clk),
+    .afe_clk        (afe_clk),
+    .ring_clk       (1'b0),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (rst_n),
+    .afe_rst_n      (rst_n),
+    .ring_rst_n     (rst_n),
+    .sample_valid   (1'b0),
+    .sample_first   (1'b0),
+    .sample_last    (1'b0),
+    .sample_data    (12'd0),
+    .freq_valid     (),
+    .freq_pen       (),
+    .freq_word      (),
+    .coil_in_valid  (1'b0),
+    .coil_in_data   (128'd0),
+    .coil_out_valid (),
+    .coil_out_data  (),
+    .report_valid   (),
+    .report_data    (),
+    .report_ready   (1'b0),
+    .ring_in_data   (8'd0),
+    .ring_in_frame  (1'b0),
+    .ring_out_data  (),
+    .ring_out_frame (),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .test_occ_core  (test_occ_core),
+    .test_occ_afe   (test_occ_afe),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // CLOCK ROOTS
+  // The output pin of each controller's mode mux drives its domain's tree
+`ifndef CORE_ROOT
+  `define CORE_ROOT dut.\u_occ_core.u_mode_mux.u_mux .X
+`endif
+`ifndef AFE_ROOT
+  `define AFE_ROOT dut.\u_occ_afe.u_mode_mux.u_mux .X
+`endif
+  wire core_root = `CORE_ROOT;
+  wire afe_root = `AFE_ROOT;
+
+  root_monitor #(.NAME("core"), .PERIOD(CORE_PERIOD)) core_monitor (.root(core_root));
+  root_monitor #(.NAME("afe"), .PERIOD(AFE_PERIOD)) afe_monitor (.root(afe_root));
+
+  // PATTERNS
+  int failures = 0;
+
+  task automatic shift(int cycles);
+    repeat (cycles) begin
+      scan_in = 19'($urandom);
+      #(SCAN_PERIOD / 2) scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2) scan_clk = 1'b0;
+    end
+  endtask
+
+  task automatic check_pulses(string name, realtime rises [$], int expected, realtime period);
+    if (rises.size() != expected) begin
+      $error("%s root: %0d pulses in capture, expected %0d", name, rises.size(), expected);
+      failures++;
+      return;
+    end
+    for (int pulse = 1; pulse < rises.size(); pulse++) begin
+      if (rises[pulse] - rises[pulse - 1] < period - TOLERANCE ||
+          rises[pulse] - rises[pulse - 1] > period + TOLERANCE) begin
+        $error("%s root: capture pulses %0.3f ns apart, expected %0.4f", name,
+               rises[pulse] - rises[pulse - 1], period);
+        failures++;
+      end
+    end
+  endtask
+
+  initial begin
+    // The controllers are held in reset by test_mode low
+    #50 rst_n = 1'b1;
+    #50 test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SCAN_PERIOD);
+    core_monitor.armed = 1'b1;
+    afe_monitor.armed = 1'b1;
+
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+      automatic bit core_selected = (pattern % 2 == 0);
+      automatic realtime offset = 3.0 + 2.3 * pattern;
+
+      test_occ_core = core_selected;
+      test_occ_afe = !core_selected;
+      shift(SHIFT_CYCLES);
+
+      // scan_clk rests low through capture, and scan_en falls at a new phase each pattern
+      #(offset);
+      core_monitor.rises.delete();
+      afe_monitor.rises.delete();
+      scan_en = 1'b0;
+      #(CAPTURE_TIME);
+      scan_en = 1'b1;
+      #(SCAN_PERIOD / 2);
+
+      check_pulses("core", core_monitor.rises, core_selected ? 2 : 0, CORE_PERIOD);
+      check_pulses("afe", afe_monitor.rises, core_selected ? 0 : 2, AFE_PERIOD);
+    end
+    shift(SHIFT_CYCLES);
+
+    failures += core_monitor.faults + afe_monitor.faults;
+    if (failures == 0) begin
+      $display("CAPTURE PASS: %0d patterns, %0d core and %0d afe root pulses measured", PATTERNS,
+               core_monitor.pulses, afe_monitor.pulses);
+    end else begin
+      $display("CAPTURE FAIL: %0d faults", failures);
+    end
+    $finish;
+  end
+
+  initial begin
+    #20us;
+    $fatal(1, "CAPTURE FAIL: watchdog");
+  end
+
+endmodule
+
+// Width of every high and low phase of a clock root, and the rising edges since the last clear.
+module root_monitor #(
+  parameter string NAME = "core",
+  parameter realtime PERIOD = 10.0
+) (
+  input wire root
+);
+  localparam realtime SHORTEST = 0.4 * PERIOD;
+
+  realtime last_rise = -1.0;
+  realtime last_fall = -1.0;
+  realtime rises [$];
+  bit armed = 1'b0;                     // test_mode is static, so its own edge is not judged
+  int pulses = 0;
+  int faults = 0;
+
+  always @(root) begin
+    if (armed) begin
+      if ($isunknown(root)) begin
+        $error("%s root is %b at %0.3f ns", NAME, root, $realtime);
+        faults++;
+      end else if (root) begin
+        if (last_fall >= 0.0 && $realtime - last_fall < SHORTEST) begin
+          $error("%s root: low for %0.3f ns before %0.3f ns", NAME, $realtime - last_fall, $realtime);
+          faults++;
+        end
+        last_rise = $realtime;
+        rises.push_back($realtime);
+        pulses++;
+      end else begin
+        if (last_rise >= 0.0 && $realtime - last_rise < SHORTEST) begin
+          $error("%s root: pulse of %0.3f ns at %0.3f ns", NAME, $realtime - last_rise, last_rise);
+          faults++;
+        end
+        last_fall = $realtime;
+      end
+    end
+  end
+
+endmodule

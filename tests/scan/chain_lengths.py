@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "cases"))
+from netlist import Netlist, read_chains  # noqa: E402
+
+DOMAINS = ["core"] * 16 + ["afe"] * 2 + ["ring"]
+
+chains_path, netlist_path, lengths_path = sys.argv[1:4]
+chains = read_chains(chains_path)
+netlist = Netlist(netlist_path)
+errors = []
+
+# LISTING AGAINST THE SPECIFICATION
+if sorted(chains) != list(range(len(DOMAINS))):
+    errors.append(f"chains listed: {sorted(chains)}, expected 0 to {len(DOMAINS) - 1}")
+for index, (domain, flops) in sorted(chains.items()):
+    if index < len(DOMAINS) and domain != DOMAINS[index]:
+        errors.append(f"chain {index} is listed as {domain}, expected {DOMAINS[index]}")
+    if not flops:
+        errors.append(f"chain {index} is empty")
+
+# LISTING AGAINST THE NETLIST
+listed = [flop for _, flops in chains.values() for flop in flops]
+scan_flops = {instance.name for instance in netlist.scan_flops()}
+missing = [flop for flop in listed if flop not in scan_flops]
+unlisted = scan_flops - set(listed)
+if missing:
+    errors.append(f"{len(missing)} listed flops are no scan flops of the netlist, first {missing[0]}")
+if unlisted:
+    errors.append(f"{len(unlisted)} scan flops of the netlist are in no chain, first {sorted(unlisted)[0]}")
+if len(listed) != len(set(listed)):
+    errors.append(f"{len(listed) - len(set(listed))} flops are listed twice")
+
+for error in errors:
+    print(f"scan chains: {error}")
+if errors:
+    sys.exit(1)
+
+with open(lengths_path, "w") as lengths:
+    for index, (domain, flops) in sorted(chains.items()):
+        lengths.write(f"{index} {len(flops)}\n")
+print(f"scan chains: {len(chains)} chains, {len(listed)} flops, lengths {min(map(len, (c[1] for c in chains.values())))}"
+      f" to {max(map(len, (c[1] for c in chains.values())))}")

@@ -26,6 +26,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/checks.mk
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth

@@ -6,6 +6,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
 # TARGETS
 set target_aspect 1.3
 set aspect_tolerance 0.01
+# Utilization may fall 10 points below the planned 62%, and rise to 70% at most
 set utilization_low 0.52
 set utilization_high 0.70
 set halo [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : 6.0}]

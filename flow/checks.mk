@@ -1,0 +1,70 @@
+# LAYOUT CHECKS
+CHECK_DIR := $(BUILD)/checks
+CHECK_ENV = KIT_REF=$(KIT_REF) MACROS="$(MACROS)"
+PYTHON_EXE ?= python3
+
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/place.def
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
+CLOCK_MODES ?= func shift capture
+CLOCK_CORNERS ?= slow fast
+
+.PHONY: check-floorplan check-gds check-clocks check-cases
+
+check-floorplan: $(FLOORPLAN_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) CHECK_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log
+
+check-gds: $(FINAL_GDS)
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_gds.py $(FINAL_GDS) --top $(TOP) 2>&1 | tee $(CHECK_DIR)/gds.log
+
+# One session for each mode and corner. The SPEF of a corner is read where the router left one
+# (final_slow.spef, final_fast.spef), and parasitics are estimated from placement otherwise.
+# Targets can be tightened for a trial, for example make check-clocks CORE_SKEW_NS=0.4.
+check-clocks: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	failed=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    run=$(CHECK_DIR)/clocks_$${mode}_$$corner; \
+	    rm -f $$run.rpt; \
+	    $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_$$corner.spef CHECK_MODE=$$mode \
+	        CHECK_CORNER=$$corner CHECK_REPORT=$$run.rpt $(PNR) scripts/check_clocks.tcl >$$run.log 2>&1 || failed=1; \
+	    if [ -s $$run.rpt ]; then cat $$run.rpt; else tail -5 $$run.log; fi; \
+	  done; \
+	done; \
+	cat $(CHECK_DIR)/clocks_*.rpt >$(CHECK_DIR)/clocks.rpt; \
+	exit $$failed
+
+# BAD INPUTS
+# Every check must fail on a layout or GDS spoiled in one respect, with the line of the target spoiled.
+# The clock check must pass with loose targets and fail with one target tightened or a slew limit set.
+CASE_DIR := $(CHECK_DIR)/cases
+
+check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
+	rm -rf $(CASE_DIR)
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/make_layout_cases.py $(FLOORPLAN_DEF) $(SCAN_CHAINS) $(CASE_DIR) $(FINAL_DEF)
+	while read name def chains target; do \
+	  if $(CHECK_ENV) CHECK_DEF=$$def SCAN_CHAINS=$$chains $(PNR) scripts/check_floorplan.tcl \
+	      >$(CASE_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: the floorplan check passed"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$target " $(CASE_DIR)/$$name.log || { echo "$$name: no failure of $$target"; exit 1; }; \
+	done <$(CASE_DIR)/cases.txt
+	$(PYTHON_EXE) tests/cases/make_gds_cases.py $(CASE_DIR)
+	$(PYTHON_EXE) scripts/check_gds.py $(CASE_DIR)/clean.gds
+	! $(PYTHON_EXE) scripts/check_gds.py $(CASE_DIR)/topmetal2.gds
+	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
+	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_loose.log 2>&1
+	! $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=0.001 \
+	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_tight.log 2>&1
+	grep -E '^func +slow +afe .* FAIL$$' $(CASE_DIR)/clocks_tight.log
+	! $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
+	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
+	    $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_slew.log 2>&1
+	grep -E 'clock-path slew: .* FAIL$$' $(CASE_DIR)/clocks_slew.log
+	@echo "check cases: every bad input failed"

@@ -30,3 +30,4 @@ SYNTH_SETTINGS = $(shell $(SYNTH) --version) PDK_ROOT=$(PDK_ROOT) $(SYNTH_RECIPE
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
 SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(2) -f $(1) $(3)
+include tools/eqcheck.mk

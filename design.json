@@ -77,8 +77,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_afe",
+      "+test=reset_ring",
+      "+test=reset_all",
+      "+test=window_errors",
+      "+test=report_drop",
+      "+test=ring_collide",
+      "+test=long_core_reset",
+      "+test=coil"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/mps_model_pkg.sv",

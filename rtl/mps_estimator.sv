@@ -54,7 +54,7 @@ module mps_estimator #(
 
   // Holding bank read out before it is overwritten
   always_ff @(posedge clk) begin
-    if (hold_valid) begin
+    if (rst_n && hold_valid) begin
       assert (!drain_active);
     end
   end

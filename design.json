@@ -86,7 +86,8 @@
       "+test=report_drop",
       "+test=ring_collide",
       "+test=long_core_reset",
-      "+test=coil"
+      "+test=coil",
+      "+test=occ"
     ],
     "timescale": "1ns/1ps"
   },

@@ -126,10 +126,16 @@ module mps_tb;
     forever #(ring_period / 2.0) ring_clk = ~ring_clk;
   end
 
+  // scan_hold keeps scan_clk low from its next toggle
+  bit scan_hold = 1'b0;
+
   initial begin
     scan_clk = 1'b0;
     pause(5.1);
-    forever #(scan_period / 2.0) scan_clk = ~scan_clk;
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = !scan_clk && !scan_hold;
+    end
   end
 
   // ERRORS
@@ -554,6 +560,16 @@ module mps_tb;
     return slot;
   endfunction
 
+  // A small offset on each channel and no pen. The mixer sums stay a few thousand, so the
+  // lowest bits of every reference reach the phases in the store words.
+  function automatic int offset_window();
+    int slot = new_window();
+    logic [11:0] level [32];
+    for (int c = 0; c < 32; c++) level[c] = 12'(urange(-3, 3));
+    for (int n = 0; n < WINDOW; n++) win_samples[slot][n] = level[n % 32];
+    return slot;
+  endfunction
+
   // A ring-up (rising) or a cut-off ring-down drives the decay field to its limits.
   function automatic int step_window(input bit rising);
     int slot = loud_window();
@@ -670,20 +686,25 @@ module mps_tb;
   logic         coil_hist_valid [3];
   logic [127:0] coil_hist_data [3];
   int           coil_filled = 0;
+  bit           coil_auto = 1'b1;   // cleared while a test mode drives the bus itself
 
   always @(negedge core_clk) begin
-    if (checks_on && coil_filled >= 2) begin
-      if (coil_out_valid !== coil_hist_valid[1] || coil_out_data !== coil_hist_data[1])
-        fail($sformatf("coil_out %b/%h, expected %b/%h", coil_out_valid, coil_out_data,
-                       coil_hist_valid[1], coil_hist_data[1]));
+    if (!coil_auto) begin
+      coil_filled = 0;
+    end else begin
+      if (checks_on && coil_filled >= 2) begin
+        if (coil_out_valid !== coil_hist_valid[1] || coil_out_data !== coil_hist_data[1])
+          fail($sformatf("coil_out %b/%h, expected %b/%h", coil_out_valid, coil_out_data,
+                         coil_hist_valid[1], coil_hist_data[1]));
+      end
+      coil_hist_valid[1] = coil_hist_valid[0];
+      coil_hist_data[1] = coil_hist_data[0];
+      coil_hist_valid[0] = 1'($urandom % 2);
+      coil_hist_data[0] = {$urandom, $urandom, $urandom, $urandom};
+      coil_in_valid <= coil_hist_valid[0];
+      coil_in_data <= coil_hist_data[0];
+      if (coil_filled < 2) coil_filled++;
     end
-    coil_hist_valid[1] = coil_hist_valid[0];
-    coil_hist_data[1] = coil_hist_data[0];
-    coil_hist_valid[0] = 1'($urandom % 2);
-    coil_hist_data[0] = {$urandom, $urandom, $urandom, $urandom};
-    coil_in_valid <= coil_hist_valid[0];
-    coil_in_data <= coil_hist_data[0];
-    if (coil_filled < 2) coil_filled++;
   end
 
   // RESET LEVEL AT THE LAST EDGE
@@ -1370,6 +1391,32 @@ module mps_tb;
     if (value[0] !== 1'b1) fail($sformatf("STATUS %h while mixing", value));
   endtask
 
+  // Reads of known u_coef rows, and writes of the value that a row already holds, in gapless groups
+  // of four. Half of them go to the gain rows that the tracker reads once per channel.
+  task automatic coef_stream(input int count);
+    int ticket = ring_requested;
+    int id, row;
+    bit write;
+    for (int k = 0; k < count; k++) begin
+      while (ring_requested - ring_served >= 8) @(negedge ring_clk);
+      do begin
+        row = ($urandom % 2) ? urange(0, 31) : urange(0, 255);
+      end while (!coefl_known[row]);
+      write = ($urandom % 3) == 0;
+      ticket = ring_requested;
+      id = ticket % 16;
+      rq_gapless[id] = (k % 4) != 0;
+      rq_hop[id] = 8'h00;
+      rq_command[id] = write ? 8'h80 : 8'h00;
+      rq_addr[id] = ADDR_COEFL + 16'(row);
+      rq_data[id] = write ? coef[row][31:0] : '0;
+      rq_length[id] = 21;
+      rq_expect[id] = 1;
+      ring_requested++;
+    end
+    while (ring_served <= ticket) @(negedge ring_clk);
+  endtask
+
   // SEQUENCES
   task automatic traffic(input int count);
     send_good(count);
@@ -1721,6 +1768,8 @@ module mps_tb;
             else reg_check(ADDR_COEFL + 16'(64 + 8 * urange(0, PENS - 1)));
           end
           reg_write(ADDR_COEFL + 16'(urange(200, 255)), $urandom);
+          while (cand_q.size() > 0) coef_stream(4);
+          coef_stream(4);
         end
       join
       if (b == 3) begin
@@ -1735,6 +1784,119 @@ module mps_tb;
     drain();
     store_reads_per_burst = 0;
     for (int r = 200; r < 256; r++) if (coefl_known[r]) reg_check(ADDR_COEFL + 16'(r));
+    check_registers();
+  endtask
+
+  // TEST MODES
+  // Selects are changed in shift with scan_clk held low. In the layout the
+  // shift contents are chain data, so only capture results are judged.
+  task automatic occ_pattern(input bit core_sel);
+    logic [128:0] word [3];
+    logic [128:0] expected;
+    for (int k = 0; k < 3; k++) word[k] = {1'($urandom), $urandom, $urandom, $urandom, $urandom};
+
+    // shift
+    test_occ_core = core_sel;
+    test_occ_afe = !core_sel;
+    @(negedge core_clk);
+    {coil_in_valid, coil_in_data} <= word[0];
+    scan_hold = 1'b0;
+    repeat (4) @(negedge scan_clk);
+    scan_hold = 1'b1;
+
+    // capture
+    @(negedge core_clk);
+    {coil_in_valid, coil_in_data} <= word[1];
+    repeat (4) @(negedge core_clk);
+    expected = core_sel ? word[1] : {coil_out_valid, coil_out_data};
+    scan_en = 1'b0;
+    repeat (20) @(negedge core_clk);
+    if ({coil_out_valid, coil_out_data} !== expected)
+      fail($sformatf("coil_out %h after capture with test_occ_core %b, expected %h",
+                     {coil_out_valid, coil_out_data}, core_sel, expected));
+
+    // A third pulse would take the new word.
+    {coil_in_valid, coil_in_data} <= word[2];
+    repeat (20) @(negedge core_clk);
+    if ({coil_out_valid, coil_out_data} !== expected)
+      fail($sformatf("coil_out %h moved after the capture pulses, expected %h",
+                     {coil_out_valid, coil_out_data}, expected));
+    scan_en = 1'b1;
+  endtask
+
+  // In capture the ring node runs on scan_clk and forwards a frame for another node.
+  task automatic ring_on_scan();
+    logic [7:0] frame [21];
+    logic [7:0] expected;
+    for (int i = 0; i < 21; i++) frame[i] = 8'($urandom);
+    frame[0] = 8'(urange(2, 255));
+    scan_en = 1'b0;
+    scan_hold = 1'b0;
+    @(negedge scan_clk);
+    ring_rst_n = 1'b0;
+    repeat (5) begin
+      @(negedge scan_clk);
+      if (ring_out_frame !== 1'b0) fail("ring_out_frame high in ring reset in test mode");
+    end
+    ring_rst_n = 1'b1;
+    repeat (2) @(negedge scan_clk);
+    for (int i = 0; i <= 22; i++) begin
+      if (i > 0) begin
+        expected = (i == 1) ? frame[0] - 8'd1 : frame[i - 1];
+        if (i <= 21 && (ring_out_frame !== 1'b1 || ring_out_data !== expected))
+          fail($sformatf("ring byte %0d on scan_clk came out as %b/%h, expected %h", i - 1,
+                         ring_out_frame, ring_out_data, expected));
+        if (i == 22 && ring_out_frame !== 1'b0) fail("ring_out_frame still high after the frame");
+      end
+      ring_put(i < 21, (i < 21) ? frame[i] : 8'($urandom));
+      @(negedge scan_clk);
+    end
+  endtask
+
+  task automatic test_occ();
+    setup_pens(-1);
+    power_up(200.0);
+    ready_mode = 1;
+    reg_write(ADDR_CTRL, {8'h00, 8'hFF, 14'h0, 2'b00});
+    reg_check(ADDR_CTRL);
+    repeat (10) @(negedge ring_clk);
+
+    // enter shift with every clock low
+    checks_on = 1'b0;
+    coil_auto = 1'b0;
+    @(negedge scan_clk);
+    scan_hold = 1'b1;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+
+    occ_pattern(1'b1);
+    occ_pattern(1'b0);
+    occ_pattern(1'b1);
+    ring_on_scan();
+
+    // back to the functional mode
+    @(negedge scan_clk);
+    scan_hold = 1'b1;
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    test_occ_core = 1'b0;
+    test_occ_afe = 1'b0;
+    scan_hold = 1'b0;
+    coil_auto = 1'b1;
+    power_up(200.0);
+    reg_check(ADDR_ID);
+    load_coef(1'b0);
+    start_pens({PENS{1'b1}}, 1'b1);
+    reg_check(ADDR_CTRL);
+
+    // Bank 0 was filled before the FREQ writes, so the offset window goes second.
+    traffic(1);
+    afe_request(offset_window(), 0, 0);
+    while (cand_q.size() > 0) @(negedge core_clk);
+    for (int i = 0; i < 256; i += 4) reg_check_gapless(ADDR_STORE + 16'(i), 4);
+    drain();
     check_registers();
   endtask
 
@@ -1814,6 +1976,7 @@ module mps_tb;
       "ring_collide":    test_ring_collide();
       "long_core_reset": test_long_core_reset();
       "coil":            test_coil();
+      "occ":             test_occ();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);

@@ -7,6 +7,10 @@ OPENROAD ?= openroad -threads $(PNR_THREADS) -no_splash -exit
 SIM ?= poppy
 EQCHECK ?= eqcheck
 
+# LAYOUT
+# Options of the layout tool's own, which the flow's OpenROAD scripts append
+LAYOUT_TOOL_OPTIONS := tools/pnr_options.tcl
+
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_INPUTS = $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FILES)

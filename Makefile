@@ -71,3 +71,15 @@ clean:
 
 FORCE:
 include flow/sims.mk
+
+# CONTINUOUS INTEGRATION AND SIGN-OFF
+# ci runs the README's test steps and ends with a count of passed and failed steps. signoff rebuilds
+# every stage from the sources and runs the sign-off command and the project's own checks.
+.PHONY: ci signoff
+
+ci:
+	bash scripts/ci.sh
+
+signoff: gds
+	signoff run signoff/$(TOP).toml -j 8
+	$(MAKE) check-floorplan check-gds check-clocks sims

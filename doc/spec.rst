@@ -351,3 +351,67 @@ set, then stays closed until ``scan_en`` rises. The tester sets one select per
 pattern, so core_clk and afe_clk are not timed against each other in capture.
 The OCC's own flops are not scanned. Chains never mix domains: 16 core chains,
 2 afe chains and 1 ring chain.
+
+Size and pen count
+------------------
+
+The size is counted in instances of the final netlist (standard cells, no
+fill). At the trial we synthesized the full design at 8 pens and counted its
+growth through scan, clock trees, hold and timing repair.
+
+========================================= =========== ================
+unit                                      cells       share
+========================================= =========== ================
+mixer (8 lanes)                           35,159      44%
+tracker and report FIFO                   21,924      27%
+estimator (one CORDIC unit)               10,619      13%
+reference generator                       7,344       9%
+capture                                   1,933       2%
+register file                             1,797       2%
+ring node, coil-drive pipeline, the rest  1,207       2%
+synthesized total                         80,047
+final netlist (routed)                    93,831      +17%
+========================================= =========== ================
+
+A ninth pen adds a lane, a second CORDIC unit, a tracker slice and a longer
+fill, about 17,000 synthesized cells, and would give about 113,000 final
+instances. Eight pens give about 94,000 and stay nearest to the planned
+100,000, so ``N_PENS`` is 8 and the twelve macros are as planned. We correct
+the planned size to about 94,000 instances instead of padding or cutting the
+design.
+
+Floorplan
+---------
+
+The block is one flat level. The core is sized from the synthesized
+standard-cell area grown by a fifth for scan, trees and repair, plus the
+macros, at 62% utilization and 1.3 : 1.
+
+=================================== ==================================
+item                                value
+=================================== ==================================
+synthesized cell area               1,193,476 um2
+macro area (twelve SRAMs)           1,048,204 um2
+core                                2,280.96 x 1,757.70 um (1.298 : 1)
+die                                 2,311.68 x 1,787.94 um
+die to core margin                  15.36 um in x, 15.12 um in y
+utilization, placed and final       61% and 63%
+=================================== ==================================
+
+The four buffers sit at the south centre as a 2 x 2 block, the lower pair
+flipped (MX) so that all four pin edges face one channel with the capture unit
+and the read edge registers. The reference tables stand in two stacks on the
+west and east flanks, each over an 80 um channel for its edge registers, and
+the mixer lanes fill the centre between them. u_store and u_coef take the
+north-west and north-east corners with the tracker, register file and ring
+node between them. The coil-drive bus crosses west to east in a band below the
+north macros, with coil_in_data and coil_out_data in the same order at the
+same height. Pins are on Metal3 (west and east) and Metal4 (north and south).
+Every SRAM read port drives edge registers placed at its pins, and each SRAM
+clock pin and its edge registers hang on sibling leaves of one branch buffer,
+so that only the last leaf differs between launch and capture.
+
+The grid has Metal1 rails, TopMetal1 straps 4 um wide in pairs every 100 um
+(the block's supply pins) and Metal5 straps over every SRAM to its Metal4
+supply pins. TopMetal2 is never drawn. At about 60 mW a strap pair fed from one
+end loses about 10 mV (0.8%), so the pitch is set by routing, not by the drop.

@@ -5,8 +5,10 @@ set layout_dir $::env(LAYOUT_DIR)
 set kit $::env(KIT_REF)
 
 # DESIGN
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's technology LEF, which sign-off reads too, differs from the
+# kit's in its TopMetal via rules and TopMetal1 pitch
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
@@ -168,8 +170,10 @@ set freq_top [expr {$coil_bottom - 10.0}]
 set freq_bottom [expr {$freq_top - [llength [get_ports freq_*]] * $flank_pitch}]
 
 # Table stacks: each table has a channel below it for its edge registers, and the stacks sit midway
-# between the buffer block and the frequency ports
-set table_channel 50.0
+# between the buffer block and the frequency ports. A channel holds the table's 64 edge registers (two
+# rows of 16.8 um flops along 784 um) and its write-side hold cells, and the nets of all its pins leave
+# through the inner mouth. At 50 um the global router overflowed at the mouths by about a third.
+set table_channel 80.0
 set stack_tables [expr {[llength $tables] / 2}]
 set table_step [snap_up [expr {$table_height + $table_channel}] $row_height]
 set stack_height [expr {$stack_tables * $table_step}]

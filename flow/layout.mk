@@ -15,7 +15,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
              FUNC_SDC=$(LAYOUT_SDC) KIT_REF=$(KIT_REF) MACROS="$(MACROS)" PLATFORM_DIR=$(PLATFORM_DIR) \
              SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
-             PLACE_DENSITY=$(PLACE_DENSITY)
+             PLACE_DENSITY=$(PLACE_DENSITY) LAYOUT_TOOL_OPTIONS=$(LAYOUT_TOOL_OPTIONS)
 
 .PHONY: floorplan pdn place cts route finish gds
 
@@ -38,7 +38,7 @@ $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.odb FORCE
 	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/place.tcl $(SCAN_STITCH_TCL) $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/cts.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/cts.tcl flow/timing.tcl flow/report.tcl $(LAYOUT_TOOL_OPTIONS) $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.odb FORCE
 	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/route.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<

@@ -3,8 +3,8 @@ set_thread_count 4
 set layout_dir $::env(LAYOUT_DIR)
 set kit $::env(KIT_REF)
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

@@ -29,9 +29,60 @@ set_dont_use {
   sg13g2_dfrbp_2
 }
 
+# EDGE REGISTERS
+# Each register that a macro output drives directly is set just outside the
+# macro, in front of its pin, and held there through global placement. Left
+# to the placer, some follow their loads across the die and the read path
+# then pays a long wire after the macro's slow output.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clearance [expr {round(6.0 * $dbu)}]
+set edge_registers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" ||
+          ![string match sg13g2_*df* [[$register getMaster] getName]]} {
+        continue
+      }
+      if {[$pin_box yMin] < $macro_middle} {
+        set y [expr {[$macro_box yMin] - $clearance - $row_height}]
+      } else {
+        set y [expr {[$macro_box yMax] + $clearance}]
+      }
+      $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+      $register setPlacementStatus FIRM
+      lappend edge_registers $register
+    }
+  }
+}
+puts "place: [llength $edge_registers] edge registers set at their macro pins"
+
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.6}]
-global_placement -timing_driven -density $density
+# The placer judges routability with the router's own capacities, which the
+# route stage sets alike
+set_global_routing_layer_adjustment Metal1 0.3
+set_global_routing_layer_adjustment Metal2 0
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0
+set_global_routing_layer_adjustment Metal5 0.1
+global_placement -timing_driven -routability_driven -density $density
+foreach register $edge_registers {
+  $register setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 # Chains are stitched here, by the location of each flop, before the cells are legalized

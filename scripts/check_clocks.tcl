@@ -45,8 +45,8 @@ switch -- $corner {
     error "unknown corner $corner"
   }
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

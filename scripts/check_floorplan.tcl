@@ -14,8 +14,8 @@ set top_signal_layer Metal5
 set chain_domains {core {0 15} afe {16 17} ring {18 18}}
 
 # DESIGN
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

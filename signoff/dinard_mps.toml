@@ -50,3 +50,8 @@ name = ["*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
+
+# The extra rules run on one core and take over an hour on this die; a
+# release run leaves them out too
+[decks]
+extra_rules = false

@@ -1,0 +1,232 @@
+set_thread_count 8
+
+set layout_dir $::env(LAYOUT_DIR)
+
+# DESIGN
+source flow/timing.tcl
+source flow/report.tcl
+read_db $layout_dir/place.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal1-Metal5
+read_constraints
+
+# Options that only the layout tool takes come from its hook
+set ::layout_repair_design_options {}
+set ::layout_cts_options {}
+if {[info exists ::env(LAYOUT_TOOL_OPTIONS)] && $::env(LAYOUT_TOOL_OPTIONS) ne ""} {
+  source $::env(LAYOUT_TOOL_OPTIONS)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# PORT BUFFERS
+# buffer_ports leaves out clock inputs and ports under case analysis, so
+# these get their buffer by hand, next to the pin
+buffer_ports
+foreach name {core_clk afe_clk ring_clk scan_clk scan_en test_mode test_occ_core test_occ_afe} {
+  set bterm [$block findBTerm $name]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / (2.0 * $dbu), 20.0), [[$block getDieArea] xMax] / double($dbu) - 20.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / (2.0 * $dbu), 20.0), [[$block getDieArea] yMax] / double($dbu) - 20.0)}]
+  set cell [expr {[string match *_clk $name] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location [list $x $y] \
+    -buffer_name port_$name -net_name port_$name
+}
+
+# ELECTRICAL REPAIR
+# scan_en and test_mode reach every flop and the reset bypasses, and would
+# keep all their loads under case analysis
+estimate_parasitics -placement
+repair_design {*}$::layout_repair_design_options
+detailed_placement
+
+# EDGE REGISTER LEAVES
+# Each read port of an SRAM and its edge registers hang on sibling leaves of
+# one branch buffer. Launch and capture then share the whole tree but the
+# last cells, and the register leaves can be delayed on their own. A port
+# with more than 56 registers gets a middle level on the register side, and
+# its macro leaf a second buffer to match.
+proc pin_names {iterms} {
+  return [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+# The new buffer is returned as the driver of the first pin
+proc add_buffer {cell pins name location} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [pin_names $pins]] \
+    -location $location -buffer_name $name -net_name $name
+  foreach iterm [[[lindex $pins 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_name [string map {\\ {} . _ [ _ ] {}} [$macro getName]]
+  foreach port {A B} {
+    set clock_pin [$macro findITerm ${port}_CLK]
+    set registers {}
+    foreach iterm [$macro getITerms] {
+      if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+          lappend registers [[$load getInst] findITerm CLK]
+        }
+      }
+    }
+    if {$clock_pin eq "NULL" || [llength $registers] == 0} {
+      continue
+    }
+
+    set name edge_${macro_name}_$port
+    add_buffer sg13g2_buf_4 [concat [list $clock_pin] $registers] ${name}_branch [centroid [concat [list $clock_pin] $registers]]
+
+    set ordered [lsort -real -index 0 [lmap iterm $registers {list [lindex [pin_location $iterm] 0] $iterm}]]
+    set leaves {}
+    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+      set members [lmap entry [lrange $ordered $first [expr {$first + 7}]] {lindex $entry 1}]
+      lappend leaves [add_buffer sg13g2_buf_2 $members ${name}_leaf[llength $leaves] [centroid $members]]
+    }
+    set macro_leaf [add_buffer sg13g2_buf_2 [list $clock_pin] ${name}_macro [pin_location $clock_pin]]
+    if {[llength $leaves] > 7} {
+      set inputs [lmap leaf $leaves {$leaf findITerm A}]
+      for {set first 0; set group 0} {$first < [llength $inputs]} {incr first 8; incr group} {
+        set members [lrange $inputs $first [expr {$first + 7}]]
+        add_buffer sg13g2_buf_4 $members ${name}_middle$group [centroid $members]
+      }
+      add_buffer sg13g2_buf_2 [list [$macro_leaf findITerm A]] ${name}_macro_middle [pin_location $clock_pin]
+    }
+    puts "edge leaves: [$macro getName] ${port}_CLK with [llength $registers] registers on [llength $leaves] leaves"
+  }
+}
+detailed_placement
+
+# CLOCK TREES
+# The trees start at the OCC outputs and the ring mux, and scan_clk gets its
+# own to the three muxes. The Liberty fanout limit of 8 holds on clock nets
+# too, so clusters stay at 8 sinks.
+set clock_roots {}
+foreach root {u_occ_core.u_mode_mux.u_mux u_occ_afe.u_mode_mux.u_mux u_ring_clk_mux.u_mux} {
+  lappend clock_roots [[[$block findInst $root] findITerm X] getNet]
+}
+lappend clock_roots [[[$block findInst u_occ_core.u_shift_mux.u_mux] findITerm A1] getNet]
+clock_tree_synthesis -clk_nets [lmap net $clock_roots {$net getName}] \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_size 8 {*}$::layout_cts_options
+detailed_placement
+
+# SHIFT CLOCK BALANCE
+# In shift mode scan_clk clocks every domain, so the crossing paths and the
+# scan outputs see the difference between the trees. The afe and ring trees
+# are much shallower than the core tree, so their scan_clk inputs are delayed
+# by a chain of buffers until each domain's mean arrival meets the core's.
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the trees stand.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+proc sampled_clock_pins {} {
+  set pins {core {} afe {} ring {}}
+  set listing [open $::env(LAYOUT_DIR)/scan_chains.txt]
+  set count 0
+  foreach line [split [read $listing] \n] {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    lassign $line index domain position name
+    if {[incr count] % 16 == 0} {
+      dict lappend pins $domain [string map {[ \\[ ] \\]} $name]/CLK
+    }
+  }
+  close $listing
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene shift_slow -digits 4 [get_pins $pin]]
+    regexp {\(scan_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late
+    set sum [expr {$sum + $late}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc arrivals {pins} {
+  set means {}
+  foreach domain {core afe ring} {
+    dict set means $domain [mean_arrival [dict get $pins $domain]]
+  }
+  return $means
+}
+
+set clock_pins [sampled_clock_pins]
+set shift_muxes {afe u_occ_afe.u_shift_mux.u_mux ring u_ring_clk_mux.u_mux}
+set means [arrivals $clock_pins]
+puts [format "shift clock: mean arrival core %.3f afe %.3f ring %.3f ns" {*}[dict values $means]]
+
+set step 0.12
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach domain {afe ring} {
+    set lag [expr {[dict get $means core] - [dict get $means $domain]}]
+    set count [expr {int(round($lag / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set mux [$block findInst [dict get $shift_muxes $domain]]
+      set location [pin_location [$mux findITerm A1]]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$mux getName]/A1] -location $location \
+        -buffer_name shift_delay_$domain -net_name shift_delay_$domain
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set means [arrivals $clock_pins]
+  puts [format "shift clock: mean arrival core %.3f afe %.3f ring %.3f ns" {*}[dict values $means]]
+}
+foreach inst [$block getInsts] {
+  if {[string match shift_delay_* [$inst getName]] || [string match port_*_clk* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# TIMING REPAIR
+stage_report cts_built
+
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+
+estimate_parasitics -placement
+stage_report cts
+
+write_db $layout_dir/cts.odb
+write_def $layout_dir/cts.def

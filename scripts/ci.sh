@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Runs every CI step in order, keeps going after a failure, and ends with a
+# count of passed and failed steps.
+set -uo pipefail
+
+passed=0
+failed=0
+failed_steps=""
+mkdir -p build/ci
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/${name}.log"
+  local start
+  start=$(date +%s)
+  echo "=== ${name}: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- ${name}: PASS ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="${failed_steps} ${name}"
+    echo "--- ${name}: FAIL ($(( $(date +%s) - start )) s), last lines of ${log}:"
+    tail -n 25 "$log"
+  fi
+}
+
+# SOURCES AND BENCH
+step lint make lint
+step function signoff run signoff/dinard_mps.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_function
+
+# FLOW AT FULL SIZE
+step synth make synth
+step layout make finish
+step early signoff run signoff/dinard_mps.toml --early build/layout/place.def --out build/signoff/ci_early
+step floorplan make check-floorplan
+step route_gate python3 scripts/ci_gate.py build/layout
+step equivalence make eqcheck
+
+# OWN SIMULATIONS ON THE FINAL NETLIST
+step scan_shift make sim-scan
+step capture make sim-capture
+step four_state make sim-xprop
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps:${failed_steps}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]

@@ -87,4 +87,11 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 # PICTURES
 # The picture is drawn by openroad from the DEF, since it cannot read the router's database
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
-	$(LAYOUT_ENV) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/$*_picture.log
+	$(LAYOUT_ENV) PICTURE_STAGE=$* PICTURE_WIDTH=2000 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/$*_picture.log
+
+# The README's small picture of the routed layout, committed under runs/
+.PHONY: picture
+picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_STAGE=final PICTURE_WIDTH=720 PICTURE_FILE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_picture.log

@@ -11,5 +11,5 @@ foreach macro $::env(MACROS) {
 read_def $layout_dir/$::env(PICTURE_STAGE).def
 
 # Supply wires would hide the cells
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $layout_dir/$::env(PICTURE_STAGE).png
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_FILE)

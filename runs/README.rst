@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns, setup at the
+slow corner and hold at the fast one, from the flow's own timing unless the
+row says sign-off. Records of the runs are beside this file.
+
+===================================== =============== ======== ======= ======== ========== ======= =========== ======================
+run                                   stage reached   setup    TNS     hold     overflow   router  area        record
+                                                      WNS                                  DRC     (util.)
+===================================== =============== ======== ======= ======== ========== ======= =========== ======================
+trial netlist, no scan, ideal clocks  placement       +0.47    0       n/a      n/a        n/a     2.26 mm2    trial_netlist.rst
+                                                                                                   (56%)
+scan swapped and stitched             placement       +0.34    0       n/a      n/a        n/a     61.4%       trial_netlist.rst
+first route                           fill            +0.373   0       -0.591   0          0       63%         first_route.rst
+hold repair                           fill            +0.232   0       +0.006   0          0       63%         first_route.rst
+wider table channels, SRAM leaves     fill            +0.104   0       +0.051   0          0       63%         first_route.rst
+same layout, sign-off slack check     fill            -0.120   -0.243  +0.067                                  first_route.rst
+repair on scaled extraction,          fill, GDS       +0.404   0       +0.076   0          0       2.52 mm2    first_route.rst
+sign-off slack check                                                                               (63%)
+===================================== =============== ======== ======= ======== ========== ======= =========== ======================

@@ -83,3 +83,4 @@ ci:
 signoff: gds
 	signoff run signoff/$(TOP).toml -j 8
 	$(MAKE) check-floorplan check-gds check-clocks sims
+include flow/handoff.mk

@@ -392,8 +392,8 @@ item                                value
 =================================== ==================================
 synthesized cell area               1,193,476 um2
 macro area (twelve SRAMs)           1,048,204 um2
-core                                2,280.96 x 1,757.70 um (1.298 : 1)
-die                                 2,311.68 x 1,787.94 um
+core                                2,280.48 x 1,757.70 um (1.297 : 1)
+die                                 2,311.20 x 1,787.94 um (1.293 : 1)
 die to core margin                  15.36 um in x, 15.12 um in y
 utilization, placed and final       61% and 63%
 =================================== ==================================

@@ -1,0 +1,85 @@
+set source_dir $::env(HANDOFF_SOURCE)
+set out_dir $::env(HANDOFF_DIR)
+set top $::env(TOP)
+set step $::env(HANDOFF_STEP)
+set kit $::env(KIT_REF)
+
+# Sign-off scales the extracted capacitance by corner, and the views follow it
+set cap_scale {slow 1.12 fast 0.88}
+
+# Inlines the files that an SDC sources from constraints/ and drops set_driving_cell. The model would
+# otherwise count the driving cell into every input arc, and the top adds its own driver again.
+proc model_sdc {file} {
+  set channel [open $file]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> sourced]} {
+      lappend kept "# $line" {*}[model_sdc $sourced]
+    } elseif {[regexp {^\s*set_driving_cell\M} $line]} {
+      lappend kept "# dropped for the timing model: [string trim $line]"
+    } else {
+      lappend kept $line
+    }
+  }
+  return $kept
+}
+
+read_db $source_dir/final.odb
+
+if {$step eq "layout"} {
+  # ABSTRACT
+  write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+
+  # NETLISTS
+  set fill {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  write_verilog -remove_cells $fill $out_dir/$top.v
+  write_verilog -include_pwr_gnd -remove_cells $fill $out_dir/${top}_pg.v
+
+  # PARASITICS
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $out_dir/$top.spef
+  write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $cap_scale {
+    set channel [open $out_dir/${top}_$corner.spef w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $channel
+  }
+  file delete $spef
+
+  # MODEL CONSTRAINTS
+  set channel [open $out_dir/${top}_model.sdc w]
+  puts $channel [join [model_sdc constraints/func.sdc] \n]
+  close $channel
+  puts "hand-off: abstract, netlists, parasitics and model constraints written"
+  exit
+}
+
+if {![dict exists $cap_scale $step]} {
+  error "HANDOFF_STEP must be layout, slow or fast, not $step"
+}
+
+# LIBRARIES
+# One corner in the session, because with both loaded every model takes the slow clock-to-output
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $step]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $step]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $::env(MACROS) {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+}
+
+# TIMING
+read_spef $out_dir/${top}_$step.spef
+set ::clock_tree_built 1
+read_sdc $out_dir/${top}_model.sdc
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# MODEL
+write_timing_model -library_name ${top}_$step -cell_name $top $out_dir/${top}_$step.lib
+puts "hand-off $step: timing model written"

@@ -32,12 +32,11 @@ R5   high     A core reset mid-burst leaves full high and   Capture writes a sid
               reset lets capture mix two bursts in a side.  core returns every full side after reset.
 R6   medium   A core reset forces coil_out_valid low and    mps_coil_pipe has no reset.                   Run ``coil``, and the four-state simulation
               breaks the neighbours' two-cycle bus.                                                       after reset.
-R7   high     With the reset synchronizer in a chain, a     In test_mode the synchronizer is bypassed and Scan shift simulation through every chain, and
-              shifted 0 resets the domain mid-shift.        the raw port resets the domain.               sign-off crossings in all three modes (not run
-                                                                                                          yet).
-R8   high     The 2P read (6.96 ns with derate) plus the    Each buffer's B_CLK and its edge registers    Placed and sign-off setup at slow, with the
-              edge register's setup leaves 0.03 ns with a   share one leaf net. See also S5.              B_CLK to edge-register paths in the run record.
-              separate macro tree.
+R7   high     With the reset synchronizer in a chain, a     In test_mode the synchronizer is bypassed and ``make sim-scan`` flushes all 19 chains, and
+              shifted 0 resets the domain mid-shift.        the raw port resets the domain.               sign-off crossings take the bypass by mode.
+R8   high     The 2P read (6.96 ns with derate) plus the    Each buffer's B_CLK and its edge registers    Sign-off setup at slow: +0.41 ns on the SRAM to
+              edge register's setup leaves 0.03 ns with a   hang on sibling leaves of one branch buffer,  edge-register paths (run record of the first
+              separate macro tree.                          and the registers sit at the pins (S5).       routed layouts).
 R9   medium   Sample broadcast, a 24-row carry-save tree    M3 registers sum and carry; M4 folds them     Placed timing at slow, with the worst mixer
               and a 25-bit add in M3 exceed 7.8 ns.         into the accumulate. One sample register per  paths in the run record.
                                                             mixer half.
@@ -59,15 +58,16 @@ S1   high     Core held in reset over two bursts; burst 3   The side is tested o
 S2   medium   A frequency written over the ring during      A written pen is held until a burst has been  Run ``ring_collide``.
               mixing is overwritten or wrongly corrected by mixed with a bank filled after the write.
               the tracker's update.
-S3   medium   An asynchronous core reset changes the        The u_coef (and u_store) pin registers and    Not shown by RTL simulation. The RTL is read
-              address and enable pins of u_coef inside the  their arbiter reset synchronously, from a     for it, and sign-off timing covers the
-              macro's setup and hold window and can disturb reset level synchronized to core_clk.         synchronous paths.
-              a stored row that only the ring reloads.
+S3   medium   An asynchronous core reset changes the        The u_coef and u_store pin registers and      Not shown by RTL simulation; the RTL was read
+              address and enable pins of u_coef inside the  their arbiter reset synchronously, from a     for it. Still open: the tracker's request
+              macro's setup and hold window and can disturb reset level synchronized to core_clk.         registers clear asynchronously, so the pin
+              a stored row that only the ring reloads.                                                    registers' inputs can still change between
+                                                                                                          edges as the reset is asserted.
 S4   medium   A full report FIFO either stalls the tracker  The tracker never waits. A burst whose        Run ``report_drop``.
               past the 1,200-cycle bound or loses reports   reports do not fit is dropped whole and
               in a way that the host cannot tell.           counted in RPTDROP.
-S5   medium   Delaying the shared leaf of B_CLK and its     The edge registers get their own leaf buffer  Clock tree build and sign-off setup at slow (not
-              edge registers moves launch and capture       beside the one of B_CLK, and only that leaf   built yet).
-              together, so it cannot mend the read path,    is delayed, within the insertion target.
+S5   medium   Delaying the shared leaf of B_CLK and its     The edge registers get their own leaf buffer  Clock tree build: the read paths met with
+              edge registers moves launch and capture       beside the one of B_CLK, and only that leaf   +0.41 ns, so no leaf was delayed; core
+              together, so it cannot mend the read path,    is delayed, within the insertion target.      insertion 2.24 ns.
               and it raises insertion delay to 3.3 ns.
 ==== ======== ============================================= ============================================= ==================================================

@@ -55,3 +55,57 @@ output_ns = [0.0, 3.5]
 # release run leaves them out too
 [decks]
 extra_rules = false
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.side_full", "u_capture.drop_toggle", "u_capture.winerr_toggle", "u_mixer.side_own", "u_mixer.side_done", "u_regfile.ring_ack", "u_ring.req"]
+reason = "levels and toggles of the buffer-side and ring handshakes, each into a two-flop mps_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst.sync"]
+reason = "the core's in-reset level reaches the ring node only through a two-flop mps_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.ring_rdata", "u_regfile.ring_bad_addr"]
+reason = "held while ring_ack is high; the ring node loads them on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.addr", "u_ring.wdata", "u_ring.we"]
+reason = "hold registers stable while the request is high; the register file acts on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst.meta", "u_core_rst.sync"]
+reason = "asynchronous reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["afe_rst_n"]
+to = ["u_afe_rst.meta", "u_afe_rst.sync"]
+reason = "asynchronous reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_rst.meta", "u_ring_rst.sync"]
+reason = "asynchronous reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["core_rst_n", "afe_rst_n", "ring_rst_n"]
+reason = "in test mode the reset synchronizers are bypassed and the raw ports reset their domains; the tester holds them inactive while shifting and capturing"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_ring.addr", "u_ring.wdata", "u_ring.we"]
+reason = "in capture only one domain is clocked per pattern, so the ring hold registers never change under a core capture"

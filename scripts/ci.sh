@@ -28,7 +28,7 @@ step() {
 
 # SOURCES AND BENCH
 step lint make lint
-step function signoff run signoff/dinard_mps.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_function
+step function signoff run signoff/dinard_mps.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
 
 # FLOW AT FULL SIZE
 step synth make synth

@@ -133,11 +133,22 @@ def read_chains(path):
     if not rows:
         raise SystemExit(f"{path}: no chains listed")
     chains = {}
+    positions = {}
     for words in rows:
         if len(words) < 3 or not words[0].isdigit():
             raise SystemExit(f"{path}: cannot read line '{' '.join(words)[:80]}'")
         index, domain = int(words[0]), words[1]
         if index in chains and chains[index][0] != domain:
             raise SystemExit(f"{path}: chain {index} listed in two domains")
-        chains.setdefault(index, (domain, []))[1].extend(plain(word) for word in words[2:])
+        chains.setdefault(index, (domain, []))
+        # One line a flop: chain, domain, position from scan_in, instance
+        if len(words) == 4 and words[2].isdigit():
+            positions.setdefault(index, []).append((int(words[2]), plain(words[3])))
+        else:
+            chains[index][1].extend(plain(word) for word in words[2:])
+    for index, entries in positions.items():
+        entries.sort()
+        if [position for position, _ in entries] != list(range(len(entries))):
+            raise SystemExit(f"{path}: chain {index} positions are not 0 to {len(entries) - 1}")
+        chains[index][1].extend(name for _, name in entries)
     return chains

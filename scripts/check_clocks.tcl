@@ -209,7 +209,9 @@ foreach domain {core afe ring} {
     error "no register clock pins found in the $domain domain"
   }
   set skew [expr {$latest - $earliest}]
-  if {[dict exists $targets $domain]} {
+  # The targets bind core_clk and afe_clk; scan_clk, which clocks every
+  # domain in shift, has none of its own
+  if {[dict exists $targets $domain] && $clock_name ne "scan_clk"} {
     lassign [dict get $targets $domain] insertion_target skew_target
     set passed [expr {$latest <= $insertion_target && $skew <= $skew_target && [llength $strangers] == 0}]
     set insertion_text [format %.3f $insertion_target]

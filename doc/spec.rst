@@ -398,6 +398,13 @@ die to core margin                  15.36 um in x, 15.12 um in y
 utilization, placed and final       61% and 63%
 =================================== ==================================
 
+At the RTL freeze the outline is set from the measured area of the first
+whole sign-off run: 1,467,029 um2 of placed standard cells (no fill) and
+1,048,204 um2 of macros need a 4,056,830 um2 core for 62%, which at 1.3 : 1 is
+2,296.5 x 1,766.5 um, or a die of about 2,327 x 1,797 um with the same
+margins. The routed layout of that run has a core of 4,008,400 um2 at 62.7%,
+0.7 points over the target and within the floorplan check's band.
+
 The four buffers sit at the south centre as a 2 x 2 block, the lower pair
 flipped (MX) so that all four pin edges face one channel with the capture unit
 and the read edge registers. The reference tables stand in two stacks on the

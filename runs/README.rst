@@ -18,4 +18,11 @@ wider table channels, SRAM leaves     fill            +0.104   0       +0.051   
 same layout, sign-off slack check     fill            -0.120   -0.243  +0.067                                  first_route.rst
 repair on scaled extraction,          fill, GDS       +0.404   0       +0.076   0          0       2.52 mm2    first_route.rst
 sign-off slack check                                                                               (63%)
+first whole sign-off run              GDS, sign-off   +0.404   0       +0.076   0          0       2.52 mm2    signoff_1.rst
+                                                                                                   (62.7%)
+second whole sign-off run (PASS)      GDS, sign-off   +0.404   0       +0.076   0          0       2.52 mm2    signoff_2.rst
+                                                                                                   (62.7%)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
+
+``signoff.csv`` holds the main figures of the second whole run, written by
+the sign-off command's record option; sign-off compares later runs with it.

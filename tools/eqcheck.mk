@@ -19,9 +19,9 @@ EQCHECK_REMOVED_PORTS := scan_out
 # The stages of the last synthesis only guide the search, so a check of the routed netlist can use them too
 EQCHECK_HINTS = $(wildcard $(BUILD)/synth/stages)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck:
+equivalence:
 	@test -f $(NETLIST) || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
 	rm -rf $(EQCHECK_INPUTS) $(addprefix $(EQCHECK_DIR)/,job.yaml report.json eqcheck.out eqcheck.log status.txt)
 	mkdir -p $(EQCHECK_INPUTS)

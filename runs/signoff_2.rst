@@ -19,7 +19,7 @@ entries added to the configuration, and recorded its figures in
   SIGNOFF PASS dinard_mps: 29 passed; not applicable: frozen, rebuilt,
   levels, faults, record
 
-The figures are those of the first run (``signoff_1.rst``): setup +0.404 ns
+The figures are those of the first run (its record, First whole sign-off run): setup +0.404 ns
 and hold +0.076 ns, IR drop 0.08%, power 97.7 mW, 93,819 placed cells.
 
 The project's own checks on the same layout all passed: the floorplan and

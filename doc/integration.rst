@@ -5,7 +5,7 @@ DINARD-MPS is delivered as one flat hardened block for the chip top. The top
 places it as a macro, routes to its pins on Metal3 and Metal4, feeds its
 TopMetal1 supply straps from TopMetal2 and times it through the Liberty models
 below. Behaviour at the ports is in the interface document,
-and the scan and clock-controller rules for test are in doc/test.rst.
+and the scan and clock-controller rules for test are in the document DINARD-MPS test.
 
 Hand-off views
 --------------
@@ -102,7 +102,7 @@ Clocks
 ------
 
 Each functional clock enters through its own pin and reaches its tree through
-the block's clock muxes (DINARD-MPS test notes), so the top sees one clock pin per
+the block's clock muxes (DINARD-MPS test, "Modes"), so the top sees one clock pin per
 domain. Insertion and skew are measured from the clock pin to the registers
 by the sign-off clock check of the current layout. The targets are those of
 the specification (section "Clocks, resets and modes").
@@ -143,7 +143,7 @@ ports                               clock       input    output
 =================================== =========== ======== =========
 
 The scan ports get 40% of the period of their domain's clock each way, which
-depends on the mode (DINARD-MPS test notes). In the functional mode the scan outputs of
+depends on the mode (DINARD-MPS test, "Modes"). In the functional mode the scan outputs of
 the final netlist are driven by the last flop of each chain and toggle with
 functional data. The RTL ties them low, so the top must not rely on their
 value outside test.
@@ -157,7 +157,7 @@ synchronizer on the domain's own clock. Every reset port must stay low for at
 least 160 ns (four ``ring_clk`` periods), as the specification derives. The
 block bounds the path from each reset pin to its synchronizer to one period of
 the domain's clock, and the top only needs to deliver a clean edge. In the
-test modes the synchronizers are bypassed (DINARD-MPS test notes).
+test modes the synchronizers are bypassed (DINARD-MPS test, "Modes").
 
 Coil-drive bus
 --------------

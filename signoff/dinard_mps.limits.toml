@@ -1,5 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Not the planned size: a bound for the size check on the synthesized count,
+# set at twice the planned 100,000 instances because synthesis settings alone
+# move the count by half
 cells = 200000
 
 [limits]
@@ -94,3 +97,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_update_latency_cycles"
 max = 1200
+
+# Outline at RTL freeze: a 1.3 : 1 rectangle at 62% utilization of the
+# frozen design's cells and twelve SRAMs (about 2.52 mm2), with the pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 4190000

@@ -10,7 +10,7 @@ FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
 CLOCK_MODES ?= func shift capture
 CLOCK_CORNERS ?= slow fast
 
-.PHONY: check-floorplan check-gds check-clocks check-cases
+.PHONY: check-floorplan check-gds check-clocks check-scan-enable check-cases
 
 check-floorplan: $(FLOORPLAN_DEF)
 	mkdir -p $(CHECK_DIR)
@@ -39,9 +39,30 @@ check-clocks: $(FINAL_DEF)
 	cat $(CHECK_DIR)/clocks_*.rpt >$(CHECK_DIR)/clocks.rpt; \
 	exit $$failed
 
+# The fall of scan_en into capture and its rise before shifting, at every scan-enable pin and controller input,
+# one session per corner. The tester's waits are those of the test document, and can be shortened for a
+# trial, for example make check-scan-enable SCAN_EN_SHIFT_WAIT_NS=25.
+SCAN_EN_CORNERS ?= slow fast
+SCAN_EN_CAPTURE_WAIT_NS ?= 40.0
+SCAN_EN_SHIFT_WAIT_NS ?= 40.0
+SCAN_EN_ENV = $(CHECK_ENV) SCAN_EN_CAPTURE_WAIT_NS=$(SCAN_EN_CAPTURE_WAIT_NS) SCAN_EN_SHIFT_WAIT_NS=$(SCAN_EN_SHIFT_WAIT_NS)
+
+check-scan-enable: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	failed=0; \
+	for corner in $(SCAN_EN_CORNERS); do \
+	  run=$(CHECK_DIR)/scan_enable_$$corner; \
+	  rm -f $$run.rpt; \
+	  $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_$$corner.spef CHECK_CORNER=$$corner \
+	      CHECK_REPORT=$$run.rpt $(PNR) scripts/check_scan_enable.tcl >$$run.log 2>&1 || failed=1; \
+	  if [ -s $$run.rpt ]; then cat $$run.rpt; else tail -5 $$run.log; fi; \
+	done; \
+	exit $$failed
+
 # BAD INPUTS
 # Every check must fail on a layout or GDS spoiled in one respect, with the line of the target spoiled.
-# The clock check must pass with loose targets and fail with one target tightened or a slew limit set.
+# The clock check must pass with loose targets and fail with one target tightened or a slew limit set. The
+# scan enable check must fail with a short tester wait and with a slow scan_en tree.
 CASE_DIR := $(CHECK_DIR)/cases
 
 check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
@@ -67,4 +88,10 @@ check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
 	    $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_slew.log 2>&1
 	grep -E 'clock-path slew: .* FAIL$$' $(CASE_DIR)/clocks_slew.log
+	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_slow.spef CHECK_CORNER=slow \
+	    SCAN_EN_SHIFT_WAIT_NS=25 $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_wait.log 2>&1
+	grep -E '^slow +rise +core .* FAIL$$' $(CASE_DIR)/scan_enable_wait.log
+	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_slow.spef CHECK_CORNER=slow \
+	    CHECK_EXTRA_SDC=tests/cases/scan_en_late.sdc $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_late.log 2>&1
+	grep -E '^slow +fall +ring .* FAIL$$' $(CASE_DIR)/scan_enable_late.log
 	@echo "check cases: every bad input failed"

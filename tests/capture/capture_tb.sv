@@ -80,6 +80,8 @@ module capture_tb;
 
   // PATTERNS
   int failures = 0;
+  realtime fall_time;
+  realtime first_pulse [string][$];     // delay from the fall of scan_en to the first pulse, per root
 
   task automatic shift(int cycles);
     repeat (cycles) begin
@@ -127,14 +129,25 @@ module capture_tb;
       core_monitor.rises.delete();
       afe_monitor.rises.delete();
       scan_en = 1'b0;
+      fall_time = $realtime;
       #(CAPTURE_TIME);
       scan_en = 1'b1;
       #(SCAN_PERIOD / 2);
 
       check_pulses("core", core_monitor.rises, core_selected ? 2 : 0, CORE_PERIOD);
       check_pulses("afe", afe_monitor.rises, core_selected ? 0 : 2, AFE_PERIOD);
+      if (core_selected && core_monitor.rises.size() > 0) first_pulse["core"].push_back(core_monitor.rises[0] - fall_time);
+      if (!core_selected && afe_monitor.rises.size() > 0) first_pulse["afe"].push_back(afe_monitor.rises[0] - fall_time);
     end
     shift(SHIFT_CYCLES);
+
+    foreach (first_pulse[name]) begin
+      automatic realtime period = (name == "core") ? CORE_PERIOD : AFE_PERIOD;
+      automatic realtime earliest = first_pulse[name].min()[0];
+      automatic realtime latest = first_pulse[name].max()[0];
+      $display("CAPTURE %s root: first pulse %0.3f to %0.3f ns after scan_en fell (%0.2f to %0.2f periods)", name,
+               earliest, latest, earliest / period, latest / period);
+    end
 
     failures += core_monitor.faults + afe_monitor.faults;
     if (failures == 0) begin

@@ -23,8 +23,51 @@ capture   1           0         1 for core        1 for afe        2 pulses    2
 ========= =========== ========= ================= ================ =========== =========== ===========
 
 In capture exactly one select is set per pattern, so only one of the core and
-AFE domains is pulsed. The constraints for the three modes are
-``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``.
+AFE domains is pulsed. The ring domain can capture in any pattern. The
+constraints for the three modes are ``constraints/func.sdc``, ``shift.sdc``
+and ``capture.sdc``.
+
+The test ports are budgeted like the functional ports, from the mean clock
+arrival at the domain's registers. The scan ports get 40% of the period of
+the clock that their domain runs on in the mode, each way, and every minimum
+delay is 0 ns. ``scan_en`` is constant in every timed mode, and the scan
+enable check below gives it the same 40% of ``scan_clk``.
+
+================= ========= ======================================= ===========================================
+port              dir       use                                     input or output delay
+================= ========= ======================================= ===========================================
+``test_mode``     in        1 in both test modes                    static
+``test_occ_core`` in        selects the core domain for capture     static
+``test_occ_afe``  in        selects the AFE domain for capture      static
+``scan_clk``      in        shift clock, 40 ns; ring capture clock
+``scan_en``       in        1 to shift, 0 to capture                16 ns against ``scan_clk``
+``scan_in[i]``    in        chain inputs                            16 ns in shift; in capture 3.125 ns against
+                                                                    ``core_clk`` (chains 0 to 15), 3.333 ns
+                                                                    against ``afe_clk`` (16, 17), 16 ns
+                                                                    against ``scan_clk`` (18)
+``scan_out[i]``   out       chain outputs                           as ``scan_in[i]``
+================= ========= ======================================= ===========================================
+
+What the tester holds
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``core_clk`` (7.8125 ns) and ``afe_clk`` (8.333 ns) run freely through both
+  test modes. In shift they reach only the OCCs, which must see ``scan_en``
+  high before the next capture.
+- ``ring_clk`` is not used in the test modes and is held at 0.
+- ``core_rst_n``, ``afe_rst_n`` and ``ring_rst_n`` are held at 1 while
+  shifting and through capture.
+- The functional inputs (``sample_*``, ``coil_in_*``, ``report_ready``,
+  ``ring_in_*``) are held constant, at 0 in the benches, and the functional
+  outputs are not strobed.
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, and each raw
+reset port resets its domain directly. This keeps the synchronizer flops,
+which are themselves scanned, from resetting their own chains while data
+shifts through them. A low reset clears the flops of its domain. Where a
+pattern starts from reset, the port must stay low for at least 160 ns, as in
+the functional mode. The OCC flops are reset by ``test_mode`` low instead, so
+the controllers are idle in the functional mode.
 
 Clock muxes
 -----------
@@ -39,10 +82,15 @@ domain's tree:
 - the mode mux, which takes the functional clock while ``test_mode`` is 0 and
   the shift mux otherwise.
 
+``scan_en`` reaches each OCC at two pins: the select of the shift mux and
+the first flop of a two-flop synchronizer on the OCC's own clock. The gate
+opens while the synchronized ``scan_en`` is low and a 2-bit counter, cleared
+while it is high, has counted fewer than two functional edges.
+
 The ring clock mux (``u_ring_clk_mux``) takes ``ring_clk`` while ``test_mode``
 is 0 and ``scan_clk`` otherwise. Its output is the root of the ring tree.
 The muxes are plain cells, so a clock edge that arrives while their select
-changes can be cut short. The capture procedure below avoids that.
+changes can be cut short. The pattern sequence below avoids that.
 
 Shift
 -----
@@ -50,89 +98,161 @@ Shift
 With ``test_mode`` and ``scan_en`` at 1, every chain shifts on the rising edge
 of ``scan_clk`` (40 ns period). A bit applied at ``scan_in[i]`` comes out of
 ``scan_out[i]`` after as many rising edges as the chain has flops. The scan
-ports are budgeted at 40% of the period of the clock that the domain runs on
-in the mode, each way. That is 16 ns for every chain in shift. In capture it
-is 3.125 ns against ``core_clk`` for chains 0 to 15, 3.333 ns against
-``afe_clk`` for chains 16 and 17, and 16 ns against ``scan_clk`` for chain 18.
-
-Resets in test mode
--------------------
-
-With ``test_mode`` at 1 the reset synchronizers are bypassed, and each raw
-reset port (``core_rst_n``, ``afe_rst_n``, ``ring_rst_n``) resets its domain
-directly. This keeps the synchronizer flops, which are themselves scanned,
-from resetting their own chains while data shifts through them. The tester
-must hold all three reset ports at 1 while shifting and through capture,
-because a low reset clears the flops of its domain. The OCC flops are reset
-by ``test_mode`` low instead, so the controllers are idle in the functional
-mode.
+bench changes ``scan_in`` and samples ``scan_out`` at the falling edge of
+``scan_clk``.
 
 Capture
 -------
 
-A capture pattern runs as follows:
+A pattern runs as follows. Times count from the tester's ``scan_en`` edge.
 
 1. Shift the pattern in with ``scan_en`` at 1 and the select of the domain
    under test set.
-2. Stop ``scan_clk`` low and drop ``scan_en``. ``core_clk`` and ``afe_clk``
-   must both be running.
-3. Each OCC synchronizes the fall of ``scan_en`` to its own clock through two
-   flops. If its select is set, it then opens its gate for exactly two
-   functional cycles, so its domain sees two pulses at the functional period
-   (the third and fourth rising edges of its clock after the fall, give or
-   take one edge for the synchronizer). The gate then stays closed until
-   ``scan_en`` rises again.
-4. For the ring domain, pulse ``scan_clk`` while ``scan_en`` is 0.
-5. With ``scan_clk`` low, raise ``scan_en`` and shift the result out.
+2. Stop ``scan_clk`` low after the last shift edge, and drop ``scan_en``.
+   ``core_clk`` and ``afe_clk`` must both be running.
+3. Each OCC takes the fall into its synchronizer. If its select is set, the
+   gate opens for exactly two functional cycles, so the domain sees two
+   pulses at the functional period, on the third and fourth rising edges of
+   the OCC's clock after the fall reaches the synchronizer. The first pulse
+   thus comes between two and three periods after that. The gate then stays
+   closed until ``scan_en`` has risen and fallen again.
+4. For the ring domain, give one ``scan_clk`` pulse, whose rising edge comes
+   at least 40 ns after the fall.
+5. Keep ``scan_en`` low for at least 160 ns in all.
+6. With ``scan_clk`` low, raise ``scan_en``. The first shift edge comes at
+   least 40 ns after the rise. Then shift the result out while the next
+   pattern shifts in.
 
 ``scan_clk`` must be low and both functional clocks free-running whenever
-``scan_en`` changes. The synchronizers count the functional clock edges, and
-the shift mux switches between ``scan_clk`` and the gated clock at that
-moment. The capture bench holds ``scan_en`` low for 160 ns, about 20
-functional cycles, which leaves margin over the five or so that the two pulses
-need.
+``scan_en`` changes, because the shift mux switches between ``scan_clk`` and
+the gated clock at that moment. Both clocks are then low at its inputs.
+
+The 160 ns of step 5 is what the capture bench holds. The second pulse ends
+at most 4.5 periods after the fall reaches a synchronizer. On the layout of
+commit 1f99d4b at the slow corner (``make check-scan-enable``) the fall
+reaches the AFE synchronizer about 21 ns after the tester's edge, so the
+pulses are over by about 60 ns, well before a rise can reach a shift mux.
 
 Paths between the core and AFE domains are not timed in capture, because only
 one of them is pulsed. Paths between the ring and core domains keep their
 crossing bound (``constraints/crossings.sdc``), as in the functional mode.
 
+Scan enable timing
+------------------
+
+``scan_en`` is held constant in every timed mode, so the static timing of the
+modes does not cover its two edges. ``make check-scan-enable`` measures them
+on the routed layout, at the slow and fast corners with the extracted
+parasitics, and fails on a negative margin. ``make signoff`` and CI run it.
+It follows the ``scan_en`` buffer tree from the port to every scan-enable pin
+(the pin that the Liberty's test cell marks) and to the OCCs' shift-mux
+selects and synchronizer inputs, and fails if a domain has no pins or the
+tree reaches any other pin.
+
+The latest arrival at each pin includes the 16 ns input delay of the
+``scan_en`` budget. Each pin's wait is the time by which the edge must have
+arrived:
+
+- The fall in the core and AFE domains. The synchronizer can take the fall at
+  the first clock edge that follows its arrival there, so the first pulse can
+  leave the root two periods after that edge. The wait at a flop is that time
+  plus the flop's capture clock latency, less the setup of its scan-enable
+  pin and the 0.25 ns setup uncertainty. At the shift-mux select it is the
+  first pulse's arrival at the mux. The input delay reaches the OCC and the
+  flops alike, so it does not change these margins.
+- The fall in the ring domain. The tester's 40 ns to the ring capture edge,
+  plus the flop's ``scan_clk`` latency, less setup and uncertainty.
+- The rise in every domain. The tester's 40 ns to the first shift edge, plus
+  the flop's ``scan_clk`` latency in shift, less setup and uncertainty, and
+  at the shift-mux select the ``scan_clk`` arrival at the mux.
+
+The table gives, for each edge and domain, the latest arrival and the
+slowest transition, and the wait and margin at the pin of least margin.
+
+.. begin scan-enable (generated)
+
+Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
+commit 1f99d4b. Times are in ns after the tester's scan_en edge, with the
+16.000 ns input delay.
+
+==== ====== ====== ============ ================== ========== ============ ============ ============ ======
+edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
+==== ====== ====== ============ ================== ========== ============ ============ ============ ======
+fall core   10,382 28.915       1.409              36.689     7.774        20.700       12.642       PASS
+fall afe    469    22.385       0.511              37.592     15.208       18.368       15.966       PASS
+fall ring   109    25.874       0.330              41.945     16.070       19.544       21.143       PASS
+rise core   10,382 28.884       1.725              41.839     12.955       20.821       19.785       PASS
+rise afe    469    22.362       0.630              41.911     19.549       18.432       22.224       PASS
+rise ring   109    26.099       0.383              41.950     15.851       19.722       20.965       PASS
+==== ====== ====== ============ ================== ========== ============ ============ ============ ======
+
+The scan_en tree has 1,294 buffers and 632 inverters, at most 28 deep and with
+a fanout of at most 8, and ends at 10,962 pins. At the slow corner the fall
+reaches the core synchronizer at 19.841 ns and the AFE synchronizer at 20.485
+ns, so the first pulse can leave the core root from 35.257 ns and the AFE root
+from 36.999 ns. At the fast corner scan_en reaches a scan-enable pin 0.256 ns
+after the block pin at the earliest, and the last shift edge reaches every
+scan flop within 3.005 ns of the scan_clk pin (slow corner).
+
+.. end scan-enable
+
+The tester's waits are make variables, so a shorter wait can be tried
+(``make check-scan-enable SCAN_EN_SHIFT_WAIT_NS=25``). ``make check-cases``
+shows the check failing on that wait and on a ``scan_en`` tree made 20 ns
+slower at its root (``tests/cases/scan_en_late.sdc``), which fails the ring
+fall and every rise. The core and AFE falls still pass in that case, because
+the late tree delays the synchronizers as much as the flops.
+
+The earliest arrival matters for the last shift edge. The tester changes
+``scan_en`` only with ``scan_clk`` low, at least 20 ns after the last rising
+edge, which is far more than the last shift edge needs to reach every flop.
+
 Chains
 ------
 
 Chains 0 to 15 belong to the core, 16 and 17 to the AFE and 18 to the ring.
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Lengths are counted
-from ``build/layout/scan_chains.txt`` of the current layout, which lists every
-scan flop with its chain and position (position 0 follows ``scan_in``). The
-file is handed over as ``build/handoff/scan_chains.txt``.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The table is taken
+from ``build/layout/scan_chains.txt`` of the layout, which lists every scan
+flop with its chain and position (position 0 follows ``scan_in``). The file
+is handed over as ``build/handoff/scan_chains.txt``. Flop names are instance
+names of the final netlist.
 
-====== ======== ================ ============ ========== ================= ==================
-chain  domain   clock in shift   in capture   length     input             output
-====== ======== ================ ============ ========== ================= ==================
-0      core     scan_clk         core_clk     648        ``scan_in[0]``    ``scan_out[0]``
-1      core     scan_clk         core_clk     649        ``scan_in[1]``    ``scan_out[1]``
-2      core     scan_clk         core_clk     649        ``scan_in[2]``    ``scan_out[2]``
-3      core     scan_clk         core_clk     649        ``scan_in[3]``    ``scan_out[3]``
-4      core     scan_clk         core_clk     649        ``scan_in[4]``    ``scan_out[4]``
-5      core     scan_clk         core_clk     648        ``scan_in[5]``    ``scan_out[5]``
-6      core     scan_clk         core_clk     649        ``scan_in[6]``    ``scan_out[6]``
-7      core     scan_clk         core_clk     649        ``scan_in[7]``    ``scan_out[7]``
-8      core     scan_clk         core_clk     649        ``scan_in[8]``    ``scan_out[8]``
-9      core     scan_clk         core_clk     649        ``scan_in[9]``    ``scan_out[9]``
-10     core     scan_clk         core_clk     648        ``scan_in[10]``   ``scan_out[10]``
-11     core     scan_clk         core_clk     649        ``scan_in[11]``   ``scan_out[11]``
-12     core     scan_clk         core_clk     649        ``scan_in[12]``   ``scan_out[12]``
-13     core     scan_clk         core_clk     649        ``scan_in[13]``   ``scan_out[13]``
-14     core     scan_clk         core_clk     649        ``scan_in[14]``   ``scan_out[14]``
-15     core     scan_clk         core_clk     649        ``scan_in[15]``   ``scan_out[15]``
-16     afe      scan_clk         afe_clk      234        ``scan_in[16]``   ``scan_out[16]``
-17     afe      scan_clk         afe_clk      234        ``scan_in[17]``   ``scan_out[17]``
-18     ring     scan_clk         scan_clk     109        ``scan_in[18]``   ``scan_out[18]``
-====== ======== ================ ============ ========== ================= ==================
+.. begin chains (generated)
 
-That makes 10,958 scan flops, and a full load or unload takes 649 shift
-cycles (26 us at 40 ns). The finish stage traces every chain back from its
-scan output through the netlist and stops if the order differs from
-``scan_chains.txt``.
+Made by ``make test-doc`` from the scan chain listing of the layout of commit
+1f99d4b.
+
+===== ====== ====== =============== ================ =============================================== ===============================================
+chain domain length input           output           first flop (after the input)                    last flop (drives the output)
+===== ====== ====== =============== ================ =============================================== ===============================================
+0     core   648    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[0].u_lane.ref_q[2]$_DFF_P_``   ``u_mixer.g_lane[0].u_lane.ref_q[7]$_DFF_P_``
+1     core   649    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[0].u_lane.acc_q[6]$_DFF_P_``   ``u_mixer.g_lane[0].u_lane.sum_i[9]$_DFF_P_``
+2     core   649    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[0].u_lane.carry_i[8]$_DFF_P_`` ``u_mixer.buf_edge[0][0]$_DFF_P_``
+3     core   649    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.hold_i[9]$_DFFE_PP_``                 ``u_mixer.buf_edge[0][9]$_DFF_P_``
+4     core   649    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge[0][10]$_DFF_P_``             ``u_mixer.buf_edge[0][15]$_DFF_P_``
+5     core   648    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[2].u_lane.carry_i[4]$_DFF_P_`` ``u_mixer.buf_edge[0][16]$_DFF_P_``
+6     core   649    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge[0][18]$_DFF_P_``             ``u_mixer.buf_edge[0][21]$_DFF_P_``
+7     core   649    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.hold_i[116]$_DFFE_PP_``               ``u_mixer.g_lane[5].u_lane.acc_i[8]$_DFF_P_``
+8     core   649    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.buf_edge[1][0]$_DFF_P_``              ``u_mixer.buf_edge[1][1]$_DFF_P_``
+9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge[1][5]$_DFF_P_``              ``u_mixer.buf_edge[1][9]$_DFF_P_``
+10    core   648    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][13]$_DFF_P_``             ``u_mixer.buf_rd_addr[5]$_DFF_P_``
+11    core   649    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][16]$_DFF_P_``             ``u_mixer.buf_edge[1][23]$_DFF_P_``
+12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.hold_i[178]$_DFFE_PP_``               ``u_mixer.g_lane[6].u_lane.carry_i[7]$_DFF_P_``
+13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_refgen.u_sincos.z[11][15]$_DFF_P_``         ``u_refgen.u_sincos.z[10][14]$_DFF_P_``
+14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_refgen.u_sincos.z[9][13]$_DFF_P_``          ``u_refgen.u_sincos.z[8][16]$_DFF_P_``
+15    core   649    ``scan_in[15]`` ``scan_out[15]`` ``u_refgen.u_sincos.y[8][12]$_DFF_P_``          ``u_refgen.u_sincos.x[8][1]$_DFF_P_``
+16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.even_sample[10][0]$_DFFE_PP_``      ``u_capture.even_sample[22][7]$_DFFE_PP_``
+17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.in_data[4]$_DFF_P_``                ``u_capture.u_side_sync.q[3]$_DFF_PP0_``
+18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.addr[4]$_DFFE_PP_``                    ``u_ring.answer_data[2]$_DFFE_PP_``
+===== ====== ====== =============== ================ =============================================== ===============================================
+
+The chains hold 10,958 scan flops. The longest has 649, so a full load or
+unload takes 649 shift cycles (25.96 us at 40 ns).
+
+.. end chains
+
+The finish stage traces every chain back from its scan output through the
+netlist and stops if the order differs from ``scan_chains.txt``.
 
 Benches
 -------
@@ -141,24 +261,61 @@ Benches
 bench                               make target          what it checks
 =================================== ==================== ================================================
 ``tests/scan/scan_tb.sv``           ``make sim-scan``    random bits through all 19 chains of the final
-                                                         netlist, each arriving after its chain's length
+                                                         netlist in shift, each arriving after its
+                                                         chain's length, over 256 cycles after the
+                                                         longest chain has filled
 ``tests/capture/capture_tb.sv``     ``make sim-capture`` on the synthesized and final netlists, 8
-                                                         patterns with alternating selects: exactly two
-                                                         pulses on the selected root and none on the
-                                                         other, spaced by the functional period, and no
-                                                         short pulse at either root
+                                                         patterns with alternating selects and a new
+                                                         phase of the ``scan_en`` fall each time:
+                                                         exactly two pulses on the selected root and
+                                                         none on the other, spaced by the functional
+                                                         period, no short pulse at either root, and the
+                                                         delay from the fall to the first pulse
 =================================== ==================== ================================================
 
 Before the scan bench runs, ``tests/scan/chain_lengths.py`` checks the chain
 listing against the netlist and against the domains above, and writes the
-lengths that the bench expects. ``make sim-cases`` shows that both benches
-fail on netlists with a known fault (a swapped or cut chain, a third pulse,
-a pulse on the wrong select, a short pulse). Results of the current layout are
-in the README.
+lengths that the bench expects. The capture bench holds ``scan_en`` low for
+160 ns and starts shifting 40 ns after the rise, as the sequence above asks.
+Its pulse count includes the shift pulses at both roots. ``make sim-cases``
+shows that both benches fail on netlists with a known fault (a swapped or cut
+chain, a third pulse, a pulse on the wrong select, a short pulse).
+
+.. begin benches (generated)
+
+Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
+the final netlist of the layout of commit 1f99d4b:
+
+::
+
+   SCAN PASS: 19 chains, 10958 flops, 905 shift cycles
+   CAPTURE afe root: first pulse 22.329 to 23.332 ns after scan_en fell (2.68 to 2.80 periods)
+   CAPTURE core root: first pulse 18.006 to 23.094 ns after scan_en fell (2.30 to 2.96 periods)
+   CAPTURE PASS: 8 patterns, 62 core and 62 afe root pulses measured
+
+.. end benches
+
+The benches run without timing, so the first pulse comes on the third rising
+edge after the fall, as step 3 gives.
+
+Renewing the figures
+--------------------
+
+The chain table, the scan enable figures and the bench results above are
+written by ``make test-doc`` (``scripts/test_doc.py``), which runs
+``make check-scan-enable``, ``make sim-scan`` and the final-netlist capture
+bench first. On a new layout we run it with the commit that the layout was
+built from, for example ``make test-doc LAYOUT_COMMIT=1f99d4b``, and commit
+the document.
 
 Not covered
 -----------
 
-No ATPG patterns have been generated, so fault coverage is unknown. The
-benches run without timing, so the shift and capture timing rests on the
-static timing of the shift and capture modes.
+- No ATPG patterns have been generated, so fault coverage is unknown.
+- The benches run without timing, so the shift and capture timing rests on
+  the static timing of the shift and capture modes and on the scan enable
+  check.
+- No bench pulses ``scan_clk`` in capture, so the ring capture of step 4 and
+  the functional data through the scan muxes are not simulated.
+- The scan enable check takes the scan ports' 40% budget for ``scan_en``. A
+  tester that needs more must lengthen its waits by as much.

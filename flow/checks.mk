@@ -10,7 +10,7 @@ FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
 CLOCK_MODES ?= func shift capture
 CLOCK_CORNERS ?= slow fast
 
-.PHONY: check-floorplan check-gds check-clocks check-scan-enable check-cases
+.PHONY: check-floorplan check-gds check-clocks check-scan-enable check-cases test-doc
 
 check-floorplan: $(FLOORPLAN_DEF)
 	mkdir -p $(CHECK_DIR)
@@ -95,3 +95,13 @@ check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	    CHECK_EXTRA_SDC=tests/cases/scan_en_late.sdc $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_late.log 2>&1
 	grep -E '^slow +fall +ring .* FAIL$$' $(CASE_DIR)/scan_enable_late.log
 	@echo "check cases: every bad input failed"
+
+# TEST DOCUMENT
+# The chain table, scan enable figures and bench results of doc/test.rst, renewed on the current layout.
+# LAYOUT_COMMIT names the commit that the layout was built from.
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+test-doc: check-scan-enable sim-scan sim-capture-final
+	python3 scripts/test_doc.py doc/test.rst --chains $(SCAN_CHAINS) \
+	    --scan-enable $(CHECK_DIR)/scan_enable_slow.rpt $(CHECK_DIR)/scan_enable_fast.rpt \
+	    --benches $(SIMS_DIR)/scan/sim.log $(SIMS_DIR)/capture_final/sim.log --layout-commit $(LAYOUT_COMMIT)

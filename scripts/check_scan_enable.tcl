@@ -81,10 +81,6 @@ if {[dict size $scan_enable_pins] == 0} {
 # SCAN_EN TREE
 # Followed from the port through buffers and inverters, which the Liberty functions name. Antenna
 # diodes have no output and are passed over. Every other input on the tree is a sink.
-proc plain_name {inst} {
-  return [string map {\\ ""} [$inst getName]]
-}
-
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

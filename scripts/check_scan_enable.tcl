@@ -289,6 +289,9 @@ foreach domain {core afe} {
   if {![dict exists $earliest_edge $domain]} {
     error "scan_en reaches no synchronizer of u_occ_$domain"
   }
+  if {[lsearch -index 0 [dict values $mux_selects] $domain] < 0} {
+    error "scan_en reaches no shift mux of u_occ_$domain"
+  }
 }
 
 set periods [dict create \

@@ -45,7 +45,9 @@ check-clocks: $(FINAL_DEF)
 SCAN_EN_CORNERS ?= slow fast
 SCAN_EN_CAPTURE_WAIT_NS ?= 40.0
 SCAN_EN_SHIFT_WAIT_NS ?= 40.0
-SCAN_EN_ENV = $(CHECK_ENV) SCAN_EN_CAPTURE_WAIT_NS=$(SCAN_EN_CAPTURE_WAIT_NS) SCAN_EN_SHIFT_WAIT_NS=$(SCAN_EN_SHIFT_WAIT_NS)
+SCAN_EN_LOW_NS ?= 160.0
+SCAN_EN_ENV = $(CHECK_ENV) SCAN_EN_CAPTURE_WAIT_NS=$(SCAN_EN_CAPTURE_WAIT_NS) SCAN_EN_SHIFT_WAIT_NS=$(SCAN_EN_SHIFT_WAIT_NS) \
+              SCAN_EN_LOW_NS=$(SCAN_EN_LOW_NS)
 
 check-scan-enable: $(FINAL_DEF)
 	mkdir -p $(CHECK_DIR)
@@ -62,7 +64,7 @@ check-scan-enable: $(FINAL_DEF)
 # BAD INPUTS
 # Every check must fail on a layout or GDS spoiled in one respect, with the line of the target spoiled.
 # The clock check must pass with loose targets and fail with one target tightened or a slew limit set. The
-# scan enable check must fail with a short tester wait and with a slow scan_en tree.
+# scan enable check must fail with a short tester wait, a short capture and a slow scan_en tree.
 CASE_DIR := $(CHECK_DIR)/cases
 
 check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
@@ -94,6 +96,9 @@ check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_slow.spef CHECK_CORNER=slow \
 	    CHECK_EXTRA_SDC=tests/cases/scan_en_late.sdc $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_late.log 2>&1
 	grep -E '^slow +fall +ring .* FAIL$$' $(CASE_DIR)/scan_enable_late.log
+	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_slow.spef CHECK_CORNER=slow \
+	    SCAN_EN_LOW_NS=30 $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_low.log 2>&1
+	grep -E '^slow +low time afe: .* FAIL$$' $(CASE_DIR)/scan_enable_low.log
 	@echo "check cases: every bad input failed"
 
 # TEST DOCUMENT

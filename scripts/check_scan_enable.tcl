@@ -15,6 +15,7 @@ proc say {line} {
 # From the tester's scan_en edge to the next scan_clk rising edge at the scan_clk pin
 set capture_wait $::env(SCAN_EN_CAPTURE_WAIT_NS)
 set shift_wait $::env(SCAN_EN_SHIFT_WAIT_NS)
+set low_time $::env(SCAN_EN_LOW_NS)
 
 # LIBRARIES
 switch -- $corner {
@@ -215,18 +216,25 @@ dict for {name entry} $scan_pins {
 }
 
 set sync_latency {}
+set sync_latency_early {}
 dict for {name entry} $sync_inputs {
   lassign $entry domain clock_pin
   set latency [get_property $clock_pin arrival_max_rise]
   if {![dict exists $sync_latency $domain] || $latency > [dict get $sync_latency $domain]} {
     dict set sync_latency $domain $latency
   }
+  set latency [get_property $clock_pin arrival_min_rise]
+  if {![dict exists $sync_latency_early $domain] || $latency < [dict get $sync_latency_early $domain]} {
+    dict set sync_latency_early $domain $latency
+  }
 }
 
 set gated_latency {}
+set gated_fall {}
 dict for {name entry} $mux_selects {
   lassign $entry domain inst
   dict set gated_latency $name [get_property [get_pins [get_full_name $inst]/A0] arrival_min_rise]
+  dict set gated_fall $name [get_property [get_pins [get_full_name $inst]/A0] arrival_max_fall]
 }
 
 # SHIFT CLOCK
@@ -307,10 +315,9 @@ proc pulse_time {domain} {
 set rows {}
 proc record {event domain name required} {
   global rows
-  set edge [expr {$event eq "fall" ? "fall" : "rise"}]
-  set latest [arrival $name arrival_max $edge]
-  set earliest [arrival $name arrival_min $edge]
-  set slew [arrival $name slew_max $edge]
+  set latest [arrival $name arrival_max $event]
+  set earliest [arrival $name arrival_min $event]
+  set slew [arrival $name slew_max $event]
   set margin [expr {$required - $latest}]
   set key [list $event $domain]
   if {![dict exists $rows $key]} {
@@ -331,6 +338,12 @@ dict for {name entry} $scan_pins {
   set shift_edge [dict get $shift_latency $name]
   set fall_allowance [expr {$scan_period + $shift_edge - [arrival $name required_max fall]}]
   set rise_allowance [expr {$scan_period + $shift_edge - [arrival $name required_max rise]}]
+  # A pin without a setup check would give an endless required time and pass unseen
+  foreach allowance [list $fall_allowance $rise_allowance] {
+    if {!($allowance > 0.0 && $allowance < $scan_period)} {
+      error "no setup check of scan_en at $name"
+    }
+  }
   if {$domain eq "ring"} {
     set fall_required [expr {$capture_wait + [dict get $capture_latency $name] - $fall_allowance}]
   } else {
@@ -345,6 +358,29 @@ dict for {name entry} $mux_selects {
   set domain [lindex $entry 0]
   record fall $domain $name [expr {[pulse_time $domain] + [dict get $gated_latency $name]}]
   record rise $domain $name [expr {$shift_wait + [dict get $shift_latency $name]}]
+}
+
+# LOW TIME
+# At the latest the fall just misses a synchronizer edge, and the second pulse comes one period after
+# the first. Its falling edge at the shift mux is timed as a clock arrival, half a period included.
+# The rise must reach the shift mux after that edge.
+set low_rows {}
+dict for {name entry} $mux_selects {
+  set domain [lindex $entry 0]
+  set period [dict get $periods $domain]
+  set latest_sync 0.0
+  dict for {sync_name sync_entry} $sync_inputs {
+    if {[lindex $sync_entry 0] eq $domain} {
+      set latest_sync [expr {max($latest_sync, [arrival $sync_name arrival_max fall])}]
+    }
+  }
+  set pulses_end [expr {$latest_sync - [dict get $sync_latency_early $domain] \
+    + ([dict get $sync_stages $domain] + 2) * $period + [dict get $gated_fall $name]}]
+  set rise_arrival [expr {$low_time + [arrival $name arrival_min rise]}]
+  set margin [expr {$rise_arrival - $pulses_end}]
+  if {![dict exists $low_rows $domain] || $margin < [lindex [dict get $low_rows $domain] 2]} {
+    dict set low_rows $domain [list $pulses_end $rise_arrival $margin]
+  }
 }
 
 # REPORT
@@ -363,8 +399,8 @@ foreach domain {core afe} {
     $domain [dict get $sync_stages $domain] [dict get $periods $domain] \
     [expr {[dict get $earliest_edge $domain] + [dict get $sync_latency $domain]}] [pulse_time $domain]]
 }
-say [format "tester: %.3f ns from the fall to the ring capture edge, %.3f ns from the rise to the first shift edge" \
-  $capture_wait $shift_wait]
+say [format "tester: %.3f ns from the fall to the ring capture edge, %.3f ns from the rise to the first shift edge, %.3f ns low" \
+  $capture_wait $shift_wait $low_time]
 say [format "%-6s %-6s %-5s %6s %9s %9s %7s %9s %9s  %-50s %s" \
   corner event domain pins earliest latest slew wait margin "pin of least margin" result]
 foreach event {fall rise} {
@@ -397,6 +433,15 @@ dict for {name entry} $scan_pins {
 }
 say [format "%-6s earliest scan-enable arrival %.3f ns after the block pin, last shift edge at a scan flop %.3f ns after the scan_clk pin" \
   $corner $earliest_from_pin $last_shift_edge]
+foreach domain {core afe} {
+  lassign [dict get $low_rows $domain] pulses_end rise_arrival margin
+  set passed [expr {$margin >= 0.0}]
+  if {!$passed} {
+    incr failures
+  }
+  say [format "%-6s low time %s: second pulse over at the shift mux by %.3f ns, rise there from %.3f ns, margin %.3f  %s" \
+    $corner $domain $pulses_end $rise_arrival $margin [expr {$passed ? "PASS" : "FAIL"}]]
+}
 if {[llength $strangers]} {
   incr failures
   say [format "%-6s %d tree sinks are neither scan-enable pins nor controller inputs, such as %s  FAIL" $corner \

@@ -128,10 +128,9 @@ A pattern runs as follows. Times count from the tester's ``scan_en`` edge.
 the gated clock at that moment. Both clocks are then low at its inputs.
 
 The 160 ns of step 5 is what the capture bench holds. The second pulse ends
-at most 4.5 periods after the fall reaches a synchronizer. On the layout of
-commit 1f99d4b at the slow corner (``make check-scan-enable``) the fall
-reaches the AFE synchronizer about 21 ns after the tester's edge, so the
-pulses are over by about 60 ns, well before a rise can reach a shift mux.
+at most 4.5 periods after the fall reaches a synchronizer, and the scan
+enable check below shows that it has passed the shift mux before the rise
+arrives there.
 
 Paths between the core and AFE domains are not timed in capture, because only
 one of them is pulsed. Paths between the ring and core domains keep their
@@ -165,6 +164,10 @@ arrived:
 - The rise in every domain. The tester's 40 ns to the first shift edge, plus
   the flop's ``scan_clk`` latency in shift, less setup and uncertainty, and
   at the shift-mux select the ``scan_clk`` arrival at the mux.
+- The low time. At the latest the fall just misses a synchronizer edge and
+  is taken one period later, and the second pulse ends 3.5 periods after the
+  edge that takes it. That falling edge must have passed the shift mux before
+  the rise, 160 ns after the fall, reaches the mux select.
 
 The table gives, for each edge and domain, the latest arrival and the
 slowest transition, and the wait and margin at the pin of least margin.
@@ -194,13 +197,18 @@ from 36.999 ns. At the fast corner scan_en reaches a scan-enable pin 0.256 ns
 after the block pin at the earliest, and the last shift edge reaches every
 scan flop within 3.005 ns of the scan_clk pin (slow corner).
 
+With scan_en low for 160 ns, the second pulse has passed the core shift mux by
+55.753 ns and the AFE one by 58.880 ns at the latest, and the rise leaves
+margins of 123.208 and 121.540 ns there (slow corner, PASS and PASS).
+
 .. end scan-enable
 
 The tester's waits are make variables, so a shorter wait can be tried
 (``make check-scan-enable SCAN_EN_SHIFT_WAIT_NS=25``). ``make check-cases``
-shows the check failing on that wait and on a ``scan_en`` tree made 20 ns
-slower at its root (``tests/cases/scan_en_late.sdc``), which fails the ring
-fall and every rise. The core and AFE falls still pass in that case, because
+shows the check failing on that wait, on a 30 ns low time
+(``SCAN_EN_LOW_NS=30``) and on a ``scan_en`` tree made 20 ns slower at its
+root (``tests/cases/scan_en_late.sdc``), which fails the ring fall and every
+rise. The core and AFE falls still pass in that case, because
 the late tree delays the synchronizers as much as the flops.
 
 The earliest arrival matters for the last shift edge. The tester changes

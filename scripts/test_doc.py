@@ -58,15 +58,17 @@ CONTROLLER = re.compile(r"^(core|afe) controller: (\d+) synchronizer stages at (
                         r"synchronizer at ([\d.]+) ns, first pulse edge at the root from ([\d.]+) ns$")
 EARLIEST = re.compile(r"^(slow|fast) +earliest scan-enable arrival ([\d.]+) ns after the block pin, last shift edge "
                       r"at a scan flop ([\d.]+) ns after the scan_clk pin$")
+LOW = re.compile(r"^(slow|fast) +low time (core|afe): second pulse over at the shift mux by ([\d.]+) ns, rise there "
+                 r"from ([\d.]+) ns, margin (-?[\d.]+) +(PASS|FAIL)$")
 HEAD = re.compile(r"^scan_en: (slow|fast) corner, \S+, input delay ([\d.]+) ns")
-TESTER = re.compile(r"^tester: ")
+TESTER = re.compile(r"^tester: .*, ([\d.]+) ns low$")
 COLUMNS = re.compile(r"^corner +event +domain ")
 
 
 def read_scan_enable(path):
     if not Path(path).is_file():
         fail(f"no report {path}; run make check-scan-enable")
-    found = {"rows": {}, "controllers": {}}
+    found = {"rows": {}, "controllers": {}, "low": {}}
     for line in Path(path).read_text().splitlines():
         if match := ROW.match(line):
             found["rows"][(match[2], match[3])] = match.groups()
@@ -76,17 +78,22 @@ def read_scan_enable(path):
             found["controllers"][match[1]] = match.groups()
         elif match := EARLIEST.match(line):
             found["earliest"] = match.groups()
+        elif match := LOW.match(line):
+            found["low"][match[2]] = match.groups()
         elif match := HEAD.match(line):
             found["input_delay"] = match[2]
-        elif TESTER.match(line) or COLUMNS.match(line):
+        elif match := TESTER.match(line):
+            found["low_time"] = match[1]
+        elif COLUMNS.match(line):
             pass
         else:
             fail(f"{path}: cannot read '{line}'")
-    for key in ("tree", "earliest", "input_delay"):
+    for key in ("tree", "earliest", "input_delay", "low_time"):
         if key not in found:
             fail(f"{path}: no {key} line")
-    if len(found["rows"]) != 6 or len(found["controllers"]) != 2:
-        fail(f"{path}: {len(found['rows'])} of 6 rows and {len(found['controllers'])} of 2 controllers")
+    if len(found["rows"]) != 6 or len(found["controllers"]) != 2 or len(found["low"]) != 2:
+        fail(f"{path}: {len(found['rows'])} of 6 rows, {len(found['controllers'])} of 2 controllers and "
+             f"{len(found['low'])} of 2 low times")
     return found
 
 
@@ -114,6 +121,12 @@ def scan_enable_block(slow_path, fast_path, commit):
               f"corner scan_en reaches a scan-enable pin {fast['earliest'][1]} ns after the block pin at the "
               f"earliest, and the last shift edge reaches every scan flop within {slow['earliest'][2]} ns of the "
               f"scan_clk pin (slow corner).")
+    core_low = slow["low"]["core"]
+    afe_low = slow["low"]["afe"]
+    lines += [""] + prose(f"With scan_en low for {float(slow['low_time']):.0f} ns, the second pulse has passed the "
+                          f"core shift mux by {core_low[2]} ns and the AFE one by {afe_low[2]} ns at the latest, and "
+                          f"the rise leaves margins of {core_low[4]} and {afe_low[4]} ns there (slow corner, "
+                          f"{core_low[5]} and {afe_low[5]}).")
     return lines
 
 

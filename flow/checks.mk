@@ -10,7 +10,7 @@ FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
 CLOCK_MODES ?= func shift capture
 CLOCK_CORNERS ?= slow fast
 
-.PHONY: check-floorplan check-gds check-clocks check-cases
+.PHONY: check-floorplan check-gds check-clocks check-cases check-sram-pins check-sram-pins-cases
 
 check-floorplan: $(FLOORPLAN_DEF)
 	mkdir -p $(CHECK_DIR)
@@ -38,6 +38,33 @@ check-clocks: $(FINAL_DEF)
 	done; \
 	cat $(CHECK_DIR)/clocks_*.rpt >$(CHECK_DIR)/clocks.rpt; \
 	exit $$failed
+
+# MEMORY PIN RESETS
+# No register within two stages of a u_coef or u_store pin may reset or set asynchronously. The routed
+# netlist is checked once the layout has written it, and the synthesized one before that.
+SRAM_PIN_NETLIST ?= $(if $(wildcard $(BUILD)/layout/final.v),$(BUILD)/layout/final.v,$(BUILD)/synth/$(TOP).v)
+SRAM_PIN_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_PIN_CHECK = python3 scripts/check_sram_pins.py $(addprefix --liberty ,$(SRAM_PIN_LIBS))
+SRAM_PIN_CASE_DIR := $(CHECK_DIR)/sram_pin_cases
+
+check-sram-pins:
+	mkdir -p $(CHECK_DIR)
+	$(SRAM_PIN_CHECK) $(SRAM_PIN_NETLIST) --top $(TOP) --wrapper u_coef --wrapper u_store 2>&1 \
+	    | tee $(CHECK_DIR)/sram_pins.log
+
+# Each case must end with its exit status and print its line
+check-sram-pins-cases:
+	rm -rf $(SRAM_PIN_CASE_DIR)
+	python3 tests/cases/sram_pin_cases.py $(SRAM_PIN_CASE_DIR)
+	@while IFS=$$'\t' read -r name expected line; do \
+	  status=0; \
+	  $(SRAM_PIN_CHECK) $(SRAM_PIN_CASE_DIR)/$$name.v --top sram_pin_case --wrapper u_store \
+	      >$(SRAM_PIN_CASE_DIR)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -ne $$expected ]; then echo "$$name: exit $$status, expected $$expected"; exit 1; fi; \
+	  grep -F -- "$$line" $(SRAM_PIN_CASE_DIR)/$$name.log || { echo "$$name: no line '$$line'"; exit 1; }; \
+	done <$(SRAM_PIN_CASE_DIR)/cases.txt
+	@echo "memory pin cases: each ended as expected"
 
 # BAD INPUTS
 # Every check must fail on a layout or GDS spoiled in one respect, with the line of the target spoiled.

@@ -37,6 +37,8 @@ step early signoff run signoff/dinard_mps.toml --early build/layout/place.def --
 step floorplan make check-floorplan
 step route_gate python3 scripts/ci_gate.py build/layout
 step equivalence make equivalence
+step sram_pins make check-sram-pins
+step sram_pin_cases make check-sram-pins-cases
 
 # OWN SIMULATIONS ON THE FINAL NETLIST
 step scan_shift make sim-scan

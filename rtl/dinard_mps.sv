@@ -96,6 +96,18 @@ module dinard_mps #(
     .rst_out_n (core_rst_sync_n)
   );
 
+  // The memory ports and the registers that feed them reset synchronously
+  // from this level, so that an asynchronous core reset never moves a
+  // u_coef or u_store pin between clock edges
+  logic core_pin_rst_n;
+
+  mps_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_pin_rst (
+    .clk       (core_gclk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_pin_rst_n)
+  );
+
   mps_reset_sync u_afe_rst (
     .clk       (afe_gclk),
     .rst_in_n  (afe_rst_n),
@@ -284,6 +296,7 @@ module dinard_mps #(
   mps_estimator #(.N_PENS(N_PENS)) u_estimator (
     .clk          (core_gclk),
     .rst_n        (core_rst_sync_n),
+    .pin_rst_n    (core_pin_rst_n),
     .hold_valid   (hold_valid),
     .hold_channel (hold_channel),
     .hold_sub     (hold_sub),
@@ -314,6 +327,7 @@ module dinard_mps #(
   mps_tracker #(.N_PENS(N_PENS)) u_tracker (
     .clk            (core_gclk),
     .rst_n          (core_rst_sync_n),
+    .pin_rst_n      (core_pin_rst_n),
     .track          (ctrl_track),
     .pen_enable     (ctrl_pen_enable),
     .threshold      (ctrl_threshold),
@@ -368,6 +382,7 @@ module dinard_mps #(
   mps_regfile #(.N_PENS(N_PENS)) u_regfile (
     .clk            (core_gclk),
     .rst_n          (core_rst_sync_n),
+    .pin_rst_n      (core_pin_rst_n),
     .ring_req       (ring_req),
     .ring_we        (ring_we),
     .ring_addr      (ring_addr),

@@ -4,6 +4,7 @@ module mps_estimator #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 pin_rst_n,    // synchronous, feeds the u_store port
   input  logic                 hold_valid,
   input  logic [4:0]           hold_channel,
   input  logic [1:0]           hold_sub,
@@ -318,8 +319,8 @@ module mps_estimator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
       wr_valid <= 1'b0;
     end else begin
       wr_valid <= next_valid;

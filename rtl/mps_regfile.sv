@@ -3,9 +3,8 @@ module mps_regfile #(
   parameter int N_PENS = 8
 ) (
   input  logic                 clk,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                 rst_n,
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic                 pin_rst_n,    // synchronous, for the memory ports
   input  logic                 ring_req,
   input  logic                 ring_we,
   input  logic [15:0]          ring_addr,
@@ -63,20 +62,12 @@ module mps_regfile #(
     .q     ({winerr_seen, drop_seen, ring_req_seen})
   );
 
-  // The memory pins and their sequencer enter reset on a level synchronized
-  // to clk, so an asynchronous reset never moves the u_coef pins inside the
-  // macro's setup and hold window. They leave it with rst_n, whose release
-  // is already synchronous.
-  logic reset_meta;
-  logic reset_seen;
+  // The memory pins and their sequencer reset on a level that is
+  // synchronized to clk on both edges, so an asynchronous reset never moves
+  // a u_coef or u_store pin inside the macro's setup and hold window
   logic pin_reset;
 
-  always_ff @(posedge clk) begin
-    reset_meta <= !rst_n;
-    reset_seen <= reset_meta;
-  end
-
-  assign pin_reset = reset_seen && !rst_n;
+  assign pin_reset = !pin_rst_n;
 
   // ADDRESS DECODE
   logic is_id;

@@ -4,6 +4,7 @@ module mps_tracker #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 pin_rst_n,    // synchronous, feeds the u_coef port
 
   // CONTROL LEVELS
   input  logic                 track,
@@ -436,19 +437,31 @@ module mps_tracker #(
   assign engine_rvalid = coef_rvalid && !coef_gain;
   assign gain_in_flight = gain_wanted || (coef_gain && (coef_req || read_in_flight));
 
+  // The request feeds the u_coef pin registers and resets synchronously.
+  // The address is read only with the request and has no reset.
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      coef_req <= 1'b0;
+    end else if (gain_load || engine_load) begin
+      coef_req <= 1'b1;
+    end else if (coef_grant) begin
+      coef_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gain_load || engine_load) begin
+      coef_addr <= gain_load ? 8'(gain_row) : engine_row;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_req <= 1'b0;
-      coef_addr <= '0;
       coef_gain <= 1'b0;
       read_in_flight <= 1'b0;
     end else begin
       if (gain_load || engine_load) begin
-        coef_req <= 1'b1;
-        coef_addr <= gain_load ? 8'(gain_row) : engine_row;
         coef_gain <= gain_load;
-      end else if (coef_grant) begin
-        coef_req <= 1'b0;
       end
       if (coef_req && coef_grant) begin
         read_in_flight <= 1'b1;

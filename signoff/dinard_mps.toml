@@ -85,6 +85,13 @@ to = ["u_core_rst.meta", "u_core_rst.sync"]
 reason = "asynchronous reset port into its reset synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_pin_rst.meta"]
+reason = "core reset port into the two-flop synchronizer of the memory-port reset level, which has no asynchronous reset and so moves only on core_clk edges"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["afe_rst_n"]

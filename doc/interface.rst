@@ -58,7 +58,9 @@ In the functional mode ``test_mode``, ``scan_en``, ``test_occ_core`` and
 port is low, the logic behind it accepts nothing: samples during
 ``afe_rst_n`` low are ignored, ``freq_valid`` and ``report_valid`` are 0
 during ``core_rst_n`` low, and ring frames pass through unanswered during
-``ring_rst_n`` low (``ring_out_frame`` is 0).
+``ring_rst_n`` low (``ring_out_frame`` is 0). ``core_clk`` must run while
+``core_rst_n`` is low, because the logic at the u_coef and u_store ports
+resets synchronously (specification, "Memory-port resets").
 
 AFE window
 ----------

@@ -310,7 +310,8 @@ scan_clk   40 ns      tester          both OCCs, ring mux   none stated
 
 Each domain has its own active-low reset port, asserted asynchronously and
 released through mps_reset_sync. In ``test_mode`` the synchronizer is bypassed
-and the raw port resets the domain.
+and the raw port resets the domain. The logic at the u_coef and u_store ports
+is the one exception, described under Memory-port resets.
 
 =========== ================================================================
 reset       what a reset of this domain alone does
@@ -334,7 +335,10 @@ ring_rst_n  The ring node goes idle and the frame in flight is dropped.
 Every reset port must stay low for at least 160 ns (four ``ring_clk``
 periods). That covers the two ring cycles that the core's in-reset level needs
 to cross to the ring node, and the three core cycles that the reset
-synchronizer and the request synchronizer need.
+synchronizer and the request synchronizer need. The memory-port reset level
+runs beside these and takes effect within four core edges (31.25 ns) of the
+port falling, so 160 ns covers it as well. Both assume that ``core_clk`` runs
+during the reset.
 
 ========= =========== ========= ==========================================================
 mode      test_mode   scan_en   clocks timed
@@ -351,6 +355,76 @@ set, then stays closed until ``scan_en`` rises. The tester sets one select per
 pattern, so core_clk and afe_clk are not timed against each other in capture.
 The OCC's own flops are not scanned. Chains never mix domains: 16 core chains,
 2 afe chains and 1 ring chain.
+
+Memory-port resets
+------------------
+
+u_coef and u_store keep their contents through a core reset, and a pin that
+moves inside the macro's setup and hold window can disturb a stored row. No
+register within two stages of their address, data, enable and write-mask pins
+may therefore have an asynchronous reset or set:
+
+* a pin register drives such a pin, directly or through logic,
+* a source register feeds the data, enable or reset input of a pin register.
+  A change inside the pin register's setup and hold window could leave it
+  metastable at the pin.
+
+These registers reset synchronously from ``core_pin_rst_n`` or have no reset.
+That level comes from a second mps_reset_sync on ``core_clk``
+(``u_core_pin_rst``), fed from ``core_rst_n``, whose two flops have no reset,
+so it asserts and releases on clock edges only. In ``test_mode`` the raw port
+bypasses it as it does the other synchronizers, so shifting never resets the
+domain. The memory-pin reset check (``make check-sram-pins``) holds the
+synthesized and the routed netlist to this rule.
+
+========== =============================================== ======== ===========
+unit       registers                                       stage    reset
+========== =============================================== ======== ===========
+regfile    ``store_en``, ``store_we``, ``coef_en``,        pin      synchronous
+           ``coef_we``
+regfile    ``store_addr``, ``store_din``, ``coef_addr``,   pin      none
+           ``coef_word``, ``coef_mask_high``,
+           ``coef_mask_low``
+regfile    access sequencer ``state``                      source   synchronous
+tracker    ``coef_req``                                    source   synchronous
+tracker    ``coef_addr``                                   source   none
+estimator  ``wr_valid``                                    source   synchronous
+estimator  ``wr_pen``, ``wr_channel``, ``wr_data``         source   none
+ring node  hold registers ``addr``, ``wdata``, ``we``      source   none
+top        ``u_core_pin_rst`` output flop                  source   none
+========== =============================================== ======== ===========
+
+``core_pin_rst_n`` asserts two or three core edges after ``core_rst_n`` falls,
+and the synchronous resets act at the next edge. Until then the memory-port
+logic can only finish what it had started, while the rest of the core is
+already in reset. The estimator's write valid falls at the first edge because
+its source is in reset, so at most the store word already registered is
+written. The tracker's request clears on its grant, so at most one extra read
+of u_coef is made. The access sequencer may complete a ring access that it had
+begun, which the ring node then reports as late (interface, "Register ring").
+The pin registers had the same lag before, through the register file's own
+two-flop synchronizer.
+
+At release the two core levels may leave reset one cycle apart. Nothing can
+start at the memory ports in those cycles, because a ring request first
+crosses its own two-flop synchronizer and the estimator and tracker stay idle
+until a burst. The order at the ports is unchanged: the estimator's write goes
+first at u_store, and the tracker's read goes first at u_coef.
+
+The reference tables and the sample buffers do not follow this rule. Their
+port registers keep the asynchronous core reset, so a core reset can disturb a
+row, but no row written before a core reset is read after it:
+
+* The tables are refilled whole. Bank 0 is filled right after the release and
+  bank 1 after the first burst's frequency words, before the mixer uses it. A
+  fill writes every pen of every row, and the mixer never starts on a bank
+  whose fill has not finished.
+* The core side of each buffer only reads. After a core reset every full side
+  is returned unread, and a side is read again only after capture has written
+  a whole new burst into it.
+
+Synchronous resets there would add gates in front of the mixer's and the
+reference generator's port registers and guard no data that is ever read.
 
 Size and pen count
 ------------------

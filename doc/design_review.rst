@@ -58,11 +58,15 @@ S1   high     Core held in reset over two bursts; burst 3   The side is tested o
 S2   medium   A frequency written over the ring during      A written pen is held until a burst has been  Run ``ring_collide``.
               mixing is overwritten or wrongly corrected by mixed with a bank filled after the write.
               the tracker's update.
-S3   medium   An asynchronous core reset changes the        The u_coef and u_store pin registers and      Not shown by RTL simulation; the RTL was read
-              address and enable pins of u_coef inside the  their arbiter reset synchronously, from a     for it. Still open: the tracker's request
-              macro's setup and hold window and can disturb reset level synchronized to core_clk.         registers clear asynchronously, so the pin
-              a stored row that only the ring reloads.                                                    registers' inputs can still change between
-                                                                                                          edges as the reset is asserted.
+S3   medium   An asynchronous core reset changes the        Every register within two stages of the       The memory-pin reset check (``make
+              address and enable pins of u_coef inside the  u_coef and u_store pins resets                check-sram-pins``) on the synthesized netlist
+              macro's setup and hold window and can disturb synchronously from a core reset level that    of the mended RTL: 86 pin and 103 source
+              a stored row that only the ring reloads.      is synchronized on both edges                 registers, none reset asynchronously. On the
+                                                            (u_core_pin_rst), or has no reset. The        frozen RTL it failed on the synthesized and
+                                                            tables and buffers keep their asynchronous    routed netlists with 11 source registers.
+                                                            reset, because no row written before a core   ``make check-sram-pins-cases`` fails it on
+                                                            reset is read after it.                       bad netlists. The routed netlist of the
+                                                                                                          mended RTL is not checked yet.
 S4   medium   A full report FIFO either stalls the tracker  The tracker never waits. A burst whose        Run ``report_drop``.
               past the 1,200-cycle bound or loses reports   reports do not fit is dropped whole and
               in a way that the host cannot tell.           counted in RPTDROP.

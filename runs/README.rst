@@ -22,6 +22,8 @@ first whole sign-off run              GDS, sign-off   +0.404   0       +0.076   
                                                                                                    (62.7%)
 second whole sign-off run (PASS)      GDS, sign-off   +0.404   0       +0.076   0          0       2.52 mm2    signoff_2.rst
                                                                                                    (62.7%)
+memory-port resets (review S3),       synthesis       +0.24    n/a     n/a      n/a        n/a     2.24 mm2    memory_port_reset.rst
+synthesis estimate
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
 ``signoff.csv`` holds the main figures of the second whole run, written by

@@ -82,5 +82,5 @@ ci:
 
 signoff: gds
 	signoff run signoff/$(TOP).toml -j 8
-	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable sims
+	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases sims
 include flow/handoff.mk

@@ -38,6 +38,8 @@ step floorplan make check-floorplan
 step route_gate python3 scripts/ci_gate.py build/layout
 step scan_enable make check-scan-enable
 step equivalence make equivalence
+step sram_pins make check-sram-pins
+step sram_pin_cases make check-sram-pins-cases
 
 # OWN SIMULATIONS ON THE FINAL NETLIST
 step scan_shift make sim-scan

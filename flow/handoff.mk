@@ -1,23 +1,33 @@
 # HAND-OFF VIEWS
 # Views of the finished layout for chip integration, written into $(HANDOFF_DIR). HANDOFF_SOURCE names the
-# folder of final.odb, final.gds, pin_order.txt and scan_chains.txt, so that a copy of a layout can be taken.
+# folder of final.odb, final.def, final.gds, pin_order.txt and scan_chains.txt, so that a copy of a layout
+# can be taken. Logs and the parts of the clock table stay in $(HANDOFF_WORK).
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_SOURCE ?= $(LAYOUT_DIR)
 HANDOFF_CPUS ?= 0-3
-HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := slow fast
+HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _pg.v _slow.spef _fast.spef _model.sdc)
-HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
-                 $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt \
-                 $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(SDC_FILES))
+HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _pg.v _slow.spef _fast.spef) \
+                        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_model.sdc)
+HANDOFF_MODELS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_DIR)/$(TOP)_$(run).lib)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .odb .def) \
+                  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt \
+                  $(HANDOFF_DIR)/integration.rst $(HANDOFF_DIR)/test.rst \
+                  $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(SDC_FILES))
+HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP)_clocks.txt $(HANDOFF_COPIES)
 
-.PHONY: handoff
+.PHONY: handoff check-handoff check-handoff-cases
 
 handoff: $(HANDOFF_VIEWS)
+	python3 scripts/model_arcs.py $(HANDOFF_MODELS) >$(HANDOFF_WORK)/model_arcs.txt
 	@ls -l $(HANDOFF_VIEWS)
 
 # COPIES
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_SOURCE)/final.gds
+$(HANDOFF_DIR)/$(TOP).%: $(HANDOFF_SOURCE)/final.%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -25,20 +35,88 @@ $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/%: $
 	mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_DIR)/%.rst: doc/%.rst
+	mkdir -p $(@D)
+	cp $< $@
+
 $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# ABSTRACT, NETLISTS AND PARASITICS
+# ABSTRACT, NETLISTS, PARASITICS AND MODEL CONSTRAINTS
 $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_SOURCE)/final.odb flow/handoff.tcl $(SDC_FILES)
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	start=$$(date +%s); $(HANDOFF_ENV) HANDOFF_STEP=layout taskset -c $(HANDOFF_CPUS) $(PNR) flow/handoff.tcl \
-	    2>&1 | tee $(HANDOFF_DIR)/layout.log; \
-	echo "hand-off layout took $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_DIR)/layout.log
+	    2>&1 | tee $(HANDOFF_WORK)/layout.log; \
+	echo "hand-off layout took $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_WORK)/layout.log
 
 # TIMING MODELS
-# One session for each corner
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_model.sdc flow/handoff.tcl
-	start=$$(date +%s); $(HANDOFF_ENV) HANDOFF_STEP=$* taskset -c $(HANDOFF_CPUS) $(PNR) flow/handoff.tcl \
-	    2>&1 | tee $(HANDOFF_DIR)/$*.log; \
-	echo "hand-off $* took $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_DIR)/$*.log
+# One session for each mode and corner, which also writes that part of the clock table
+define HANDOFF_MODEL_RULE
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib $(HANDOFF_WORK)/clocks_$(1)_$(2).txt &: $(HANDOFF_DIR)/$(TOP)_$(2).spef \
+    $(HANDOFF_DIR)/$(TOP)_$(1)_model.sdc flow/handoff.tcl
+	start=$$$$(date +%s); $$(HANDOFF_ENV) HANDOFF_STEP=$(1)_$(2) taskset -c $$(HANDOFF_CPUS) $$(PNR) flow/handoff.tcl \
+	    2>&1 | tee $$(HANDOFF_WORK)/$(1)_$(2).log; \
+	echo "hand-off $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $$(HANDOFF_WORK)/$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/$(TOP)_clocks.txt: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/clocks_$(run).txt)
+	printf '%-8s %-6s %-9s %6s %8s %8s %8s  %s\n' mode corner clock regs mean ref_early ref_late reference >$@
+	cat $^ >>$@
+
+# CHECKS OF THE VIEWS
+# The LEF against the pin order, then the block's own timing of the routed layout and a top that reads
+# the LEF and the models, one session for each view, mode and corner, compared by port group
+HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
+HANDOFF_CHECK_ENV = $(CHECK_ENV) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECK_DIR)
+HANDOFF_REASONS := scripts/handoff_reasons.txt
+
+check-handoff: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	start=$$(date +%s); failed=0; \
+	python3 scripts/check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SOURCE)/pin_order.txt \
+	    | tee $(HANDOFF_CHECK_DIR)/lef.log || failed=1; \
+	for run in $(HANDOFF_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  for view in block model; do \
+	    $(HANDOFF_CHECK_ENV) CHECK_VIEW=$$view CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	        CHECK_ODB=$(HANDOFF_SOURCE)/final.odb CHECK_SPEF=$(HANDOFF_SOURCE)/final_$$corner.spef \
+	        CHECK_REPORT=$(HANDOFF_CHECK_DIR)/$${view}_$$run.rpt taskset -c $(HANDOFF_CPUS) $(PNR) \
+	        scripts/check_handoff.tcl >$(HANDOFF_CHECK_DIR)/$${view}_$$run.log 2>&1 \
+	      || { echo "$$view $$run: the session failed"; tail -5 $(HANDOFF_CHECK_DIR)/$${view}_$$run.log; failed=1; }; \
+	  done; \
+	done; \
+	python3 scripts/compare_handoff.py --reasons $(HANDOFF_REASONS) --runs "$(HANDOFF_RUNS)" \
+	    --table $(HANDOFF_CHECK_DIR)/compare.rst $(HANDOFF_CHECK_DIR) || failed=1; \
+	echo "hand-off check took $$(( $$(date +%s) - start )) s"; \
+	exit $$failed
+
+# BAD INPUTS
+# The LEF check must fail on each spoiled copy of the LEF with the line of the rule spoiled, and the
+# comparison on a model whose report_ready setup arc is 0.2 ns longer
+HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)_cases
+
+check-handoff-cases: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_CASE_DIR)
+	mkdir -p $(HANDOFF_CASE_DIR)
+	python3 tests/cases/spoil_handoff.py $(HANDOFF_DIR) $(HANDOFF_CASE_DIR)
+	python3 scripts/check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SOURCE)/pin_order.txt >/dev/null
+	while read name rule; do \
+	  if python3 scripts/check_lef.py $(HANDOFF_CASE_DIR)/$$name.lef $(HANDOFF_SOURCE)/pin_order.txt \
+	      >$(HANDOFF_CASE_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: the LEF check passed"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$rule" $(HANDOFF_CASE_DIR)/$$name.log || { echo "$$name: no failure of $$rule"; exit 1; }; \
+	done <$(HANDOFF_CASE_DIR)/lef_cases.txt
+	for view in block model; do \
+	  $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_CASE_DIR)/views CHECK_WORK=$(HANDOFF_CASE_DIR) CHECK_VIEW=$$view \
+	      CHECK_MODE=func CHECK_CORNER=slow CHECK_ODB=$(HANDOFF_SOURCE)/final.odb \
+	      CHECK_SPEF=$(HANDOFF_SOURCE)/final_slow.spef CHECK_REPORT=$(HANDOFF_CASE_DIR)/$${view}_func_slow.rpt \
+	      taskset -c $(HANDOFF_CPUS) $(PNR) scripts/check_handoff.tcl >$(HANDOFF_CASE_DIR)/$$view.log 2>&1; \
+	done
+	! python3 scripts/compare_handoff.py --reasons $(HANDOFF_REASONS) --runs func_slow $(HANDOFF_CASE_DIR) \
+	    >$(HANDOFF_CASE_DIR)/compare.log 2>&1
+	grep -E '^report_ready +func +slow +setup .* FAIL' $(HANDOFF_CASE_DIR)/compare.log
+	@echo "hand-off cases: every bad input failed"

@@ -1,8 +1,10 @@
 set source_dir $::env(HANDOFF_SOURCE)
 set out_dir $::env(HANDOFF_DIR)
+set work_dir $::env(HANDOFF_WORK)
 set top $::env(TOP)
 set step $::env(HANDOFF_STEP)
 set kit $::env(KIT_REF)
+set modes {func shift capture}
 
 # Sign-off scales the extracted capacitance by corner, and the views follow it
 set cap_scale {slow 1.12 fast 0.88}
@@ -39,7 +41,7 @@ if {$step eq "layout"} {
 
   # PARASITICS
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $out_dir/$top.spef
+  set spef $work_dir/$top.spef
   write_spef $spef
   set channel [open $spef]
   set text [read $channel]
@@ -52,34 +54,55 @@ if {$step eq "layout"} {
   file delete $spef
 
   # MODEL CONSTRAINTS
-  set channel [open $out_dir/${top}_model.sdc w]
-  puts $channel [join [model_sdc constraints/func.sdc] \n]
-  close $channel
+  foreach mode $modes {
+    set channel [open $out_dir/${top}_${mode}_model.sdc w]
+    puts $channel [join [model_sdc constraints/$mode.sdc] \n]
+    close $channel
+  }
   puts "hand-off: abstract, netlists, parasitics and model constraints written"
   exit
 }
 
-if {![dict exists $cap_scale $step]} {
-  error "HANDOFF_STEP must be layout, slow or fast, not $step"
+if {![regexp {^(\w+)_(slow|fast)$} $step -> mode corner] || $mode ni $modes} {
+  error "HANDOFF_STEP must be layout or MODE_CORNER (modes $modes, corners slow and fast), not $step"
 }
 
 # LIBRARIES
 # One corner in the session, because with both loaded every model takes the slow clock-to-output
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $step]
-set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $step]
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $::env(MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
 
 # TIMING
-read_spef $out_dir/${top}_$step.spef
+read_spef $out_dir/${top}_$corner.spef
 set ::clock_tree_built 1
-read_sdc $out_dir/${top}_model.sdc
+read_sdc $out_dir/${top}_${mode}_model.sdc
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # MODEL
-write_timing_model -library_name ${top}_$step -cell_name $top $out_dir/${top}_$step.lib
-puts "hand-off $step: timing model written"
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $out_dir/${top}_${mode}_$corner.lib
+puts "hand-off $mode $corner: timing model written"
+
+# CLOCK ARRIVALS
+# Measured after the model is written, with the clock ports driven as the specification drives them. The
+# reference is the register that the port budgets count from, with its early and late arrival.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk afe_clk ring_clk scan_clk}]
+set domain_clocks [dict get {
+  func {core_clk afe_clk ring_clk}
+  shift {scan_clk}
+  capture {core_clk afe_clk scan_clk}
+} $mode]
+set channel [open $work_dir/clocks_${mode}_$corner.txt w]
+foreach clock $domain_clocks {
+  set registers [llength [all_registers -rise_clock $clock -edge_triggered -clock_pins]]
+  set reference [lindex [at_mean_arrival $clock] end]
+  puts $channel [format "%-8s %-6s %-9s %6d %8.3f %8.3f %8.3f  %s" $mode $corner $clock $registers \
+    [mean_clock_arrival $clock] [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
+    [get_full_name $reference]]
+}
+close $channel

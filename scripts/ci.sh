@@ -37,6 +37,7 @@ step early signoff run signoff/dinard_mps.toml --early build/layout/place.def --
 step floorplan make check-floorplan
 step route_gate python3 scripts/ci_gate.py build/layout
 step equivalence make equivalence
+step handoff make handoff check-handoff check-handoff-cases
 
 # OWN SIMULATIONS ON THE FINAL NETLIST
 step scan_shift make sim-scan

@@ -1,0 +1,158 @@
+set kit $::env(KIT_REF)
+set view $::env(CHECK_VIEW)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set report_file $::env(CHECK_REPORT)
+set top $::env(TOP)
+file delete $report_file
+
+if {$view ni {block model} || $mode ni {func shift capture}} {
+  error "CHECK_VIEW must be block or model and CHECK_MODE func, shift or capture"
+}
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+# PORT GROUPS
+proc chain_names {direction first last} {
+  set names {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend names "scan_${direction}\\\[$chain\\\]"
+  }
+  return $names
+}
+set groups [list \
+  resets in {core_rst_n afe_rst_n ring_rst_n} \
+  test_controls in {test_mode scan_en test_occ_core test_occ_afe} \
+  sample in {sample_valid sample_first sample_last sample_data*} \
+  coil_in in {coil_in_valid coil_in_data*} \
+  report_ready in {report_ready} \
+  ring_in in {ring_in_frame ring_in_data*} \
+  scan_in_core in [chain_names in 0 15] \
+  scan_in_afe in [chain_names in 16 17] \
+  scan_in_ring in [chain_names in 18 18] \
+  freq out {freq_valid freq_pen* freq_word*} \
+  coil_out out {coil_out_valid coil_out_data*} \
+  report_out out {report_valid report_data*} \
+  ring_out out {ring_out_frame ring_out_data*} \
+  scan_out_core out [chain_names out 0 15] \
+  scan_out_afe out [chain_names out 16 17] \
+  scan_out_ring out [chain_names out 18 18]]
+
+if {$view eq "block"} {
+  # ROUTED LAYOUT
+  # The block's own timing with the corner's extraction and the mode's constraints as sign-off reads them
+  read_db $::env(CHECK_ODB)
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach macro $::env(MACROS) {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+  }
+  read_spef $::env(CHECK_SPEF)
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+} else {
+  # TOP
+  # Every block port is a top port of the same name, and the block is placed as a macro in a ring of
+  # 100 um. The clocks are ideal at the top ports.
+  set handoff_dir $::env(HANDOFF_DIR)
+  set work_dir $::env(CHECK_WORK)
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+  read_lef $handoff_dir/$top.lef
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty $handoff_dir/${top}_${mode}_$corner.lib
+
+  set master [[ord::get_db] findMaster $top]
+  if {$master eq "NULL"} {
+    error "the hand-off LEF has no macro $top"
+  }
+  set widths {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$mterm getName]
+    set bit -1
+    regexp {^(\w+)\[(\d+)\]$} $name -> name bit
+    dict set directions $name [string tolower [$mterm getIoType]]
+    if {![dict exists $widths $name] || $bit + 1 > [dict get $widths $name]} {
+      dict set widths $name [expr {$bit + 1}]
+    }
+  }
+  set names [lsort [dict keys $widths]]
+
+  set verilog $work_dir/top_${mode}_$corner.v
+  set channel [open $verilog w]
+  puts $channel "module handoff_top ("
+  puts $channel [join [lmap name $names {format "  %s" $name}] ",\n"]
+  puts $channel ");"
+  foreach name $names {
+    set width [dict get $widths $name]
+    set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
+    puts $channel [format "  %s %s%s;" [dict get $directions $name] $range $name]
+  }
+  puts $channel "  $top u_block ("
+  puts $channel [join [lmap name $names {format "    .%s(%s)" $name $name}] ",\n"]
+  puts $channel "  );"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $verilog
+  link_design handoff_top
+
+  # FLOORPLAN
+  set width [expr {[ord::dbu_to_microns [$master getWidth]] + 200}]
+  set height [expr {[ord::dbu_to_microns [$master getHeight]] + 200}]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 10 10 [expr {$width - 10}] \
+    [expr {$height - 10}]] -site CoreSite
+  set block_inst [[ord::get_db_block] findInst u_block]
+  $block_inst setOrigin [ord::microns_to_dbu 100] [ord::microns_to_dbu 100]
+  $block_inst setPlacementStatus FIRM
+  write_def $work_dir/top_${mode}_$corner.def
+
+  # CONSTRAINTS
+  # Latencies of the neighbors' clocks, from the hand-off's table of the block's clock arrivals
+  set ::top_mode $mode
+  set ::block_arrivals {}
+  set channel [open $handoff_dir/${top}_clocks.txt]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 8 && [lindex $line 0] eq $mode && [lindex $line 1] eq $corner} {
+      dict set ::block_arrivals [lindex $line 2] [lrange $line 5 6]
+    }
+  }
+  close $channel
+  if {[dict size $::block_arrivals] == 0} {
+    error "${top}_clocks.txt has no arrivals for $mode at $corner"
+  }
+  read_sdc scripts/handoff_top.sdc
+}
+
+# WORST SLACK BY PORT GROUP
+proc group_slack {direction ports delay} {
+  set side [expr {$direction eq "in" ? "-from" : "-to"}]
+  set worst ""
+  foreach path [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return [format %.3f $worst]
+}
+
+set lines {}
+foreach {name direction patterns} $groups {
+  set ports [get_ports $patterns]
+  if {[llength $ports] == 0} {
+    error "group $name matches no port"
+  }
+  lappend lines [format "%-8s %-6s %-5s %-14s %4d %8s %8s" $view $mode $corner $name [llength $ports] \
+    [group_slack $direction $ports max] [group_slack $direction $ports min]]
+}
+
+set channel [open $report_file w]
+puts $channel [format "%-8s %-6s %-5s %-14s %4s %8s %8s" view mode corner group ports setup hold]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]

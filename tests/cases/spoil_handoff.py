@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Writes spoiled copies of the hand-off LEF and of the functional slow model, each wrong in one respect."""
+import pathlib
+import re
+import sys
+
+TOP = "dinard_mps"
+
+
+def pin_block(text, name):
+    start = text.index(f"  PIN {name}\n")
+    end = text.index(f"  END {name}\n", start)
+    return start, end
+
+
+def spoil_pin(text, name, change):
+    start, end = pin_block(text, name)
+    return text[:start] + change(text[start:end]) + text[end:]
+
+
+def shift_rect(block, dx, dy):
+    def move(match):
+        x0, y0, x1, y1 = (float(value) for value in match.group(1).split())
+        return f"RECT  {x0 + dx:g} {y0 + dy:g} {x1 + dx:g} {y1 + dy:g} ;"
+    return re.sub(r"RECT\s+([-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+)\s*;", move, block, count=1)
+
+
+def main():
+    handoff, cases = (pathlib.Path(argument) for argument in sys.argv[1:3])
+    lef = (handoff / f"{TOP}.lef").read_text()
+
+    # LEF CASES
+    spoiled = {
+        "pin_moved": ("position", spoil_pin(lef, "coil_in_data[5]", lambda block: shift_rect(block, 0, 1.0))),
+        "pin_layer": ("layer", spoil_pin(lef, "freq_valid", lambda block: block.replace("Metal3", "Metal2"))),
+        "pin_off_edge": ("edge", spoil_pin(lef, "report_ready", lambda block: shift_rect(block, 0, -2.0))),
+        "pin_renamed": ("names", lef.replace("PIN ring_in_frame\n", "PIN ring_in_frm\n")
+                        .replace("END ring_in_frame\n", "END ring_in_frm\n")),
+        "obs_topmetal2": ("topmetal2", lef.replace("  OBS\n", "  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;\n", 1)),
+        "pin_topmetal2": ("topmetal2", spoil_pin(lef, "VDD", lambda block: block.replace(
+            "      LAYER TopMetal1 ;\n", "      LAYER TopMetal2 ;\n        RECT  40 20 50 1700 ;\n"
+            "      LAYER TopMetal1 ;\n", 1))),
+    }
+    listing = []
+    for name, (rule, text) in spoiled.items():
+        if text == lef:
+            sys.exit(f"{name}: the LEF was not changed")
+        (cases / f"{name}.lef").write_text(text)
+        listing.append(f"{name} {rule}")
+    (cases / "lef_cases.txt").write_text("\n".join(listing) + "\n")
+
+    # MODEL CASE
+    # Every setup constraint of report_ready 0.2 ns longer, with the other views as handed off
+    views = cases / "views"
+    views.mkdir()
+    for name in (f"{TOP}.lef", f"{TOP}_clocks.txt"):
+        (views / name).write_text((handoff / name).read_text())
+    model = (handoff / f"{TOP}_func_slow.lib").read_text()
+    start = model.index('pin("report_ready")')
+    end = model.index("\n    pin(", start)
+
+    def longer(match):
+        return '"' + ",".join(f"{float(value) + 0.2:.5f}" for value in match.group(1).split(",")) + '"'
+
+    block = model[start:end]
+    setup = block.index("timing_type : setup_rising")
+    table_end = block.index("\n      }\n", setup)
+    changed = block[:setup] + re.sub(r'"([-\d.,]+)"', longer, block[setup:table_end]) + block[table_end:]
+    if changed == block:
+        sys.exit("model: report_ready has no setup arc to spoil")
+    (views / f"{TOP}_func_slow.lib").write_text(model[:start] + changed + model[end:])
+    print(f"wrote {len(spoiled)} spoiled LEFs and one spoiled model into {cases}")
+
+
+if __name__ == "__main__":
+    main()

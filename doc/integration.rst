@@ -10,47 +10,159 @@ and the scan and clock-controller rules for test are in the document DINARD-MPS 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the finished
-layout in ``build/layout/``. Setting ``HANDOFF_SOURCE`` to another folder with
-``final.odb``, ``final.gds``, ``pin_order.txt`` and ``scan_chains.txt`` takes
-the views from a copy of a layout instead. The tool that runs the step is
-named in ``tools/README.rst``.
+``make handoff`` writes every view into ``build/handoff/`` from the finished
+layout in ``build/layout/`` and the committed files, with its logs in
+``build/handoff_work/``. Setting ``HANDOFF_SOURCE`` to another folder with
+``final.odb``, ``final.def``, ``final.gds``, ``pin_order.txt`` and
+``scan_chains.txt`` takes the views from a copy of a layout instead. The tool
+that runs each step is named in ``tools/README.rst``. On two threads the whole
+target took 128 s: 20 s for the abstract, netlists and extraction and 15 s to
+21 s for each of the six models.
 
-=============================== ==============================================================
-file                            content
-=============================== ==============================================================
-``dinard_mps.gds``              layout, a copy of ``build/layout/final.gds``
-``dinard_mps.lef``              abstract: pins, supply straps, every used layer blocked
-``dinard_mps.v``                final netlist, fill cells left out
-``dinard_mps_pg.v``             the same netlist with the VDD and VSS connections
-``dinard_mps_slow.lib``         timing model, slow corner (1.08 V, 125 C; SRAMs 125 C)
-``dinard_mps_fast.lib``         timing model, fast corner (1.32 V, -40 C; SRAMs -55 C)
-``dinard_mps_slow.spef``        extracted parasitics, capacitance scaled by 1.12
-``dinard_mps_fast.spef``        extracted parasitics, capacitance scaled by 0.88
-``dinard_mps_model.sdc``        functional constraints that the models were written from
-``constraints/*.sdc``           copies of the block's constraints for all three modes
-``pin_order.txt``               every signal pin with its edge, order, layer and position
-``scan_chains.txt``             every scan flop with its chain and position
-=============================== ==============================================================
+The slow corner is 1.08 V and 125 C for the cells and the SRAMs. The fast
+corner is 1.32 V and -40 C for the cells and -55 C for the SRAMs, the
+coldest view that the kit gives for them.
 
-Each timing model is written in a session that loads only its own corner.
-With both corners loaded, the fast model would carry the slow clock-to-output
-and hide hold violations at the top. The model constraints are
-``constraints/func.sdc`` with its sourced files inlined and the
-``set_driving_cell`` lines dropped, because a driving cell in the session is
-counted into every input arc of the model. The SPEF scaling follows the
-sign-off parasitics of the block (``flow/timing.tcl``).
+=================================== ====================================================== ================
+file                                content                                                corner or mode
+=================================== ====================================================== ================
+``dinard_mps.gds``                  layout                                                 all
+``dinard_mps.odb``                  routed database of the layout tool                     all
+``dinard_mps.def``                  routed layout, fill included                           all
+``dinard_mps.lef``                  abstract: pins, supply straps, used layers blocked     all
+``dinard_mps.v``                    final netlist, fill cells left out                     all
+``dinard_mps_pg.v``                 the same netlist with the VDD and VSS connections      all
+``dinard_mps_slow.spef``            extracted parasitics, capacitance scaled by 1.12       slow
+``dinard_mps_fast.spef``            extracted parasitics, capacitance scaled by 0.88       fast
+``dinard_mps_func_slow.lib``        timing model                                           func, slow
+``dinard_mps_func_fast.lib``        timing model                                           func, fast
+``dinard_mps_shift_slow.lib``       timing model                                           shift, slow
+``dinard_mps_shift_fast.lib``       timing model                                           shift, fast
+``dinard_mps_capture_slow.lib``     timing model                                           capture, slow
+``dinard_mps_capture_fast.lib``     timing model                                           capture, fast
+``dinard_mps_func_model.sdc``       constraints that the func models were written from     func
+``dinard_mps_shift_model.sdc``      constraints that the shift models were written from    shift
+``dinard_mps_capture_model.sdc``    constraints that the capture models were written from  capture
+``dinard_mps_clocks.txt``           mean clock arrival of each domain and the register     every mode
+                                    that the port budgets count from                       and corner
+``constraints/func.sdc``,           the block's own constraints, with the files they       func, shift,
+``shift.sdc``, ``capture.sdc``      source beside them                                     capture
+``scan_chains.txt``                 every scan flop with its chain and position            shift, capture
+``pin_order.txt``                   every signal pin with its edge, order, layer and       all
+                                    position
+``integration.rst``                 this document                                          all
+``test.rst``                        DINARD-MPS test                                        shift, capture
+=================================== ====================================================== ================
 
-The models are of the functional mode only. ``test_mode``, ``scan_en`` and
-both OCC selects are held at 0 in them, so the scan inputs have no arcs. The
-timer warns that exceptions given with ``-to`` are left out of the models
-(the crossing bounds of ``constraints/crossings.sdc``), so the models can be
-tighter than the block's own timing on those paths. The block's constraints
-source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they are read
-from the folder above ``constraints/``, with that helper installed.
+The block's constraints source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, so they are read from the folder above
+``constraints/`` with that helper installed. The SPEF scaling follows the
+sign-off parasitics of the block.
 
-On four threads the whole target took 40 s: 11 s for the abstract, netlists
-and extraction, and 15 s and 13 s for the slow and fast models.
+Timing models
+-------------
+
+Each model is written in a session that loads one corner and one mode. With
+both corners loaded, the fast model would carry the slow clock-to-output and
+hide hold violations at the top. The constraints of a model are the mode's
+own SDC with its sourced files inlined and the ``set_driving_cell`` lines
+dropped, because a driving cell in the session is counted into every arc of
+the model and the top adds its own driver again. Every mode could be
+modelled. The capture mode has no generated clocks: the OCC gates are timed
+open with both selects at 1, so ``core_clk`` and ``afe_clk`` in the capture
+models are the at-speed capture pulses.
+
+Every model has the 435 signal pins of the LEF. Three of the four clock
+pins are clocks in each mode, each with its minimum and maximum clock-tree
+path, minimum pulse width and minimum period. The arcs by port group
+(``scripts/model_arcs.py``) are:
+
+=============================== ================= ================= =================
+ports                           func              shift             capture
+=============================== ================= ================= =================
+clock pins                      core_clk,         core_clk,         core_clk,
+                                afe_clk, ring_clk afe_clk, scan_clk afe_clk, scan_clk
+reset ports                     setup to the      setup to          setup to the
+                                domain's clock    scan_clk          domain's clock
+``test_mode``, ``scan_en``,     none              none              none
+OCC selects
+``sample_*``                    setup, hold,      setup, hold,      setup, hold,
+                                afe_clk           scan_clk          afe_clk
+``coil_in_*``, ``report_ready`` setup, hold,      setup, hold,      setup, hold,
+                                core_clk          scan_clk          core_clk
+``freq_*``, ``coil_out_*``,     clock to output,  clock to output,  clock to output,
+``report_valid``, ``_data``     core_clk          scan_clk          core_clk
+``ring_in_*``, ``ring_out_*``   ring_clk          scan_clk          scan_clk
+``scan_in``, ``scan_out`` 0-15  core_clk          scan_clk          core_clk
+``scan_in``, ``scan_out`` 16-17 afe_clk           scan_clk          afe_clk
+``scan_in``, ``scan_out`` 18    ring_clk          scan_clk          scan_clk
+=============================== ================= ================= =================
+
+In the shift models ``core_clk`` and ``afe_clk`` reach only the OCC flops,
+and in the functional models ``scan_clk`` is no clock. The scan ports have
+arcs in the functional mode too, because the scan muxes are inside the scan
+flops, where case analysis on ``scan_en`` does not cut the scan input's
+check.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer drops some of the block's constraints, and the top must
+make up for them:
+
+- The clock-to-output and clock-tree arcs are written without the block's
+  derates, while the setup and hold arcs already hold them. The top must
+  apply its cell derates (0.95 early, 1.05 late) to the block's instance as
+  to its own cells, and no check derate.
+- Exceptions given with ``-to`` or ``-through`` are left out. These are the
+  crossing bounds of ``constraints/crossings.sdc``, which lie between the
+  block's own registers, so no port arc changes. The three functional
+  clocks are asynchronous, and the top must time its own paths between them
+  as crossings.
+- The bound of each reset port to its synchronizer (one period of the
+  domain's clock, ``-ignore_clock_latency``) becomes a setup arc that holds
+  the clock's insertion. Read as a bound, it is 0.75 ns to 2.5 ns too loose.
+  The bound is met inside the block by its own timing, so the top only
+  delivers an asynchronous edge and times its own reset tree. There is no
+  hold check on a reset port.
+- ``test_mode``, ``scan_en`` and the OCC selects have no arcs, because
+  every mode holds them by case analysis. ``test_mode`` and the selects are
+  static. ``scan_en`` switches between shift and capture with ``scan_clk``
+  stopped low and both functional clocks running (DINARD-MPS test,
+  "Capture"). Where the top needs its timing, it must time the block flat:
+  ``dinard_mps.v`` linked into the top's netlist, ``read_spef -path`` with the
+  instance name and the SPEF of the corner, and the block's mode SDC.
+- The budgets count from the mean clock arrival at the block's registers.
+  The top's clocks reach the block's clock pins with no latency of their
+  own, and the neighbours' registers must be clocked at the reference
+  arrival of ``dinard_mps_clocks.txt`` (early for hold, late for setup).
+- The block credits clock reconvergence between a launching register and
+  the reference register of a budget. At the top that credit is lost, so
+  every output group reads 0.05 ns to 0.31 ns worse through the model than
+  in the block. The inputs match within 2 ps.
+
+The same netlist-and-SPEF route serves any case that the models cannot
+hold, such as a top that needs the exact output slack.
+
+Check of the views in a top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` reads the hand-off views as a top would. It checks
+every LEF pin against ``pin_order.txt`` in name, edge, layer and centre
+(within 5 nm), and that no PIN or OBS of the LEF holds TopMetal2. It then
+writes a top (``handoff_top``) into ``build/checks/handoff/`` that places
+the block as a macro from its LEF, with every block port on a top port of
+the same name, and times it with the kit's cell Liberty and the model of
+each mode and corner. The top's constraints are ``scripts/handoff_top.sdc``,
+written from the budgets, drivers and loads below, with the neighbours'
+clocks at the block's reference arrivals. Each port group's worst setup and
+hold slack is compared with the block's own timing of the routed layout
+with the SPEF and the constraints of the same corner and mode. A difference
+over 50 ps fails unless ``scripts/handoff_reasons.txt`` gives a reason whose
+range covers it. The comparison is recorded in ``runs/handoff_views.rst``.
+The LEF, the six models and the 12 timing sessions took 41 s on two
+threads, and ``make check-handoff-cases`` shows the check failing on
+spoiled views.
 
 Outline and pins
 ----------------
@@ -98,28 +210,70 @@ Each VDD strap starts at x = 46.6 + 100 k um (k = 0 to 22), its VSS strap
 grid. TopMetal2 belongs to the top and is never drawn inside the block, so the
 top may route it anywhere over the block.
 
+The block's static IR drop is 0.08% (0.96 mV) at 97.7 mW, from the second
+whole sign-off run, with an ideal supply at every TopMetal1 strap pin. The
+top must therefore cross every strap with its TopMetal2 grid along the
+strap's length. A strap pair fed from one end loses about 0.8% at 60 mW, as
+the specification's floorplan estimates, which is about 1.3% at the
+measured power. The specification's limit is 3% per rail for the whole
+chip. In a hierarchy the drops add, so the top's own drop from its pads to
+the strap pins may take at most 2.9% (35 mV of 1.2 V). A top that feeds the
+straps more sparsely must add the block's larger share to its own.
+
 Clocks
 ------
 
 Each functional clock enters through its own pin and reaches its tree through
-the block's clock muxes (DINARD-MPS test, "Modes"), so the top sees one clock pin per
-domain. Insertion and skew are measured from the clock pin to the registers
-by the sign-off clock check of the current layout. The targets are those of
-the specification (section "Clocks, resets and modes").
+the block's clock muxes (DINARD-MPS test, "Modes"), so the top sees one clock
+pin per domain. The three functional clocks are asynchronous to each other,
+and the block bounds its own crossings. Insertion is measured from the clock
+pin to every register of the domain, the OCC flops aside, by ``make
+check-clocks`` on the current layout with each corner's SPEF. The clock pins
+are driven by ``sg13g2_buf_8``, as in the block's constraints.
 
-========== ========= ===================== ========== ================== ===============
-clock      period    insertion, measured   target     skew, measured     target
-========== ========= ===================== ========== ================== ===============
-core_clk   7.8125 ns 2.24 ns at most       3.0 ns     353 ps             0.6 ns
-afe_clk    8.333 ns  1.11 ns at most       2.7 ns     180 ps             0.5 ns
-ring_clk   40 ns     not measured                                        none stated
-scan_clk   40 ns     not measured                                        none stated
-========== ========= ===================== ========== ================== ===============
+======== ======= ========== ============= ============= ============ ==========
+mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
+======== ======= ========== ============= ============= ============ ==========
+func     slow    core       core_clk      1.779         2.241        0.462
+func     slow    afe        afe_clk       0.903         1.110        0.207
+func     slow    ring       ring_clk      0.947         0.968        0.021
+func     fast    core       core_clk      0.730         0.922        0.191
+func     fast    afe        afe_clk       0.371         0.456        0.085
+func     fast    ring       ring_clk      0.400         0.403        0.003
+shift    slow    all        scan_clk      2.543         3.005        0.462
+shift    fast    all        scan_clk      1.044         1.235        0.191
+capture  slow    core       core_clk      2.087         2.549        0.462
+capture  slow    afe        afe_clk       1.238         1.446        0.207
+capture  slow    ring       scan_clk      2.917         2.938        0.021
+capture  fast    core       core_clk      0.857         1.048        0.191
+capture  fast    afe        afe_clk       0.508         0.593        0.085
+capture  fast    ring       scan_clk      1.228         1.231        0.003
+======== ======= ========== ============= ============= ============ ==========
 
-The models carry the insertion of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, so the top's tree builder can balance its own
-sinks against them. The three functional clocks are asynchronous to each
-other, and the block bounds its own crossings.
+The targets of the specification (section "Clocks, resets and modes") are
+met: at most 3.0 ns of insertion and 0.6 ns of skew for ``core_clk``, and
+2.7 ns and 0.5 ns for ``afe_clk``. In shift the core, AFE and ring domains
+are listed together, from 2.543 ns to 3.005 ns at the slow corner.
+
+The neighbours match the mean arrival, which is what the port budgets count
+from. ``dinard_mps_clocks.txt`` gives it for every mode and corner with the
+register that the block's constraints take as the reference and that
+register's early and late arrival. For the functional mode:
+
+========== ============== ==============
+clock      slow mean (ns) fast mean (ns)
+========== ============== ==============
+core_clk   1.954          0.796
+afe_clk    1.019          0.418
+ring_clk   0.905          0.376
+========== ============== ==============
+
+The models also carry each clock's insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. A timer that keeps the top's clocks ideal moves
+the block's clock pin early by the latest insertion for setup and by the
+earliest for hold, which the OCC flops pull down to about 0.16 ns at the
+slow corner. The top's own check therefore propagates its clocks from a zero
+arrival at the block's pins.
 
 Port budgets
 ------------
@@ -127,23 +281,28 @@ Port budgets
 Budgets count from the mean clock arrival at the domain's registers inside
 the block, not from the clock pin. The delay given is the share of the top:
 how late an input may arrive after that edge, or how much of the cycle after
-an output the top takes. Every minimum delay is 0 ns.
+an output the top takes. Every minimum delay is 0 ns. The side is the edge
+of the block where the pins lie (see "Outline and pins").
 
-=================================== =========== ======== =========
-ports                               clock       input    output
-=================================== =========== ======== =========
-``sample_*``                        afe_clk     3.7 ns
-``freq_*``                          core_clk             3.5 ns
-``coil_in_*``                       core_clk    3.9 ns
-``coil_out_*``                      core_clk             3.9 ns
-``report_ready``                    core_clk    4.3 ns
-``report_valid``, ``report_data``   core_clk             4.3 ns
-``ring_in_*``                       ring_clk    16.0 ns
-``ring_out_*``                      ring_clk             16.0 ns
-=================================== =========== ======== =========
+=================================== ======= =========== ======== =========
+ports                               side    clock       input    output
+=================================== ======= =========== ======== =========
+``sample_*``                        south   afe_clk     3.7 ns
+``freq_*``                          west    core_clk             3.5 ns
+``coil_in_*``                       west    core_clk    3.9 ns
+``coil_out_*``                      east    core_clk             3.9 ns
+``report_ready``                    north   core_clk    4.3 ns
+``report_valid``, ``report_data``   north   core_clk             4.3 ns
+``ring_in_*``                       north   ring_clk    16.0 ns
+``ring_out_*``                      north   ring_clk             16.0 ns
+``scan_in``, ``scan_out``           south   see below   40%      40%
+=================================== ======= =========== ======== =========
 
 The scan ports get 40% of the period of their domain's clock each way, which
-depends on the mode (DINARD-MPS test, "Modes"). In the functional mode the scan outputs of
+depends on the mode (DINARD-MPS test, "Modes"): 16 ns against ``scan_clk`` for
+every chain in shift, and in capture 3.125 ns against ``core_clk`` for chains
+0 to 15, 3.333 ns against ``afe_clk`` for chains 16 and 17 and 16 ns against
+``scan_clk`` for chain 18. In the functional mode the scan outputs of
 the final netlist are driven by the last flop of each chain and toggle with
 functional data. The RTL ties them low, so the top must not rely on their
 value outside test.
@@ -154,10 +313,22 @@ Resets
 ``core_rst_n``, ``afe_rst_n`` and ``ring_rst_n`` are active low, asynchronous
 to every clock, and released inside the block through a two-flop
 synchronizer on the domain's own clock. Every reset port must stay low for at
-least 160 ns (four ``ring_clk`` periods), as the specification derives. The
-block bounds the path from each reset pin to its synchronizer to one period of
-the domain's clock, and the top only needs to deliver a clean edge. In the
-test modes the synchronizers are bypassed (DINARD-MPS test, "Modes").
+least 160 ns (four ``ring_clk`` periods), as the specification derives, with
+the domain's clock running so that the synchronizer sees the release.
+
+No order is needed between the three ports, because a reset of one domain
+alone leaves the others consistent (specification, "Clocks, resets and
+modes"). While the core is in reset the ring node answers every frame as not
+accepted, and while the AFE is in reset samples are ignored. A top that
+releases all three together should send its first ring frame only after the
+core's in-reset level has crossed to the ring node, which takes three core
+cycles and two ring cycles after the release.
+
+The block bounds the path from each reset pin to its synchronizer to one
+period of the domain's clock, so the top only needs to deliver a clean edge.
+In the test modes the synchronizers are bypassed, and the tester holds all
+three ports at 1 while shifting and capturing (DINARD-MPS test, "Resets in
+test mode").
 
 Coil-drive bus
 --------------
@@ -173,9 +344,9 @@ bus can abut them without crossing wires.
 What the top must provide
 -------------------------
 
-The block was closed with the drivers and loads below. A top that drives a
-port more weakly or loads an output more heavily must time those ports
-against the models again.
+The block was closed with the drivers and loads below, and the top check
+uses the same. A top that drives a port more weakly or loads an output more
+heavily must time those ports against the models again.
 
 - Every input is driven by ``sg13g2_buf_2`` or stronger, and every clock pin
   by ``sg13g2_buf_8``.
@@ -185,16 +356,29 @@ against the models again.
   at 0 in the functional mode. ``test_mode`` and the selects are static.
 - The clocks and resets of the three domains come from the top. ``scan_clk``
   and the scan ports come from the tester through the top.
+- The neighbours' registers are clocked at the block's mean arrival of each
+  domain (``dinard_mps_clocks.txt``).
+- The block's instance takes the top's cell derates, and the top times
+  ``scan_en`` and the reset bounds itself, as "What the models leave out"
+  says.
+- The top's TopMetal2 grid crosses every TopMetal1 strap of the block.
 
-Not verified yet
-----------------
+Open items
+----------
 
-A whole sign-off run of the current layout is in progress, and its results
-will be in the README. Until it ends the following is open:
+These stand open for the block (README, "Status"):
 
-- The timing models have not been compared with the block's own timing at
-  the top. Their worst slack inside the block matches the finish stage's
-  report (setup 0.058 ns at the slow corner, hold 0.075 ns at the fast one).
-- The LEF and GDS have not been placed in a top, and no top has been routed
-  to the pins or checked for antenna violations across the block's edge.
-- No model was written for the shift or capture modes.
+- The locked limits plan 200,000 cells where the requirements plan about
+  100,000. The size check passes under either.
+- One case of the plan's second review (S3) is only half mended, because the
+  tracker's u_coef request registers still clear asynchronously. The pins of
+  the register file reset synchronously.
+
+These were not done for the hand-off:
+
+- No top has been routed to the pins. The abstract has no antenna values of
+  the top's wires, so a top must check antennas across the block's edge in
+  its own GDS.
+- ``scan_en`` has not been timed at a top, and no ATPG patterns exist
+  (DINARD-MPS test, "Not covered").
+- The kit's extra DRC rules and density rules were not run on the block.

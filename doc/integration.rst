@@ -160,7 +160,7 @@ hold slack is compared with the block's own timing of the routed layout
 with the SPEF and the constraints of the same corner and mode. A difference
 over 50 ps fails unless ``scripts/handoff_reasons.txt`` gives a reason whose
 range covers it. The comparison is recorded in ``runs/handoff_views.rst``.
-The LEF, the six models and the 12 timing sessions took 41 s on two
+The LEF check and the 12 timing sessions took 41 s on two
 threads, and ``make check-handoff-cases`` shows the check failing on
 spoiled views.
 

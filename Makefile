@@ -82,5 +82,6 @@ ci:
 
 signoff: gds
 	signoff run signoff/$(TOP).toml -j 8
-	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases sims
+	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases \
+	    check-handoff sims
 include flow/handoff.mk

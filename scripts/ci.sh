@@ -40,6 +40,7 @@ step scan_enable make check-scan-enable
 step equivalence make equivalence
 step sram_pins make check-sram-pins
 step sram_pin_cases make check-sram-pins-cases
+step handoff make handoff check-handoff check-handoff-cases
 
 # OWN SIMULATIONS ON THE FINAL NETLIST
 step scan_shift make sim-scan

@@ -16,6 +16,7 @@ module mps_report_fifo #(
   localparam int STORE_DEPTH = DEPTH - 1;
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(STORE_DEPTH - 1);
 
   logic [WIDTH-1:0]        store [STORE_DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
@@ -27,6 +28,8 @@ module mps_report_fifo #(
   logic                    push_to_head;
   logic                    push_to_store;
   logic                    refill_head;
+  logic [POINTER_BITS-1:0] write_entry;
+  logic [WIDTH-1:0]        store_head;
 
   // Where a push goes never depends on out_ready, which arrives late from the port.
   // A push into an empty store beside a popped head therefore costs one empty cycle.
@@ -37,6 +40,20 @@ module mps_report_fifo #(
   assign refill_head = !store_empty && (!out_valid || pop);
   assign free = COUNT_BITS'(DEPTH) - count;
 
+  // STORE ENTRIES
+  // Pointer values past the store come only from a power-up without reset, and they take the last entry.
+  // The read is a mux of fixed entries, because an indexed read past the end is x in simulation.
+  assign write_entry = (write_pointer > LAST_ENTRY) ? LAST_ENTRY : write_pointer;
+
+  always_comb begin
+    store_head = store[STORE_DEPTH - 1];
+    for (int entry = 0; entry < STORE_DEPTH - 1; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        store_head = store[entry];
+      end
+    end
+  end
+
   // HEAD REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,7 +61,7 @@ module mps_report_fifo #(
       out_data <= '0;
     end else if (refill_head) begin
       out_valid <= 1'b1;
-      out_data <= store[read_pointer];
+      out_data <= store_head;
     end else if (push_to_head) begin
       out_valid <= 1'b1;
       out_data <= push_data;
@@ -56,7 +73,7 @@ module mps_report_fifo #(
   // STORE
   always_ff @(posedge clk) begin
     if (push_to_store) begin
-      store[write_pointer] <= push_data;
+      store[write_entry] <= push_data;
     end
   end
 
@@ -82,5 +99,6 @@ module mps_report_fifo #(
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
   assert property (@(posedge clk) disable iff (!rst_n) !out_valid |-> store_count <= COUNT_BITS'(1));
+  assert property (@(posedge clk) disable iff (!rst_n) write_pointer <= LAST_ENTRY && read_pointer <= LAST_ENTRY);
 
 endmodule

@@ -34,8 +34,6 @@ equivalence:
 	$(if $(EQCHECK_HINTS),cp -r $(EQCHECK_HINTS) $(EQCHECK_INPUTS)/stages)
 
 # Job
-# The report FIFO reads past its 15 entries when its pointer powers up out of range, and the reference
-# gives x there (findings kind x), so an x of the reference is a don't-care.
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -44,7 +42,7 @@ equivalence:
 	  echo "liberty_files:"; \
 	  printf "  - '%s'\n" $(EQCHECK_LIBS); \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [core_clk, afe_clk, ring_clk, scan_clk]"; \
 	  echo "control_rule: off"; \

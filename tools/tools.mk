@@ -34,4 +34,10 @@ SYNTH_SETTINGS = $(shell $(SYNTH) --version) PDK_ROOT=$(PDK_ROOT) $(SYNTH_RECIPE
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
 SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(2) -f $(1) $(3)
+
+# The kit's SRAM models in their behavioural form, which the top-level bench needs
+SIM_FUNCTIONAL = -DFUNCTIONAL
+
+# $(call SIM_RANDOM_START,N): every instance of the top starts from two-state values drawn from seed N
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(TOP)
 include tools/eqcheck.mk

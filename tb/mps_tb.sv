@@ -1598,6 +1598,21 @@ module mps_tb;
       if (value === new_value) apply_write(addr, new_value);
     end
     check_registers();
+    // ring reset at each cycle of a read, which must leave the register and the next access alone
+    for (int i = 0; i < 23; i++) begin
+      case (i % 3)
+        0: addr = ADDR_THRESH;
+        1: addr = ADDR_COEFL + 16'(100 + i);
+        default: addr = ADDR_COEFH + 16'(100 + i);
+      endcase
+      if (addr_kind(addr) >= 4) reg_write(addr, $urandom);
+      fork
+        ring_request(8'h00, 8'h00, addr, '0, 21, -1, rdata, status);
+        ring_reset_at(i, real'(urange(0, 40)) / 100.0, 160.0);
+      join
+      repeat (4) @(negedge ring_clk);
+      reg_check(addr);
+    end
     // frames for other nodes, frames cut short and a ring reset inside a read
     ring_request(8'h01, 8'h80, ADDR_THRESH, 32'h7777, 21, -1, rdata, status);
     ring_request(8'hFF, 8'h00, ADDR_ID, 32'h0, 21, -1, rdata, status);
@@ -1683,6 +1698,25 @@ module mps_tb;
       apply_write(addr, value);
     end
     for (int i = 0; i < 28; i++) reg_check(ADDR_COEFL + 16'(160 + i));
+    check_registers();
+    // core reset at each cycle of a ring read of a u_coef row
+    for (int i = 0; i < 28; i++) begin
+      addr = ADDR_COEFL + 16'(160 + i);
+      fork
+        ring_request(8'h00, 8'h00, addr, '0, 21, -1, rdata, status);
+        core_reset_at(i, real'(urange(0, 60)) / 100.0, (i % 2 == 1) ? 400.0 : 160.0);
+      join
+      repeat (2) @(negedge ring_clk);
+      if (status === ST_ACCEPTED && rdata !== coef[160 + i][31:0])
+        fail($sformatf("core reset at ring byte %0d: read gave %h, expected %h", i, rdata, coef[160 + i][31:0]));
+      if (status !== ST_ACCEPTED && rdata !== '0)
+        fail($sformatf("core reset at ring byte %0d: read not accepted returned %h", i, rdata));
+      if (status !== 8'h00 && status !== ST_ACCEPTED && status !== ST_LATE)
+        fail($sformatf("core reset at ring byte %0d: read status %h", i, status));
+      if (i % 2 == 1 && i <= 3 && status !== 8'h00) fail($sformatf("core reset at ring byte %0d: read status %h", i, status));
+      if (i >= 21 && status !== ST_ACCEPTED) fail($sformatf("core reset at ring byte %0d: read status %h", i, status));
+      reg_check(addr);
+    end
     check_registers();
     start_pens({PENS{1'b1}}, 1'b1);
     traffic(2);

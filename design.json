@@ -87,7 +87,8 @@
       "+test=ring_collide",
       "+test=long_core_reset",
       "+test=coil",
-      "+test=occ"
+      "+test=occ",
+      "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps"
   },

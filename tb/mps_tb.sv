@@ -141,6 +141,7 @@ module mps_tb;
   // ERRORS
   int errors = 0;
   bit checks_on = 1'b0;
+  realtime watchdog_ns = 3.0e6;
 
   function automatic void fail(input string text);
     errors++;
@@ -184,6 +185,7 @@ module mps_tb;
   realtime run_change_hi = 0.0;
 
   // core and afe reset view
+  bit      sweep_sides = 1'b0;   // a sweep keeps the side and RETURNED books itself
   bit      core_in_reset = 1'b1;
   realtime core_release_t = 0.0;
   realtime core_free_t = 0.0;
@@ -223,6 +225,7 @@ module mps_tb;
   // frequency port collector
   int          fq_pen [$];
   logic [23:0] fq_word [$];
+  realtime     fq_t_first = 0.0;
   realtime     fq_t_last = 0.0;
   bit          fq_write_inflight = 1'b0;
 
@@ -366,6 +369,9 @@ module mps_tb;
   endfunction
 
   // CAPTURE SHADOW
+  realtime window_end_t = 0.0;   // afe edge that takes the last sample of the latest good window
+  int      window_end_slot = 0;
+  event    window_end_ev;
   bit      cap_in = 1'b0;
   int      cap_count = 0;
   int      cap_fate = 0;
@@ -410,6 +416,9 @@ module mps_tb;
     end else if (last) begin
       window_end(cap_slot, cap_fate, cap_side, t);
       cap_in = 1'b0;
+      window_end_t = t;
+      window_end_slot = cap_slot;
+      -> window_end_ev;
     end
   endfunction
 
@@ -421,7 +430,7 @@ module mps_tb;
     fq_word.delete();
     cand_q.delete();
     for (int s = 0; s < 2; s++)
-      if (!side_capturing[s] && side_free_t[s] > t) begin
+      if (!sweep_sides && !side_capturing[s] && side_free_t[s] > t) begin
         if (side_free_t[s] - t < cycles(40)) fail("bench: core reset lands in a side handshake");
         side_held[s] = 1'b1;
       end
@@ -455,7 +464,7 @@ module mps_tb;
     core_release_t = t;
     core_free_t = t + cycles(700);
     for (int s = 0; s < 2; s++)
-      if (side_held[s]) begin
+      if (side_held[s] && !sweep_sides) begin
         side_held[s] = 1'b0;
         count_event(ADDR_RETURNED, 1'b1);
         side_free_t[s] = t + cycles(34);
@@ -842,6 +851,7 @@ module mps_tb;
       if (core_low_at_edge && (freq_valid !== 1'b0 || report_valid !== 1'b0))
         fail("freq_valid or report_valid high in core reset");
       if (freq_valid === 1'b1) begin
+        if (fq_pen.size() == 0) fq_t_first = $realtime - core_period / 2.0;
         fq_pen.push_back(int'(freq_pen));
         fq_word.push_back(freq_word);
         fq_t_last = $realtime - core_period / 2.0;
@@ -1994,6 +2004,116 @@ module mps_tb;
     reg_check(ADDR_ID);
   endtask
 
+  // RESET SWEEPS
+  // A swept reset starts k core edges after the first core edge that follows the afe edge taking
+  // a window's last sample, plus 0.3 cycle, so that it never meets an edge. The reading of a side
+  // takes 1,024 cycles and starts 2 to 10 cycles after that first edge, so a core reset before
+  // k = 1024 leaves the side full and returned, and one from k = 1040 finds it handed back.
+  localparam int SWEEP_MEASURE = 0;   // no reset, gives the cycle of the first frequency word
+  localparam int SWEEP_CORE    = 1;   // core reset over the buffer handshake
+  localparam int SWEEP_AFE     = 2;   // afe reset over the buffer handshake
+  localparam int SWEEP_WORDS   = 3;   // core reset before the first frequency word
+
+  int sweep_word_edge = 0;
+
+  task automatic settle_sides();
+    for (int s = 0; s < 2; s++) begin
+      side_held[s] = 1'b0;
+      side_capturing[s] = 1'b0;
+      side_free_t[s] = $realtime;
+      side_margin[s] = 0.0;
+    end
+  endtask
+
+  task automatic sweep_point(input int kind, input int k);
+    realtime edge0;
+    int slot;
+    int pen = k % PENS;
+    fork
+      afe_request(new_window(), 0, 0);
+      begin
+        @(window_end_ev);
+        slot = window_end_slot;
+        @(posedge afe_clk);
+        @(posedge core_clk);
+        edge0 = $realtime;
+        repeat (k) @(posedge core_clk);
+        pause(0.3 * core_period);
+        if (kind == SWEEP_AFE) begin
+          if (k < 10) begin
+            win_certain[slot] = 1'b0;
+            win_latency[slot] = 1'b0;
+          end
+          afe_reset_pulse(160.0);
+        end else if (kind != SWEEP_MEASURE) begin
+          sweep_sides = 1'b1;
+          core_reset_pulse(160.0);
+          if (k < 1024) count_event(ADDR_RETURNED, 1'b1);
+          else if (k < 1040) count_event(ADDR_RETURNED, 1'b0);
+        end
+      end
+    join
+    if (kind == SWEEP_MEASURE || kind == SWEEP_AFE) begin
+      while (cand_q.size() > 0) @(negedge core_clk);
+      repeat (20) @(negedge core_clk);
+      settle_sides();
+      if (kind == SWEEP_MEASURE) begin
+        sweep_word_edge = $rtoi((fq_t_first - edge0) / core_period + 0.5);
+        $display("first frequency word %0d core edges after the window", sweep_word_edge);
+      end
+    end else begin
+      repeat (60) @(negedge core_clk);
+      settle_sides();
+      sweep_sides = 1'b0;
+      // A FREQ write inside the refill of bank 0 leaves the pen written, so the next burst
+      // mixes it at 0 and skips its update.
+      if (kind == SWEEP_WORDS)
+        reg_write_retry(ADDR_FREQ + 16'(pen), {8'h00, pen_word[pen] + 24'(urange(-2000, 2000))});
+      reg_write_retry(ADDR_CTRL, {8'h00, 8'hFF, 14'h0, 2'b11});
+      reg_check(ADDR_RETURNED);
+      if (kind == SWEEP_WORDS) afe_request(new_window(), 0, 0);
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    int kinds [$];
+    int offsets [$];
+    watchdog_ns = 8.0e6;
+    afe_gaps = 1'b0;
+    setup_pens(-1);
+    power_up(200.0);
+    ready_mode = 1;
+    load_coef(1'b0);
+    start_pens({PENS{1'b1}}, 1'b1);
+    traffic(1);
+    drain();
+    repeat (600) @(negedge core_clk);
+    settle_sides();
+    for (int kind = SWEEP_CORE; kind <= SWEEP_AFE; kind++)
+      for (int k = 0; k <= 1044; k++)
+        if (k <= 14 || k >= 1020) begin
+          kinds.push_back(kind);
+          offsets.push_back(k);
+        end
+    kinds.push_back(SWEEP_MEASURE);
+    offsets.push_back(0);
+    for (int n = 0; n < 40; n++) begin
+      kinds.push_back(SWEEP_WORDS);
+      offsets.push_back(n);
+    end
+    for (int n = 0; n < kinds.size(); n++) begin
+      if (kinds[n] == SWEEP_WORDS && offsets[n] == 0) begin
+        if (sweep_word_edge < 1024 || sweep_word_edge > LATENCY_LIMIT)
+          fail($sformatf("first frequency word %0d core edges after the window", sweep_word_edge));
+      end
+      sweep_point(kinds[n], (kinds[n] == SWEEP_WORDS) ? sweep_word_edge - 40 + offsets[n] : offsets[n]);
+    end
+    drain();
+    traffic(2);
+    drain();
+    check_registers();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2011,6 +2131,7 @@ module mps_tb;
       "long_core_reset": test_long_core_reset();
       "coil":            test_coil();
       "occ":             test_occ();
+      "reset_sweep":     test_reset_sweep();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);
@@ -2023,7 +2144,7 @@ module mps_tb;
 
   // WATCHDOG
   initial begin
-    pause(3.0e6);
+    while ($realtime < watchdog_ns) pause(1.0e4);
     fail("watchdog");
     $display("BENCH FAIL: watchdog at %0.1f ns", $realtime);
     $finish;

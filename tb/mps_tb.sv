@@ -2004,6 +2004,81 @@ module mps_tb;
     reg_check(ADDR_ID);
   endtask
 
+  // Starts from whatever state the design powers up in. The resets go low before the first clock
+  // edge, because the RTL's assertions are only held off by the reset. Each reset is then applied
+  // alone in traffic, at its minimum length.
+  task automatic test_random_start();
+    logic [31:0] rdata;
+    logic [7:0] status;
+    logic [31:0] value;
+    setup_pens(-1);
+
+    // A start state may already hold a reset synchronizer's output low, and the simulator then
+    // sees no falling edge to reset the flops behind it. Half a nanosecond of test mode, with
+    // every clock low, passes the raw ports through and gives each reset net that edge.
+    test_mode = 1'b1;
+    pause(0.5);
+    test_mode = 1'b0;
+    power_up(160.0);
+    ready_mode = 1;
+    check_registers();
+    check_status_idle();
+    load_coef(1'b0);
+    start_pens({PENS{1'b1}}, 1'b1);
+    traffic(2);
+    drain();
+    check_registers();
+
+    // core reset in the middle of a burst while the next window arrives
+    traffic(1);
+    fork
+      traffic(1);
+      begin
+        pause(cycles(500));
+        core_reset_pulse(160.0);
+        reg_write_retry(ADDR_CTRL, {8'h00, 8'hFF, 14'h0, 2'b11});
+        reg_check(ADDR_RETURNED);
+        reg_check(ADDR_COEFL + 16'd33);
+      end
+    join
+    traffic(1);
+    drain();
+    check_registers();
+
+    // afe reset in a window while the core mixes the window before
+    traffic(1);
+    fork
+      send_window(new_window(), 0, 0);
+      begin
+        pause(1500.0);
+        afe_reset_pulse(160.0);
+      end
+    join
+    traffic(1);
+    drain();
+    check_registers();
+
+    // ring reset after the request of a THRESH write, while a window is mixed
+    fork
+      traffic(1);
+      begin
+        value = 32'(urange(300, 2500));
+        fork
+          ring_request(8'h00, 8'h80, ADDR_THRESH, value, 21, -1, rdata, status);
+          ring_reset_at(urange(10, 15), 0.3, 160.0);
+        join
+        repeat (4) @(negedge ring_clk);
+        reg_read_raw(ADDR_THRESH, rdata);
+        if (rdata !== value) fail($sformatf("THRESH reads %h after a ring reset, expected %h", rdata, value));
+        apply_write(ADDR_THRESH, value);
+      end
+    join
+    drain();
+    traffic(1);
+    drain();
+    check_registers();
+  endtask
+
   // RESET SWEEPS
   // A swept reset starts k core edges after the first core edge that follows the afe edge taking
   // a window's last sample, plus 0.3 cycle, so that it never meets an edge. The reading of a side
@@ -2132,6 +2207,7 @@ module mps_tb;
       "coil":            test_coil();
       "occ":             test_occ();
       "reset_sweep":     test_reset_sweep();
+      "random_start":    test_random_start();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);

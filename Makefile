@@ -82,5 +82,5 @@ ci:
 
 signoff: gds
 	signoff run signoff/$(TOP).toml -j 8
-	$(MAKE) check-floorplan check-gds check-clocks sims
+	$(MAKE) check-floorplan check-gds check-clocks sims sim-resets
 include flow/handoff.mk

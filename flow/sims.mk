@@ -43,7 +43,7 @@ define sim_case
 	then echo "$(1): failed as expected"; else echo "$(1): exit $$status, without '$(5)'"; exit 1; fi
 endef
 
-.PHONY: sims sim-scan sim-capture sim-xprop sim-cases
+.PHONY: sims sim-scan sim-capture sim-xprop sim-cases sim-resets
 
 sims: sim-scan sim-capture sim-xprop
 
@@ -80,6 +80,22 @@ sim-xprop-synth: $(SYNTH_NETLIST) $(XPROP_BENCH)
 
 sim-xprop-final: $(FINAL_NETLIST) $(XPROP_BENCH)
 	$(call sim_bench,xprop_final,xprop_tb,$< $(XPROP_BENCH))
+
+# RESETS FROM A RANDOM START
+# The top-level bench's random_start run on the RTL, from a random two-state start of the design for
+# each seed and once from an unknown start.
+RESET_SEEDS ?= 1 2 3 4
+TOP_BENCH := model/mps_model_pkg.sv $(RTL_FILES) tb/mps_tb.sv
+RESET_RUNS := $(addprefix sim-resets-,$(RESET_SEEDS)) sim-resets-x
+
+.PHONY: $(RESET_RUNS)
+sim-resets: $(RESET_RUNS)
+
+$(addprefix sim-resets-,$(RESET_SEEDS)): sim-resets-%: $(TOP_BENCH)
+	$(call sim_bench,resets_$*,mps_tb,$(TOP_BENCH),$(SIM_FUNCTIONAL) $(call SIM_RANDOM_START,$*) +test=random_start +seed=$*)
+
+sim-resets-x: $(TOP_BENCH)
+	$(call sim_bench,resets_x,mps_tb,$(TOP_BENCH),$(SIM_FUNCTIONAL) +test=random_start)
 
 # DAMAGED DESIGNS
 # Each check is shown to fail on a copy with one known fault. The scan cases need the stitched netlist.

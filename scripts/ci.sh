@@ -29,6 +29,7 @@ step() {
 # SOURCES AND BENCH
 step lint make lint
 step function signoff run signoff/dinard_mps.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
+step resets make sim-resets
 
 # FLOW AT FULL SIZE
 step synth make synth

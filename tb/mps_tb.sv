@@ -2090,6 +2090,42 @@ module mps_tb;
   localparam int SWEEP_WORDS   = 3;   // core reset before the first frequency word
 
   int sweep_word_edge = 0;
+  realtime core_rise_t = 0.0;
+
+  always @(posedge core_clk) core_rise_t = $realtime;
+
+  // Sends a window whose last sample is taken half-way between two core edges, after 1 to 16
+  // idle afe cycles. The full level then crosses to the core at the same count from edge 0 in
+  // every such window, so an offset names the same cycle of the core's pipeline in each burst.
+  task automatic aligned_window();
+    realtime start, core_step, afe_step, last, phase;
+    int idle = 1;
+    @(posedge core_clk);
+    start = $realtime;
+    @(posedge core_clk);
+    core_step = $realtime - start;
+    @(posedge afe_clk);
+    start = $realtime;
+    @(posedge afe_clk);
+    afe_step = $realtime - start;
+    start = $realtime;
+    for (int n = 1; n <= 16; n++) begin
+      last = start + real'(n + WINDOW) * afe_step - core_rise_t;
+      phase = (last - core_step * $floor(last / core_step)) / core_step;
+      if (phase > 0.3 && phase < 0.7) begin
+        idle = n;
+        break;
+      end
+    end
+    afe_req_slot.push_back(0);
+    afe_req_error.push_back(-1);
+    afe_req_len.push_back(idle);
+    afe_req_slot.push_back(new_window());
+    afe_req_error.push_back(0);
+    afe_req_len.push_back(0);
+    afe_requested += 2;
+    while (afe_finished < afe_requested) @(negedge afe_clk);
+  endtask
 
   task automatic settle_sides();
     for (int s = 0; s < 2; s++) begin
@@ -2105,7 +2141,8 @@ module mps_tb;
     int slot;
     int pen = k % PENS;
     fork
-      afe_request(new_window(), 0, 0);
+      if (kind == SWEEP_CORE || kind == SWEEP_AFE) afe_request(new_window(), 0, 0);
+      else aligned_window();
       begin
         @(window_end_ev);
         slot = window_end_slot;

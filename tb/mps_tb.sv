@@ -141,6 +141,7 @@ module mps_tb;
   // ERRORS
   int errors = 0;
   bit checks_on = 1'b0;
+  realtime watchdog_ns = 3.0e6;
 
   function automatic void fail(input string text);
     errors++;
@@ -184,6 +185,7 @@ module mps_tb;
   realtime run_change_hi = 0.0;
 
   // core and afe reset view
+  bit      sweep_sides = 1'b0;   // a sweep keeps the side and RETURNED books itself
   bit      core_in_reset = 1'b1;
   realtime core_release_t = 0.0;
   realtime core_free_t = 0.0;
@@ -223,6 +225,7 @@ module mps_tb;
   // frequency port collector
   int          fq_pen [$];
   logic [23:0] fq_word [$];
+  realtime     fq_t_first = 0.0;
   realtime     fq_t_last = 0.0;
   bit          fq_write_inflight = 1'b0;
 
@@ -366,6 +369,9 @@ module mps_tb;
   endfunction
 
   // CAPTURE SHADOW
+  realtime window_end_t = 0.0;   // afe edge that takes the last sample of the latest good window
+  int      window_end_slot = 0;
+  event    window_end_ev;
   bit      cap_in = 1'b0;
   int      cap_count = 0;
   int      cap_fate = 0;
@@ -410,6 +416,9 @@ module mps_tb;
     end else if (last) begin
       window_end(cap_slot, cap_fate, cap_side, t);
       cap_in = 1'b0;
+      window_end_t = t;
+      window_end_slot = cap_slot;
+      -> window_end_ev;
     end
   endfunction
 
@@ -421,7 +430,7 @@ module mps_tb;
     fq_word.delete();
     cand_q.delete();
     for (int s = 0; s < 2; s++)
-      if (!side_capturing[s] && side_free_t[s] > t) begin
+      if (!sweep_sides && !side_capturing[s] && side_free_t[s] > t) begin
         if (side_free_t[s] - t < cycles(40)) fail("bench: core reset lands in a side handshake");
         side_held[s] = 1'b1;
       end
@@ -455,7 +464,7 @@ module mps_tb;
     core_release_t = t;
     core_free_t = t + cycles(700);
     for (int s = 0; s < 2; s++)
-      if (side_held[s]) begin
+      if (side_held[s] && !sweep_sides) begin
         side_held[s] = 1'b0;
         count_event(ADDR_RETURNED, 1'b1);
         side_free_t[s] = t + cycles(34);
@@ -842,6 +851,7 @@ module mps_tb;
       if (core_low_at_edge && (freq_valid !== 1'b0 || report_valid !== 1'b0))
         fail("freq_valid or report_valid high in core reset");
       if (freq_valid === 1'b1) begin
+        if (fq_pen.size() == 0) fq_t_first = $realtime - core_period / 2.0;
         fq_pen.push_back(int'(freq_pen));
         fq_word.push_back(freq_word);
         fq_t_last = $realtime - core_period / 2.0;
@@ -1598,6 +1608,21 @@ module mps_tb;
       if (value === new_value) apply_write(addr, new_value);
     end
     check_registers();
+    // ring reset at each cycle of a read, which must leave the register and the next access alone
+    for (int i = 0; i < 23; i++) begin
+      case (i % 3)
+        0: addr = ADDR_THRESH;
+        1: addr = ADDR_COEFL + 16'(100 + i);
+        default: addr = ADDR_COEFH + 16'(100 + i);
+      endcase
+      if (addr_kind(addr) >= 4) reg_write(addr, $urandom);
+      fork
+        ring_request(8'h00, 8'h00, addr, '0, 21, -1, rdata, status);
+        ring_reset_at(i, real'(urange(0, 40)) / 100.0, 160.0);
+      join
+      repeat (4) @(negedge ring_clk);
+      reg_check(addr);
+    end
     // frames for other nodes, frames cut short and a ring reset inside a read
     ring_request(8'h01, 8'h80, ADDR_THRESH, 32'h7777, 21, -1, rdata, status);
     ring_request(8'hFF, 8'h00, ADDR_ID, 32'h0, 21, -1, rdata, status);
@@ -1683,6 +1708,25 @@ module mps_tb;
       apply_write(addr, value);
     end
     for (int i = 0; i < 28; i++) reg_check(ADDR_COEFL + 16'(160 + i));
+    check_registers();
+    // core reset at each cycle of a ring read of a u_coef row
+    for (int i = 0; i < 28; i++) begin
+      addr = ADDR_COEFL + 16'(160 + i);
+      fork
+        ring_request(8'h00, 8'h00, addr, '0, 21, -1, rdata, status);
+        core_reset_at(i, real'(urange(0, 60)) / 100.0, (i % 2 == 1) ? 400.0 : 160.0);
+      join
+      repeat (2) @(negedge ring_clk);
+      if (status === ST_ACCEPTED && rdata !== coef[160 + i][31:0])
+        fail($sformatf("core reset at ring byte %0d: read gave %h, expected %h", i, rdata, coef[160 + i][31:0]));
+      if (status !== ST_ACCEPTED && rdata !== '0)
+        fail($sformatf("core reset at ring byte %0d: read not accepted returned %h", i, rdata));
+      if (status !== 8'h00 && status !== ST_ACCEPTED && status !== ST_LATE)
+        fail($sformatf("core reset at ring byte %0d: read status %h", i, status));
+      if (i % 2 == 1 && i <= 3 && status !== 8'h00) fail($sformatf("core reset at ring byte %0d: read status %h", i, status));
+      if (i >= 21 && status !== ST_ACCEPTED) fail($sformatf("core reset at ring byte %0d: read status %h", i, status));
+      reg_check(addr);
+    end
     check_registers();
     start_pens({PENS{1'b1}}, 1'b1);
     traffic(2);
@@ -1960,6 +2004,228 @@ module mps_tb;
     reg_check(ADDR_ID);
   endtask
 
+  // Starts from whatever state the design powers up in. The resets go low before the first clock
+  // edge, because the RTL's assertions are only held off by the reset. Each reset is then applied
+  // alone in traffic, at its minimum length.
+  task automatic test_random_start();
+    logic [31:0] rdata;
+    logic [7:0] status;
+    logic [31:0] value;
+    setup_pens(-1);
+
+    // A start state may already hold a reset synchronizer's output low, and the simulator then
+    // sees no falling edge to reset the flops behind it. Half a nanosecond of test mode, with
+    // every clock low, passes the raw ports through and gives each reset net that edge.
+    test_mode = 1'b1;
+    pause(0.5);
+    test_mode = 1'b0;
+    power_up(160.0);
+    ready_mode = 1;
+    check_registers();
+    check_status_idle();
+    load_coef(1'b0);
+    start_pens({PENS{1'b1}}, 1'b1);
+    traffic(2);
+    drain();
+    check_registers();
+
+    // core reset in the middle of a burst while the next window arrives
+    traffic(1);
+    fork
+      traffic(1);
+      begin
+        pause(cycles(500));
+        core_reset_pulse(160.0);
+        reg_write_retry(ADDR_CTRL, {8'h00, 8'hFF, 14'h0, 2'b11});
+        reg_check(ADDR_RETURNED);
+        reg_check(ADDR_COEFL + 16'd33);
+      end
+    join
+    traffic(1);
+    drain();
+    check_registers();
+
+    // afe reset in a window while the core mixes the window before
+    traffic(1);
+    fork
+      send_window(new_window(), 0, 0);
+      begin
+        pause(1500.0);
+        afe_reset_pulse(160.0);
+      end
+    join
+    traffic(1);
+    drain();
+    check_registers();
+
+    // ring reset after the request of a THRESH write, while a window is mixed
+    fork
+      traffic(1);
+      begin
+        value = 32'(urange(300, 2500));
+        fork
+          ring_request(8'h00, 8'h80, ADDR_THRESH, value, 21, -1, rdata, status);
+          ring_reset_at(urange(10, 15), 0.3, 160.0);
+        join
+        repeat (4) @(negedge ring_clk);
+        reg_read_raw(ADDR_THRESH, rdata);
+        if (rdata !== value) fail($sformatf("THRESH reads %h after a ring reset, expected %h", rdata, value));
+        apply_write(ADDR_THRESH, value);
+      end
+    join
+    drain();
+    traffic(1);
+    drain();
+    check_registers();
+  endtask
+
+  // RESET SWEEPS
+  // A swept reset starts k core edges after the first core edge that follows the afe edge taking
+  // a window's last sample, plus 0.3 cycle, so that it never meets an edge. The reading of a side
+  // takes 1,024 cycles and starts 2 to 10 cycles after that first edge, so a core reset before
+  // k = 1024 leaves the side full and returned, and one from k = 1040 finds it handed back.
+  localparam int SWEEP_MEASURE = 0;   // no reset, gives the cycle of the first frequency word
+  localparam int SWEEP_CORE    = 1;   // core reset over the buffer handshake
+  localparam int SWEEP_AFE     = 2;   // afe reset over the buffer handshake
+  localparam int SWEEP_WORDS   = 3;   // core reset before the first frequency word
+
+  int sweep_word_edge = 0;
+  realtime core_rise_t = 0.0;
+
+  always @(posedge core_clk) core_rise_t = $realtime;
+
+  // Sends a window whose last sample is taken half-way between two core edges, after 1 to 16
+  // idle afe cycles. The full level then crosses to the core at the same count from edge 0 in
+  // every such window, so an offset names the same cycle of the core's pipeline in each burst.
+  task automatic aligned_window();
+    realtime start, core_step, afe_step, last, phase;
+    int idle = 1;
+    @(posedge core_clk);
+    start = $realtime;
+    @(posedge core_clk);
+    core_step = $realtime - start;
+    @(posedge afe_clk);
+    start = $realtime;
+    @(posedge afe_clk);
+    afe_step = $realtime - start;
+    start = $realtime;
+    for (int n = 1; n <= 16; n++) begin
+      last = start + real'(n + WINDOW) * afe_step - core_rise_t;
+      phase = (last - core_step * $floor(last / core_step)) / core_step;
+      if (phase > 0.3 && phase < 0.7) begin
+        idle = n;
+        break;
+      end
+    end
+    afe_req_slot.push_back(0);
+    afe_req_error.push_back(-1);
+    afe_req_len.push_back(idle);
+    afe_req_slot.push_back(new_window());
+    afe_req_error.push_back(0);
+    afe_req_len.push_back(0);
+    afe_requested += 2;
+    while (afe_finished < afe_requested) @(negedge afe_clk);
+  endtask
+
+  task automatic settle_sides();
+    for (int s = 0; s < 2; s++) begin
+      side_held[s] = 1'b0;
+      side_capturing[s] = 1'b0;
+      side_free_t[s] = $realtime;
+      side_margin[s] = 0.0;
+    end
+  endtask
+
+  task automatic sweep_point(input int kind, input int k);
+    realtime edge0;
+    int slot;
+    int pen = k % PENS;
+    fork
+      if (kind == SWEEP_CORE || kind == SWEEP_AFE) afe_request(new_window(), 0, 0);
+      else aligned_window();
+      begin
+        @(window_end_ev);
+        slot = window_end_slot;
+        @(posedge afe_clk);
+        @(posedge core_clk);
+        edge0 = $realtime;
+        repeat (k) @(posedge core_clk);
+        pause(0.3 * core_period);
+        if (kind == SWEEP_AFE) begin
+          if (k < 10) begin
+            win_certain[slot] = 1'b0;
+            win_latency[slot] = 1'b0;
+          end
+          afe_reset_pulse(160.0);
+        end else if (kind != SWEEP_MEASURE) begin
+          sweep_sides = 1'b1;
+          core_reset_pulse(160.0);
+          if (k < 1024) count_event(ADDR_RETURNED, 1'b1);
+          else if (k < 1040) count_event(ADDR_RETURNED, 1'b0);
+        end
+      end
+    join
+    if (kind == SWEEP_MEASURE || kind == SWEEP_AFE) begin
+      while (cand_q.size() > 0) @(negedge core_clk);
+      repeat (20) @(negedge core_clk);
+      settle_sides();
+      if (kind == SWEEP_MEASURE) begin
+        sweep_word_edge = $rtoi((fq_t_first - edge0) / core_period + 0.5);
+        $display("first frequency word %0d core edges after the window", sweep_word_edge);
+      end
+    end else begin
+      repeat (60) @(negedge core_clk);
+      settle_sides();
+      sweep_sides = 1'b0;
+      // A FREQ write inside the refill of bank 0 leaves the pen written, so the next burst
+      // mixes it at 0 and skips its update.
+      if (kind == SWEEP_WORDS)
+        reg_write_retry(ADDR_FREQ + 16'(pen), {8'h00, pen_word[pen] + 24'(urange(-2000, 2000))});
+      reg_write_retry(ADDR_CTRL, {8'h00, 8'hFF, 14'h0, 2'b11});
+      reg_check(ADDR_RETURNED);
+      if (kind == SWEEP_WORDS) afe_request(new_window(), 0, 0);
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    int kinds [$];
+    int offsets [$];
+    watchdog_ns = 8.0e6;
+    afe_gaps = 1'b0;
+    setup_pens(-1);
+    power_up(200.0);
+    ready_mode = 1;
+    load_coef(1'b0);
+    start_pens({PENS{1'b1}}, 1'b1);
+    traffic(1);
+    drain();
+    repeat (600) @(negedge core_clk);
+    settle_sides();
+    for (int kind = SWEEP_CORE; kind <= SWEEP_AFE; kind++)
+      for (int k = 0; k <= 1044; k++)
+        if (k <= 14 || k >= 1020) begin
+          kinds.push_back(kind);
+          offsets.push_back(k);
+        end
+    kinds.push_back(SWEEP_MEASURE);
+    offsets.push_back(0);
+    for (int n = 0; n < 40; n++) begin
+      kinds.push_back(SWEEP_WORDS);
+      offsets.push_back(n);
+    end
+    for (int n = 0; n < kinds.size(); n++) begin
+      if (kinds[n] == SWEEP_WORDS && offsets[n] == 0) begin
+        if (sweep_word_edge < 1024 || sweep_word_edge > LATENCY_LIMIT)
+          fail($sformatf("first frequency word %0d core edges after the window", sweep_word_edge));
+      end
+      sweep_point(kinds[n], (kinds[n] == SWEEP_WORDS) ? sweep_word_edge - 40 + offsets[n] : offsets[n]);
+    end
+    drain();
+    traffic(2);
+    drain();
+    check_registers();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1977,6 +2243,8 @@ module mps_tb;
       "long_core_reset": test_long_core_reset();
       "coil":            test_coil();
       "occ":             test_occ();
+      "reset_sweep":     test_reset_sweep();
+      "random_start":    test_random_start();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge core_clk);
@@ -1989,7 +2257,7 @@ module mps_tb;
 
   // WATCHDOG
   initial begin
-    pause(3.0e6);
+    while ($realtime < watchdog_ns) pause(1.0e4);
     fail("watchdog");
     $display("BENCH FAIL: watchdog at %0.1f ns", $realtime);
     $finish;

@@ -201,6 +201,19 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
 set corridor_box [list [expr {$buffer_west_x + $buffer_width}] $buffer_upper_y $buffer_east_x $buffer_top]
 create_blockage -region $corridor_box -soft
 
+# The table channels are kept clear of other logic until legalization too. Every net of a table's pins
+# leaves through the channel's inner mouth, and an estimator pipeline placed in the west channels took
+# the horizontal tracks there, so that global routing overflowed by two tracks along the mouths. The
+# edge registers are fixed before global placement and the hold cells come after it, so both still
+# sit in the channels.
+foreach table $tables {
+  set box [$table getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel_box [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - $table_channel + $halo}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu - $halo}]]
+  create_blockage -region $channel_box -soft
+}
+
 # PINS
 # Vertical edges carry their ports on Metal3 and horizontal edges on Metal4, both in the preferred
 # direction of the layer, so that no port needs a via at the edge

@@ -127,8 +127,10 @@ detailed_placement
 
 # CLOCK TREES
 # The trees start at the OCC outputs and the ring mux, and scan_clk gets its
-# own to the three muxes. The Liberty fanout limit of 8 holds on clock nets
-# too, so clusters stay at 8 sinks.
+# own to the three muxes. The Liberty fanout limit of 8 bounds every leaf on
+# its own, and the cluster size sets the group under one driver instead. At
+# 8 the core registers fell into patches of about 30 with a driver each, and
+# every patch rounded its last leaf up. At 64 a driver takes up to 7 leaves.
 set clock_roots {}
 foreach root {u_occ_core.u_mode_mux.u_mux u_occ_afe.u_mode_mux.u_mux u_ring_clk_mux.u_mux} {
   lappend clock_roots [[[$block findInst $root] findITerm X] getNet]
@@ -136,7 +138,7 @@ foreach root {u_occ_core.u_mode_mux.u_mux u_occ_afe.u_mode_mux.u_mux u_ring_clk_
 lappend clock_roots [[[$block findInst u_occ_core.u_shift_mux.u_mux] findITerm A1] getNet]
 clock_tree_synthesis -clk_nets [lmap net $clock_roots {$net getName}] \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 {*}$::layout_cts_options
+  -sink_clustering_size 64 {*}$::layout_cts_options
 detailed_placement
 
 # SHIFT CLOCK BALANCE

@@ -22,6 +22,8 @@ first whole sign-off run              GDS, sign-off   +0.404   0       +0.076   
                                                                                                    (62.7%)
 second whole sign-off run (PASS)      GDS, sign-off   +0.404   0       +0.076   0          0       2.52 mm2    signoff_2.rst
                                                                                                    (62.7%)
+tree cluster size 64,                 fill            +0.302   0       +0.076   0          0       2.51 mm2    clock_tree.rst
+sign-off slack check                                                                               (62%)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
 ``signoff.csv`` holds the main figures of the second whole run, written by

@@ -5,11 +5,9 @@ One row for each run that decided something. Slack is in ns, setup at the
 slow corner and hold at the fast one, from the flow's own timing unless the
 row says sign-off. Records of the runs are beside this file.
 
-===================================== =============== ======== ======= ======== ========== ======= =========== ======================
-run                                   stage reached   setup    TNS     hold     overflow   router  area        record
+===================================== =============== ======== ======= ======== ========== ======= =========== ===============run                                   stage reached   setup    TNS     hold     overflow   router  area        record
                                                       WNS                                  DRC     (util.)
-===================================== =============== ======== ======= ======== ========== ======= =========== ======================
-trial netlist, no scan, ideal clocks  placement       +0.47    0       n/a      n/a        n/a     2.26 mm2    trial_netlist.rst
+===================================== =============== ======== ======= ======== ========== ======= =========== ===============trial netlist, no scan, ideal clocks  placement       +0.47    0       n/a      n/a        n/a     2.26 mm2    trial_netlist.rst
                                                                                                    (56%)
 scan swapped and stitched             placement       +0.34    0       n/a      n/a        n/a     61.4%       trial_netlist.rst
 first route                           fill            +0.373   0       -0.591   0          0       63%         first_route.rst
@@ -24,7 +22,8 @@ second whole sign-off run (PASS)      GDS, sign-off   +0.404   0       +0.076   
                                                                                                    (62.7%)
 memory-port resets (review S3),       synthesis       +0.24    n/a     n/a      n/a        n/a     2.24 mm2    memory_port_reset.rst
 synthesis estimate
-===================================== =============== ======== ======= ======== ========== ======= =========== ======================
-
+tree cluster size 64,                 fill            +0.302   0       +0.076   0          0       2.51 mm2    clock_tree.rst
+sign-off slack check                                                                               (62%)
+===================================== =============== ======== ======= ======== ========== ======= =========== ===============
 ``signoff.csv`` holds the main figures of the second whole run, written by
 the sign-off command's record option; sign-off compares later runs with it.

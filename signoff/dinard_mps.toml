@@ -51,10 +51,10 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
-# The extra rules run on one core and take over an hour on this die; a
-# release run leaves them out too
+# The kit's extra rules run on one core and took 72 minutes on this die,
+# which sets the length of a whole run; a release run leaves them out
 [decks]
-extra_rules = false
+extra_rules = true
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]

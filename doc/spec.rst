@@ -483,7 +483,9 @@ The four buffers sit at the south centre as a 2 x 2 block, the lower pair
 flipped (MX) so that all four pin edges face one channel with the capture unit
 and the read edge registers. The reference tables stand in two stacks on the
 west and east flanks, each over an 80 um channel for its edge registers, and
-the mixer lanes fill the centre between them. u_store and u_coef take the
+the mixer lanes fill the centre between them. Global placement keeps other
+logic out of the table channels (soft blockages), because every net of a
+table's pins leaves through the channel's inner mouth. u_store and u_coef take the
 north-west and north-east corners with the tracker, register file and ring
 node between them. The coil-drive bus crosses west to east in a band below the
 north macros, with coil_in_data and coil_out_data in the same order at the

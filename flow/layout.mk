@@ -47,6 +47,9 @@ $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/route.odb FORCE
 	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
 
 # STAGES
+# Each stage's rule names every file that its script writes, so that make sees the DEF and netlist change
+# with the database in the same run. A product named on a rule without a recipe kept its old date, and the
+# GDS of the previous layout survived a rebuild.
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log; \
 	echo "floorplan took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/floorplan.log
@@ -55,29 +58,21 @@ $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(LAYOUT_DIR)/pdn.log; \
 	echo "pdn took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/pdn.log
 
-$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.stamp
+$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.txt &: $(LAYOUT_DIR)/place.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log; \
 	echo "place took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/place.log
 
-$(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/place.odb
-
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.stamp
+$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/cts.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log; \
 	echo "cts took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/cts.log
 
-$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb
-
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.stamp
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: $(LAYOUT_DIR)/route.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log; \
 	echo "route took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/route.log
 
-$(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.odb
-
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/final.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log; \
 	echo "finish took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/finish.log
-
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 
 # GDS
 # KLayout streams the final DEF with the kit's cell and SRAM layouts and its own layer map

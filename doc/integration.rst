@@ -228,32 +228,36 @@ the block's clock muxes (DINARD-MPS test, "Modes"), so the top sees one clock
 pin per domain. The three functional clocks are asynchronous to each other,
 and the block bounds its own crossings. Insertion is measured from the clock
 pin to every register of the domain, the OCC flops aside, by ``make
-check-clocks`` on the current layout with each corner's SPEF. The clock pins
+check-clocks`` on the layout of commit 27b8a8e with each corner's SPEF. The clock pins
 are driven by ``sg13g2_buf_8``, as in the block's constraints.
 
 ======== ======= ========== ============= ============= ============ ==========
 mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
 ======== ======= ========== ============= ============= ============ ==========
-func     slow    core       core_clk      1.779         2.241        0.462
-func     slow    afe        afe_clk       0.903         1.110        0.207
-func     slow    ring       ring_clk      0.947         0.968        0.021
-func     fast    core       core_clk      0.730         0.922        0.191
-func     fast    afe        afe_clk       0.371         0.456        0.085
-func     fast    ring       ring_clk      0.400         0.403        0.003
-shift    slow    all        scan_clk      2.543         3.005        0.462
-shift    fast    all        scan_clk      1.044         1.235        0.191
-capture  slow    core       core_clk      2.087         2.549        0.462
-capture  slow    afe        afe_clk       1.238         1.446        0.207
-capture  slow    ring       scan_clk      2.917         2.938        0.021
-capture  fast    core       core_clk      0.857         1.048        0.191
-capture  fast    afe        afe_clk       0.508         0.593        0.085
-capture  fast    ring       scan_clk      1.228         1.231        0.003
+func     slow    core       core_clk      1.806         2.176        0.371
+func     slow    afe        afe_clk       0.974         1.192        0.218
+func     slow    ring       ring_clk      0.927         0.939        0.013
+func     fast    core       core_clk      0.728         0.900        0.171
+func     fast    afe        afe_clk       0.397         0.488        0.091
+func     fast    ring       ring_clk      0.375         0.383        0.008
+shift    slow    core       scan_clk      2.338         2.709        0.371
+shift    slow    afe        scan_clk      2.476         2.694        0.218
+shift    slow    ring       scan_clk      2.713         2.725        0.013
+shift    fast    core       scan_clk      0.950         1.121        0.171
+shift    fast    afe        scan_clk      1.027         1.117        0.091
+shift    fast    ring       scan_clk      1.136         1.143        0.008
+capture  slow    core       core_clk      2.118         2.489        0.371
+capture  slow    afe        afe_clk       1.368         1.586        0.218
+capture  slow    ring       scan_clk      2.713         2.725        0.013
+capture  fast    core       core_clk      0.856         1.027        0.171
+capture  fast    afe        afe_clk       0.552         0.643        0.091
+capture  fast    ring       scan_clk      1.136         1.143        0.008
 ======== ======= ========== ============= ============= ============ ==========
 
 The targets of the specification (section "Clocks, resets and modes") are
 met: at most 3.0 ns of insertion and 0.6 ns of skew for ``core_clk``, and
-2.7 ns and 0.5 ns for ``afe_clk``. In shift the core, AFE and ring domains
-are listed together, from 2.543 ns to 3.005 ns at the slow corner.
+2.7 ns and 0.5 ns for ``afe_clk``. In shift every domain runs on
+``scan_clk``.
 
 The neighbours match the mean arrival, which is what the port budgets count
 from. ``dinard_mps_clocks.txt`` gives it for every mode and corner with the
@@ -263,9 +267,9 @@ register's early and late arrival. For the functional mode:
 ========== ============== ==============
 clock      slow mean (ns) fast mean (ns)
 ========== ============== ==============
-core_clk   1.954          0.796
-afe_clk    1.019          0.418
-ring_clk   0.905          0.376
+core_clk   1.956          0.781
+afe_clk    1.093          0.443
+ring_clk   0.882          0.357
 ========== ============== ==============
 
 The models also carry each clock's insertion as ``min_clock_tree_path`` and

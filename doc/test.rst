@@ -175,31 +175,31 @@ slowest transition, and the wait and margin at the pin of least margin.
 .. begin scan-enable (generated)
 
 Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
-commit 1f99d4b. Times are in ns after the tester's scan_en edge, with the
+commit 27b8a8e. Times are in ns after the tester's scan_en edge, with the
 16.000 ns input delay.
 
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
-fall core   10,382 28.915       1.409              36.689     7.774        20.700       12.642       PASS
-fall afe    469    22.385       0.511              37.592     15.208       18.368       15.966       PASS
-fall ring   109    25.874       0.330              41.945     16.070       19.544       21.143       PASS
-rise core   10,382 28.884       1.725              41.839     12.955       20.821       19.785       PASS
-rise afe    469    22.362       0.630              41.911     19.549       18.432       22.224       PASS
-rise ring   109    26.099       0.383              41.950     15.851       19.722       20.965       PASS
+fall core   10,382 28.333       1.143              38.461     10.128       20.392       13.614       PASS
+fall afe    469    22.469       0.701              38.635     16.167       18.434       16.288       PASS
+fall ring   109    26.180       0.319              41.743     15.562       19.657       20.945       PASS
+rise core   10,382 28.294       1.404              41.615     13.329       20.489       20.040       PASS
+rise afe    469    22.860       0.864              41.682     18.823       18.676       21.894       PASS
+rise ring   109    26.229       0.372              41.742     15.513       19.758       20.843       PASS
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 
-The scan_en tree has 1,294 buffers and 632 inverters, at most 28 deep and with
+The scan_en tree has 1,259 buffers and 627 inverters, at most 25 deep and with
 a fanout of at most 8, and ends at 10,962 pins. At the slow corner the fall
-reaches the core synchronizer at 19.841 ns and the AFE synchronizer at 20.485
-ns, so the first pulse can leave the core root from 35.257 ns and the AFE root
-from 36.999 ns. At the fast corner scan_en reaches a scan-enable pin 0.256 ns
+reaches the core synchronizer at 21.630 ns and the AFE synchronizer at 21.419
+ns, so the first pulse can leave the core root from 37.039 ns and the AFE root
+from 37.933 ns. At the fast corner scan_en reaches a scan-enable pin 0.213 ns
 after the block pin at the earliest, and the last shift edge reaches every
-scan flop within 3.005 ns of the scan_clk pin (slow corner).
+scan flop within 2.725 ns of the scan_clk pin (slow corner).
 
 With scan_en low for 160 ns, the second pulse has passed the core shift mux by
-55.753 ns and the AFE one by 58.880 ns at the latest, and the rise leaves
-margins of 123.208 and 121.540 ns there (slow corner, PASS and PASS).
+57.962 ns and the AFE one by 60.033 ns at the latest, and the rise leaves
+margins of 123.610 and 120.246 ns there (slow corner, PASS and PASS).
 
 .. end scan-enable
 
@@ -228,31 +228,31 @@ names of the final netlist.
 .. begin chains (generated)
 
 Made by ``make test-doc`` from the scan chain listing of the layout of commit
-1f99d4b.
+27b8a8e.
 
-===== ====== ====== =============== ================ =============================================== ===============================================
-chain domain length input           output           first flop (after the input)                    last flop (drives the output)
-===== ====== ====== =============== ================ =============================================== ===============================================
-0     core   648    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[0].u_lane.ref_q[2]$_DFF_P_``   ``u_mixer.g_lane[0].u_lane.ref_q[7]$_DFF_P_``
-1     core   649    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[0].u_lane.acc_q[6]$_DFF_P_``   ``u_mixer.g_lane[0].u_lane.sum_i[9]$_DFF_P_``
-2     core   649    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[0].u_lane.carry_i[8]$_DFF_P_`` ``u_mixer.buf_edge[0][0]$_DFF_P_``
-3     core   649    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.hold_i[9]$_DFFE_PP_``                 ``u_mixer.buf_edge[0][9]$_DFF_P_``
-4     core   649    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge[0][10]$_DFF_P_``             ``u_mixer.buf_edge[0][15]$_DFF_P_``
-5     core   648    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[2].u_lane.carry_i[4]$_DFF_P_`` ``u_mixer.buf_edge[0][16]$_DFF_P_``
-6     core   649    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge[0][18]$_DFF_P_``             ``u_mixer.buf_edge[0][21]$_DFF_P_``
-7     core   649    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.hold_i[116]$_DFFE_PP_``               ``u_mixer.g_lane[5].u_lane.acc_i[8]$_DFF_P_``
-8     core   649    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.buf_edge[1][0]$_DFF_P_``              ``u_mixer.buf_edge[1][1]$_DFF_P_``
-9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge[1][5]$_DFF_P_``              ``u_mixer.buf_edge[1][9]$_DFF_P_``
-10    core   648    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][13]$_DFF_P_``             ``u_mixer.buf_rd_addr[5]$_DFF_P_``
-11    core   649    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][16]$_DFF_P_``             ``u_mixer.buf_edge[1][23]$_DFF_P_``
-12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.hold_i[178]$_DFFE_PP_``               ``u_mixer.g_lane[6].u_lane.carry_i[7]$_DFF_P_``
-13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_refgen.u_sincos.z[11][15]$_DFF_P_``         ``u_refgen.u_sincos.z[10][14]$_DFF_P_``
-14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_refgen.u_sincos.z[9][13]$_DFF_P_``          ``u_refgen.u_sincos.z[8][16]$_DFF_P_``
-15    core   649    ``scan_in[15]`` ``scan_out[15]`` ``u_refgen.u_sincos.y[8][12]$_DFF_P_``          ``u_refgen.u_sincos.x[8][1]$_DFF_P_``
-16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.even_sample[10][0]$_DFFE_PP_``      ``u_capture.even_sample[22][7]$_DFFE_PP_``
-17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.in_data[4]$_DFF_P_``                ``u_capture.u_side_sync.q[3]$_DFF_PP0_``
-18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.addr[4]$_DFFE_PP_``                    ``u_ring.answer_data[2]$_DFFE_PP_``
-===== ====== ====== =============== ================ =============================================== ===============================================
+===== ====== ====== =============== ================ =================================================== ================================================
+chain domain length input           output           first flop (after the input)                        last flop (drives the output)
+===== ====== ====== =============== ================ =================================================== ================================================
+0     core   648    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[0].u_lane.carry_i[10]$_DFF_P_``    ``u_mixer.g_lane[0].u_lane.carry_i[9]$_DFF_P_``
+1     core   649    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[0].u_lane.acc_i[9]$_DFF_P_``       ``u_mixer.g_lane[1].u_lane.ref_q[35]$_DFF_P_``
+2     core   649    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[1].u_lane.sum_i[8]$_DFF_P_``       ``u_mixer.hold_i[9]$_DFFE_PP_``
+3     core   649    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.g_lane[3].u_lane.carry_i[5]$_DFF_P_``     ``u_mixer.hold_i[50]$_DFFE_PP_``
+4     core   649    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.g_lane[1].u_lane.ref_q[1]$_DFF_P_``       ``u_mixer.buf_edge[0][15]$_DFF_P_``
+5     core   648    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.sample_west[20]$_DFF_P_``                 ``u_mixer.buf_edge[0][18]$_DFF_P_``
+6     core   649    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge[0][19]$_DFF_P_``                 ``u_mixer.buf_edge[0][22]$_DFF_P_``
+7     core   649    ``scan_in[7]``  ``scan_out[7]``  ``u_estimator.g_unit[0].u_cordic.x[0][18]$_DFF_P_`` ``u_mixer.sample_east[17]$_DFF_P_``
+8     core   649    ``scan_in[8]``  ``scan_out[8]``  ``u_estimator.g_unit[0].u_cordic.x[0][4]$_DFF_P_``  ``u_mixer.buf_edge[1][1]$_DFF_P_``
+9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge[1][2]$_DFF_P_``                  ``u_mixer.buf_edge[1][6]$_DFF_P_``
+10    core   648    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][9]$_DFF_P_``                  ``u_mixer.buf_edge[1][15]$_DFF_P_``
+11    core   649    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.sample_east[8]$_DFF_P_``                  ``u_mixer.buf_edge[1][19]$_DFF_P_``
+12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.buf_edge[1][20]$_DFF_P_``                 ``u_mixer.g_lane[4].u_lane.acc_i[4]$_DFF_P_``
+13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.hold_i[150]$_DFFE_PP_``                   ``u_mixer.g_lane[4].u_lane.carry_i[18]$_DFF_P_``
+14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[4].u_lane.sum_i[19]$_DFF_P_``      ``u_mixer.g_lane[5].u_lane.carry_i[8]$_DFF_P_``
+15    core   649    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[5].u_lane.sum_i[7]$_DFF_P_``       ``u_mixer.g_lane[4].u_lane.sum_q[22]$_DFF_P_``
+16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.even_sample[5][2]$_DFFE_PP_``           ``u_capture.in_data[5]$_DFF_P_``
+17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.in_data[10]$_DFF_P_``                   ``u_capture.side_full[1]$_DFFE_PP0P_``
+18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.addr[5]$_DFFE_PP_``                        ``u_ring.answer_data[12]$_DFFE_PP_``
+===== ====== ====== =============== ================ =================================================== ================================================
 
 The chains hold 10,958 scan flops. The longest has 649, so a full load or
 unload takes 649 shift cycles (25.96 us at 40 ns).
@@ -292,7 +292,7 @@ chain, a third pulse, a pulse on the wrong select, a short pulse).
 .. begin benches (generated)
 
 Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
-the final netlist of the layout of commit 1f99d4b:
+the final netlist of the layout of commit 27b8a8e:
 
 ::
 

@@ -264,6 +264,33 @@ scan_out_afe  capture fast   hold  0.288  0.240  -0.048     PASS
 scan_out_ring capture fast   hold  0.534  0.405  -0.129     reason
 ============= ======= ====== ===== ====== ====== ========== ======
 
+The rebuilt layout
+------------------
+
+After the memory-port reset and report FIFO mends, the clock tree change and
+the table channel blockages, ``make handoff check-handoff`` ran again on the
+layout of commit 27b8a8e and passed::
+
+  LEF: 435 signal pins against 435 in the pin order, within 0.005 um; 6 obstruction layers; 0 failures
+  hand-off views: 174 figures compared, 0 failed, limit 50 ps
+
+The differences (model minus block, ns) kept the same pattern:
+
+============= ======================= ======================= ===========
+mode, corner  inputs                  outputs                 reset setup
+============= ======================= ======================= ===========
+func slow     -0.001 to +0.001        -0.176 to -0.074        +1.823
+func fast     -0.001 to +0.001        -0.060 to -0.031        +0.723
+shift slow    -0.001 to +0.001        -0.189 to -0.062        +2.313
+shift fast    -0.001 to +0.001        -0.099 to -0.028        +0.920
+capture slow  -0.001 to +0.001        -0.282 to -0.117        +2.114
+capture fast  -0.001 to +0.000        -0.125 to -0.051        +0.834
+============= ======================= ======================= ===========
+
+Of the 192 rows, 103 agree within 50 ps, 71 differ with one of the written
+reasons above, and 18 have no arc on either side (the test controls, and
+reset hold).
+
 Not checked
 -----------
 

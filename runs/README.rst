@@ -24,6 +24,13 @@ memory-port resets (review S3),       synthesis       +0.24    n/a     n/a      
 synthesis estimate
 tree cluster size 64,                 fill            +0.302   0       +0.076   0          0       2.51 mm2    clock_tree.rst
 sign-off slack check                                                                               (62%)
+memory-port resets and FIFO bounds,   route           n/a      n/a     n/a      63 places  n/a     n/a         table_channels.rst
+first rebuild (stopped)
+table channel blockages, tree         fill, GDS       +0.102   0       +0.076   0          0       62%         table_channels.rst
+cluster size 64
+third whole sign-off run (PASS),      GDS, sign-off   +0.332   0       +0.078   0          0       2.50 mm2    signoff_3.rst
+extra DRC rules on                                                                                 (62.3%)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ===============
-``signoff.csv`` holds the main figures of the second whole run, written by
+
+``signoff.csv`` holds the main figures of the third whole run, written by
 the sign-off command's record option; sign-off compares later runs with it.

@@ -210,12 +210,12 @@ Each VDD strap starts at x = 46.6 + 100 k um (k = 0 to 22), its VSS strap
 grid. TopMetal2 belongs to the top and is never drawn inside the block, so the
 top may route it anywhere over the block.
 
-The block's static IR drop is 0.08% (0.96 mV) at 97.7 mW, from the second
+The block's static IR drop is 0.083% (0.99 mV) at 91.5 mW, from the third
 whole sign-off run, with an ideal supply at every TopMetal1 strap pin. The
 top must therefore cross every strap with its TopMetal2 grid along the
 strap's length. A strap pair fed from one end loses about 0.8% at 60 mW, as
-the specification's floorplan estimates, which is about 1.3% at the
-measured power. The specification's limit is 3% per rail for the whole
+the specification's floorplan estimates, which is about 1.2% at the
+measured power (an estimate scaled by power, not a measurement). The specification's limit is 3% per rail for the whole
 chip. In a hierarchy the drops add, so the top's own drop from its pads to
 the strap pins may take at most 2.9% (35 mV of 1.2 V). A top that feeds the
 straps more sparsely must add the block's larger share to its own.

@@ -135,25 +135,25 @@ Registers
 Registers are 32 bits wide. Unused bits read 0 and ignore writes. An address
 not listed reads 0 and answers with ``bad address`` set.
 
-=============== ====== ====== =========== ==============================================
-address         name   access reset       fields
-=============== ====== ====== =========== ==============================================
-0x0000          ID     RO     0x4D505300  bits 3:0 N_PENS
-                                          (0x4D505308 at 8 pens)
-0x0001          CTRL   RW     0x00000000  bit 0 run, bit 1 track, bits 16+p pen p enable
-0x0002          STATUS RO     0           bit 0 mixer busy, bit 1 fill busy,
-                                          bit 2 estimator busy, bit 3 tracker busy
-0x0003          BURSTS RO     0           bursts mixed, 32-bit wrapping count
-0x0004          DROPPED RO    0           windows dropped at a busy side, wrapping
-0x0005          WINERR RO     0           windows dropped on an error, wrapping
-0x0006          RETURNED RO   0           full sides returned unread, wrapping
-0x0007          RPTDROP RO    0           bursts whose reports were dropped, wrapping
-0x0008          THRESH RW     0x00000040  bits 15:0 presence threshold on W
-0x0010 + p      FREQ   RW     0           bits 23:0 frequency word of pen p
-0x1000 + i      STORE  RO     (memory)    u_store word i, i < 256
-0x2000 + i      COEFL  RW     (memory)    u_coef row i, bits 31:0
-0x2100 + i      COEFH  RW     (memory)    u_coef row i, bits 63:32
-=============== ====== ====== =========== ==============================================
+=============== ======== ====== =========== ==============================================
+address         name     access reset       fields
+=============== ======== ====== =========== ==============================================
+0x0000          ID       RO     0x4D505300  bits 3:0 N_PENS
+                                            (0x4D505308 at 8 pens)
+0x0001          CTRL     RW     0x00000000  bit 0 run, bit 1 track, bits 16+p pen p enable
+0x0002          STATUS   RO     0           bit 0 mixer busy, bit 1 fill busy,
+                                            bit 2 estimator busy, bit 3 tracker busy
+0x0003          BURSTS   RO     0           bursts mixed, 32-bit wrapping count
+0x0004          DROPPED  RO     0           windows dropped at a busy side, wrapping
+0x0005          WINERR   RO     0           windows dropped on an error, wrapping
+0x0006          RETURNED RO     0           full sides returned unread, wrapping
+0x0007          RPTDROP  RO     0           bursts whose reports were dropped, wrapping
+0x0008          THRESH   RW     0x00000040  bits 15:0 presence threshold on W
+0x0010 + p      FREQ     RW     0           bits 23:0 frequency word of pen p
+0x1000 + i      STORE    RO     (memory)    u_store word i, i < 256
+0x2000 + i      COEFL    RW     (memory)    u_coef row i, bits 31:0
+0x2100 + i      COEFH    RW     (memory)    u_coef row i, bits 63:32
+=============== ======== ====== =========== ==============================================
 
 ``DROPPED`` and ``WINERR`` count events of the AFE domain and follow them by a
 few core cycles. An AFE reset alone may add one to either of them, and two

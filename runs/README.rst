@@ -5,9 +5,11 @@ One row for each run that decided something. Slack is in ns, setup at the
 slow corner and hold at the fast one, from the flow's own timing unless the
 row says sign-off. Records of the runs are beside this file.
 
-===================================== =============== ======== ======= ======== ========== ======= =========== ===============run                                   stage reached   setup    TNS     hold     overflow   router  area        record
+===================================== =============== ======== ======= ======== ========== ======= =========== ======================
+run                                   stage reached   setup    TNS     hold     overflow   router  area        record
                                                       WNS                                  DRC     (util.)
-===================================== =============== ======== ======= ======== ========== ======= =========== ===============trial netlist, no scan, ideal clocks  placement       +0.47    0       n/a      n/a        n/a     2.26 mm2    trial_netlist.rst
+===================================== =============== ======== ======= ======== ========== ======= =========== ======================
+trial netlist, no scan, ideal clocks  placement       +0.47    0       n/a      n/a        n/a     2.26 mm2    trial_netlist.rst
                                                                                                    (56%)
 scan swapped and stitched             placement       +0.34    0       n/a      n/a        n/a     61.4%       trial_netlist.rst
 first route                           fill            +0.373   0       -0.591   0          0       63%         first_route.rst
@@ -30,7 +32,7 @@ table channel blockages, tree         fill, GDS       +0.102   0       +0.076   
 cluster size 64
 third whole sign-off run (PASS),      GDS, sign-off   +0.332   0       +0.078   0          0       2.50 mm2    signoff_3.rst
 extra DRC rules on                                                                                 (62.3%)
-===================================== =============== ======== ======= ======== ========== ======= =========== ===============
+===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
 ``signoff.csv`` holds the main figures of the third whole run, written by
 the sign-off command's record option; sign-off compares later runs with it.

@@ -30,15 +30,15 @@ placement keeps other logic out. The edge registers are fixed before global
 placement and the hold cells of the table inputs come after it, so both still
 go into the channels.
 
-========================================= =========== ===========
-figure                                    before      after
-========================================= =========== ===========
-congested edges, global route of placement 33          0
-placed setup slack (flow, slow)           +0.34 ns    +0.33 ns
-overflow after the tree, last iteration   219 tracks  0
-route stage                               stopped     passed
-router DRC, antenna violations            n/a         0, 0
-========================================= =========== ===========
+=========================================== =========== ===========
+figure                                      before      after
+=========================================== =========== ===========
+congested edges, global route of placement  33          0
+placed setup slack (flow, slow)             +0.34 ns    +0.33 ns
+overflow after the tree, last iteration     219 tracks  0
+route stage                                 stopped     passed
+router DRC, antenna violations              n/a         0, 0
+=========================================== =========== ===========
 
 Both columns are runs of ``make gds`` on the same netlist, with only the
 floorplan script changed. The routed layout is the one of the third whole

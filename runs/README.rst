@@ -32,6 +32,8 @@ table channel blockages, tree         fill, GDS       +0.102   0       +0.076   
 cluster size 64
 third whole sign-off run (PASS),      GDS, sign-off   +0.332   0       +0.078   0          0       2.50 mm2    signoff_3.rst
 extra DRC rules on                                                                                 (62.3%)
+release 1.0, make signoff from an      GDS, sign-off   +0.332   0       +0.078   0          0       2.50 mm2    release_1_0.rst
+empty folder, then --release (PASS)                                                                (62.3%)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
 ``signoff.csv`` holds the main figures of the third whole run, written by

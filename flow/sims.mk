@@ -43,7 +43,7 @@ define sim_case
 	then echo "$(1): failed as expected"; else echo "$(1): exit $$status, without '$(5)'"; exit 1; fi
 endef
 
-.PHONY: sims sim-scan sim-capture sim-xprop sim-cases sim-resets
+.PHONY: sims sim-scan sim-capture sim-xprop sim-cases sim-resets sim-gates sim-gates-cases
 
 sims: sim-scan sim-capture sim-xprop
 
@@ -96,6 +96,26 @@ $(addprefix sim-resets-,$(RESET_SEEDS)): sim-resets-%: $(TOP_BENCH)
 
 sim-resets-x: $(TOP_BENCH)
 	$(call sim_bench,resets_x,mps_tb,$(TOP_BENCH),$(SIM_FUNCTIONAL) +test=random_start)
+
+# CLOCK GATES
+# One short bench for each unit with gated banks, tests/gating/UNIT_gate_tb.sv with top UNIT_gate_tb. The
+# cases force the tested gate's enable on and then off, and each must fail.
+GATE_UNITS := $(patsubst tests/gating/%_gate_tb.sv,%,$(sort $(wildcard tests/gating/*_gate_tb.sv)))
+GATE_RUNS := $(addprefix sim-gates-,$(GATE_UNITS))
+GATE_CASES := $(foreach unit,$(GATE_UNITS),sim-gates-case-$(unit)-on sim-gates-case-$(unit)-off)
+
+.PHONY: $(GATE_RUNS) $(GATE_CASES)
+sim-gates: $(GATE_RUNS)
+	@test -n "$(GATE_UNITS)" || { echo "no gate bench under tests/gating"; exit 1; }
+
+$(GATE_RUNS): sim-gates-%: $(RTL_FILES) tests/gating/%_gate_tb.sv
+	$(call sim_bench,gates_$*,$*_gate_tb,$(RTL_FILES) tests/gating/$*_gate_tb.sv,)
+
+sim-gates-cases: $(GATE_CASES)
+	@test -n "$(GATE_UNITS)" || { echo "no gate bench under tests/gating"; exit 1; }
+
+$(GATE_CASES): sim-gates-case-%: $(RTL_FILES)
+	$(call sim_case,gates_case_$*,$(word 1,$(subst -, ,$*))_gate_tb,$(RTL_FILES) tests/gating/$(word 1,$(subst -, ,$*))_gate_tb.sv,+force_enable=$(word 2,$(subst -, ,$*)),GATES FAIL)
 
 # DAMAGED DESIGNS
 # Each check is shown to fail on a copy with one known fault. The scan cases need the stitched netlist.

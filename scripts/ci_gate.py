@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Hold the routed layout's own reports to zero router violations, zero
 antenna violations, no global-route overflow and no negative slack, except
-where signoff/pending lists the miss under its flow key."""
+where tb/pending lists the miss under its flow key."""
 import re
 import sys
 from pathlib import Path
 
 layout = Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout")
-pending_file = Path("signoff/pending")
+pending_file = Path("tb/pending")
 pending = set()
 if pending_file.exists():
     for line in pending_file.read_text().splitlines():

@@ -370,13 +370,12 @@ heavily must time those ports against the models again.
 Open items
 ----------
 
-These stand open for the block (README, "Status"):
-
-- The locked limits plan 200,000 cells where the requirements plan about
-  100,000. The size check passes under either.
-- One case of the plan's second review (S3) is only half mended, because the
-  tracker's u_coef request registers still clear asynchronously. The pins of
-  the register file reset synchronously.
+Nothing stands open for the block at release 1.0. The whole sign-off run
+and the release run both gave SIGNOFF PASS (README, "Release 1.0"), with the
+kit's extra DRC rules on in the whole run. Case S3 of the second review is
+closed, because every register two stages before a u_coef or u_store pin now
+resets synchronously (specification, "Memory-port resets"), and the locked
+cells figure is no longer listed.
 
 These were not done for the hand-off:
 
@@ -385,4 +384,4 @@ These were not done for the hand-off:
   its own GDS.
 - ``scan_en`` has not been timed at a top, and no ATPG patterns exist
   (DINARD-MPS test, "Not covered").
-- The kit's extra DRC rules and density rules were not run on the block.
+- The kit's density rules were not run on the block.

@@ -51,6 +51,12 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
+# Workload power of the specification's release 1.1 target, read with the
+# clock and register shares that the power check reports beside it
+[[goal]]
+figure = "power_mw"
+max = 60
+
 # The kit's extra rules run on one core and took 72 minutes on this die,
 # which sets the length of a whole run; a release run leaves them out
 [decks]

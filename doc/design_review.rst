@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading of the plan added the cases
-S1 to S5. Each row gives the failing case, its severity, the fix now in the
+S1 to S5, and a reading of the release 1.1 plan (register clock gating, reset
+and scan_en trees, spare cells) added T1 to T6. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or check that covers it. A row whose cover is not
 built yet says so.
 
@@ -65,8 +66,8 @@ S3   medium   An asynchronous core reset changes the        Every register withi
                                                             (u_core_pin_rst), or has no reset. The        frozen RTL it failed on the synthesized and
                                                             tables and buffers keep their asynchronous    routed netlists with 11 source registers.
                                                             reset, because no row written before a core   ``make check-sram-pins-cases`` fails it on
-                                                            reset is read after it.                       bad netlists. The routed netlist of the
-                                                                                                          mended RTL is not checked yet.
+                                                            reset is read after it.                       bad netlists. It passed on the routed
+                                                                                                          netlist of release 1.0.
 S4   medium   A full report FIFO either stalls the tracker  The tracker never waits. A burst whose        Run ``report_drop``.
               past the 1,200-cycle bound or loses reports   reports do not fit is dropped whole and
               in a way that the host cannot tell.           counted in RPTDROP.
@@ -74,4 +75,38 @@ S5   medium   Delaying the shared leaf of B_CLK and its     The edge registers g
               edge registers moves launch and capture       beside the one of B_CLK, and only that leaf   +0.41 ns, so no leaf was delayed; core
               together, so it cannot mend the read path,    is delayed, within the insertion target.      insertion 2.24 ns.
               and it raises insertion delay to 3.3 ns.
+==== ======== ============================================= ============================================= ==================================================
+
+Release 1.1 reading
+-------------------
+
+==== ======== ============================================= ============================================= ==================================================
+id   severity failing case                                  fix                                           covered by
+==== ======== ============================================= ============================================= ==================================================
+T1   high     The report FIFO's head loads on a pop that    Every gate's enable is formed from registers  Sign-off setup at slow in func and capture, with
+              contains ``report_ready``. Gated on that      only. ``report_ready`` stays in the head's    the report_ready paths quoted in the run record.
+              load, the 4.3 ns input path ends at a gate    data multiplexer, and the head's gate opens   Not run yet.
+              whose clock is about 0.3 ns earlier than its  on a superset of its loads.
+              flops', so the +0.30 ns of 1.0 goes negative.
+T2   high     A gate on the buffer edge registers alone     An SRAM clock pin and its edge registers      Placed and sign-off setup at slow on the B_CLK to
+              splits them from ``B_CLK``, and the read      share one gate or none. We gate none of them, edge-register paths. Not run yet.
+              budget of R8 (0.27 ns before wire) loses the  because the SRAM views draw no clock power
+              tree's skew and derate between launch and     while their enables are low.
+              capture.
+T3   medium   Behind a gate the loaded state decides the    Two pulses at each OCC output on both         The capture simulation on the synthesized and
+              pulse count. The afe sample bank clears its   netlists. On the final netlist, one gated     final netlists. Not run yet.
+              enable on the launch pulse when               bank per domain gets two pulses with its
+              ``sample_valid`` is 0, so two pulses at a     enable set in both cycles and none with it
+              gated bank cannot hold as worded.             cleared.
+T4   high     With an OCC gate's test enable on scan_en,    Only the gates added in 1.1 take scan_en as   The capture simulation's runt and count checks,
+              the free-running clock passes all through     test enable. The OCC gates keep theirs tied   and the shift simulation. Not run yet.
+              shift, and a scan_en edge gives a runt or a   low.
+              third pulse.
+T5   medium   Spare flops with tied clock pins are          Each group of spare flops hangs on a spare    Sign-off's constrained and sdc checks with the
+              registers with no clock, which the            gate on its domain's tree, with enable and    spares placed. Not run yet.
+              constraint checks refuse.                     test enable tied low.
+T6   high     Behind a gate whose enable ignores the        A bank with a synchronous reset opens its     The reset sweep and random-start runs on the
+              synchronous memory-port reset, a core reset   gate while that reset is asserted.            gated design, and the memory-pin reset check.
+              while the bank is idle never reaches it, and                                                Not run yet.
+              the mend of S3 is undone.
 ==== ======== ============================================= ============================================= ==================================================

@@ -356,7 +356,8 @@ module dinard_mps #(
     .report_data    (report_data),
     .report_ready   (report_ready),
     .report_dropped (report_dropped),
-    .busy           (trk_busy)
+    .busy           (trk_busy),
+    .scan_en        (scan_en)
   );
 
   // REGISTER FILE AND TABLE PORTS

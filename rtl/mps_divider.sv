@@ -9,7 +9,8 @@ module mps_divider #(
   input  logic                     step,
   input  logic [DIVIDEND_BITS-1:0] dividend,
   input  logic [DIVISOR_BITS-1:0]  divisor,
-  output logic [QUOTIENT_BITS-1:0] quotient
+  output logic [QUOTIENT_BITS-1:0] quotient,
+  input  logic                     scan_en
 );
 
   localparam int HIGH_BITS = DIVIDEND_BITS - QUOTIENT_BITS;
@@ -25,12 +26,23 @@ module mps_divider #(
   assign partial = {remainder, shifter[QUOTIENT_BITS-1]};
   assign trial = partial - {1'b0, divisor_q};
 
-  always_ff @(posedge clk) begin
+  // CLOCK GATE
+  logic divider_clk;
+
+  mps_clock_gate u_gate_divider (
+    .clk         (clk),
+    .enable      (load || step),
+    .test_enable (scan_en),
+    .gclk        (divider_clk)
+  );
+
+  // STEPS
+  always_ff @(posedge divider_clk) begin
     if (load) begin
       remainder <= DIVISOR_BITS'(dividend[DIVIDEND_BITS-1 -: HIGH_BITS]);
       shifter <= dividend[QUOTIENT_BITS-1:0];
       divisor_q <= divisor;
-    end else if (step) begin
+    end else begin
       if (!trial[DIVISOR_BITS]) begin
         remainder <= trial[DIVISOR_BITS-1:0];
       end else begin

@@ -6,11 +6,13 @@ module mps_report_fifo #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       push,
+  input  logic                       push_window,   // register-formed, high in every cycle of a push
   input  logic [WIDTH-1:0]           push_data,
   output logic [$clog2(DEPTH+1)-1:0] free,
   output logic                       out_valid,
   output logic [WIDTH-1:0]           out_data,
-  input  logic                       out_ready
+  input  logic                       out_ready,
+  input  logic                       scan_en
 );
 
   localparam int STORE_DEPTH = DEPTH - 1;
@@ -55,30 +57,68 @@ module mps_report_fifo #(
   end
 
   // HEAD REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates open on supersets of the loads formed from registers only. out_ready arrives late from the
+  // port, so it stays in the data multiplexers below and never reaches a gate.
+  logic head_clk;
+  logic count_clk;
+
+  mps_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (push_window || !store_empty),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  mps_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (push_window || out_valid || !store_empty),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       out_data <= '0;
     end else if (refill_head) begin
-      out_valid <= 1'b1;
       out_data <= store_head;
     end else if (push_to_head) begin
-      out_valid <= 1'b1;
       out_data <= push_data;
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (refill_head || push_to_head) begin
+      out_valid <= 1'b1;
     end else if (pop) begin
       out_valid <= 1'b0;
     end
   end
 
   // STORE
-  always_ff @(posedge clk) begin
-    if (push_to_store) begin
-      store[write_entry] <= push_data;
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    mps_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (push_window && write_entry == POINTER_BITS'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push_to_store && write_entry == POINTER_BITS'(entry)) begin
+        word <= push_data;
+      end
     end
+
+    assign store[entry] = word;
   end
 
   // POINTERS AND COUNTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -97,6 +137,7 @@ module mps_report_fifo #(
   end
 
   // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> push_window);
   assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
   assert property (@(posedge clk) disable iff (!rst_n) !out_valid |-> store_count <= COUNT_BITS'(1));
   assert property (@(posedge clk) disable iff (!rst_n) write_pointer <= LAST_ENTRY && read_pointer <= LAST_ENTRY);

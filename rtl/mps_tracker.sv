@@ -51,7 +51,8 @@ module mps_tracker #(
   output logic [63:0]          report_data,
   input  logic                 report_ready,
   output logic                 report_dropped,
-  output logic                 busy
+  output logic                 busy,
+  input  logic                 scan_en
 );
 
   localparam int PEN_BITS = $clog2(N_PENS);
@@ -82,19 +83,32 @@ module mps_tracker #(
   logic       tracking;
   logic       reports_finished;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       burst_clk;
+
+  mps_clock_gate u_gate_burst (
+    .clk         (clk),
+    .enable      (burst_start),
+    .test_enable (scan_en),
+    .gclk        (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_count <= '0;
       current_bank <= 1'b0;
-      tracking <= 1'b0;
     end else begin
-      if (burst_start) begin
-        burst_count <= burst_count + 1'b1;
-        current_bank <= burst_bank;
-        tracking <= 1'b1;
-      end else if (reports_finished) begin
-        tracking <= 1'b0;
-      end
+      burst_count <= burst_count + 1'b1;
+      current_bank <= burst_bank;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking <= 1'b0;
+    end else if (burst_start) begin
+      tracking <= 1'b1;
+    end else if (reports_finished) begin
+      tracking <= 1'b0;
     end
   end
 
@@ -115,13 +129,20 @@ module mps_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (est_wr_valid) begin
-      in_pen <= PEN_BITS'(est_wr_pen);
-      in_channel <= est_wr_channel;
-      in_amp <= est_wr_data[31:20];
-      in_slope <= est_wr_data[9:0];
-    end
+  logic                input_clk;
+
+  mps_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (est_wr_valid),
+    .test_enable (scan_en),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_pen <= PEN_BITS'(est_wr_pen);
+    in_channel <= est_wr_channel;
+    in_amp <= est_wr_data[31:20];
+    in_slope <= est_wr_data[9:0];
   end
 
   // COIL GAIN
@@ -147,10 +168,17 @@ module mps_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gain_rvalid) begin
-      gain <= coef_rdata[15:0];
-    end
+  logic        gain_clk;
+
+  mps_clock_gate u_gate_gain (
+    .clk         (clk),
+    .enable      (gain_rvalid),
+    .test_enable (scan_en),
+    .gclk        (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    gain <= coef_rdata[15:0];
   end
 
   // PRODUCT STAGE
@@ -174,14 +202,21 @@ module mps_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      mul_pen <= in_pen;
-      mul_channel <= in_channel;
-      mul_amp <= in_amp;
-      mul_moment <= $signed({1'b0, in_amp}) * in_slope;
-      mul_corrected <= gain_product[27:8];
-    end
+  logic                product_clk;
+
+  mps_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    mul_pen <= in_pen;
+    mul_channel <= in_channel;
+    mul_amp <= in_amp;
+    mul_moment <= $signed({1'b0, in_amp}) * in_slope;
+    mul_corrected <= gain_product[27:8];
   end
 
   // CHANNEL WEIGHT STAGE
@@ -201,15 +236,22 @@ module mps_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mul_valid) begin
-      wt_pen <= mul_pen;
-      wt_channel <= mul_channel;
-      wt_amp <= mul_amp;
-      wt_moment <= mul_moment;
-      wt_corrected <= mul_corrected;
-      wt_weighted <= mul_corrected * mul_channel[3:0];
-    end
+  logic                weight_clk;
+
+  mps_clock_gate u_gate_weight (
+    .clk         (clk),
+    .enable      (mul_valid),
+    .test_enable (scan_en),
+    .gclk        (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    wt_pen <= mul_pen;
+    wt_channel <= mul_channel;
+    wt_amp <= mul_amp;
+    wt_moment <= mul_moment;
+    wt_corrected <= mul_corrected;
+    wt_weighted <= mul_corrected * mul_channel[3:0];
   end
 
   // PER-PEN SUMS
@@ -250,19 +292,67 @@ module mps_tracker #(
     next_peak = (first_channel || wt_amp > peak[wt_pen]) ? wt_amp : peak[wt_pen];
   end
 
-  always_ff @(posedge clk) begin
-    if (wt_valid) begin
-      sum_amp[wt_pen] <= next_amp;
-      sum_moment[wt_pen] <= next_moment;
-      peak[wt_pen] <= next_peak;
-      if (upper_half) begin
-        sum_y_weighted[wt_pen] <= next_weighted;
-        sum_y_corrected[wt_pen] <= next_corrected;
-      end else begin
-        sum_x_weighted[wt_pen] <= next_weighted;
-        sum_x_corrected[wt_pen] <= next_corrected;
-      end
+  // Each pen has three banks: amplitude, moment and peak for every channel, and the X and Y sums for
+  // their own half of the channels
+  for (genvar p = 0; p < N_PENS; p++) begin : g_sum
+    logic               pen_word;
+    logic               amplitude_clk;
+    logic               x_sum_clk;
+    logic               y_sum_clk;
+    logic [16:0]        amplitude_total;
+    logic signed [26:0] moment_total;
+    logic [11:0]        peak_amplitude;
+    logic [26:0]        x_weighted;
+    logic [23:0]        x_corrected;
+    logic [26:0]        y_weighted;
+    logic [23:0]        y_corrected;
+
+    assign pen_word = wt_valid && wt_pen == PEN_BITS'(p);
+
+    mps_clock_gate u_gate_amplitude (
+      .clk         (clk),
+      .enable      (pen_word),
+      .test_enable (scan_en),
+      .gclk        (amplitude_clk)
+    );
+
+    mps_clock_gate u_gate_x_sum (
+      .clk         (clk),
+      .enable      (pen_word && !upper_half),
+      .test_enable (scan_en),
+      .gclk        (x_sum_clk)
+    );
+
+    mps_clock_gate u_gate_y_sum (
+      .clk         (clk),
+      .enable      (pen_word && upper_half),
+      .test_enable (scan_en),
+      .gclk        (y_sum_clk)
+    );
+
+    always_ff @(posedge amplitude_clk) begin
+      amplitude_total <= next_amp;
+      moment_total <= next_moment;
+      peak_amplitude <= next_peak;
     end
+
+    always_ff @(posedge x_sum_clk) begin
+      x_weighted <= next_weighted;
+      x_corrected <= next_corrected;
+    end
+
+    always_ff @(posedge y_sum_clk) begin
+      y_weighted <= next_weighted;
+      y_corrected <= next_corrected;
+    end
+
+    assign sum_amp[p] = amplitude_total;
+    assign sum_moment[p] = moment_total;
+    assign peak[p] = peak_amplitude;
+    assign sum_x_weighted[p] = x_weighted;
+    assign sum_x_corrected[p] = x_corrected;
+    assign sum_y_weighted[p] = y_weighted;
+    assign sum_y_corrected[p] = y_corrected;
   end
 
   // FREQUENCY PHASE CONTROL
@@ -289,12 +379,7 @@ module mps_tracker #(
     if (!rst_n) begin
       freq_state <= F_IDLE;
       slope_steps_left <= '0;
-      freq_pending <= '0;
-      report_enable <= '0;
-      report_total <= '0;
       freq_valid <= 1'b0;
-      freq_pen <= '0;
-      freq_word <= '0;
       freq_out_done <= 1'b0;
     end else begin
       freq_valid <= 1'b0;
@@ -316,17 +401,11 @@ module mps_tracker #(
           end
         end
         F_UPDATE: begin
-          freq_pending <= pen_enable;
-          report_enable <= pen_enable;
-          report_total <= pen_count(pen_enable);
           freq_state <= F_EMIT;
         end
         default: begin
           if (freq_pending != '0) begin
             freq_valid <= 1'b1;
-            freq_pen <= 4'(lowest_pen(freq_pending));
-            freq_word <= pen_freq[24*lowest_pen(freq_pending) +: 24];
-            freq_pending[lowest_pen(freq_pending)] <= 1'b0;
           end else begin
             freq_out_done <= 1'b1;
             freq_state <= F_IDLE;
@@ -336,12 +415,70 @@ module mps_tracker #(
     end
   end
 
+  // PEN MASKS AND FREQUENCY WORDS
+  logic pen_mask_clk;
+  logic freq_word_clk;
+
+  mps_clock_gate u_gate_pen_mask (
+    .clk         (clk),
+    .enable      (freq_state == F_UPDATE || freq_state == F_EMIT),
+    .test_enable (scan_en),
+    .gclk        (pen_mask_clk)
+  );
+
+  mps_clock_gate u_gate_freq_word (
+    .clk         (clk),
+    .enable      (freq_state == F_EMIT && freq_pending != '0),
+    .test_enable (scan_en),
+    .gclk        (freq_word_clk)
+  );
+
+  always_ff @(posedge pen_mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_pending <= '0;
+      report_enable <= '0;
+      report_total <= '0;
+    end else if (freq_state == F_UPDATE) begin
+      freq_pending <= pen_enable;
+      report_enable <= pen_enable;
+      report_total <= pen_count(pen_enable);
+    end else if (freq_pending != '0) begin
+      freq_pending[lowest_pen(freq_pending)] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge freq_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_pen <= '0;
+      freq_word <= '0;
+    end else begin
+      freq_pen <= 4'(lowest_pen(freq_pending));
+      freq_word <= pen_freq[24*lowest_pen(freq_pending) +: 24];
+    end
+  end
+
   // SLOPE DIVISION AND STEERING
   logic [N_PENS-1:0] present;
   logic [N_PENS-1:0] slope_negative;
   logic [N_PENS-1:0] written;
   logic [N_PENS-1:0] armed;
   logic [N_PENS-1:0] armed_bank;
+  logic              presence_clk;
+  logic              hold_clk;
+
+  mps_clock_gate u_gate_presence (
+    .clk         (clk),
+    .enable      (freq_state == F_LOAD),
+    .test_enable (scan_en),
+    .gclk        (presence_clk)
+  );
+
+  mps_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (ring_freq_wr || fill_start || freq_state == F_UPDATE),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
 
   for (genvar p = 0; p < N_PENS; p++) begin : g_pen
     logic [26:0]        moment_magnitude;
@@ -353,6 +490,8 @@ module mps_tracker #(
     logic               ring_write;
     logic               held;
     logic               steer;
+    logic               pen_freq_clk;
+    logic [23:0]        frequency;
 
     assign moment_magnitude = sum_moment[p][26] ? 27'(-sum_moment[p]) : 27'(sum_moment[p]);
 
@@ -369,14 +508,13 @@ module mps_tracker #(
       .step     (freq_state == F_DIVIDE),
       .dividend (moment_magnitude),
       .divisor  (weight_divisor),
-      .quotient (slope_quotient)
+      .quotient (slope_quotient),
+      .scan_en  (scan_en)
     );
 
-    always_ff @(posedge clk) begin
-      if (freq_state == F_LOAD) begin
-        present[p] <= (sum_amp[p] >= 17'(threshold));
-        slope_negative[p] <= sum_moment[p][26];
-      end
+    always_ff @(posedge presence_clk) begin
+      present[p] <= (sum_amp[p] >= 17'(threshold));
+      slope_negative[p] <= sum_moment[p][26];
     end
 
     // F - 8 * (S / W), clamped to the 24-bit word
@@ -389,19 +527,28 @@ module mps_tracker #(
     assign held = written[p] || (armed[p] && armed_bank[p] != current_bank);
     assign steer = (freq_state == F_UPDATE) && track && pen_enable[p] && present[p] && !held;
 
+    mps_clock_gate u_gate_pen_freq (
+      .clk         (clk),
+      .enable      (ring_write || freq_state == F_UPDATE),
+      .test_enable (scan_en),
+      .gclk        (pen_freq_clk)
+    );
+
     // Ring write first, so that it wins over a same-cycle update
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pen_freq_clk or negedge rst_n) begin
       if (!rst_n) begin
-        pen_freq[24*p +: 24] <= '0;
+        frequency <= '0;
       end else if (ring_write) begin
-        pen_freq[24*p +: 24] <= ring_freq_data;
+        frequency <= ring_freq_data;
       end else if (steer) begin
-        pen_freq[24*p +: 24] <= steered_word;
+        frequency <= steered_word;
       end
     end
 
+    assign pen_freq[24*p +: 24] = frequency;
+
     // HOLD STATE
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge hold_clk or negedge rst_n) begin
       if (!rst_n) begin
         written[p] <= 1'b0;
         armed[p] <= 1'b0;
@@ -427,6 +574,8 @@ module mps_tracker #(
   logic       engine_rvalid;
   logic       coef_gain;
   logic       read_in_flight;
+  logic       coef_load;
+  logic       coef_port_clk;
 
   // One read at a time, so that a read latency other than two cycles also works.
   // Gain reads go first, because a late gain would corrupt the next channel.
@@ -437,20 +586,29 @@ module mps_tracker #(
   assign engine_rvalid = coef_rvalid && !coef_gain;
   assign gain_in_flight = gain_wanted || (coef_gain && (coef_req || read_in_flight));
 
-  // The request feeds the u_coef pin registers and resets synchronously.
-  // The address is read only with the request and has no reset.
-  always_ff @(posedge clk) begin
+  assign coef_load = gain_load || engine_load;
+
+  // The request feeds the u_coef pin registers and resets synchronously, so its gate also opens while
+  // pin_rst_n is low. The address is read only with the request and has no reset.
+  mps_clock_gate u_gate_coef_port (
+    .clk         (clk),
+    .enable      (coef_load || coef_req || !pin_rst_n),
+    .test_enable (scan_en),
+    .gclk        (coef_port_clk)
+  );
+
+  always_ff @(posedge coef_port_clk) begin
     if (!pin_rst_n) begin
       coef_req <= 1'b0;
-    end else if (gain_load || engine_load) begin
+    end else if (coef_load) begin
       coef_req <= 1'b1;
     end else if (coef_grant) begin
       coef_req <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gain_load || engine_load) begin
+  always_ff @(posedge coef_port_clk) begin
+    if (coef_load) begin
       coef_addr <= gain_load ? 8'(gain_row) : engine_row;
     end
   end
@@ -460,7 +618,7 @@ module mps_tracker #(
       coef_gain <= 1'b0;
       read_in_flight <= 1'b0;
     end else begin
-      if (gain_load || engine_load) begin
+      if (coef_load) begin
         coef_gain <= gain_load;
       end
       if (coef_req && coef_grant) begin
@@ -518,7 +676,18 @@ module mps_tracker #(
   assign burst_too_big = 5'(report_total) > fifo_free;
   assign report_push = report_formed && (drop_decided ? !drop_burst : !burst_too_big);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // In R_IDLE every register of the engine holds or rewrites its own value, because the fit count and
+  // report_dropped are already zero there
+  logic                report_engine_clk;
+
+  mps_clock_gate u_gate_report_engine (
+    .clk         (clk),
+    .enable      (report_state != R_IDLE || reports_start),
+    .test_enable (scan_en),
+    .gclk        (report_engine_clk)
+  );
+
+  always_ff @(posedge report_engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       report_state <= R_IDLE;
       report_pending <= '0;
@@ -617,11 +786,38 @@ module mps_tracker #(
   assign curve_sum = 29'(curve_base) + 29'(product[39:12]);
   assign partial_sum = {1'b0, product[39:16]} + (product[0] ? {1'b0, segment_offset} : 25'd0);
 
-  always_ff @(posedge clk) begin
-    if (report_state == R_BASE_WAIT && engine_rvalid) begin
-      delta <= {1'b0, pen_freq[24*report_pen +: 24]} - {1'b0, coef_rdata[23:0]};
-      delta_shift <= coef_rdata[28:24];
-    end
+  logic        delta_clk;
+  logic        segment_clk;
+  logic        curve_clk;
+
+  mps_clock_gate u_gate_delta (
+    .clk         (clk),
+    .enable      (report_state == R_BASE_WAIT && engine_rvalid),
+    .test_enable (scan_en),
+    .gclk        (delta_clk)
+  );
+
+  mps_clock_gate u_gate_segment (
+    .clk         (clk),
+    .enable      (report_state == R_SEGMENT || report_state == R_SUM),
+    .test_enable (scan_en),
+    .gclk        (segment_clk)
+  );
+
+  mps_clock_gate u_gate_curve (
+    .clk         (clk),
+    .enable      ((report_state == R_CURVE_WAIT && engine_rvalid) || report_state == R_MULTIPLY),
+    .test_enable (scan_en),
+    .gclk        (curve_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    delta <= {1'b0, pen_freq[24*report_pen +: 24]} - {1'b0, coef_rdata[23:0]};
+    delta_shift <= coef_rdata[28:24];
+  end
+
+  // Segment and offset load only in R_SEGMENT, and pressure clears there
+  always_ff @(posedge segment_clk) begin
     if (report_state == R_SEGMENT) begin
       if (saturated) begin
         segment <= 3'd7;
@@ -630,17 +826,18 @@ module mps_tracker #(
         segment <= segment_full[2:0];
         segment_offset <= delta[23:0] & ~(24'hffffff << delta_shift);
       end
+      pressure <= '0;
+    end else begin
+      pressure <= (curve_sum > 29'd4095) ? 12'd4095 : curve_sum[11:0];
     end
-    if (report_state == R_CURVE_WAIT && engine_rvalid) begin
+  end
+
+  always_ff @(posedge curve_clk) begin
+    if (report_state == R_MULTIPLY) begin
+      product <= {partial_sum, product[15:1]};
+    end else begin
       curve_base <= coef_rdata[11:0];
       product <= {24'd0, coef_rdata[27:12]};
-    end else if (report_state == R_MULTIPLY) begin
-      product <= {partial_sum, product[15:1]};
-    end
-    if (report_state == R_SEGMENT) begin
-      pressure <= '0;
-    end else if (report_state == R_SUM) begin
-      pressure <= (curve_sum > 29'd4095) ? 12'd4095 : curve_sum[11:0];
     end
   end
 
@@ -662,7 +859,8 @@ module mps_tracker #(
     .step     (fit_steps_left != '0),
     .dividend ({sum_x_weighted[report_pen], 8'd0}),
     .divisor  (x_divisor),
-    .quotient (fit_x)
+    .quotient (fit_x),
+    .scan_en  (scan_en)
   );
 
   mps_divider #(
@@ -675,7 +873,8 @@ module mps_tracker #(
     .step     (fit_steps_left != '0),
     .dividend ({sum_y_weighted[report_pen], 8'd0}),
     .divisor  (y_divisor),
-    .quotient (fit_y)
+    .quotient (fit_y),
+    .scan_en  (scan_en)
   );
 
   // REPORT FIFO
@@ -687,14 +886,16 @@ module mps_tracker #(
     .DEPTH (16),
     .WIDTH (64)
   ) u_report_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (report_push),
-    .push_data (report_word),
-    .free      (fifo_free),
-    .out_valid (report_valid),
-    .out_data  (report_data),
-    .out_ready (report_ready)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (report_push),
+    .push_window (report_formed),
+    .push_data   (report_word),
+    .free        (fifo_free),
+    .out_valid   (report_valid),
+    .out_data    (report_data),
+    .out_ready   (report_ready),
+    .scan_en     (scan_en)
   );
 
   // INVARIANTS

@@ -283,7 +283,8 @@ module dinard_mps #(
     .hold_channel   (hold_channel),
     .hold_sub       (hold_sub),
     .hold_i         (hold_i),
-    .hold_q         (hold_q)
+    .hold_q         (hold_q),
+    .scan_en        (scan_en)
   );
 
   // ESTIMATOR

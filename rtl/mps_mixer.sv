@@ -45,7 +45,10 @@ module mps_mixer #(
   output logic [4:0]            hold_channel,
   output logic [1:0]            hold_sub,
   output logic [N_PENS*28-1:0]  hold_i,
-  output logic [N_PENS*28-1:0]  hold_q
+  output logic [N_PENS*28-1:0]  hold_q,
+
+  // SCAN
+  input  logic                  scan_en
 );
 
   // SIDE SELECTION
@@ -155,13 +158,29 @@ module mps_mixer #(
     if (!rst_n) begin
       reading <= 1'b0;
       read_side <= 1'b0;
-      word <= '0;
     end else if (start) begin
       reading <= 1'b1;
       read_side <= start_side;
-      word <= '0;
     end else if (reading) begin
       reading <= !read_end;
+    end
+  end
+
+  // The word wraps to zero after the last read and stays there until the
+  // next start, so the counter only needs a clock while reading.
+  logic word_clk;
+
+  mps_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (reading),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
       word <= word + 10'd1;
     end
   end
@@ -179,7 +198,7 @@ module mps_mixer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     buf_rd_addr <= word[8:0];
   end
 
@@ -198,7 +217,17 @@ module mps_mixer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The flags shift while the mixer is busy, which covers every valid word
+  logic flags_clk;
+
+  mps_clock_gate u_gate_flags (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gclk        (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
     first <= {first[2:1], word[2:0] == 3'd0};
     last <= {last[5:1], word[2:0] == 3'd7};
     select[1] <= {read_side, word[9]};
@@ -232,9 +261,28 @@ module mps_mixer #(
   // synthesis must not merge the two.
   logic [23:0] sample_west;
   logic [23:0] sample_east;
+  logic        sample_west_clk;
+  logic        sample_east_clk;
 
-  always_ff @(posedge clk) begin
+  mps_clock_gate u_gate_sample_west (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .test_enable (scan_en),
+    .gclk        (sample_west_clk)
+  );
+
+  mps_clock_gate u_gate_sample_east (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .test_enable (scan_en),
+    .gclk        (sample_east_clk)
+  );
+
+  always_ff @(posedge sample_west_clk) begin
     sample_west <= buf_edge[select[3]];
+  end
+
+  always_ff @(posedge sample_east_clk) begin
     sample_east <= buf_edge[select[3]];
   end
 
@@ -244,12 +292,16 @@ module mps_mixer #(
 
   for (genvar p = 0; p < N_PENS; p++) begin : g_lane
     mps_mixer_lane u_lane (
-      .clk     (clk),
-      .sample  ((p < HALF_PENS) ? sample_west : sample_east),
-      .ref_row (ref_edge[p]),
-      .restart (restart),
-      .acc_i   (acc_i[p]),
-      .acc_q   (acc_q[p])
+      .clk              (clk),
+      .sample           ((p < HALF_PENS) ? sample_west : sample_east),
+      .ref_row          (ref_edge[p]),
+      .restart          (restart),
+      .load_reference   (valid[3]),
+      .load_tree        (valid[4]),
+      .load_accumulator (valid[5]),
+      .acc_i            (acc_i[p]),
+      .acc_q            (acc_q[p]),
+      .scan_en          (scan_en)
     );
   end
 
@@ -274,12 +326,24 @@ module mps_mixer #(
   end
 
   for (genvar p = 0; p < N_PENS; p++) begin : g_hold
-    always_ff @(posedge clk) begin
-      if (copy) begin
-        hold_i[28*p +: 28] <= acc_i[p];
-        hold_q[28*p +: 28] <= acc_q[p];
-      end
+    logic        hold_clk;
+    logic [27:0] held_i;
+    logic [27:0] held_q;
+
+    mps_clock_gate u_gate_hold (
+      .clk         (clk),
+      .enable      (copy),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      held_i <= acc_i[p];
+      held_q <= acc_q[p];
     end
+
+    assign hold_i[28*p +: 28] = held_i;
+    assign hold_q[28*p +: 28] = held_q;
   end
 
   // CHECKS
@@ -291,6 +355,7 @@ module mps_mixer #(
   end
 
   table_ports : assert property (@(posedge clk) disable iff (!rst_n) ref_rd_en |-> !fill_busy);
+  word_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> word == '0);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

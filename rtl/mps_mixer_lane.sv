@@ -4,8 +4,12 @@ module mps_mixer_lane (
   input  logic [23:0] sample,     // M2 sample register, {odd, even}
   input  logic [47:0] ref_row,    // table edge registers, pen row
   input  logic        restart,    // M2: the word starts a sub-window or is empty
+  input  logic        load_reference,
+  input  logic        load_tree,
+  input  logic        load_accumulator,
   output logic [27:0] acc_i,
-  output logic [27:0] acc_q
+  output logic [27:0] acc_q,
+  input  logic        scan_en
 );
 
   // Each product a*b is summed as Baugh-Wooley rows without their correction
@@ -16,10 +20,38 @@ module mps_mixer_lane (
   localparam int TREE_BITS = 25;
   localparam logic [27:0] RESTART_VALUE = 28'h801_0000;
 
+  // STAGE CLOCKS
+  // Each stage clocks only while its word is valid, so the registers keep
+  // the last valid word between windows.
+  logic reference_clk;
+  logic tree_clk;
+  logic accumulator_clk;
+
+  mps_clock_gate u_gate_reference (
+    .clk         (clk),
+    .enable      (load_reference),
+    .test_enable (scan_en),
+    .gclk        (reference_clk)
+  );
+
+  mps_clock_gate u_gate_tree (
+    .clk         (clk),
+    .enable      (load_tree),
+    .test_enable (scan_en),
+    .gclk        (tree_clk)
+  );
+
+  mps_clock_gate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (load_accumulator),
+    .test_enable (scan_en),
+    .gclk        (accumulator_clk)
+  );
+
   // M2 LANE REFERENCE REGISTER
   logic [47:0] ref_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reference_clk) begin
     ref_q <= ref_row;
   end
 
@@ -87,7 +119,7 @@ module mps_mixer_lane (
   logic [TREE_BITS-1:2] carry_q;
   logic                 restart_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tree_clk) begin
     sum_i <= tree_sum_i;
     carry_i <= tree_carry_i;
     sum_q <= tree_sum_q;
@@ -118,7 +150,7 @@ module mps_mixer_lane (
   assign wide_sum_q = {3'b000, sum_q};
   assign wide_carry_q = {3'b000, carry_q, 2'b00};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulator_clk) begin
     acc_i <= (base_i ^ wide_sum_i ^ wide_carry_i) + carry_row(base_i[26:0], wide_sum_i[26:0], wide_carry_i[26:0]);
     acc_q <= (base_q ^ wide_sum_q ^ wide_carry_q) + carry_row(base_q[26:0], wide_sum_q[26:0], wide_carry_q[26:0]);
   end

@@ -307,7 +307,8 @@ module dinard_mps #(
     .wr_pen       (est_wr_pen),
     .wr_channel   (est_wr_channel),
     .wr_data      (est_wr_data),
-    .busy         (est_busy)
+    .busy         (est_busy),
+    .scan_en      (scan_en)
   );
 
   // TRACKER

@@ -14,7 +14,8 @@ module mps_estimator #(
   output logic [3:0]           wr_pen,
   output logic [4:0]           wr_channel,
   output logic [31:0]          wr_data,
-  output logic                 busy
+  output logic                 busy,
+  input  logic                 scan_en
 );
 
   localparam int UNITS = (N_PENS + 7) / 8;
@@ -73,7 +74,21 @@ module mps_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The tags shift while the estimator is busy, which covers every valid
+  // result, and hold between bursts.
+  logic tags_enable;
+  logic tags_clk;
+
+  assign tags_enable = hold_valid || busy;
+
+  mps_clock_gate u_gate_tags (
+    .clk         (clk),
+    .enable      (tags_enable),
+    .test_enable (scan_en),
+    .gclk        (tags_clk)
+  );
+
+  always_ff @(posedge tags_clk) begin
     stage_sub[0] <= hold_sub;
     stage_channel[0] <= hold_channel;
     for (int s = 1; s < STAGES; s++) begin
@@ -102,7 +117,7 @@ module mps_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tags_clk) begin
     pack_group <= update_group;
     pack_channel <= stage_channel[UPDATE];
   end
@@ -138,11 +153,13 @@ module mps_estimator #(
     logic [10:0] mag_log;
 
     mps_cordic_vec u_cordic (
-      .clk   (clk),
-      .in_i  (pen_i[read_group]),
-      .in_q  (pen_q[read_group]),
-      .mag   (mag),
-      .phase (phase)
+      .clk     (clk),
+      .load    ({stage_valid[UPDATE-2:0], read_valid}),
+      .in_i    (pen_i[read_group]),
+      .in_q    (pen_q[read_group]),
+      .mag     (mag),
+      .phase   (phase),
+      .scan_en (scan_en)
     );
 
     mps_log2 #(.WIDTH(29)) u_log2 (
@@ -153,8 +170,16 @@ module mps_estimator #(
     logic [10:0] log_q;
     logic [11:0] amp_q;
     logic [15:0] phase_q;
+    logic        log_clk;
 
-    always_ff @(posedge clk) begin
+    mps_clock_gate u_gate_log (
+      .clk         (clk),
+      .enable      (stage_valid[UPDATE-1]),
+      .test_enable (scan_en),
+      .gclk        (log_clk)
+    );
+
+    always_ff @(posedge log_clk) begin
       log_q <= mag_log;
       amp_q <= (mag[28:26] != 3'b000) ? 12'hfff : mag[25:14];
       phase_q <= phase;
@@ -212,12 +237,19 @@ module mps_estimator #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (stage_valid[UPDATE]) begin
-        history[0] <= entry;
-        for (int g = 1; g < GROUPS; g++) begin
-          history[g] <= history[g-1];
-        end
+    logic history_clk;
+
+    mps_clock_gate u_gate_history (
+      .clk         (clk),
+      .enable      (stage_valid[UPDATE]),
+      .test_enable (scan_en),
+      .gclk        (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      history[0] <= entry;
+      for (int g = 1; g < GROUPS; g++) begin
+        history[g] <= history[g-1];
       end
     end
 
@@ -327,7 +359,17 @@ module mps_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word registers load only with a word and are read only with wr_valid
+  logic write_clk;
+
+  mps_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wr_pen <= next_pen;
     wr_channel <= next_channel;
     wr_data <= next_data;

@@ -283,7 +283,8 @@ module dinard_mps #(
     .hold_channel   (hold_channel),
     .hold_sub       (hold_sub),
     .hold_i         (hold_i),
-    .hold_q         (hold_q)
+    .hold_q         (hold_q),
+    .scan_en        (scan_en)
   );
 
   // ESTIMATOR
@@ -306,7 +307,8 @@ module dinard_mps #(
     .wr_pen       (est_wr_pen),
     .wr_channel   (est_wr_channel),
     .wr_data      (est_wr_data),
-    .busy         (est_busy)
+    .busy         (est_busy),
+    .scan_en      (scan_en)
   );
 
   // TRACKER

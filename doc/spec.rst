@@ -308,6 +308,18 @@ ring_clk   40 ns      ring            ring clock mux        none stated
 scan_clk   40 ns      tester          both OCCs, ring mux   none stated
 ========== ========== =============== ===================== =====================
 
+Transitions are limited to 0.3 ns on every clock path and to 2.2 ns on every
+other net, in every mode and at every corner, and the slow corner binds both.
+At slow the standard cells are characterized for input transitions up to
+2.507 ns and the SRAM pins up to 0.595 ns, which their Liberty also sets as
+the limit of each pin. The data limit stays 0.3 ns inside the cell tables and
+20% above the worst data transition of the release 1.0 layout at slow
+(1.83 ns, where a weak AND-OR gate drives a long wire), which leaves room for
+the sign-off extraction to differ from the router's. The clock limit is half
+the range of the SRAM clock pins and 0.09 ns above the worst pin of the 1.0
+trees at slow (0.21 ns). The clock check (``make check-clocks``) holds every
+buffer, gate, mux and clock pin of the trees to it in each mode and corner.
+
 Each domain has its own active-low reset port, asserted asynchronously and
 released through mps_reset_sync. In ``test_mode`` the synchronizer is bypassed
 and the raw port resets the domain. The logic at the u_coef and u_store ports

@@ -149,7 +149,8 @@ Check of the views in a top
 
 ``make check-handoff`` reads the hand-off views as a top would. It checks
 every LEF pin against ``pin_order.txt`` in name, edge, layer and centre
-(within 5 nm), and that no PIN or OBS of the LEF holds TopMetal2. It then
+(within 5 nm), that no PIN or OBS of the LEF holds TopMetal2, and that
+every signal pin carries the antenna figures below. It then
 writes a top (``handoff_top``) into ``build/checks/handoff/`` that places
 the block as a macro from its LEF, with every block port on a top port of
 the same name, and times it with the kit's cell Liberty and the model of
@@ -198,6 +199,40 @@ north  Metal4  ``report_valid``, ``report_ready``, ``report_data[0..63]``,      
 east   Metal3  ``coil_out_data[0..127]``, ``coil_out_valid``                        y 1,429.68 to
                                                                                     1,590.96
 ====== ======= ==================================================================== ====================
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of the LEF carries the antenna figures of the block's side,
+so that the top's antenna check can judge its own wire to the pin against
+them. ``make handoff`` writes them into the abstract from the routed DEF and
+the kit's cell and SRAM LEFs (``scripts/antenna_lef.py``).
+
+=========================== ===================================================== ==================
+keyword                     what it counts                                        range (um2)
+=========================== ===================================================== ==================
+``ANTENNAGATEAREA``         gate area of every cell or SRAM input on the pin's    0.109 to 0.967
+                            net, at each input
+``ANTENNADIFFAREA``         diffusion of the net's driver and of any antenna      0.709 to 2.827
+                            diode, at each output
+``ANTENNAPARTIALMETALAREA`` the net's routed metal in the block on each layer,    2.96 to 115.8
+                            with the pin shape and via pads (total over layers)
+=========================== ===================================================== ==================
+
+A port's net ends at the first gates and driver, so its whole metal is the
+block's wire from the pin up to them. The figure counts every layer's metal
+of the net, also where that metal joins the pin only through a higher layer,
+and counts the overlap at bends and via pads twice, so it errs on the large
+side. Wire ends are extended by half a width, as the router draws them. No
+port net carries an antenna diode. The cumulative ratios and cut areas of the
+inputs (``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
+``ANTENNAMAXCUTCAR`` and the one ``ANTENNAPARTIALCUTAREA``) are the layout
+tool's own and are kept as it writes them.
+
+The test ports carry long wires inside the block. ``scan_en`` has 115.8 um2
+of metal for 0.242 um2 of gate, ``test_occ_core`` 48.3 um2 and
+``test_occ_afe`` 33.8 um2, so a top that adds much wire to them will likely
+need a diode at the pin.
 
 Supplies
 --------
@@ -366,6 +401,10 @@ heavily must time those ports against the models again.
   ``scan_en`` and the reset bounds itself, as "What the models leave out"
   says.
 - The top's TopMetal2 grid crosses every TopMetal1 strap of the block.
+- The transition at every input stays within the block's limits at the
+  slow corner, 0.3 ns at a clock pin and 2.2 ns elsewhere (DINARD-MPS
+  specification, "Clocks, resets and modes").
+- The top's antenna check counts the block's figures at each pin.
 
 Open items
 ----------
@@ -380,9 +419,8 @@ These stand open for the block (README, "Status"):
 
 These were not done for the hand-off:
 
-- No top has been routed to the pins. The abstract has no antenna values of
-  the top's wires, so a top must check antennas across the block's edge in
-  its own GDS.
+- No top has been routed to the pins, so the antenna figures of the abstract
+  have not yet been read by a top's antenna check.
 - ``scan_en`` has not been timed at a top, and no ATPG patterns exist
   (DINARD-MPS test, "Not covered").
 - The kit's extra DRC rules and density rules were not run on the block.

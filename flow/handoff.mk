@@ -44,11 +44,20 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # ABSTRACT, NETLISTS, PARASITICS AND MODEL CONSTRAINTS
-$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_SOURCE)/final.odb flow/handoff.tcl $(SDC_FILES)
+# The abstract takes the antenna figures of its signal pins from the routed DEF and the kit's cell and SRAM
+# LEFs: the metal of each port's net per layer, the gate area of the pins it reaches and the diffusion area
+# of its driver and diodes
+ANTENNA_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.def flow/handoff.tcl \
+    scripts/antenna_lef.py $(SDC_FILES)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	start=$$(date +%s); $(HANDOFF_ENV) HANDOFF_STEP=layout taskset -c $(HANDOFF_CPUS) $(PNR) flow/handoff.tcl \
 	    2>&1 | tee $(HANDOFF_WORK)/layout.log; \
 	echo "hand-off layout took $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_WORK)/layout.log
+	python3 scripts/antenna_lef.py $(HANDOFF_WORK)/$(TOP)_abstract.lef $(HANDOFF_SOURCE)/final.def \
+	    $(HANDOFF_DIR)/$(TOP).lef --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cells $(ANTENNA_LEFS) \
+	    --table $(HANDOFF_WORK)/antenna.txt | tee -a $(HANDOFF_WORK)/layout.log
 
 # TIMING MODELS
 # One session for each mode and corner, which also writes that part of the clock table
@@ -94,14 +103,15 @@ check-handoff: $(HANDOFF_VIEWS)
 	exit $$failed
 
 # BAD INPUTS
-# The LEF check must fail on each spoiled copy of the LEF with the line of the rule spoiled, and the
-# comparison on a model whose report_ready setup arc is 0.2 ns longer
+# The LEF check must fail on each spoiled copy of the LEF with the line of the rule spoiled, among them the
+# abstract as the layout tool writes it, and the comparison on a model whose report_ready setup arc is 0.2 ns
+# longer
 HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)_cases
 
 check-handoff-cases: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_CASE_DIR)
 	mkdir -p $(HANDOFF_CASE_DIR)
-	python3 tests/cases/spoil_handoff.py $(HANDOFF_DIR) $(HANDOFF_CASE_DIR)
+	python3 tests/cases/spoil_handoff.py $(HANDOFF_DIR) $(HANDOFF_CASE_DIR) $(HANDOFF_WORK)/$(TOP)_abstract.lef
 	python3 scripts/check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SOURCE)/pin_order.txt >/dev/null
 	while read name rule; do \
 	  if python3 scripts/check_lef.py $(HANDOFF_CASE_DIR)/$$name.lef $(HANDOFF_SOURCE)/pin_order.txt \

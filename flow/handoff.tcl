@@ -32,7 +32,8 @@ read_db $source_dir/final.odb
 
 if {$step eq "layout"} {
   # ABSTRACT
-  write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+  # The antenna figures of the pins are written into a copy after the session, from the routed DEF
+  write_abstract_lef -bloat_occupied_layers $work_dir/${top}_abstract.lef
 
   # NETLISTS
   set fill {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Checks the hand-off LEF against the pin order of the layout and keeps TopMetal2 free."""
+"""Checks the hand-off LEF against the pin order of the layout, keeps TopMetal2 free and wants antenna figures
+at every signal pin."""
 import argparse
 import re
 import sys
@@ -8,7 +9,8 @@ TOLERANCE_UM = 0.005
 
 
 def read_lef(path):
-    """Die size, signal pins as {name: [(layer, x0, y0, x1, y1)]}, and every layer named in a PIN or OBS."""
+    """Die size, signal pins as {name: [(layer, x0, y0, x1, y1)]}, every layer named in a PIN or OBS, and the
+    direction and antenna figures of each pin as {name: (direction, {keyword: [layer]})}."""
     size = None
     pins = {}
     layers = []
@@ -16,6 +18,7 @@ def read_lef(path):
     section = None
     layer = None
     use = {}
+    antenna = {}
     with open(path) as lef:
         for number, line in enumerate(lef, 1):
             words = line.replace(";", " ").split()
@@ -26,6 +29,12 @@ def read_lef(path):
             elif words[0] == "PIN":
                 pin, section = words[1], "PIN"
                 pins[pin] = []
+                antenna[pin] = ("INPUT", {})
+            elif words[0] == "DIRECTION" and pin:
+                antenna[pin] = (words[1], antenna[pin][1])
+            elif words[0].startswith("ANTENNA") and pin:
+                figure = words[3] if len(words) >= 4 and words[2] == "LAYER" else ""
+                antenna[pin][1].setdefault(words[0], []).append(figure)
             elif words[0] == "OBS":
                 section = "OBS"
             elif words[0] == "USE" and pin:
@@ -42,7 +51,7 @@ def read_lef(path):
     if size is None:
         sys.exit(f"FAIL lef: {path} has no SIZE")
     signals = {name: shapes for name, shapes in pins.items() if use.get(name, "SIGNAL") == "SIGNAL"}
-    return size, signals, layers
+    return size, signals, layers, {name: antenna[name] for name in signals}
 
 
 def read_pin_order(path):
@@ -74,7 +83,7 @@ def main():
     parser.add_argument("pin_order")
     args = parser.parse_args()
 
-    size, pins, layers = read_lef(args.lef)
+    size, pins, layers, antenna = read_lef(args.lef)
     expected = read_pin_order(args.pin_order)
     failures = []
 
@@ -105,6 +114,21 @@ def main():
     for section, pin, layer, number in layers:
         if layer.lower() in ("topmetal2", "tm2"):
             failures.append(f"topmetal2: {section} {pin} has a shape on {layer} (line {number})".replace("  ", " "))
+
+    # ANTENNA FIGURES
+    # Inputs need their gate area and outputs their diffusion area, and every pin the block's own metal on
+    # the layer of its shape, where the top's wire lands
+    wanted = {"INPUT": ["ANTENNAGATEAREA"], "OUTPUT": ["ANTENNADIFFAREA"],
+              "INOUT": ["ANTENNAGATEAREA", "ANTENNADIFFAREA"]}
+    for name in sorted(pins):
+        direction, figures = antenna[name]
+        for keyword in wanted.get(direction, []):
+            if keyword not in figures:
+                failures.append(f"antenna: {direction.lower()} {name} has no {keyword}")
+        pin_layers = {shape[0] for shape in pins[name]}
+        metal_layers = set(figures.get("ANTENNAPARTIALMETALAREA", []))
+        for layer in sorted(pin_layers - metal_layers):
+            failures.append(f"antenna: {name} has no ANTENNAPARTIALMETALAREA on {layer}")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -26,7 +26,7 @@ def shift_rect(block, dx, dy):
 
 
 def main():
-    handoff, cases = (pathlib.Path(argument) for argument in sys.argv[1:3])
+    handoff, cases, abstract = (pathlib.Path(argument) for argument in sys.argv[1:4])
     lef = (handoff / f"{TOP}.lef").read_text()
 
     # LEF CASES
@@ -40,6 +40,12 @@ def main():
         "pin_topmetal2": ("topmetal2", spoil_pin(lef, "VDD", lambda block: block.replace(
             "      LAYER TopMetal1 ;\n", "      LAYER TopMetal2 ;\n        RECT  40 20 50 1700 ;\n"
             "      LAYER TopMetal1 ;\n", 1))),
+        "antenna_none": ("antenna", re.sub(r"^ +ANTENNA.*\n", "", lef, flags=re.M)),
+        "antenna_gate": ("antenna", spoil_pin(lef, "coil_in_valid", lambda block: re.sub(
+            r"^ +ANTENNAGATEAREA.*\n", "", block, flags=re.M))),
+        "antenna_diffusion": ("antenna", spoil_pin(lef, "freq_valid", lambda block: re.sub(
+            r"^ +ANTENNADIFFAREA.*\n", "", block, flags=re.M))),
+        "antenna_abstract": ("antenna", abstract.read_text()),
     }
     listing = []
     for name, (rule, text) in spoiled.items():

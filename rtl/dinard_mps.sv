@@ -150,7 +150,8 @@ module dinard_mps #(
     .buf_wr_addr  (buf_wr_addr),
     .buf_wr_data  (buf_wr_data),
     .drop_toggle  (afe_drop_toggle),
-    .winerr_toggle(afe_winerr_toggle)
+    .winerr_toggle(afe_winerr_toggle),
+    .scan_en      (scan_en)
   );
 
   mps_sram_2p512x32 u_buf0 (
@@ -226,7 +227,8 @@ module dinard_mps #(
     .ref_we      (ref_we),
     .ref_addr    (ref_addr),
     .ref_din     (ref_din),
-    .ref_bm      (ref_bm)
+    .ref_bm      (ref_bm),
+    .scan_en     (scan_en)
   );
 
   for (genvar t = 0; t < REF_TABLES; t++) begin : g_ref
@@ -423,7 +425,8 @@ module dinard_mps #(
     .coef_addr      (coef_ram_addr),
     .coef_din       (coef_din),
     .coef_bm        (coef_bm),
-    .coef_dout      (coef_dout)
+    .coef_dout      (coef_dout),
+    .scan_en        (scan_en)
   );
 
   mps_sram_1p256x32 u_store (

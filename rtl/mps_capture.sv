@@ -13,7 +13,8 @@ module mps_capture (
   output logic [8:0]  buf_wr_addr,
   output logic [31:0] buf_wr_data,
   output logic        drop_toggle,
-  output logic        winerr_toggle
+  output logic        winerr_toggle,
+  input  logic        scan_en
 );
 
   // INPUT REGISTERS
@@ -102,29 +103,58 @@ module mps_capture (
   end
 
   // EVEN-FRAME SAMPLES
+  // One gate per channel word, opened by the registered sample valid
   logic [11:0] even_sample [32];
+  logic        even_take;
 
-  always_ff @(posedge clk) begin
-    if (take && !index[5]) begin
-      even_sample[index[4:0]] <= in_data;
+  assign even_take = take && !index[5];
+
+  for (genvar c = 0; c < 32; c++) begin : g_even
+    logic        sample_clk;
+    logic [11:0] sample;
+
+    mps_clock_gate u_gate_even (
+      .clk         (clk),
+      .enable      (even_take && index[4:0] == 5'(c)),
+      .test_enable (scan_en),
+      .gclk        (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      sample <= in_data;
     end
+
+    assign even_sample[c] = sample;
   end
 
   // BUFFER WRITE PINS
   logic [23:0] word;
+  logic        odd_take;
+  logic        word_clk;
+
+  assign odd_take = take && index[5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_wr_en <= '0;
     end else begin
       buf_wr_en <= '0;
-      if (take && use_keep && index[5]) begin
+      if (odd_take && use_keep) begin
         buf_wr_en[{use_side, index[4]}] <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address and word load only for an odd-frame sample. The buffers
+  // ignore them in every other cycle, because buf_wr_en is low there.
+  mps_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (odd_take),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     buf_wr_addr <= {index[3:0], index[10:6]};
     word <= {in_data, even_sample[index[4:0]]};
   end

@@ -25,7 +25,10 @@ module mps_refgen #(
   output logic                   ref_we,
   output logic [5:0]             ref_addr,
   output logic [REF_BITS-1:0]    ref_din,
-  output logic [REF_BITS-1:0]    ref_bm
+  output logic [REF_BITS-1:0]    ref_bm,
+
+  // TEST
+  input  logic                   scan_en
 );
 
   localparam int PEN_BITS = $clog2(N_PENS);
@@ -52,10 +55,21 @@ module mps_refgen #(
   logic [4:0]          issue_row;
   logic                issue_last;
   logic                bank;
+  logic                issue_clk;
 
   assign issue_last = issue_odd && (issue_pen == LAST_PEN) && (issue_row == 5'd31);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of registers with an asynchronous reset also open during the reset,
+  // because a simulator that starts with the reset already low sees no
+  // falling edge and applies it only at a clock edge
+  mps_clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (fill_start || issuing || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_odd <= 1'b0;
@@ -68,7 +82,7 @@ module mps_refgen #(
       issue_pen <= '0;
       issue_row <= '0;
       bank <= fill_bank;
-    end else if (issuing) begin
+    end else begin
       issuing <= !issue_last;
       issue_odd <= !issue_odd;
       if (issue_odd) begin
@@ -83,29 +97,56 @@ module mps_refgen #(
   // PHASE RING
   // The head pen advances by one frame per angle and moves to the tail after
   // its odd frame, so every pen is two frames on when it comes round again.
-  logic [23:0] phase [N_PENS];
-  logic [23:0] freq [N_PENS];
+  logic [23:0] head_phase;      // phase of the pen at the head
   logic [23:0] head_next;
+  logic [23:0] phase [1:N_PENS-1];
+  logic [23:0] freq [N_PENS];
+  logic        head_clk;
+  logic        phase_clk;
 
-  assign head_next = phase[0] + freq[0];
+  assign head_next = head_phase + freq[0];
 
-  always_ff @(posedge clk) begin
+  mps_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (fill_start || issuing),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (fill_start) begin
+      head_phase <= '0;
+    end else if (issue_odd) begin
+      head_phase <= phase[1];
+    end else begin
+      head_phase <= head_next;
+    end
+  end
+
+  mps_clock_gate u_gate_phase (
+    .clk         (clk),
+    .enable      (fill_start || (issuing && issue_odd)),
+    .test_enable (scan_en),
+    .gclk        (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (fill_start) begin
       for (int p = 0; p < N_PENS; p++) begin
-        phase[p] <= '0;
         freq[p] <= pen_freq[24*p +: 24];
       end
-    end else if (issuing) begin
-      if (!issue_odd) begin
-        phase[0] <= head_next;
-      end else begin
-        for (int p = 0; p < N_PENS - 1; p++) begin
-          phase[p] <= phase[p+1];
-          freq[p] <= freq[p+1];
-        end
-        phase[N_PENS-1] <= head_next;
-        freq[N_PENS-1] <= freq[0];
+      for (int p = 1; p < N_PENS; p++) begin
+        phase[p] <= '0;
       end
+    end else begin
+      for (int p = 1; p < N_PENS - 1; p++) begin
+        phase[p] <= phase[p+1];
+      end
+      for (int p = 0; p < N_PENS - 1; p++) begin
+        freq[p] <= freq[p+1];
+      end
+      phase[N_PENS-1] <= head_next;
+      freq[N_PENS-1] <= freq[0];
     end
   end
 
@@ -118,10 +159,11 @@ module mps_refgen #(
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (issuing),
-    .theta     (phase[0][23:6]),
+    .theta     (head_phase[23:6]),
     .out_valid (angle_valid),
     .cos_out   (angle_cos),
-    .sin_out   (angle_sin)
+    .sin_out   (angle_sin),
+    .scan_en   (scan_en)
   );
 
   // WRITE ORDER
@@ -131,11 +173,19 @@ module mps_refgen #(
   logic                write;
   logic                write_last;
   logic [23:0]         even_angle;
+  logic                write_clk;
 
   assign write = angle_valid && write_odd;
   assign write_last = write && (write_pen == LAST_PEN) && (write_row == 5'd31);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mps_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (fill_start || angle_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_odd <= 1'b0;
       write_pen <= '0;
@@ -144,7 +194,7 @@ module mps_refgen #(
       write_odd <= 1'b0;
       write_pen <= '0;
       write_row <= '0;
-    end else if (angle_valid) begin
+    end else begin
       write_odd <= !write_odd;
       if (write_odd) begin
         write_pen <= (write_pen == LAST_PEN) ? '0 : write_pen + 1'b1;
@@ -155,7 +205,7 @@ module mps_refgen #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (angle_valid && !write_odd) begin
       even_angle <= {angle_sin, angle_cos};
     end
@@ -194,11 +244,25 @@ module mps_refgen #(
 
   always_ff @(posedge clk) begin
     slot_mask <= write_slot;
-    for (int p = 0; p < N_PENS; p++) begin
-      if (write_slot[p]) begin
-        slot_data[p] <= {angle_sin, angle_cos, even_angle};
-      end
+  end
+
+  // One gate per pen, which loads once in every 2 N_PENS cycles of a fill
+  for (genvar p = 0; p < N_PENS; p++) begin : g_slot
+    logic        slot_clk;
+    logic [47:0] data;
+
+    mps_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (write_slot[p]),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= {angle_sin, angle_cos, even_angle};
     end
+
+    assign slot_data[p] = data;
   end
 
   // Bits that no pen occupies are tied low

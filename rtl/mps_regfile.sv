@@ -45,7 +45,8 @@ module mps_regfile #(
   output logic [7:0]           coef_addr,
   output logic [63:0]          coef_din,
   output logic [63:0]          coef_bm,
-  input  logic [63:0]          coef_dout
+  input  logic [63:0]          coef_dout,
+  input  logic                 scan_en
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D505300 | 32'(N_PENS);
@@ -127,42 +128,109 @@ module mps_regfile #(
   logic        drop_before;
   logic        winerr_before;
   logic [1:0]  settle;        // toggles read valid from the third cycle
+  logic        drop_event;
+  logic        winerr_event;
+
+  // A toggle left at 1 by the AFE domain must not count as an event when the
+  // synchronizer fills after a core reset
+  assign drop_event = settle == 2'd3 && drop_seen != drop_before;
+  assign winerr_event = settle == 2'd3 && winerr_seen != winerr_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bursts_count <= '0;
-      dropped_count <= '0;
-      winerr_count <= '0;
-      returned_count <= '0;
-      rptdrop_count <= '0;
       drop_before <= 1'b0;
       winerr_before <= 1'b0;
       settle <= '0;
     end else begin
-      if (burst_start) begin
-        bursts_count <= bursts_count + 32'd1;
-      end
-      if (burst_returned) begin
-        returned_count <= returned_count + 32'd1;
-      end
-      if (report_dropped) begin
-        rptdrop_count <= rptdrop_count + 32'd1;
-      end
-
-      // A toggle left at 1 by the AFE domain must not count as an event
-      // when the synchronizer fills after a core reset
       drop_before <= drop_seen;
       winerr_before <= winerr_seen;
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
-      end else begin
-        if (drop_seen != drop_before) begin
-          dropped_count <= dropped_count + 32'd1;
-        end
-        if (winerr_seen != winerr_before) begin
-          winerr_count <= winerr_count + 32'd1;
-        end
       end
+    end
+  end
+
+  // Gates of registers with an asynchronous reset also open during the reset,
+  // because a simulator that starts with the reset already low sees no
+  // falling edge and applies it only at a clock edge
+  logic bursts_clk;
+  logic returned_clk;
+  logic rptdrop_clk;
+  logic dropped_clk;
+  logic winerr_clk;
+
+  mps_clock_gate u_gate_bursts (
+    .clk         (clk),
+    .enable      (burst_start || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (bursts_clk)
+  );
+
+  mps_clock_gate u_gate_returned (
+    .clk         (clk),
+    .enable      (burst_returned || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (returned_clk)
+  );
+
+  mps_clock_gate u_gate_rptdrop (
+    .clk         (clk),
+    .enable      (report_dropped || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (rptdrop_clk)
+  );
+
+  mps_clock_gate u_gate_dropped (
+    .clk         (clk),
+    .enable      (drop_event || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (dropped_clk)
+  );
+
+  mps_clock_gate u_gate_winerr (
+    .clk         (clk),
+    .enable      (winerr_event || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (winerr_clk)
+  );
+
+  always_ff @(posedge bursts_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bursts_count <= '0;
+    end else begin
+      bursts_count <= bursts_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge returned_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned_count <= '0;
+    end else begin
+      returned_count <= returned_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge rptdrop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rptdrop_count <= '0;
+    end else begin
+      rptdrop_count <= rptdrop_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count <= '0;
+    end else begin
+      dropped_count <= dropped_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge winerr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      winerr_count <= '0;
+    end else begin
+      winerr_count <= winerr_count + 32'd1;
     end
   end
 
@@ -277,34 +345,62 @@ module mps_regfile #(
   end
 
   // CONFIGURATION WRITES AND ANSWER
+  logic config_clk;
+  logic ring_freq_clk;
+  logic answer;
+  logic answer_clk;
+
+  assign answer = state == READ || (state == WAIT && wait_count == 2'd2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_run <= 1'b0;
-      ctrl_track <= 1'b0;
-      ctrl_pen_enable <= '0;
-      ctrl_threshold <= 16'h0040;
       ring_freq_wr <= 1'b0;
       ring_ack <= 1'b0;
     end else begin
-      ring_freq_wr <= 1'b0;
-      if (state == WRITE && ring_we) begin
-        if (is_ctrl) begin
-          ctrl_run <= ring_wdata[0];
-          ctrl_track <= ring_wdata[1];
-          ctrl_pen_enable <= ring_wdata[16 +: N_PENS];
-        end
-        if (is_thresh) begin
-          ctrl_threshold <= ring_wdata[15:0];
-        end
-        ring_freq_wr <= is_freq;
-      end
-
-      if (state == READ || (state == WAIT && wait_count == 2'd2)) begin
+      ring_freq_wr <= state == WRITE && ring_we && is_freq;
+      if (answer) begin
         ring_ack <= 1'b1;
       end else if (!ring_req_seen) begin
         ring_ack <= 1'b0;
       end
     end
+  end
+
+  mps_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (state == WRITE || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_run <= 1'b0;
+      ctrl_track <= 1'b0;
+      ctrl_pen_enable <= '0;
+      ctrl_threshold <= 16'h0040;
+    end else if (ring_we) begin
+      if (is_ctrl) begin
+        ctrl_run <= ring_wdata[0];
+        ctrl_track <= ring_wdata[1];
+        ctrl_pen_enable <= ring_wdata[16 +: N_PENS];
+      end
+      if (is_thresh) begin
+        ctrl_threshold <= ring_wdata[15:0];
+      end
+    end
+  end
+
+  mps_clock_gate u_gate_ring_freq (
+    .clk         (clk),
+    .enable      (state == WRITE),
+    .test_enable (scan_en),
+    .gclk        (ring_freq_clk)
+  );
+
+  always_ff @(posedge ring_freq_clk) begin
+    ring_freq_pen <= ring_addr[3:0];
+    ring_freq_data <= ring_wdata[23:0];
   end
 
   // STORE and COEF reads answer from the edge registers three cycles after
@@ -313,16 +409,18 @@ module mps_regfile #(
   logic [63:0] coef_edge;
   logic        coef_high;
 
-  always_ff @(posedge clk) begin
-    if (state == WRITE) begin
-      ring_freq_pen <= ring_addr[3:0];
-      ring_freq_data <= ring_wdata[23:0];
-    end
+  mps_clock_gate u_gate_answer (
+    .clk         (clk),
+    .enable      (answer),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (state == READ) begin
       ring_rdata <= read_value;
       ring_bad_addr <= is_bad;
-    end
-    if (state == WAIT && wait_count == 2'd2) begin
+    end else begin
       ring_rdata <= is_store ? store_edge : (coef_high ? coef_edge[63:32] : coef_edge[31:0]);
       ring_bad_addr <= 1'b0;
     end
@@ -334,10 +432,20 @@ module mps_regfile #(
   // The store holds 256 words, so above 8 pens the words of pens 8 and 9
   // are not written rather than overwriting pens 0 and 1
   logic store_write;
+  logic store_clk;
 
   assign store_write = est_wr_valid && (N_PENS <= 8 || !est_wr_pen[3]);
 
-  always_ff @(posedge clk) begin
+  // The gate stays open for the cycle after an access, so that store_en
+  // falls, and during the pin reset, so that the synchronous reset acts
+  mps_clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (est_wr_valid || state == MEMORY || store_en || pin_reset),
+    .test_enable (scan_en),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (pin_reset) begin
       store_en <= 1'b0;
       store_we <= 1'b0;
@@ -347,7 +455,7 @@ module mps_regfile #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     if (store_write) begin
       store_addr <= {est_wr_pen[2:0], est_wr_channel};
       store_din <= est_wr_data;
@@ -369,9 +477,18 @@ module mps_regfile #(
   logic        trk_read_1;
   logic        trk_read_2;
 
+  logic        coef_clk;
+
   assign trk_coef_grant = trk_coef_req;
 
-  always_ff @(posedge clk) begin
+  mps_clock_gate u_gate_coef (
+    .clk         (clk),
+    .enable      (trk_coef_req || state == MEMORY || coef_en || pin_reset),
+    .test_enable (scan_en),
+    .gclk        (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     if (pin_reset) begin
       coef_en <= 1'b0;
       coef_we <= 1'b0;
@@ -381,7 +498,7 @@ module mps_regfile #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge coef_clk) begin
     if (trk_coef_req) begin
       coef_addr <= trk_coef_addr;
     end else if (coef_issue) begin

@@ -6,7 +6,8 @@ module mps_sincos (
   input  logic [23:6] theta,      // phase bits below 6 do not reach the result
   output logic        out_valid,
   output logic [11:0] cos_out,
-  output logic [11:0] sin_out
+  output logic [11:0] sin_out,
+  input  logic        scan_en
 );
 
   localparam int ITERATIONS = 14;
@@ -19,6 +20,21 @@ module mps_sincos (
 
   // Pre-scaled by the inverse CORDIC gain, so that x ends near 2^15
   localparam logic signed [17:0] START_X = 18'sd19898;
+
+  // STAGE CLOCK
+  // The stages load while an angle is anywhere in the pipeline and hold
+  // between fills. A held stage is never read, because out_valid is low
+  // until a new angle has passed every stage. The gate is open during the
+  // reset too, so that valid is cleared at a clock edge in simulation.
+  logic [LATENCY-1:0] valid;
+  logic               stage_clk;
+
+  mps_clock_gate u_gate_stages (
+    .clk         (clk),
+    .enable      (in_valid || valid != '0 || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
 
   // ITERATION 0
   // The residual is never negative, so the first step always turns up and
@@ -53,7 +69,7 @@ module mps_sincos (
       assign quadrant_prev = quadrant[i-1];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       quadrant[i] <= quadrant_prev;
       if (!z_prev[17]) begin
         x[i] <= x_prev - (y_prev >>> i);
@@ -65,7 +81,7 @@ module mps_sincos (
     end
 
     if (i < ITERATIONS - 1) begin : g_angle
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         z[i] <= z_prev[17] ? z_prev + ANGLE_STEP[i] : z_prev - ANGLE_STEP[i];
       end
     end
@@ -87,14 +103,14 @@ module mps_sincos (
   logic signed [11:0] sin_first;
   logic        [1:0]  quadrant_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     cos_first <= round_sat(x[ITERATIONS-1]);
     sin_first <= round_sat(y[ITERATIONS-1]);
     quadrant_last <= quadrant[ITERATIONS-1];
   end
 
   // QUADRANT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     case (quadrant_last)
       2'd0: begin
         cos_out <= cos_first;
@@ -116,9 +132,7 @@ module mps_sincos (
   end
 
   // VALID
-  logic [LATENCY-1:0] valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin

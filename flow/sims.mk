@@ -117,6 +117,16 @@ sim-gates-cases: $(GATE_CASES)
 $(GATE_CASES): sim-gates-case-%: $(RTL_FILES)
 	$(call sim_case,gates_case_$*,$(word 1,$(subst -, ,$*))_gate_tb,$(RTL_FILES) tests/gating/$(word 1,$(subst -, ,$*))_gate_tb.sv,+force_enable=$(word 2,$(subst -, ,$*)),GATES FAIL)
 
+# GATE ENABLE DUTY
+# The workload run with a probe bound into every clock gate, and the duty of each gate's enable weighted by
+# the registers behind it in the synthesized netlist
+GATE_DUTY_PROBE := tests/power/gate_duty.sv
+
+.PHONY: gate-duty
+gate-duty: $(TOP_BENCH) $(GATE_DUTY_PROBE) $(SYNTH_NETLIST) scripts/gate_duty.py
+	$(call sim_bench,gate_duty,mps_tb,$(TOP_BENCH) $(GATE_DUTY_PROBE),$(SIM_FUNCTIONAL) +test=workload +period_ns=7.8125)
+	python3 scripts/gate_duty.py $(SIMS_DIR)/gate_duty/sim.log $(SYNTH_NETLIST) | tee $(SIMS_DIR)/gate_duty/duty.txt
+
 # DAMAGED DESIGNS
 # Each check is shown to fail on a copy with one known fault. The scan cases need the stitched netlist.
 CASES_DIR := $(SIMS_DIR)/cases

@@ -140,13 +140,13 @@ def main():
 
     classes = ["registers", "registers behind gates", "clock gates", "clock tree above gates",
                "clock tree behind gates", "logic", "SRAMs"]
+    labels = ["registers", "gated reg.", "gates", "tree", "gated tree", "logic", "SRAMs"]
     units = sorted({unit for _, unit in table})
     width = max(len(unit) for unit in units)
-    print(f"Total {total * 1e3:.2f} mW over {rows} instances\n")
+    print(f"Total {total * 1e3:.2f} mW over {rows} instances, in mW\n")
     border = "=" * width + " " + " ".join(["=" * 10] * (len(classes) + 1))
     print(border)
-    print(f"{'unit':<{width}} " + " ".join(f"{c.split()[0][:10]:>10}" for c in classes) + f" {'total':>10}")
-    print(f"{'':<{width}} " + " ".join(f"{' '.join(c.split()[1:])[:10]:>10}" for c in classes) + f" {'mW':>10}")
+    print(f"{'unit':<{width}} " + " ".join(f"{label:>10}" for label in labels) + f" {'total':>10}")
     print(border)
     for unit in units:
         values = [table.get((c, unit), 0.0) * 1e3 for c in classes]

@@ -125,6 +125,8 @@ foreach macro [$block getInsts] {
 }
 detailed_placement
 
+source flow/gated_branches.tcl
+
 # CLOCK TREES
 # The trees start at the OCC outputs and the ring mux, and scan_clk gets its
 # own to the three muxes. The Liberty fanout limit of 8 bounds every leaf on

@@ -25,7 +25,8 @@ proc net_loads {net} {
   return $loads
 }
 
-# Clock root of a flop, found by walking back through buffers and inverters
+# Clock root of a flop, found by walking back through buffers, inverters and
+# the functional clock gates
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -37,10 +38,14 @@ proc clock_root {iterm} {
       return [$net getName]
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1" && ![string match u_occ_* [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
       return [$inst getName]
     }
-    set net [[$inst findITerm A] getNet]
   }
   return ""
 }

@@ -109,12 +109,12 @@ foreach port {core_clk afe_clk ring_clk scan_clk} {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "clock port $port is missing or unconnected"
   }
-  lappend queue [list [$bterm getNet] none 0]
+  lappend queue [list [$bterm getNet] none 0 0]
 }
 
 while {[llength $queue]} {
   set queue [lassign $queue entry]
-  lassign $entry net domain inversions
+  lassign $entry net domain inversions gated
   if {[dict exists $visited [$net getName]]} {
     continue
   }
@@ -128,6 +128,7 @@ while {[llength $queue]} {
     set pin [[$iterm getMTerm] getName]
     set output ""
     set next_inversions $inversions
+    set next_gated $gated
     if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set output X
     } elseif {[regexp {^sg13g2_inv_} $master]} {
@@ -137,10 +138,13 @@ while {[llength $queue]} {
       set output X
     } elseif {[regexp {^sg13g2_s?lgcp_} $master] && $pin eq "CLK"} {
       set output GCLK
+      if {![string match u_occ_* [plain_name $inst]]} {
+        set next_gated 1
+      }
     }
     dict set tree_pins [pin_name $iterm] 1
     if {$output eq ""} {
-      dict set sinks [pin_name $iterm] [list $domain $inversions]
+      dict set sinks [pin_name $iterm] [list $domain $inversions $gated]
       continue
     }
     set out_term [$inst findITerm $output]
@@ -155,7 +159,7 @@ while {[llength $queue]} {
       }
     }
     if {[$out_term getNet] ne "NULL"} {
-      lappend queue [list [$out_term getNet] $next_domain $next_inversions]
+      lappend queue [list [$out_term getNet] $next_domain $next_inversions $next_gated]
     }
   }
 }
@@ -178,9 +182,10 @@ foreach domain {core afe ring} {
   set earliest ""
   set latest ""
   set count 0
+  set gated_count 0
   set strangers {}
   dict for {name entry} $sinks {
-    lassign $entry sink_domain inversions
+    lassign $entry sink_domain inversions gated
     if {$sink_domain ne $domain} {
       continue
     }
@@ -204,6 +209,7 @@ foreach domain {core afe ring} {
       set latest $arrival
     }
     incr count
+    incr gated_count $gated
   }
   if {$count == 0} {
     error "no register clock pins found in the $domain domain"
@@ -226,6 +232,8 @@ foreach domain {core afe ring} {
   }
   say [format "%-7s %-6s %-5s %-8s %6d %10.3f %10.3f %8s %8.3f %8s  %s" $mode $corner $domain $clock_name \
     $count $earliest $latest $insertion_text $skew $skew_text [expr {$passed ? "PASS" : "FAIL"}]]
+  say [format "%-7s %-6s %-5s %d of the %d sinks are behind functional clock gates" $mode $corner $domain \
+    $gated_count $count]
   if {[llength $strangers]} {
     say "  [llength $strangers] sinks carry another clock, such as [lindex $strangers 0]"
   }

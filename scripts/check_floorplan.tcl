@@ -364,7 +364,12 @@ proc clock_domain {inst} {
       return unknown
     }
     set source [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$source getMaster] getName]]} {
+    set master [[$source getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && ![regexp {^u_occ_} [plain_name $source]]} {
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
       switch -regexp -- [plain_name $source] {
         {^u_occ_core[./]} { return core }
         {^u_occ_afe[./]} { return afe }

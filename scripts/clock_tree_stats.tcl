@@ -18,8 +18,13 @@ proc histogram {values} {
   return [lmap key [lsort [dict keys $counts]] {string cat $key : [dict get $counts $key]}]
 }
 
+# The functional clock gates count as cells of the tree, the OCCs' own gates do not
 proc is_repeater {inst} {
-  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [expr {![string match u_occ_* [$inst getName]]}]
+  }
+  return [regexp {^sg13g2_(buf|inv)_} $master]
 }
 
 proc output_net {inst} {

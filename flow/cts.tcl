@@ -125,20 +125,17 @@ foreach macro [$block getInsts] {
 }
 detailed_placement
 
-source flow/gated_branches.tcl
-
 # CLOCK TREES
-# The trees start at the OCC outputs and the ring mux, and scan_clk gets its
-# own to the three muxes. The Liberty fanout limit of 8 bounds every leaf on
-# its own, and the cluster size sets the group under one driver instead. At
-# 8 the core registers fell into patches of about 30 with a driver each, and
-# every patch rounded its last leaf up. At 64 a driver takes up to 7 leaves.
-set clock_roots {}
-foreach root {u_occ_core.u_mode_mux.u_mux u_occ_afe.u_mode_mux.u_mux u_ring_clk_mux.u_mux} {
-  lappend clock_roots [[[$block findInst $root] findITerm X] getNet]
-}
-lappend clock_roots [[[$block findInst u_occ_core.u_shift_mux.u_mux] findITerm A1] getNet]
-clock_tree_synthesis -clk_nets [lmap net $clock_roots {$net getName}] \
+# The trees are built from the clock ports, through the OCCs and the ring
+# mux and through every functional clock gate. Given the OCC and mux outputs
+# as its nets, the builder leaves each net behind a gate unbuilt, and gated
+# branches built by hand ahead of it came out up to 0.9 ns apart; from the
+# ports it balances them with the rest (runs/power_gating.rst). The Liberty
+# fanout limit of 8 bounds every leaf on its own, and the cluster size sets
+# the group under one driver instead. At 8 the core registers fell into
+# patches of about 30 with a driver each, and every patch rounded its last
+# leaf up. At 64 a driver takes up to 7 leaves.
+clock_tree_synthesis \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_size 64 {*}$::layout_cts_options
 detailed_placement

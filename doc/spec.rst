@@ -357,7 +357,8 @@ mode      test_mode   scan_en   clocks timed
 ========= =========== ========= ==========================================================
 func      0           0         core_clk, afe_clk, ring_clk
 shift     1           1         scan_clk to every flop
-capture   1           0         core_clk and afe_clk through their OCCs, scan_clk for ring
+capture   1           0         core_clk and afe_clk through their OCCs and the functional
+                                  gates, scan_clk for ring
 ========= =========== ========= ==========================================================
 
 Each OCC passes ``scan_clk`` in shift. In capture it waits for ``scan_en`` to
@@ -366,7 +367,9 @@ two functional cycles if its select (``test_occ_core`` or ``test_occ_afe``) is
 set, then stays closed until ``scan_en`` rises. The tester sets one select per
 pattern, so core_clk and afe_clk are not timed against each other in capture.
 The OCC's own flops are not scanned. Chains never mix domains: 16 core chains,
-2 afe chains and 1 ring chain.
+2 afe chains and 1 ring chain. Below each OCC the functional clock gates
+(Clock gating) are open through ``scan_en`` in shift and follow their
+enables in capture.
 
 Memory-port resets
 ------------------
@@ -381,13 +384,15 @@ may therefore have an asynchronous reset or set:
   A change inside the pin register's setup and hold window could leave it
   metastable at the pin.
 
-These registers reset synchronously from ``core_pin_rst_n`` or have no reset.
-That level comes from a second mps_reset_sync on ``core_clk``
-(``u_core_pin_rst``), fed from ``core_rst_n``, whose two flops have no reset,
-so it asserts and releases on clock edges only. In ``test_mode`` the raw port
-bypasses it as it does the other synchronizers, so shifting never resets the
-domain. The memory-pin reset check (``make check-sram-pins``) holds the
-synthesized and the routed netlist to this rule.
+These registers reset synchronously from ``core_pin_rst_n`` or have no reset,
+and a clock gate in front of a synchronously reset bank opens while that
+level is asserted. The level comes from a second mps_reset_sync on
+``core_clk`` (``u_core_pin_rst``), fed from ``core_rst_n``, whose two flops
+have no reset, so it asserts and releases on clock edges only. In
+``test_mode`` the raw port bypasses it as it does the other synchronizers, so
+shifting never resets the domain. The memory-pin reset check
+(``make check-sram-pins``) holds the synthesized and the routed netlist to
+this rule.
 
 ========== =============================================== ======== ===========
 unit       registers                                       stage    reset
@@ -438,26 +443,374 @@ row, but no row written before a core reset is read after it:
 Synchronous resets there would add gates in front of the mixer's and the
 reference generator's port registers and guard no data that is ever read.
 
+Clock gating
+------------
+
+Most registers of the core and AFE domains sit behind functional clock gates,
+which stop their clock in the cycles where they would hold. The block has 186
+of them, which clock 9,824 of its 10,966 registers. Every functional gate is an mps_clock_gate, the kit's latch-based gate ``sg13g2_slgcp_1``,
+with ``scan_en`` on its test enable. Each gate drives one bank, and every
+register behind it must hold, in every cycle that matters, exactly what the
+same register held in the ungated design of release 1.0:
+
+* exact, where the enable is the bank's load condition and the condition is
+  gone from the registers, which load on every gated edge,
+* superset, where the gate opens on a wider condition and the registers keep
+  their own condition as a data multiplexer behind it,
+* stale, where the bank loaded on every edge in 1.0 and now holds between
+  its loads. It is read only in the cycle after a load, when it holds what
+  1.0 held.
+
+Rules
+~~~~~
+
+* Every enable is formed from registers: stage valids, state registers and
+  registered events of the unit or of the units that feed it. No input port
+  of the block reaches an enable in the functional mode. ``report_ready``
+  stays in the report FIFO's head multiplexer (review T1), and capture's
+  enables start at its input registers (``in_valid``, ``in_first``) and
+  window registers, so ``sample_valid`` arrives only through its register.
+* In ``test_mode`` the reset synchronizers are bypassed, and ``rst_n`` and
+  ``pin_rst_n`` of the core are then the raw ``core_rst_n`` port. That port
+  therefore reaches the enables that carry a reset term: the tracker's
+  ``u_gate_coef_port``, the register file's ``u_gate_store``,
+  ``u_gate_coef``, ``u_gate_config`` and five counter gates, and the
+  reference generator's ``u_gate_issue``, ``u_gate_write`` and
+  ``u_sincos.u_gate_stages``. In shift ``scan_en`` opens these gates anyway,
+  and in capture the tester holds ``core_rst_n`` at 1.
+* A bank with a synchronous reset opens its gate while that reset is
+  asserted, so that the reset acts at the next edge as before (review T6).
+  These are the memory-port banks on ``pin_rst_n``: the tracker's
+  ``coef_req`` and ``coef_addr`` and the register file's u_store and u_coef
+  pin registers. The estimator's ``wr_valid`` and the access sequencer,
+  which also reset on ``pin_rst_n``, stay on the plain clock.
+* The gates of the asynchronously reset banks in the register file
+  (counters, configuration) and the reference generator (issue and write
+  counters, sin/cos stages) also open while ``rst_n`` is low. The flops reset
+  without a clock, but a simulation that starts with the reset already low
+  sees no falling edge and applies the reset only at a clock edge. The term
+  rises with the reset, so a pulse that it shortens reaches flops that are
+  already in reset. The other gated banks with an asynchronous reset
+  (tracker, report FIFO, the mixer's word counter) have no such term, and
+  they all reset to zero.
+* An enable formed from asynchronously reset registers can fall at a core
+  reset just before a clock edge and shorten that edge's pulse. Behind the
+  estimator's ``u_gate_write`` (enable ``pack_valid`` at 8 pens) and the
+  tracker's ``u_gate_coef_port`` this reaches memory-port source registers.
+  They have no reset and settle within the cycle, before the pin registers
+  take them. At most one store word of the dropped burst is then written
+  with a wrong value or row, which the next burst rewrites, and at most one
+  extra read of u_coef is made, as under Memory-port resets.
+* The SRAM clock pins and their edge registers are not gated. An SRAM clock
+  pin and its edge registers share one gate or none, because a gate on the
+  edge registers alone would add the tree's skew and derate between launch
+  and capture of the read path (review T2). The SRAM views draw no clock
+  power while their enables are low, so a gate on the pins would save
+  nothing.
+* The smallest bank is 8 registers. A gate draws about 1.9 uW with its clock
+  running and occupies 31 um2, which is the clock-pin power of less than
+  half a register and the area of two enable multiplexers. A smaller bank
+  leaves its leaf of the clock tree partly empty, and the leaf buffer then
+  costs more than the bank saves. The smallest banks gated have 9 registers
+  (``u_tracker.u_gate_burst`` and ``u_tracker.u_gate_coef_port``).
+
+Left on the plain clock are the SRAM edge registers, the coil-drive pipeline
+(no enable, and it changes in about half the cycles), the ring node on
+``ring_clk``, the stage valids and state registers that form the enables,
+banks that load in most cycles (capture's ``in_data`` and window counter, the
+table pin registers, which also carry the mixer's reads) and banks under 8
+registers. The OCCs keep their own gates, described under Test control below.
+
+=============================== ========= ============ =======
+unit                            registers behind gates gates
+=============================== ========= ============ =======
+tracker and report FIFO         3,440     3,419        73
+mixer                           2,662     2,139        36
+estimator                       1,982     1,954        21
+reference generator             1,586     1,562        13
+capture                         466       417          33
+register file                   449       333          10
+coil-drive pipeline             258       0            0
+ring node                       107       0            0
+OCCs and reset synchronizers    16        0            0
+total                           10,966    9,824        186
+=============================== ========= ============ =======
+
+The counts are taken from the synthesized netlist, where a register is behind
+a gate when its clock pin is on the ``GCLK`` net of an ``sg13g2_slgcp_1``
+named ``<unit>...u_gate_...u_gate``. A row with a count in parentheses stands
+for that many instances, with the bits of one. The instance names below are
+relative to the unit.
+
+Tracker and report FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each divider row is the gate ``u_gate_divider`` inside an mps_divider, and
+the last three rows are inside ``u_report_fifo``.
+
+==================================== ============================ ==== ============================== ========================================
+gate                                 bank                         bits enable                         holds
+==================================== ============================ ==== ============================== ========================================
+``u_gate_burst``                     ``burst_count``,             9    ``burst_start``                exact
+                                     ``current_bank``
+``u_gate_input``                     ``in_pen``, ``in_channel``,  30   ``est_wr_valid``               exact
+                                     ``in_amp``, ``in_slope``
+``u_gate_gain``                      ``gain``                     16   ``coef_rvalid && coef_gain``   exact
+``u_gate_product``                   ``mul_*`` data               62   ``in_valid``                   exact
+``u_gate_weight``                    ``wt_*`` data                86   ``mul_valid``                  exact
+``g_sum[p].u_gate_amplitude`` (8)    amplitude, moment and peak   56   ``wt_valid`` and               exact
+                                     sums of pen p                     ``wt_pen == p``
+``g_sum[p].u_gate_x_sum`` (8)        X weighted and corrected     51   as above, ``wt_channel`` below exact
+                                     sums of pen p                     16
+``g_sum[p].u_gate_y_sum`` (8)        Y weighted and corrected     51   as above, ``wt_channel`` 16 or exact
+                                     sums of pen p                     above
+``g_pen[p].u_slope_divider`` (8)     remainder, shifter, divisor  44   ``F_LOAD`` or ``F_DIVIDE``     exact
+``u_gate_presence``                  ``present``,                 16   ``F_LOAD``                     exact
+                                     ``slope_negative``
+``g_pen[p].u_gate_pen_freq`` (8)     ``FREQ[p]``                  24   ring write to pen p, or        superset, the ring write and steering
+                                                                       ``F_UPDATE``                   conditions stay
+``u_gate_hold``                      ``written``, ``armed``,      24   ``ring_freq_wr``,              superset, each pen's conditions stay
+                                     ``armed_bank``                    ``fill_start`` or ``F_UPDATE``
+``u_gate_pen_mask``                  ``freq_pending``,            20   ``F_UPDATE`` or ``F_EMIT``     superset, the pending test stays
+                                     ``report_enable``,
+                                     ``report_total``
+``u_gate_freq_word``                 ``freq_pen``, ``freq_word``  28   ``F_EMIT`` with a pen pending  exact
+``u_gate_coef_port``                 ``coef_req``, ``coef_addr``  9    ``coef_load``, ``coef_req`` or superset, see below
+                                                                       ``!pin_rst_n``
+``u_gate_report_engine``             state, pending mask, pen,    27   ``report_state != R_IDLE`` or  superset, see below
+                                     step counts, drop flags,          ``reports_start``
+                                     ``report_dropped``
+``u_gate_delta``                     ``delta``, ``delta_shift``   30   ``R_BASE_WAIT`` with the row   exact
+                                                                       returned
+``u_gate_segment``                   ``segment``,                 39   ``R_SEGMENT`` or ``R_SUM``     exact for ``pressure``, the others keep
+                                     ``segment_offset``,                                              ``R_SEGMENT``
+                                     ``pressure``
+``u_gate_curve``                     ``curve_base``, ``product``  52   ``R_CURVE_WAIT`` with the row  exact, ``R_MULTIPLY`` selects the data
+                                                                       returned, or ``R_MULTIPLY``
+``u_x_divider``, ``u_y_divider`` (2) remainder, shifter, divisor  60   ``R_LOAD`` or fit steps left   exact
+``g_entry[e].u_gate_entry`` (15)     report FIFO entry e          64   ``report_formed`` and the      superset, the push stays
+                                                                       write pointer at e
+``u_gate_head``                      FIFO head ``out_data``       64   ``report_formed`` or an entry  superset, refill and push stay
+                                                                       stored
+``u_gate_count``                     ``out_valid``, pointers,     19   ``report_formed``,             superset
+                                     counts                            ``out_valid`` or an entry
+                                                                       stored
+==================================== ============================ ==== ============================== ========================================
+
+In ``R_IDLE`` without ``reports_start`` no register of the report engine
+changes. ``report_dropped`` is written with 0 in every cycle, but it is set
+only at a report's join and cleared in the ``R_PICK`` cycle that follows,
+which the engine passes before ``R_IDLE``. The fit step count only counts
+down, and ``R_PICK`` is reached only once it is zero. Both are therefore zero
+in ``R_IDLE``, and holding them there keeps the ungated values.
+
+``coef_req`` resets synchronously from ``pin_rst_n``, so its gate opens while
+``pin_rst_n`` is low. The request clears on ``coef_grant``, which only
+follows a raised request, so ``coef_req`` in the enable covers the clear.
+``coef_addr`` keeps its load condition ``coef_load``.
+
+A pop of the report FIFO contains ``report_ready``, the latest input of the
+block. The head loads on a refill (an entry stored, and the head empty or
+popped) or on a push into an empty FIFO, so its gate opens when an entry is
+stored or a report is formed. ``report_formed`` is register-formed and
+enters the FIFO as ``push_window``, which the FIFO asserts to cover every
+push. ``report_ready`` stays in the head's data multiplexer. ``out_valid``
+also clears on a pop, so it sits in the count bank, whose enable adds
+``out_valid``.
+
+Mixer
+~~~~~
+
+The lane gates sit in every ``g_lane[p]``. The stage banks open on the
+stage valids, so they stop between read windows. ``word_idle`` asserts that
+a start finds ``word`` at 0.
+
+================================= ============================ ==== ============================== ========================================
+gate                              bank                         bits enable                         holds
+================================= ============================ ==== ============================== ========================================
+``u_gate_word``                   ``word``, ``buf_rd_addr``    19   ``reading``                    ``word`` exact, because it wraps to 0 at
+                                                                                                   the last read and a start finds it at 0.
+                                                                                                   ``buf_rd_addr`` stale, the buffers read
+                                                                                                   it only with ``buf_rd_en``
+``u_gate_flags``                  ``first``, ``last``,         16   ``busy``                       stale, a flag of a valid word moves only
+                                  ``select``, ``restart``                                          while ``busy``, and flags are read with
+                                                                                                   ``valid`` or by closed banks
+``u_gate_sample_west``, ``_east`` ``sample_west``,             24   ``valid[3]``                   stale, read only by the tree banks on
+                                  ``sample_east``                                                  ``valid[4]``
+``u_lane.u_gate_reference`` (8)   ``ref_q``                    48   ``valid[3]``                   stale, read only by the tree bank on
+                                                                                                   ``valid[4]``
+``u_lane.u_gate_tree`` (8)        ``sum_i``, ``carry_i``,      97   ``valid[4]``                   stale, read only by the accumulator on
+                                  ``sum_q``, ``carry_q``,                                          ``valid[5]``
+                                  ``restart_q``
+``u_lane.u_gate_accumulator`` (8) ``acc_i``, ``acc_q``         56   ``valid[5]``                   stale, read only on ``copy``, and each
+                                                                                                   sub-window starts from the restart value
+``g_hold[p].u_gate_hold`` (8)     ``hold_i``, ``hold_q`` of    56   ``copy``                       exact
+                                  pen p
+================================= ============================ ==== ============================== ========================================
+
+Estimator
+~~~~~~~~~
+
+At 8 pens there is one CORDIC unit, and every gate but ``u_gate_tags`` and
+``u_gate_write`` sits in ``g_unit[0]``. Iteration 14 has 60 bits and
+``u_gate_write`` 40 in the netlist, because synthesis removes the bits of the
+last ``stage_y`` that nothing reads and ``wr_pen[3]``, which is constant at 8
+pens.
+
+======================================== ============================ ==== ============================== ========================================
+gate                                     bank                         bits enable                         holds
+======================================== ============================ ==== ============================== ========================================
+``u_gate_tags``                          ``stage_sub``,               134  ``hold_valid || busy``         stale, ``busy`` covers every move of a
+                                         ``stage_channel``,                                               valid result's tag and ``hold_valid``
+                                         ``pack_group``,                                                  the first. Read only with
+                                         ``pack_channel``                                                 ``stage_valid[17]`` or ``wr_valid``
+``u_cordic.u_gate_start``                ``start_x``, ``start_y``,    76   ``read_valid``                 stale, read only by iteration 0 on
+                                         ``start_z``                                                      ``stage_valid[0]``
+``u_cordic.g_iter[i].u_gate_stage`` (15) ``stage_x``, ``stage_y``,    76   ``stage_valid[i]``             stale, read only by the next bank on
+                                         ``stage_z`` of iteration i                                       ``stage_valid[i+1]``
+``u_cordic.u_gate_result``               ``mag``, ``phase``           45   ``stage_valid[15]``            stale, read only by the log2 bank on
+                                                                                                          ``stage_valid[16]``
+``u_gate_log``                           ``log_q``, ``amp_q``,        39   ``stage_valid[16]``            stale, read only by the history on
+                                         ``phase_q``                                                      ``stage_valid[17]``
+``u_gate_history``                       ``history``, 8 entries       496  ``stage_valid[17]``            exact
+``u_gate_write``                         ``wr_pen``, ``wr_channel``,  40   ``next_valid``                 stale, read only with ``wr_valid``,
+                                         ``wr_data``                                                      which follows ``next_valid`` by one
+                                                                                                          cycle
+======================================== ============================ ==== ============================== ========================================
+
+Reference generator
+~~~~~~~~~~~~~~~~~~~
+
+The reference generator's gates open only while a bank is filled (512 angles
+and the evaluator's pipeline per burst).
+
+============================= ============================ ==== ============================== ========================================
+gate                          bank                         bits enable                         holds
+============================= ============================ ==== ============================== ========================================
+``u_gate_issue``              ``issuing``, ``issue_odd``,  11   ``fill_start``, ``issuing`` or exact
+                              ``issue_pen``,                    ``!rst_n``
+                              ``issue_row``, ``bank``
+``u_gate_head``               ``head_phase``, phase of the 24   ``fill_start`` or ``issuing``  exact, the head loads on every angle
+                              pen at the ring's head
+``u_gate_phase``              ``phase[1:7]``,              360  ``fill_start``, or ``issuing`` exact
+                              ``freq[0:7]``                     with ``issue_odd`` (the ring
+                                                                turns)
+``u_gate_write``              ``write_odd``,               33   ``fill_start``,                exact for the counters, ``even_angle``
+                              ``write_pen``,                    ``angle_valid`` or ``!rst_n``  keeps ``!write_odd``
+                              ``write_row``,
+                              ``even_angle``
+``g_slot[p].u_gate_slot`` (8) table row data of pen p      48   ``write_slot[p]``              exact
+``u_sincos.u_gate_stages``    x, y, z and quadrant stages, 750  ``in_valid``, ``valid != 0``   exact for ``valid``, stale for the
+                              rounding, output, ``valid``       or ``!rst_n``                  stages, see below
+============================= ============================ ==== ============================== ========================================
+
+The sin/cos stages load while an angle is anywhere in the 15-stage pipeline
+and hold between fills. A stage is read only by the next stage, and the last
+one only at an edge where ``angle_valid`` is high (``even_angle`` and the
+slot registers). An angle that enters at an enabled edge finds the gate open
+at each of its stages, because ``valid`` carries it along, so every value
+that reaches a write is computed as in the ungated design. ``valid`` loads
+only zeros while the gate is closed, so it is exact.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file's gates open on single events: a counted event, a ring
+access or an access at a memory port.
+
+==================== ============================ ==== ============================== ========================================
+gate                 bank                         bits enable                         holds
+==================== ============================ ==== ============================== ========================================
+``u_gate_bursts``    ``bursts_count``             32   ``burst_start`` or ``!rst_n``  exact
+``u_gate_returned``  ``returned_count``           32   ``burst_returned`` or          exact
+                                                       ``!rst_n``
+``u_gate_rptdrop``   ``rptdrop_count``            32   ``report_dropped`` or          exact
+                                                       ``!rst_n``
+``u_gate_dropped``   ``dropped_count``            32   ``drop_event`` or ``!rst_n``   exact
+``u_gate_winerr``    ``winerr_count``             32   ``winerr_event`` or ``!rst_n`` exact
+``u_gate_config``    ``ctrl_run``,                26   ``state == WRITE`` or          superset, ``ring_we`` and the address
+                     ``ctrl_track``,                   ``!rst_n``                     decode stay
+                     ``ctrl_pen_enable``,
+                     ``ctrl_threshold``
+``u_gate_ring_freq`` ``ring_freq_pen``,           28   ``state == WRITE``             exact
+                     ``ring_freq_data``
+``u_gate_answer``    ``ring_rdata``,              33   ``state == READ``, or ``WAIT`` exact
+                     ``ring_bad_addr``                 at ``wait_count`` 2
+``u_gate_store``     ``store_en``, ``store_we``,  42   ``est_wr_valid``,              superset, see below
+                     ``store_addr``,                   ``state == MEMORY``,
+                     ``store_din``                     ``store_en`` or ``!pin_rst_n``
+``u_gate_coef``      ``coef_en``, ``coef_we``,    44   ``trk_coef_req``,              superset, see below
+                     ``coef_addr``,                    ``state == MEMORY``,
+                     ``coef_word``,                    ``coef_en`` or ``!pin_rst_n``
+                     ``coef_mask_high``,
+                     ``coef_mask_low``
+==================== ============================ ==== ============================== ========================================
+
+The u_store and u_coef pin banks keep their synchronous reset on
+``pin_rst_n``, and their gates open while it is low. The enables also hold
+``store_en`` and ``coef_en``, so that the gate opens for the cycle in which
+the enable pin falls back to 0. ``store_we`` is set only together with
+``store_en`` and ``coef_we`` only with ``coef_en``, so they fall in the same
+cycle. The address, data and mask registers keep their own conditions. Every
+source of these enables resets synchronously or has no reset.
+
+Capture
+~~~~~~~
+
+Capture's gates are on ``afe_clk``. ``take`` is ``in_valid`` with
+``in_first`` or ``in_window``, and ``index`` is 0 at the first sample and
+``count`` after it.
+
+============================== ============================ ==== ============================== ========================================
+gate                           bank                         bits enable                         holds
+============================== ============================ ==== ============================== ========================================
+``g_even[c].u_gate_even`` (32) even-frame sample of channel 12   ``take``, even frame and       exact
+                               c                                 ``index[4:0] == c``
+``u_gate_word``                ``buf_wr_addr``, ``word``    33   ``take`` and odd frame         stale, see below
+============================== ============================ ==== ============================== ========================================
+
+``buf_wr_addr`` and ``word`` load only for an odd-frame sample. The buffers
+take their address and data only with ``buf_wr_en`` set, which is set only
+after an edge where ``take`` held with an odd frame, at which both registers
+loaded. Between such edges the buffers ignore them.
+
+Test control
+~~~~~~~~~~~~
+
+In shift ``scan_en`` is 1, so every functional gate is open through its test
+enable and every gated flop shifts at ``scan_clk``. The gates add no flop to
+a chain, and the chains are the same as without them. In capture ``scan_en``
+is 0 and the functional enables act at the full rate, as in use. A gated bank
+therefore takes the two capture pulses only where its enable is set in those
+cycles, and holds otherwise (review T3).
+
+The two OCC gates keep their test enables tied low. With ``scan_en`` there,
+an OCC gate would pass the free-running functional clock all through shift,
+and the shift mux would switch between two running clocks at the fall of
+``scan_en``, which can give a runt or a third pulse (review T4).
+
 Size and pen count
 ------------------
 
 The size is counted in instances of the final netlist (standard cells, no
 fill). At the trial we synthesized the full design at 8 pens and counted its
-growth through scan, clock trees, hold and timing repair.
+growth through scan, clock trees, hold and timing repair. The unit rows come
+from a synthesis that keeps each unit's boundary, and the total is the flat
+netlist that layout takes.
 
-========================================= =========== ================
-unit                                      cells       share
-========================================= =========== ================
-mixer (8 lanes)                           35,159      44%
-tracker and report FIFO                   21,924      27%
-estimator (one CORDIC unit)               10,619      13%
-reference generator                       7,344       9%
-capture                                   1,933       2%
-register file                             1,797       2%
-ring node, coil-drive pipeline, the rest  1,207       2%
-synthesized total                         80,047
-final netlist (routed)                    93,831      +17%
-========================================= =========== ================
+========================================= =========== ====== ============== =====
+unit                                      1.0 cells   share  1.1 cells      share
+========================================= =========== ====== ============== =====
+mixer (8 lanes)                           35,159      44%    34,174         48%
+tracker and report FIFO                   21,924      27%    17,742         25%
+estimator (one CORDIC unit)               10,619      13%    9,509          13%
+reference generator                       7,344       9%     5,768          8%
+capture                                   1,933       2%     1,038          1%
+register file                             1,797       2%     1,684          2%
+ring node, coil-drive pipeline, the rest  1,207       2%     1,174          2%
+synthesized total                         80,047             71,250
+final netlist (routed)                    93,831      +17%   not yet routed
+========================================= =========== ====== ============== =====
 
 A ninth pen adds a lane, a second CORDIC unit, a tracker slice and a longer
 fill, about 17,000 synthesized cells, and would give about 113,000 final
@@ -465,6 +818,10 @@ instances. Eight pens give about 94,000 and stay nearest to the planned
 100,000, so ``N_PENS`` is 8 and the twelve macros are as planned. We correct
 the planned size to about 94,000 instances instead of padding or cutting the
 design.
+
+Release 1.1 synthesizes to 8,797 fewer cells (11%), although it adds the 186
+clock gates, mostly because the banks behind the gates lost their enable
+multiplexers. The pen count was fixed on the 1.0 counts and stays at 8.
 
 Floorplan
 ---------

@@ -484,15 +484,15 @@ Rules
   ``coef_req`` and ``coef_addr`` and the register file's u_store and u_coef
   pin registers. The estimator's ``wr_valid`` and the access sequencer,
   which also reset on ``pin_rst_n``, stay on the plain clock.
-* The gates of the asynchronously reset banks in the register file
-  (counters, configuration) and the reference generator (issue and write
-  counters, sin/cos stages) also open while ``rst_n`` is low. The flops reset
-  without a clock, but a simulation that starts with the reset already low
-  sees no falling edge and applies the reset only at a clock edge. The term
-  rises with the reset, so a pulse that it shortens reaches flops that are
-  already in reset. The other gated banks with an asynchronous reset
-  (tracker, report FIFO, the mixer's word counter) have no such term, and
-  they all reset to zero.
+* Every gate in front of asynchronously reset registers also opens while
+  ``rst_n`` is low: in the register file (counters, configuration), the
+  reference generator (issue and write counters, sin/cos stages), the
+  tracker (burst, hold, pen frequency, pen mask, frequency word and report
+  engine banks), the report FIFO (head and counts) and the mixer's word
+  counter. The flops reset without a clock, but a simulation that starts
+  with the reset already low sees no falling edge and applies the reset only
+  at a clock edge. The term rises with the reset, so a pulse that it
+  shortens reaches flops that are already in reset.
 * An enable formed from asynchronously reset registers can fall at a core
   reset just before a clock edge and shorten that edge's pulse. Behind the
   estimator's ``u_gate_write`` (enable ``pack_valid`` at 8 pens) and the

@@ -44,8 +44,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Scan, the clock trees, hold and timing repair are expected to add a fifth to the synthesized cells
-set growth 1.2
+# Scan, the clock trees, hold and timing repair add about a quarter to the synthesized cells. Release 1.0
+# grew by a fifth; the gated trees and the spare cells of 1.1 add more, and its first gated layout ended at
+# 1.25 times the synthesized area.
+set growth 1.27
 set utilization 0.62
 set aspect 1.3
 set core_area [expr {($growth * $cell_area + $macro_area) / $utilization}]

@@ -64,8 +64,10 @@ sim-capture: $(CAPTURE_RUNS)
 sim-capture-synth: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
 	$(call sim_bench,capture_synth,capture_tb,$< $(CAPTURE_BENCH))
 
+# The final netlist also shows a gated bank per domain taking two pulses with its enable set and none with it
+# cleared
 sim-capture-final: $(FINAL_NETLIST) $(CAPTURE_BENCH)
-	$(call sim_bench,capture_final,capture_tb,$< $(CAPTURE_BENCH))
+	$(call sim_bench,capture_final,capture_tb,$< $(CAPTURE_BENCH),-DGATED_BANKS)
 
 # RESET FROM AN UNKNOWN START
 XPROP_RUNS := sim-xprop-rtl sim-xprop-synth $(if $(wildcard $(FINAL_NETLIST)),sim-xprop-final)

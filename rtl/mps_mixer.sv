@@ -167,12 +167,14 @@ module mps_mixer #(
   end
 
   // The word wraps to zero after the last read and stays there until the
-  // next start, so the counter only needs a clock while reading.
+  // next start, so the counter only needs a clock while reading, and during
+  // the reset, which a simulator that starts with the reset already low
+  // applies only at a clock edge.
   logic word_clk;
 
   mps_clock_gate u_gate_word (
     .clk         (clk),
-    .enable      (reading),
+    .enable      (reading || !rst_n),
     .test_enable (scan_en),
     .gclk        (word_clk)
   );

@@ -59,19 +59,21 @@ module mps_report_fifo #(
   // HEAD REGISTER
   // The gates open on supersets of the loads formed from registers only. out_ready arrives late from the
   // port, so it stays in the data multiplexers below and never reaches a gate.
+  // Both gates also open during the reset, which a simulator that starts with
+  // the reset already low applies only at a clock edge.
   logic head_clk;
   logic count_clk;
 
   mps_clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (push_window || !store_empty),
+    .enable      (push_window || !store_empty || !rst_n),
     .test_enable (scan_en),
     .gclk        (head_clk)
   );
 
   mps_clock_gate u_gate_count (
     .clk         (clk),
-    .enable      (push_window || out_valid || !store_empty),
+    .enable      (push_window || out_valid || !store_empty || !rst_n),
     .test_enable (scan_en),
     .gclk        (count_clk)
   );

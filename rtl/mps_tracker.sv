@@ -85,9 +85,12 @@ module mps_tracker #(
 
   logic       burst_clk;
 
+  // Gates in front of registers with an asynchronous reset also open during
+  // the reset, because a simulator that starts with the reset already low
+  // applies it only at a clock edge
   mps_clock_gate u_gate_burst (
     .clk         (clk),
-    .enable      (burst_start),
+    .enable      (burst_start || !rst_n),
     .test_enable (scan_en),
     .gclk        (burst_clk)
   );
@@ -421,14 +424,14 @@ module mps_tracker #(
 
   mps_clock_gate u_gate_pen_mask (
     .clk         (clk),
-    .enable      (freq_state == F_UPDATE || freq_state == F_EMIT),
+    .enable      (freq_state == F_UPDATE || freq_state == F_EMIT || !rst_n),
     .test_enable (scan_en),
     .gclk        (pen_mask_clk)
   );
 
   mps_clock_gate u_gate_freq_word (
     .clk         (clk),
-    .enable      (freq_state == F_EMIT && freq_pending != '0),
+    .enable      ((freq_state == F_EMIT && freq_pending != '0) || !rst_n),
     .test_enable (scan_en),
     .gclk        (freq_word_clk)
   );
@@ -475,7 +478,7 @@ module mps_tracker #(
 
   mps_clock_gate u_gate_hold (
     .clk         (clk),
-    .enable      (ring_freq_wr || fill_start || freq_state == F_UPDATE),
+    .enable      (ring_freq_wr || fill_start || freq_state == F_UPDATE || !rst_n),
     .test_enable (scan_en),
     .gclk        (hold_clk)
   );
@@ -529,7 +532,7 @@ module mps_tracker #(
 
     mps_clock_gate u_gate_pen_freq (
       .clk         (clk),
-      .enable      (ring_write || freq_state == F_UPDATE),
+      .enable      (ring_write || freq_state == F_UPDATE || !rst_n),
       .test_enable (scan_en),
       .gclk        (pen_freq_clk)
     );
@@ -682,7 +685,7 @@ module mps_tracker #(
 
   mps_clock_gate u_gate_report_engine (
     .clk         (clk),
-    .enable      (report_state != R_IDLE || reports_start),
+    .enable      (report_state != R_IDLE || reports_start || !rst_n),
     .test_enable (scan_en),
     .gclk        (report_engine_clk)
   );

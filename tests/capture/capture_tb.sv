@@ -27,6 +27,7 @@ module capture_tb;
   logic test_occ_core = 1'b0;
   logic test_occ_afe = 1'b0;
   logic rst_n = 1'b0;
+  logic sample_valid = 1'b0;
   logic [18:0] scan_in = '0;
   wire  [18:0] scan_out;
 
@@ -38,7 +39,7 @@ module capture_tb;
     .core_rst_n     (rst_n),
     .afe_rst_n      (rst_n),
     .ring_rst_n     (rst_n),
-    .sample_valid   (1'b0),
+    .sample_valid   (sample_valid),
     .sample_first   (1'b0),
     .sample_last    (1'b0),
     .sample_data    (12'd0),
@@ -77,6 +78,17 @@ module capture_tb;
 
   root_monitor #(.NAME("core"), .PERIOD(CORE_PERIOD)) core_monitor (.root(core_root));
   root_monitor #(.NAME("afe"), .PERIOD(AFE_PERIOD)) afe_monitor (.root(afe_root));
+
+`ifdef GATED_BANKS
+  // GATED BANKS
+  // One gated bank per domain, watched at a register clock pin behind its gate. The bench holds each
+  // gate's enable in place of a loaded pattern, set through both capture cycles or cleared.
+  wire core_bank = dut.\u_mixer.word[0]$_DFF_PP0_ .CLK;
+  wire afe_bank = dut.\u_capture.word[0]$_DFF_P_ .CLK;
+
+  root_monitor #(.NAME("core bank"), .PERIOD(CORE_PERIOD)) core_bank_monitor (.root(core_bank));
+  root_monitor #(.NAME("afe bank"), .PERIOD(AFE_PERIOD)) afe_bank_monitor (.root(afe_bank));
+`endif
 
   // PATTERNS
   int failures = 0;
@@ -140,6 +152,42 @@ module capture_tb;
       if (!core_selected && afe_monitor.rises.size() > 0) first_pulse["afe"].push_back(afe_monitor.rises[0] - fall_time);
     end
     shift(SHIFT_CYCLES);
+
+`ifdef GATED_BANKS
+    core_bank_monitor.armed = 1'b1;
+    afe_bank_monitor.armed = 1'b1;
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      automatic bit core_selected = (pattern < 2);
+      automatic bit enabled = (pattern % 2 == 0);
+
+      test_occ_core = core_selected;
+      test_occ_afe = !core_selected;
+      sample_valid = !core_selected;
+      shift(SHIFT_CYCLES);
+      if (core_selected) begin
+        force dut.\u_mixer.u_gate_word.u_gate .GATE = enabled;
+      end else begin
+        force dut.\u_capture.u_gate_word.u_gate .GATE = enabled;
+      end
+
+      #(3.0 + 2.3 * pattern);
+      core_bank_monitor.rises.delete();
+      afe_bank_monitor.rises.delete();
+      scan_en = 1'b0;
+      #(CAPTURE_TIME);
+      check_pulses("core bank", core_bank_monitor.rises, core_selected && enabled ? 2 : 0, CORE_PERIOD);
+      check_pulses("afe bank", afe_bank_monitor.rises, !core_selected && enabled ? 2 : 0, AFE_PERIOD);
+      scan_en = 1'b1;
+      #(SCAN_PERIOD / 2);
+      release dut.\u_mixer.u_gate_word.u_gate .GATE;
+      release dut.\u_capture.u_gate_word.u_gate .GATE;
+      sample_valid = 1'b0;
+    end
+    shift(SHIFT_CYCLES);
+    failures += core_bank_monitor.faults + afe_bank_monitor.faults;
+    $display("CAPTURE gated banks: 4 patterns, %0d core and %0d afe bank pulses measured", core_bank_monitor.pulses,
+             afe_bank_monitor.pulses);
+`endif
 
     foreach (first_pulse[name]) begin
       automatic realtime period = (name == "core") ? CORE_PERIOD : AFE_PERIOD;

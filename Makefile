@@ -83,5 +83,5 @@ ci:
 signoff: gds
 	signoff run signoff/$(TOP).toml -j 8
 	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases \
-	    check-handoff sims sim-resets
+	    check-handoff sims sim-resets sim-gates sim-gates-cases
 include flow/handoff.mk

@@ -179,6 +179,7 @@ set scan_pins {}
 set mux_selects {}
 set sync_inputs {}
 set strangers {}
+set gate_tests 0
 dict for {name entry} $sinks {
   lassign $entry level inversions
   set pin [get_pins $name]
@@ -191,6 +192,11 @@ dict for {name entry} $sinks {
     lappend strangers "$name (inverted)"
   } elseif {[dict exists $scan_enable_pins $master] && [dict get $scan_enable_pins $master] eq $port_name} {
     dict set scan_pins $name [list [clock_pin $inst] $level]
+  } elseif {$occ_domain eq "" && $master eq "sg13g2_slgcp_1" && $port_name eq "SCE"} {
+    # A functional clock gate's test enable must settle before the edge at its own clock pin, as a
+    # scan-enable pin does before its flop's edge
+    dict set scan_pins $name [list [get_pins [get_full_name $inst]/CLK] $level]
+    incr gate_tests
   } elseif {$occ_domain ne "" && [regexp {^sg13g2_mux2_} $master] && $port_name eq "S"} {
     dict set mux_selects $name [list $occ_domain $inst $level]
   } elseif {$occ_domain ne "" && $port_name eq "D"} {
@@ -387,9 +393,9 @@ dict for {name entry} $mux_selects {
 set failures 0
 say [format "scan_en: %s corner, %s, input delay %.3f ns (40%% of scan_clk)" $corner [file tail $spef_file] \
   $input_delay]
-say [format "tree: %d buffers and %d inverters, depth %d, widest fanout %d, %d sinks (%d scan-enable pins, %d mux selects, %d synchronizer inputs)" \
-  $buffers $inverters $depth $widest [dict size $sinks] [dict size $scan_pins] [dict size $mux_selects] \
-  [dict size $sync_inputs]]
+say [format "tree: %d buffers and %d inverters, depth %d, widest fanout %d, %d sinks (%d scan-enable pins, %d clock-gate test enables, %d mux selects, %d synchronizer inputs)" \
+  $buffers $inverters $depth $widest [dict size $sinks] [expr {[dict size $scan_pins] - $gate_tests}] $gate_tests \
+  [dict size $mux_selects] [dict size $sync_inputs]]
 if {$buffers + $inverters == 0} {
   incr failures
   say "tree: the port drives every sink directly  FAIL"

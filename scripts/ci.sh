@@ -30,6 +30,7 @@ step() {
 step lint make lint
 step function signoff run signoff/dinard_mps.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
 step resets make sim-resets
+step gates make sim-gates sim-gates-cases
 
 # FLOW AT FULL SIZE
 step synth make synth

@@ -150,6 +150,8 @@ sim-case-capture: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
 	$(call sim_case,case_occ_select,capture_tb,$(CASES_DIR)/occ_select.v $(CAPTURE_BENCH),,afe root: 2 pulses in capture)
 	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_latch.v --domain core --fault latch
 	$(call sim_case,case_occ_latch,capture_tb,$(CASES_DIR)/occ_latch.v $(CAPTURE_BENCH),,core root: pulse of)
+	python3 tests/cases/gate_bypass.py $< $(CASES_DIR)/gate_bypass.v --gate u_mixer.u_gate_word.u_gate
+	$(call sim_case,case_gate_bypass,capture_tb,$(CASES_DIR)/gate_bypass.v $(CAPTURE_BENCH),-DGATED_BANKS,core bank root: 2 pulses in capture, expected 0)
 
 sim-case-xprop: $(SYNTH_NETLIST) $(XPROP_BENCH)
 	mkdir -p $(CASES_DIR)

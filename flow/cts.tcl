@@ -54,9 +54,11 @@ foreach name {core_clk afe_clk ring_clk scan_clk scan_en test_mode test_occ_core
 
 # ELECTRICAL REPAIR
 # scan_en and test_mode reach every flop and the reset bypasses, and would
-# keep all their loads under case analysis
+# keep all their loads under case analysis. A fifth of each slew limit is
+# kept in hand, because the sign-off extraction read 2.215 ns on a net that
+# the router's estimate had left just inside the 2.2 ns data limit.
 estimate_parasitics -placement
-repair_design {*}$::layout_repair_design_options
+repair_design -slew_margin 20 {*}$::layout_repair_design_options
 detailed_placement
 
 # EDGE REGISTER LEAVES

@@ -56,7 +56,7 @@ stage_report global_route {"global route overflow 0"}
 # REPAIR ON GLOBAL ROUTES
 file delete $congestion
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.05

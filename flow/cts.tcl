@@ -52,9 +52,12 @@ foreach name {core_clk afe_clk ring_clk scan_clk scan_en test_mode test_occ_core
     -buffer_name port_$name -net_name port_$name
 }
 
+# CONTROL TREES
+# Built here rather than in placement, because scan_en and test_mode only
+# get their port buffers above and repair_design would buffer them next
+source flow/control_trees.tcl
+
 # ELECTRICAL REPAIR
-# scan_en and test_mode reach every flop and the reset bypasses, and would
-# keep all their loads under case analysis
 estimate_parasitics -placement
 repair_design {*}$::layout_repair_design_options
 detailed_placement

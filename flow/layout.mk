@@ -38,7 +38,7 @@ $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.odb FORCE
 	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/place.tcl $(SCAN_STITCH_TCL) $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/cts.tcl flow/timing.tcl flow/report.tcl $(LAYOUT_TOOL_OPTIONS) $(SDC_FILES) $<
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/cts.tcl flow/control_trees.tcl flow/timing.tcl flow/report.tcl $(LAYOUT_TOOL_OPTIONS) $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.odb FORCE
 	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/route.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<

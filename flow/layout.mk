@@ -35,7 +35,7 @@ $(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
 	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/pdn.tcl $(SCAN_SWAP_TCL) $<
 
 $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.odb FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/place.tcl $(SCAN_STITCH_TCL) $(SDC_FILES) $<
+	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/place.tcl flow/spare_cells.tcl $(SCAN_STITCH_TCL) $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
 	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/cts.tcl flow/control_trees.tcl flow/timing.tcl flow/report.tcl $(LAYOUT_TOOL_OPTIONS) $(SDC_FILES) $<
@@ -84,6 +84,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	$(LAYOUT_ENV) PICTURE_STAGE=$* PICTURE_WIDTH=2000 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/$*_picture.log
+
+# The routed layout with the spare cells marked
+.PHONY: spares-picture
+spares-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_STAGE=final PICTURE_WIDTH=2000 PICTURE_SPARES=1 PICTURE_FILE=$(LAYOUT_DIR)/spares.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/spares_picture.log
 
 # The README's small picture of the routed layout, committed under runs/
 .PHONY: picture

@@ -37,6 +37,11 @@ set picture_script {
     error "picture: $labelled labels placed, expected 12 SRAMs and 2 clock controllers"
   }
 
+  # SPARE CELLS
+  if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    select -type Inst -name spare_* -highlight 0
+  }
+
   # Supply wires would hide the cells, and instance names would cover the labels
   save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} $::env(PICTURE_FILE)

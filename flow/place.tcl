@@ -84,8 +84,13 @@ foreach register $edge_registers {
   $register setPlacementStatus PLACED
 }
 
+# SPARE CELLS
+# Spares are set once the logic has its place, so that they spread over each domain's region
+source flow/spare_cells.tcl
+
 # SCAN CHAINS
-# Chains are stitched here, by the location of each flop, before the cells are legalized
+# Chains are stitched here, by the location of each flop, before the cells are legalized.
+# The spare flops stay out of them.
 if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)
 }

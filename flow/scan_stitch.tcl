@@ -68,7 +68,7 @@ proc drop_dead_net {block net} {
 
 set flops {core {} afe {} ring {}}
 foreach inst [$block getInsts] {
-  if {![string match "sg13g2_sdfrbp*" [[$inst getMaster] getName]]} {
+  if {![string match "sg13g2_sdfrbp*" [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

@@ -529,18 +529,28 @@ check "chains coverage" {
       dict set seen $name $index
     }
   }
+  # Spare flops are scan cells, but must stay out of the chains
   set scan_flops 0
+  set spare_flops 0
   foreach inst $cells {
-    if {[is_scan_flop $inst]} {
-      incr scan_flops
-      if {![dict exists $seen [plain_name $inst]]} {
-        lappend bad "[plain_name $inst] in no chain"
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    if {[string match spare_* [plain_name $inst]]} {
+      incr spare_flops
+      if {[dict exists $seen [plain_name $inst]]} {
+        lappend bad "spare [plain_name $inst] in chain [dict get $seen [plain_name $inst]]"
       }
+      continue
+    }
+    incr scan_flops
+    if {![dict exists $seen [plain_name $inst]]} {
+      lappend bad "[plain_name $inst] in no chain"
     }
   }
   list [expr {$scan_flops > 0 && [llength $bad] == 0}] \
-    [format "%d scan flops in the layout, %d listed, %d faults%s" $scan_flops [dict size $seen] [llength $bad] \
-      [expr {[llength $bad] ? ": [shorten $bad]" : ""}]]
+    [format "%d scan flops in the layout, %d listed, %d spare flops outside the chains, %d faults%s" $scan_flops \
+      [dict size $seen] $spare_flops [llength $bad] [expr {[llength $bad] ? ": [shorten $bad]" : ""}]]
 }
 
 check "chains ends" {

@@ -37,13 +37,17 @@ set picture_script {
     error "picture: $labelled labels placed, expected 12 SRAMs and 2 clock controllers"
   }
 
+  # Supply wires would hide the cells, and instance names would cover the labels
+  set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false}]
+
   # SPARE CELLS
+  # Signal wires are left out too, so that the marked groups stand out
   if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
-    select -type Inst -name spare_* -highlight 0
+    select -type Inst -name spare_* -highlight 2
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
   }
 
-  # Supply wires would hide the cells, and instance names would cover the labels
-  save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Misc/Instances/Names false} $::env(PICTURE_FILE)
+  save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)
 }
 gui::show $picture_script false

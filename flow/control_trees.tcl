@@ -185,7 +185,7 @@ proc add_tree_buffer {name cell x y entries} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   lassign [free_point $x $y] x y
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED

@@ -115,7 +115,7 @@ proc tie_inputs {name master_name x y iterms} {
   for {set first 0} {$first < [llength $iterms]} {incr first $tie_fanout} {
     set tie_name ${name}_[llength $ties]
     set tie [add_spare $tie_name $master_name $x $y]
-    set net [odb::dbNet_create $block $tie_name]
+    set net [odb::dbNet_create $block ${tie_name}_net]
     [$tie findITerm [dict get {sg13g2_tielo L_LO sg13g2_tiehi L_HI} $master_name]] connect $net
     foreach iterm [lrange $iterms $first [expr {$first + $tie_fanout - 1}]] {
       $iterm connect $net

@@ -406,6 +406,40 @@ heavily must time those ports against the models again.
   specification, "Clocks, resets and modes").
 - The top's antenna check counts the block's figures at each pin.
 
+Spare cells
+-----------
+
+The block carries 950 spare cells for a metal-only change, in 50 groups: 40
+over the core logic, 6 along the buffer channel of the capture unit in the
+south and 4 in the north band near the ring node. The groups stand on evenly
+spaced rows over the region where each domain's flops are placed.
+
+======================= ========= =====
+cell                    per group total
+======================= ========= =====
+``sg13g2_sdfrbpq_1``    4         200
+``sg13g2_slgcp_1``      1         50
+``sg13g2_nand2_1``      3         150
+``sg13g2_nor2_1``       3         150
+``sg13g2_inv_1``        3         150
+``sg13g2_inv_2``        1         50
+``sg13g2_mux2_1``       1         50
+``sg13g2_buf_1``        1         50
+``sg13g2_buf_2``        1         50
+======================= ========= =====
+
+Every input is tied through ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells, with
+at most 8 pins on a tie, and every output is open. The four spare flops of a
+group are clocked by the group's clock gate, whose ``CLK`` is on the domain's
+clock tree. The gate is held closed by a fifth flop
+(``spare_<domain>_<group>_hold``) that stays in reset, because a gate whose
+enable is tied low makes the timer take its clock as a constant. The spares
+therefore draw only leakage and the gate's clock pin. To use a spare flop,
+the gate's ``GATE`` is moved to the new enable or to a ``tiehi`` of the
+group. Spare flops are in no scan chain. Instances are named
+``spare_<domain>_<group>_...``, and ``make spares-picture`` draws them on the
+routed layout.
+
 Open items
 ----------
 

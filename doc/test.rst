@@ -87,6 +87,16 @@ the first flop of a two-flop synchronizer on the OCC's own clock. The gate
 opens while the synchronized ``scan_en`` is low and a 2-bit counter, cleared
 while it is high, has counted fewer than two functional edges.
 
+Below the OCCs, 186 functional clock gates stop the clock of register banks
+that hold (specification, "Clock gating"). ``scan_en`` is the test enable of
+every one of them, so in shift every gate is open and every gated flop
+shifts, and the chains are those of an ungated design. In capture
+``scan_en`` is low and each gate follows its functional enable, as in use. A
+gated bank therefore takes the two capture pulses only where the loaded
+state sets its enable in both cycles, and none where it clears it. The two
+OCC gates keep their test enables tied low, because with ``scan_en`` there
+the free-running clock would pass all through shift.
+
 The ring clock mux (``u_ring_clk_mux``) takes ``ring_clk`` while ``test_mode``
 is 0 and ``scan_clk`` otherwise. Its output is the root of the ring tree.
 The muxes are plain cells, so a clock edge that arrives while their select
@@ -144,9 +154,13 @@ modes does not cover its two edges. ``make check-scan-enable`` measures them
 on the routed layout, at the slow and fast corners with the extracted
 parasitics, and fails on a negative margin. ``make signoff`` and CI run it.
 It follows the ``scan_en`` buffer tree from the port to every scan-enable pin
-(the pin that the Liberty's test cell marks) and to the OCCs' shift-mux
-selects and synchronizer inputs, and fails if a domain has no pins or the
-tree reaches any other pin.
+(the pin that the Liberty's test cell marks), to the test enable of every
+functional clock gate and to the OCCs' shift-mux selects and synchronizer
+inputs, and fails if a domain has no pins or the tree reaches any other pin.
+A gate's test enable is judged as a scan-enable pin is, against the edge at
+the gate's own clock pin: it must fall before the first capture pulse there,
+or a gate with its enable low would pass that pulse, and rise before the
+first shift edge.
 
 The latest arrival at each pin includes the 16 ns input delay of the
 ``scan_en`` budget. Each pin's wait is the time by which the edge must have
@@ -278,7 +292,16 @@ bench                               make target          what it checks
                                                          exactly two pulses on the selected root and
                                                          none on the other, spaced by the functional
                                                          period, no short pulse at either root, and the
-                                                         delay from the fall to the first pulse
+                                                         delay from the fall to the first pulse. On the
+                                                         final netlist also 4 patterns at a gated bank
+                                                         per domain (``u_mixer.word``,
+                                                         ``u_capture.word``): two pulses at a register
+                                                         clock pin with the gate's enable held set, none
+                                                         with it held cleared
+``tests/gating/*_gate_tb.sv``       ``make sim-gates``   one gated bank per unit on the RTL: it holds
+                                                         while its enable is low, loads on the first
+                                                         enabled cycle, and its gated clock gives no
+                                                         pulse, full or partial, in a disabled cycle
 =================================== ==================== ================================================
 
 Before the scan bench runs, ``tests/scan/chain_lengths.py`` checks the chain
@@ -287,7 +310,10 @@ lengths that the bench expects. The capture bench holds ``scan_en`` low for
 160 ns and starts shifting 40 ns after the rise, as the sequence above asks.
 Its pulse count includes the shift pulses at both roots. ``make sim-cases``
 shows that both benches fail on netlists with a known fault (a swapped or cut
-chain, a third pulse, a pulse on the wrong select, a short pulse).
+chain, a third pulse, a pulse on the wrong select, a short pulse, a bypassed
+functional gate). The bench holds a gate's enable in place of a loaded
+pattern, because no ATPG patterns exist yet. ``make sim-gates-cases`` shows
+each gate bench failing with its gate's enable forced on and forced off.
 
 .. begin benches (generated)
 

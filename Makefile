@@ -80,8 +80,11 @@ include flow/sims.mk
 ci:
 	bash scripts/ci.sh
 
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record
+SIGNOFF_ARGS ?=
+
 signoff: gds
-	signoff run signoff/$(TOP).toml -j 8
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases \
 	    check-handoff sims sim-resets sim-gates sim-gates-cases
 include flow/handoff.mk

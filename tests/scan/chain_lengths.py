@@ -23,7 +23,9 @@ for index, (domain, flops) in sorted(chains.items()):
 
 # LISTING AGAINST THE NETLIST
 listed = [flop for _, flops in chains.values() for flop in flops]
-scan_flops = {instance.name for instance in netlist.scan_flops()}
+# Spare flops for a metal-only change stay out of the chains by design
+spares = {instance.name for instance in netlist.scan_flops() if instance.name.startswith("spare_")}
+scan_flops = {instance.name for instance in netlist.scan_flops()} - spares
 missing = [flop for flop in listed if flop not in scan_flops]
 unlisted = scan_flops - set(listed)
 if missing:
@@ -41,5 +43,6 @@ if errors:
 with open(lengths_path, "w") as lengths:
     for index, (domain, flops) in sorted(chains.items()):
         lengths.write(f"{index} {len(flops)}\n")
+print(f"scan chains: {len(spares)} spare flops outside the chains")
 print(f"scan chains: {len(chains)} chains, {len(listed)} flops, lengths {min(map(len, (c[1] for c in chains.values())))}"
       f" to {max(map(len, (c[1] for c in chains.values())))}")

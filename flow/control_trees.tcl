@@ -100,6 +100,16 @@ foreach entry [lindex [tree_sinks $test_mode_net] 0] {
   dict set roots $unit [[output_pin $mux] getNet]
 }
 
+# Synthesis gives all constant inputs one tie cell of each value, and about 10,000 reset pins of flops
+# without a reset hang on the high one. Repair left them behind chains of up to 26 buffers and
+# inverters, which sign-off read at 2.8 ns of slew on some reset pins.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in {sg13g2_tiehi sg13g2_tielo} && ![string match spare_* [$inst getName]]} {
+    dict set roots [string map {\\ {} . _ [ _ ] {}} [$inst getName]] [[output_pin $inst] getNet]
+  }
+}
+
 # SIZING
 # Each buffer takes the smallest drive whose resistance times its load stays under 0.1 ns. The load
 # is the input pins plus the half perimeter of the group at the signal layer's capacitance.

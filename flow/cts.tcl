@@ -157,6 +157,44 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# CLOCK-PATH SLEW
+# The constraints bound the slew on clock paths at 0.3 ns, and the builder aims only at the register
+# pins. A branch driver of a gated slot bank, with its leaves 300 um apart, left 0.319 ns at a leaf
+# input after routing. Every tree driver whose loads see more than three quarters of the limit by
+# the placement estimate therefore takes the next drive strength.
+set clock_slew_aim 0.225
+set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger $master]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+      }
+    }
+    if {$worst > $clock_slew_aim} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+      incr resized
+    }
+  }
+  puts "clock-path slew: $resized tree drivers resized in round $round"
+  if {$resized == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 proc sampled_clock_pins {} {
   set pins {core {} afe {} ring {}}
   set listing [open $::env(LAYOUT_DIR)/scan_chains.txt]

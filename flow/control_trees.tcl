@@ -100,15 +100,6 @@ foreach entry [lindex [tree_sinks $test_mode_net] 0] {
   dict set roots $unit [[output_pin $mux] getNet]
 }
 
-# Synthesis gives all constant inputs one tie cell of each value, and about 10,000 reset pins of flops
-# without a reset hang on the high one. Repair left them behind chains of up to 26 buffers and
-# inverters, which sign-off read at 2.8 ns of slew on some reset pins.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in {sg13g2_tiehi sg13g2_tielo} && ![string match spare_* [$inst getName]]} {
-    dict set roots [string map {\\ {} . _ [ _ ] {}} [$inst getName]] [[output_pin $inst] getNet]
-  }
-}
 
 # SIZING
 # Each buffer takes the smallest drive whose resistance times its load stays under 0.1 ns. The load
@@ -295,9 +286,65 @@ proc build_tree {name net} {
   return [concat $inverted_buffers $buffers]
 }
 
+# TIE CELLS
+# Synthesis gives all constant inputs one tie cell of each value, and about 10,000 reset pins of flops
+# without a reset hang on the high one. Repair left them behind chains of up to 26 buffers and
+# inverters, which sign-off read at 2.8 ns of slew on some reset pins. A buffer tree on them crowded
+# the north band past the router's capacity, so the loads are split into groups of at most 8 with a
+# tie cell of their own at each group's centroid instead.
+proc split_tie {tie} {
+  global tree_fanout
+  set name [string map {\\ {} . _ [ _ ] {}} [$tie getName]]
+  set net [[output_pin $tie] getNet]
+  lassign [tree_sinks $net] sinks repeaters
+  set high [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi"}]
+  set values {1 {} 0 {}}
+  foreach entry $sinks {
+    lassign $entry iterm inversions
+    dict lappend values [expr {$high ^ ($inversions % 2)}] [pin_entry $iterm]
+  }
+  foreach inst $repeaters {
+    set output [[output_pin $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set ties {}
+  dict for {value entries} $values {
+    set groups [expr {([llength $entries] + $tree_fanout - 1) / $tree_fanout}]
+    if {$groups == 0} {
+      continue
+    }
+    set cell [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set index 0
+    foreach group [bisect $entries $groups] {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      lappend ties [add_tree_buffer ${name}_tie${value}_$index $cell $x $y $group]
+      incr index
+    }
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+  puts [format "control tree %-15s %5d sinks, %4d tie cells, %d repeaters removed" $name [llength $sinks] \
+    [llength $ties] [llength $repeaters]]
+  return $ties
+}
+
 set tree_buffers {}
 dict for {name net} $roots {
   lappend tree_buffers {*}[build_tree $name $net]
+}
+set tie_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in {sg13g2_tiehi sg13g2_tielo} && ![string match spare_* [$inst getName]] &&
+      [llength [lindex [tree_sinks [[output_pin $inst] getNet]] 0]] > $tree_fanout} {
+    lappend tie_cells $inst
+  }
+}
+set split_ties {}
+foreach inst $tie_cells {
+  lappend split_ties {*}[split_tie $inst]
 }
 detailed_placement
 
@@ -306,3 +353,7 @@ set tree_nets [lsort -unique [lmap inst $tree_buffers {[[$inst findITerm A] getN
 lappend tree_nets {*}[lmap inst $tree_buffers {[[output_pin $inst] getNet] getName}]
 set_dont_touch [get_nets [lsort -unique $tree_nets]]
 set_dont_touch [get_cells [lmap inst $tree_buffers {$inst getName}]]
+if {[llength $split_ties]} {
+  set_dont_touch [get_nets [lmap inst $split_ties {[[output_pin $inst] getNet] getName}]]
+  set_dont_touch [get_cells [lmap inst $split_ties {$inst getName}]]
+}

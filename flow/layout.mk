@@ -85,10 +85,10 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	$(LAYOUT_ENV) PICTURE_STAGE=$* PICTURE_WIDTH=2000 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/$*_picture.log
 
-# The routed layout with the spare cells marked
+# The routed layout with the spare cells marked, committed under runs/
 .PHONY: spares-picture
 spares-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
-	$(LAYOUT_ENV) PICTURE_STAGE=final PICTURE_WIDTH=2000 PICTURE_SPARES=1 PICTURE_FILE=$(LAYOUT_DIR)/spares.png \
+	$(LAYOUT_ENV) PICTURE_STAGE=final PICTURE_WIDTH=720 PICTURE_SPARES=1 PICTURE_FILE=runs/spares.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/spares_picture.log
 
 # The README's small picture of the routed layout, committed under runs/

@@ -99,7 +99,7 @@ registers behind each gate in the synthesized netlist):
 unit            gated   duty
                 flops
 =============== ======= ======
-u_tracker        3,419  0.006
+u_tracker        3,419  0.007
 u_mixer          2,139  0.174
 u_estimator      1,954  0.210
 u_refgen         1,562  0.079
@@ -117,3 +117,46 @@ Most leaf buffers move behind the gates with their registers, and we expect
 the trees to fall from 17.7 mW to 5 to 8 mW. The gates add about 0.4 mW.
 Logic and SRAMs stay near 16 mW. We expect 32 to 40 mW in all, against the
 60 mW goal.
+
+First gated layout
+------------------
+
+The first layout of the gated RTL took its trees from the OCC and ring-mux
+outputs, as in 1.0, with each gate's branch built by hand ahead of the tree
+(leaves of 8 registers, middle buffers up to 4 loads a gate). The builder
+takes the nets that it is given and leaves every net behind a gate as it
+stands, and it balanced the hand-built branches poorly. At the tree stage:
+
+================================ ============== ==============
+core_clk register pins           count          arrival (ns)
+================================ ============== ==============
+on the plain clock               986            1.591 to 2.118
+behind a functional gate         9,407          1.233 to 2.102
+================================ ============== ==============
+
+That is 0.885 ns of skew against the limit of 0.6 ns. Built from the clock
+ports instead, the builder traces through the OCCs and every gate and
+balances the gated branches with the rest: 1.512 to 1.861 ns over all 10,393
+core register pins at the same stage. The flow now builds the trees that
+way, and the edge-register leaves of the SRAM read ports, which are built
+ahead of the tree, are kept.
+
+The routed layout of that RTL (gates in front of asynchronously reset banks
+not yet open during reset, no control trees or spares) gave, by sign-off's
+power check on the workload:
+
+=================== ======== ========
+figure (mW)         1.0      1.1 trial
+=================== ======== ========
+power               91.5     40.9
+clock               17.8     8.6
+sequential          57.5     16.7
+combinational       8.4      8.0
+macros              7.8      7.6
+=================== ======== ========
+
+By the breakdown script, the gated registers drew 9.55 mW and the ungated
+ones 7.15 mW, the tree 6.10 mW above the gates and 1.88 mW behind them, and
+the gates 0.43 mW. The gated registers draw about 1 uW each, twice what
+their duty and 5.2 uW a clocked register give. We did not break that down
+further.

@@ -83,30 +83,33 @@ Release 1.1 reading
 ==== ======== ============================================= ============================================= ==================================================
 id   severity failing case                                  fix                                           covered by
 ==== ======== ============================================= ============================================= ==================================================
-T1   high     The report FIFO's head loads on a pop that    Every gate's enable is formed from registers  Sign-off setup at slow in func and capture, with
-              contains ``report_ready``. Gated on that      only. ``report_ready`` stays in the head's    the report_ready paths quoted in the run record.
-              load, the 4.3 ns input path ends at a gate    data multiplexer, and the head's gate opens   Not run yet.
-              whose clock is about 0.3 ns earlier than its  on a superset of its loads.
+T1   high     The report FIFO's head loads on a pop that    Every gate's enable is formed from registers  Release 1.1 layout: report_ready to
+              contains ``report_ready``. Gated on that      only. ``report_ready`` stays in the head's    ``out_data[7]`` at +0.314 ns (func, slow, flow
+              load, the 4.3 ns input path ends at a gate    data multiplexer, and the head's gate opens   timing on the extraction), sign-off setup +0.176 ns
+              whose clock is about 0.3 ns earlier than its  on a superset of its loads.                   in every mode (runs/release_1_1.rst).
               flops', so the +0.30 ns of 1.0 goes negative.
-T2   high     A gate on the buffer edge registers alone     An SRAM clock pin and its edge registers      Placed and sign-off setup at slow on the B_CLK to
-              splits them from ``B_CLK``, and the read      share one gate or none. We gate none of them, edge-register paths. Not run yet.
-              budget of R8 (0.27 ns before wire) loses the  because the SRAM views draw no clock power
+T2   high     A gate on the buffer edge registers alone     An SRAM clock pin and its edge registers      Sign-off setup at slow: the B_CLK to
+              splits them from ``B_CLK``, and the read      share one gate or none. We gate none of them, edge-register paths are the worst of func and
+              budget of R8 (0.27 ns before wire) loses the  because the SRAM views draw no clock power    capture, +0.176 ns (runs/release_1_1.rst).
               tree's skew and derate between launch and     while their enables are low.
               capture.
-T3   medium   Behind a gate the loaded state decides the    Two pulses at each OCC output on both         The capture simulation on the synthesized and
-              pulse count. The afe sample bank clears its   netlists. On the final netlist, one gated     final netlists. Not run yet.
-              enable on the launch pulse when               bank per domain gets two pulses with its
-              ``sample_valid`` is 0, so two pulses at a     enable set in both cycles and none with it
-              gated bank cannot hold as worded.             cleared.
-T4   high     With an OCC gate's test enable on scan_en,    Only the gates added in 1.1 take scan_en as   The capture simulation's runt and count checks,
-              the free-running clock passes all through     test enable. The OCC gates keep theirs tied   and the shift simulation. Not run yet.
-              shift, and a scan_en edge gives a runt or a   low.
+T3   medium   Behind a gate the loaded state decides the    Two pulses at each OCC output on both         ``make sim-capture``: passes on both netlists,
+              pulse count. The afe sample bank clears its   netlists. On the final netlist, one gated     and on the final netlist ``u_mixer.word`` and
+              enable on the launch pulse when               bank per domain gets two pulses with its      ``u_capture.word`` take 2 pulses with the enable
+              ``sample_valid`` is 0, so two pulses at a     enable set in both cycles and none with it    held set and 0 with it cleared. A bypassed gate
+              gated bank cannot hold as worded.             cleared.                                      fails it (``make sim-case-capture``).
+T4   high     With an OCC gate's test enable on scan_en,    Only the gates added in 1.1 take scan_en as   ``make sim-capture`` (runt and count checks at
+              the free-running clock passes all through     test enable. The OCC gates keep theirs tied   both roots) and ``make sim-scan`` (19 chains)
+              shift, and a scan_en edge gives a runt or a   low.                                          pass on the final netlist.
               third pulse.
-T5   medium   Spare flops with tied clock pins are          Each group of spare flops hangs on a spare    Sign-off's constrained and sdc checks with the
-              registers with no clock, which the            gate on its domain's tree, with enable and    spares placed. Not run yet.
-              constraint checks refuse.                     test enable tied low.
-T6   high     Behind a gate whose enable ignores the        A bank with a synchronous reset opens its     The reset sweep and random-start runs on the
-              synchronous memory-port reset, a core reset   gate while that reset is asserted.            gated design, and the memory-pin reset check.
-              while the bank is idle never reaches it, and                                                Not run yet.
+T5   medium   Spare flops with tied clock pins are          Each group of spare flops hangs on a spare    Sign-off's constrained (26 of 26) and sdc (32 of
+              registers with no clock, which the            gate on its domain's tree. Its enables come   32) checks pass with the 250 spare flops placed.
+              constraint checks refuse.                     from a flop held in reset, because tied low   ``make check-clocks`` failed with the enables
+                                                            they made the timer take the clock as a       tied low (runs/control_trees.rst).
+                                                            constant.
+T6   high     Behind a gate whose enable ignores the        A bank with a synchronous reset opens its     The bench's ``reset_sweep`` run and ``make
+              synchronous memory-port reset, a core reset   gate while that reset is asserted.            sim-resets`` (four random starts and an unknown
+              while the bank is idle never reaches it, and                                                one) pass on the gated RTL, and ``make
+                                                                                                          check-sram-pins`` passes on the routed netlist.
               the mend of S3 is undone.
 ==== ======== ============================================= ============================================= ==================================================

@@ -34,6 +34,23 @@ third whole sign-off run (PASS),      GDS, sign-off   +0.332   0       +0.078   
 extra DRC rules on                                                                                 (62.3%)
 release 1.0, make signoff from an      GDS, sign-off   +0.332   0       +0.078   0          0       2.50 mm2    release_1_0.rst
 empty folder, then --release (PASS)                                                                (62.3%)
+gated RTL, hand-built gated branches  clock tree      +0.410   0       +0.050   n/a        n/a     63%         power_gating.rst
+(core skew 0.885 ns at the tree)
+gated RTL, trees from the ports,      fill            +0.232   0       +0.076   0          0       64%         power_gating.rst
+workload power 40.9 mW (sign-off)
+same RTL, gates open in reset,        fill, sign-off  +0.405   0       +0.078   0          0       62%         power_gating.rst
+growth 1.27 (sign-off slack check,                    (s.o.)           (s.o.)
+2 data pins 2.215 ns over 2.2 ns)
+control trees and spares on the 1.0   fill, GDS       +0.236   0       +0.076   0          0       63%         control_trees.rst
+netlist
+gated RTL with control trees and      fill, GDS       +0.189   0       +0.076   0          0       62%         release_1_1.rst
+spares (21 reset pins at 2.839 ns)
+tie nets as buffer trees              route           n/a      n/a     n/a      1 edge     n/a     n/a         release_1_1.rst
+(stopped at global route)
+ties split into groups of 8           fill, GDS       +0.076   0       +0.076   0          0       62%         release_1_1.rst
+(clock-path slew 0.319 ns at slow)
+tree drivers resized for the clock    fill, GDS,      +0.176   0       +0.076   0          0       62%         release_1_1.rst
+slew limit (release 1.1 layout)       sign-off        (s.o.)           (s.o.)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
 ``signoff.csv`` holds the main figures of the third whole run, written by

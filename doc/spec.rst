@@ -809,7 +809,7 @@ capture                                   1,933       2%     1,038          1%
 register file                             1,797       2%     1,684          2%
 ring node, coil-drive pipeline, the rest  1,207       2%     1,174          2%
 synthesized total                         80,047             71,250
-final netlist (routed)                    93,831      +17%   not yet routed
+final netlist (routed)                    93,831      +17%   83,702         +17%
 ========================================= =========== ====== ============== =====
 
 A ninth pen adds a lane, a second CORDIC unit, a tracker slice and a longer
@@ -821,7 +821,11 @@ design.
 
 Release 1.1 synthesizes to 8,797 fewer cells (11%), although it adds the 186
 clock gates, mostly because the banks behind the gates lost their enable
-multiplexers. The pen count was fixed on the 1.0 counts and stays at 8.
+multiplexers. Its routed netlist has 83,702 instances, spare and tie cells
+included. The sizing rule picks the pen count once, at the first synthesis,
+and the count was fixed with the RTL at 8. Release 1.1 is a power release
+that keeps every target of 1.0, so it keeps 8 pens although a ninth pen
+would now bring the block nearer 100,000 instances.
 
 Floorplan
 ---------

@@ -168,7 +168,7 @@ spoiled views.
 Outline and pins
 ----------------
 
-The die is 2,311.20 x 1,787.94 um (``DIEAREA`` of ``build/layout/final.def``
+The die is 2,306.88 x 1,784.16 um (``DIEAREA`` of ``build/layout/final.def``
 and ``SIZE`` of the LEF), with the origin at the lower left corner. The
 abstract blocks
 Metal1 to TopMetal1 over the whole die, so the top crosses the block only on
@@ -182,22 +182,22 @@ east from south to north, north and south from west to east).
 ====== ======= ==================================================================== ====================
 edge   layer   pins in order                                                        span (um)
 ====== ======= ==================================================================== ====================
-south  Metal4  ``scan_clk``, ``scan_en``, ``test_mode``, ``test_occ_core``,         x 204.48 to 248.64
+south  Metal4  ``scan_clk``, ``scan_en``, ``test_mode``, ``test_occ_core``,         x 203.52 to 247.68
                ``test_occ_afe``, ``scan_in[0..18]``
-south  Metal4  ``sample_valid``, ``sample_first``, ``sample_last``,                 x 1,140.00 to
-               ``sample_data[0..11]``, ``afe_clk``, ``afe_rst_n``                   1,170.72
-south  Metal4  ``scan_out[0..18]``                                                  x 2,064.96 to
-                                                                                    2,099.52
-west   Metal3  ``freq_word[0..23]``, ``freq_pen[0..3]``, ``freq_valid``             y 1,383.06 to
-                                                                                    1,418.34
-west   Metal3  ``coil_in_data[0..127]``, ``coil_in_valid``                          y 1,429.68 to
-                                                                                    1,590.96
-north  Metal4  ``report_valid``, ``report_ready``, ``report_data[0..63]``,          x 1,016.16 to
-               ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,          1,194.72
+south  Metal4  ``sample_valid``, ``sample_first``, ``sample_last``,                 x 1,138.08 to
+               ``sample_data[0..11]``, ``afe_clk``, ``afe_rst_n``                   1,168.80
+south  Metal4  ``scan_out[0..18]``                                                  x 2,062.08 to
+                                                                                    2,096.64
+west   Metal3  ``freq_word[0..23]``, ``freq_pen[0..3]``, ``freq_valid``             y 1,379.28 to
+                                                                                    1,414.56
+west   Metal3  ``coil_in_data[0..127]``, ``coil_in_valid``                          y 1,425.90 to
+                                                                                    1,587.18
+north  Metal4  ``report_valid``, ``report_ready``, ``report_data[0..63]``,          x 1,013.76 to
+               ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,          1,192.32
                ``ring_in_frame``, ``ring_in_data[0..7]``, ``ring_out_frame``,
                ``ring_out_data[0..7]``
-east   Metal3  ``coil_out_data[0..127]``, ``coil_out_valid``                        y 1,429.68 to
-                                                                                    1,590.96
+east   Metal3  ``coil_out_data[0..127]``, ``coil_out_valid``                        y 1,425.90 to
+                                                                                    1,587.18
 ====== ======= ==================================================================== ====================
 
 Antenna figures
@@ -211,11 +211,11 @@ the kit's cell and SRAM LEFs (``scripts/antenna_lef.py``).
 =========================== ===================================================== ==================
 keyword                     what it counts                                        range (um2)
 =========================== ===================================================== ==================
-``ANTENNAGATEAREA``         gate area of every cell or SRAM input on the pin's    0.109 to 0.967
+``ANTENNAGATEAREA``         gate area of every cell or SRAM input on the pin's    0.109 to 1.451
                             net, at each input
-``ANTENNADIFFAREA``         diffusion of the net's driver and of any antenna      0.709 to 2.827
+``ANTENNADIFFAREA``         diffusion of the net's driver and of any antenna      0.677 to 2.015
                             diode, at each output
-``ANTENNAPARTIALMETALAREA`` the net's routed metal in the block on each layer,    2.96 to 115.8
+``ANTENNAPARTIALMETALAREA`` the net's routed metal in the block on each layer,    2.96 to 167.5
                             with the pin shape and via pads (total over layers)
 =========================== ===================================================== ==================
 
@@ -229,27 +229,28 @@ inputs (``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
 ``ANTENNAMAXCUTCAR`` and the one ``ANTENNAPARTIALCUTAREA``) are the layout
 tool's own and are kept as it writes them.
 
-The test ports carry long wires inside the block. ``scan_en`` has 115.8 um2
-of metal for 0.242 um2 of gate, ``test_occ_core`` 48.3 um2 and
-``test_occ_afe`` 33.8 um2, so a top that adds much wire to them will likely
-need a diode at the pin.
+Some clock and test ports carry long wires inside the block: ``scan_clk``
+has 167.5 um2 of metal, ``core_clk`` 77.2 um2, ``test_occ_afe`` 56.9 um2
+and ``test_occ_core`` 48.3 um2, so a top that adds much wire to them will
+likely need a diode at the pin. ``scan_en`` now reaches its tree's root
+buffer beside the pin, with 5.8 um2.
 
 Supplies
 --------
 
 The block has one supply pair, VDD and VSS, with no power domains. Its supply
 pins are 23 pairs of vertical TopMetal1 straps, 4 um wide and 100 um apart.
-Each VDD strap starts at x = 46.6 + 100 k um (k = 0 to 22), its VSS strap
+Each VDD strap starts at x = 44.44 + 100 k um (k = 0 to 22), its VSS strap
 10 um further east, and both run from y = 14.9 um (VSS 14.49 um) to
-1,773.04 um. The top connects them from its TopMetal2
+1,769.26 um. The top connects them from its TopMetal2
 grid. TopMetal2 belongs to the top and is never drawn inside the block, so the
 top may route it anywhere over the block.
 
-The block's static IR drop is 0.083% (0.99 mV) at 91.5 mW, from the third
-whole sign-off run, with an ideal supply at every TopMetal1 strap pin. The
+The block's static IR drop is 0.054% (0.64 mV) at 41.2 mW, from the
+release 1.1 run, with an ideal supply at every TopMetal1 strap pin. The
 top must therefore cross every strap with its TopMetal2 grid along the
 strap's length. A strap pair fed from one end loses about 0.8% at 60 mW, as
-the specification's floorplan estimates, which is about 1.2% at the
+the specification's floorplan estimates, which is about 0.55% at the
 measured power (an estimate scaled by power, not a measurement). The specification's limit is 3% per rail for the whole
 chip. In a hierarchy the drops add, so the top's own drop from its pads to
 the strap pins may take at most 2.9% (35 mV of 1.2 V). A top that feeds the
@@ -263,30 +264,31 @@ the block's clock muxes (DINARD-MPS test, "Modes"), so the top sees one clock
 pin per domain. The three functional clocks are asynchronous to each other,
 and the block bounds its own crossings. Insertion is measured from the clock
 pin to every register of the domain, the OCC flops aside, by ``make
-check-clocks`` on the layout of commit 27b8a8e with each corner's SPEF. The clock pins
+check-clocks`` on the layout of commit 7743da8 with each corner's SPEF, and
+it counts the registers behind the functional clock gates with the rest. The clock pins
 are driven by ``sg13g2_buf_8``, as in the block's constraints.
 
 ======== ======= ========== ============= ============= ============ ==========
 mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
 ======== ======= ========== ============= ============= ============ ==========
-func     slow    core       core_clk      1.806         2.176        0.371
-func     slow    afe        afe_clk       0.974         1.192        0.218
-func     slow    ring       ring_clk      0.927         0.939        0.013
-func     fast    core       core_clk      0.728         0.900        0.171
-func     fast    afe        afe_clk       0.397         0.488        0.091
-func     fast    ring       ring_clk      0.375         0.383        0.008
-shift    slow    core       scan_clk      2.338         2.709        0.371
-shift    slow    afe        scan_clk      2.476         2.694        0.218
-shift    slow    ring       scan_clk      2.713         2.725        0.013
-shift    fast    core       scan_clk      0.950         1.121        0.171
-shift    fast    afe        scan_clk      1.027         1.117        0.091
-shift    fast    ring       scan_clk      1.136         1.143        0.008
-capture  slow    core       core_clk      2.118         2.489        0.371
-capture  slow    afe        afe_clk       1.368         1.586        0.218
-capture  slow    ring       scan_clk      2.713         2.725        0.013
-capture  fast    core       core_clk      0.856         1.027        0.171
-capture  fast    afe        afe_clk       0.552         0.643        0.091
-capture  fast    ring       scan_clk      1.136         1.143        0.008
+func     slow    core       core_clk      2.149         2.548        0.399
+func     slow    afe        afe_clk       1.296         1.607        0.311
+func     slow    ring       ring_clk      1.203         1.245        0.042
+func     fast    core       core_clk      0.879         1.057        0.178
+func     fast    afe        afe_clk       0.532         0.649        0.117
+func     fast    ring       ring_clk      0.491         0.518        0.027
+shift    slow    core       scan_clk      2.308         2.707        0.399
+shift    slow    afe        scan_clk      2.760         3.071        0.311
+shift    slow    ring       scan_clk      2.627         2.670        0.042
+shift    fast    core       scan_clk      0.952         1.130        0.178
+shift    fast    afe        scan_clk      1.148         1.264        0.117
+shift    fast    ring       scan_clk      1.093         1.119        0.027
+capture  slow    core       core_clk      2.208         2.607        0.399
+capture  slow    afe        afe_clk       1.623         1.934        0.311
+capture  slow    ring       scan_clk      2.627         2.670        0.042
+capture  fast    core       core_clk      0.903         1.082        0.178
+capture  fast    afe        afe_clk       0.667         0.784        0.117
+capture  fast    ring       scan_clk      1.093         1.119        0.027
 ======== ======= ========== ============= ============= ============ ==========
 
 The targets of the specification (section "Clocks, resets and modes") are
@@ -302,9 +304,9 @@ register's early and late arrival. For the functional mode:
 ========== ============== ==============
 clock      slow mean (ns) fast mean (ns)
 ========== ============== ==============
-core_clk   1.956          0.781
-afe_clk    1.093          0.443
-ring_clk   0.882          0.357
+core_clk   2.275          0.930
+afe_clk    1.453          0.588
+ring_clk   1.157          0.473
 ========== ============== ==============
 
 The models also carry each clock's insertion as ``min_clock_tree_path`` and

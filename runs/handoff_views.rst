@@ -298,3 +298,13 @@ Not checked
 so it is untimed here. No top was routed to the pins, and the top's antennas
 across the block's edge were not checked. The comparison uses the block's
 own SPEF and constraints, not the sign-off command's extraction.
+
+Release 1.1 layout
+------------------
+
+``make handoff`` and ``make check-handoff`` ran again in the release run of
+commit 7743da8, on the gated layout with its control trees and spares: 174
+figures compared, 0 failed, limit 50 ps, and the bad cases of
+``make check-handoff-cases`` failed as they should in CI. The LEF now carries
+the antenna figures of every signal pin, and the LEF check fails on a pin
+without them (integration notes, "Antenna figures").

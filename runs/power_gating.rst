@@ -160,3 +160,15 @@ ones 7.15 mW, the tree 6.10 mW above the gates and 1.88 mW behind them, and
 the gates 0.43 mW. The gated registers draw about 1 uW each, twice what
 their duty and 5.2 uW a clocked register give. We did not break that down
 further.
+
+Release layout
+--------------
+
+The release layout (commit 7743da8, runs/release_1_1.rst) adds the control
+trees, the split tie cells and the spare cells, and opens the gates in front
+of asynchronously reset banks during the reset. Sign-off's power check on
+the workload gives 41.24 mW: clock 9.04, sequential 17.21, combinational
+7.37 and macros 7.61 mW. The goal of at most 60 mW is met, and we met it
+with the first choice of banks. Against the expectation written above, the
+registers draw 17.2 mW where we expected about 11 mW, and the trees 8.3 mW,
+within the expected 5 to 8 mW plus the spare gates' branches.

@@ -51,7 +51,9 @@ ties split into groups of 8           fill, GDS       +0.076   0       +0.076   
 (clock-path slew 0.319 ns at slow)
 tree drivers resized for the clock    fill, GDS,      +0.176   0       +0.076   0          0       62%         release_1_1.rst
 slew limit (release 1.1 layout)       sign-off        (s.o.)           (s.o.)
+release 1.1, make signoff from an     GDS, sign-off   +0.176   0       +0.076   0          0       4.12 mm2    release_1_1.rst
+empty folder, then --release (PASS)                                                                (61.9%)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
-``signoff.csv`` holds the main figures of the third whole run, written by
+``signoff.csv`` holds the main figures of the release 1.1 run, written by
 the sign-off command's record option; sign-off compares later runs with it.

@@ -40,7 +40,15 @@ update latency (worst run)      1,087 cycles           1,087 cycles
 =============================== ====================== ======================
 
 ``signoff run signoff/dinard_mps.toml --release`` on the same build:
-{RELEASE_LINE}
+**SIGNOFF PASS** after 2,418 s, with nothing open, and the recorded figures
+compared (16 of 16)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dinard_mps: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+That run leaves out the kit's extra DRC rules and the density rules, as the
+command does for a release of over 10,000 cells. The first run had passed
+the extra rules.
 
 Layouts on the way
 ------------------

@@ -88,3 +88,4 @@ signoff: gds
 	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases \
 	    check-handoff sims sim-resets sim-gates sim-gates-cases
 include flow/handoff.mk
+include flow/eco.mk

@@ -138,3 +138,20 @@ test-doc: check-scan-enable sim-scan sim-capture-final
 	python3 scripts/test_doc.py doc/test.rst --chains $(SCAN_CHAINS) \
 	    --scan-enable $(CHECK_DIR)/scan_enable_slow.rpt $(CHECK_DIR)/scan_enable_fast.rpt \
 	    --benches $(SIMS_DIR)/scan/sim.log $(SIMS_DIR)/capture_final/sim.log --layout-commit $(LAYOUT_COMMIT)
+
+# REPORTS ON THE ROUTED LAYOUT
+# Data nets whose transition at slow passes the last delay-table point but one of the cell Liberty, in
+# each mode. SLEW_LAYOUT takes a DEF or a database.
+SLEW_LAYOUT ?= $(LAYOUT_DIR)/final.odb
+SLEW_SPEF ?= $(LAYOUT_DIR)/final_slow.spef
+SLEW_MODES ?= func shift capture
+
+.PHONY: report-slews
+
+report-slews: $(SLEW_LAYOUT) $(SLEW_SPEF)
+	mkdir -p $(CHECK_DIR)
+	for mode in $(SLEW_MODES); do \
+	  $(CHECK_ENV) SLEW_LAYOUT=$(SLEW_LAYOUT) SLEW_SPEF=$(SLEW_SPEF) SLEW_MODE=$$mode \
+	      $(PNR) scripts/slow_slews.tcl >$(CHECK_DIR)/slews_$$mode.log 2>&1 || { tail -5 $(CHECK_DIR)/slews_$$mode.log; exit 1; }; \
+	  sed -n '/^slews:/,$$p' $(CHECK_DIR)/slews_$$mode.log; \
+	done

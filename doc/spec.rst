@@ -320,6 +320,17 @@ the range of the SRAM clock pins and 0.09 ns above the worst pin of the 1.0
 trees at slow (0.21 ns). The clock check (``make check-clocks``) holds every
 buffer, gate, mux and clock pin of the trees to it in each mode and corner.
 
+The metal-only releases on the release 1.1 base layers keep the 2.2 ns data
+limit. Above 1.263 ns, the last input transition of the slow cell tables but
+one, a delay is interpolated over the tables' widest span of 1.244 ns, and on
+the release 1.1 layout 60 of the 80,933 data nets lie there at slow with
+extracted parasitics (worst 2.109 ns, at the output of an ``sg13g2_a22oi_1``),
+as ``make report-slews`` counts them. The next base-layer release will take
+its data limit from the slow cell Liberty instead of from a layout. The limit
+will be the last input transition of the delay tables but one, so that no
+data delay is read from the last span, less 10% for the sign-off extraction
+to differ from the router's. With the kit's tables that gives 1.13 ns.
+
 Each domain has its own active-low reset port, asserted asynchronously and
 released through mps_reset_sync. In ``test_mode`` the synchronizer is bypassed
 and the raw port resets the domain. The logic at the u_coef and u_store ports

@@ -146,7 +146,7 @@ SLEW_LAYOUT ?= $(LAYOUT_DIR)/final.odb
 SLEW_SPEF ?= $(LAYOUT_DIR)/final_slow.spef
 SLEW_MODES ?= func shift capture
 
-.PHONY: report-slews
+.PHONY: report-slews spare-distance
 
 report-slews: $(SLEW_LAYOUT) $(SLEW_SPEF)
 	mkdir -p $(CHECK_DIR)
@@ -155,3 +155,13 @@ report-slews: $(SLEW_LAYOUT) $(SLEW_SPEF)
 	      $(PNR) scripts/slow_slews.tcl >$(CHECK_DIR)/slews_$$mode.log 2>&1 || { tail -5 $(CHECK_DIR)/slews_$$mode.log; exit 1; }; \
 	  sed -n '/^slews:/,$$p' $(CHECK_DIR)/slews_$$mode.log; \
 	done
+
+# Distance from every register of a domain to the nearest spare group of that domain. SPARES_USED names a
+# file of spare instances already taken by an ECO, one a line.
+DEF ?= $(LAYOUT_DIR)/final.def
+SPARES_USED ?=
+
+spare-distance: $(DEF) $(SPARES_USED)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_distance.py $(DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) | tee $(CHECK_DIR)/spare_distance.log

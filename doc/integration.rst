@@ -43,8 +43,8 @@ file                                content                                     
 ``dinard_mps_func_model.sdc``       constraints that the func models were written from     func
 ``dinard_mps_shift_model.sdc``      constraints that the shift models were written from    shift
 ``dinard_mps_capture_model.sdc``    constraints that the capture models were written from  capture
-``dinard_mps_clocks.txt``           mean clock arrival of each domain and the register     every mode
-                                    that the port budgets count from                       and corner
+``dinard_mps_clocks.txt``           mean clock arrival of each domain and a functional     every mode
+                                    register of the domain at that arrival                 and corner
 ``constraints/func.sdc``,           the block's own constraints, with the files they       func, shift,
 ``shift.sdc``, ``capture.sdc``      source beside them                                     capture
 ``scan_chains.txt``                 every scan flop with its chain and position            shift, capture
@@ -297,9 +297,15 @@ met: at most 3.0 ns of insertion and 0.6 ns of skew for ``core_clk``, and
 ``scan_clk``.
 
 The neighbours match the mean arrival, which is what the port budgets count
-from. ``dinard_mps_clocks.txt`` gives it for every mode and corner with the
-register that the block's constraints take as the reference and that
-register's early and late arrival. For the functional mode:
+from. ``dinard_mps_clocks.txt`` gives it for every mode and corner with a
+reference register and that register's early and late arrival. The
+reference is the register nearest the mean among those of the domain's own
+units (DINARD-MPS specification, "Units"), so it is never a spare cell. The
+block's constraints take the register nearest the mean among all sinks,
+spare flops included, and for the ring domain at slow in the functional and
+capture modes that is the holding flop ``spare_ring_2_hold``. Its early and
+late arrivals lie within 3 ps of those of the table's reference
+(``u_ring.answer_data[28]``). For the functional mode:
 
 ========== ============== ==============
 clock      slow mean (ns) fast mean (ns)

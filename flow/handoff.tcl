@@ -91,19 +91,41 @@ puts "hand-off $mode $corner: timing model written"
 
 # CLOCK ARRIVALS
 # Measured after the model is written, with the clock ports driven as the specification drives them. The
-# reference is the register that the port budgets count from, with its early and late arrival.
+# mean is taken over every register of the clock, as the port budgets take it.
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk afe_clk ring_clk scan_clk}]
-set domain_clocks [dict get {
-  func {core_clk afe_clk ring_clk}
-  shift {scan_clk}
-  capture {core_clk afe_clk scan_clk}
+set domain_units {
+  core {u_mixer u_refgen u_estimator u_tracker u_regfile u_coil_pipe}
+  afe {u_capture}
+  ring {u_ring}
+}
+set clock_domains [dict get {
+  func {core_clk core afe_clk afe ring_clk ring}
+  shift {scan_clk {core afe ring}}
+  capture {core_clk core afe_clk afe scan_clk ring}
 } $mode]
+
+# The reference register is taken only from the units of the clock's domains, nearest the mean and then by
+# name. The spare flops sit at the top of the netlist outside every unit, and the one nearest the mean had
+# been a holding flop that never toggles.
 set channel [open $work_dir/clocks_${mode}_$corner.txt w]
-foreach clock $domain_clocks {
-  set registers [llength [all_registers -rise_clock $clock -edge_triggered -clock_pins]]
-  set reference [lindex [at_mean_arrival $clock] end]
-  puts $channel [format "%-8s %-6s %-9s %6d %8.3f %8.3f %8.3f  %s" $mode $corner $clock $registers \
-    [mean_clock_arrival $clock] [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
-    [get_full_name $reference]]
+dict for {clock domains} $clock_domains {
+  set units [concat {*}[lmap domain $domains {dict get $domain_units $domain}]]
+  set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  set mean [mean_clock_arrival $clock]
+  set ranked {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[lindex [split $name .] 0] ni $units} {
+      continue
+    }
+    set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    lappend ranked [list [expr {abs($middle - $mean)}] $name $pin]
+  }
+  if {[llength $ranked] == 0} {
+    error "no register of the units $units is clocked by $clock in $mode"
+  }
+  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  puts $channel [format "%-8s %-6s %-9s %6d %8.3f %8.3f %8.3f  %s" $mode $corner $clock [llength $pins] $mean \
+    [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] [get_full_name $reference]]
 }
 close $channel

@@ -115,6 +115,10 @@ if {$view eq "block"} {
   set channel [open $handoff_dir/${top}_clocks.txt]
   foreach line [split [read $channel] \n] {
     if {[llength $line] == 8 && [lindex $line 0] eq $mode && [lindex $line 1] eq $corner} {
+      # Spare cells sit at the top of the netlist, every functional register inside a unit
+      if {![regexp {^u_\w+\.} [lindex $line 7]]} {
+        error "the reference of [lindex $line 2] in ${top}_clocks.txt is no register of a unit: [lindex $line 7]"
+      }
       dict set ::block_arrivals [lindex $line 2] [lrange $line 5 6]
     }
   }

@@ -161,7 +161,8 @@ check                           result
 ``make check-gds``              0 TopMetal2 shapes
 ``make check-clocks``           core skew 0.399 ns, insertion 2.607 ns (capture, slow);
                                 afe 0.311 ns and 1.934 ns; clock-path slew 0.242 ns of
-                                0.3 ns; 9,407 core and 417 afe sinks behind gates
+                                0.3 ns; 9607 of 10593 core and 447 of 502 afe sinks
+                                behind clock gates, spare flops included
 ``make check-scan-enable``      1,596 buffers on 6 levels to 11,148 pins; core fall margin
                                 +13.485 ns (slow)
 ``make check-sram-pins``        0 asynchronously reset registers two stages from a pin,
@@ -173,6 +174,20 @@ check                           result
 ``make sim-gates``              six gate benches, and each fails with its gate's enable
                                 forced on and forced off
 =============================== ==========================================================
+
+The clock check counts as behind a gate every register clock pin that a
+clock gate outside the OCCs drives, and the spare gates are such gates. Its
+lines in every mode and corner read::
+
+    func    slow   core  9607 of the 10593 sinks are behind functional clock gates
+    func    slow   afe   447 of the 502 sinks are behind functional clock gates
+    func    slow   ring  20 of the 129 sinks are behind functional clock gates
+
+Of these, 200 core, 30 afe and all 20 ring sinks are spare flops
+(``spare_<domain>_<group>_...``), which leaves the 9,407 core and 417 afe
+registers behind functional gates that the power record counts. The ring has
+no functional gate. The sink totals also hold the 12 SRAM clock pins of the
+core and the 4 of the afe.
 
 ``make equivalence`` (the routed netlist against the RTL, with x values
 compared) passed on the working build of the same layout, and CI passed on a

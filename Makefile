@@ -37,10 +37,11 @@ synth: $(SYNTH_NETLIST)
 synth_units: $(SYNTH_UNITS_DIR)/units.txt
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
+	+@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	start=$$(date +%s); $(SYNTH_RECIPE); echo "synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(SYNTH_DIR)/synth.log
+	cp -p $< $<.built
 
 $(SYNTH_UNITS_DIR)/units.txt: $(SYNTH_DIR)/inputs.stamp scripts/unit_cells.py
 	mkdir -p $(SYNTH_UNITS_DIR)

@@ -12,7 +12,7 @@ ECO_DESIGN := $(ECO_SRC)/design.json
 eco-src: $(ECO_DESIGN)
 
 $(ECO_SRC)/inputs.stamp: FORCE
-	@$(STAMP) $@ 'eco source copy' design.json $(RTL_FILES) tb/mps_tb.sv model/mps_model_pkg.sv $(ECO_PATCHES)
+	+@$(STAMP) $@ 'eco source copy' design.json $(RTL_FILES) tb/mps_tb.sv model/mps_model_pkg.sv $(ECO_PATCHES)
 
 # The copy's design.json names the copied files, so that sign-off reads the patched sources
 $(ECO_DESIGN): $(ECO_SRC)/inputs.stamp

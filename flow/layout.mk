@@ -28,23 +28,27 @@ finish: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png
 gds: $(LAYOUT_DIR)/final.gds
 
 # STAMPS
+# A stamp's recipe runs under make -n and -q too (the + prefix), so that make reads the stamp's date
+# afterwards and judges the stage as a run would. Without it make took every stamp as rewritten and listed
+# every stage from synthesis on. Under -n a stage after one that is listed is judged by the database it
+# has now, which the listed stage may still change.
 $(LAYOUT_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/floorplan.tcl $(LAYOUT_NETLIST) $(SDC_FILES)
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/floorplan.tcl $(LAYOUT_NETLIST) $(SDC_FILES)
 
 $(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/pdn.tcl $(SCAN_SWAP_TCL) $<
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/pdn.tcl $(SCAN_SWAP_TCL) $<
 
 $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/pdn.odb FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/place.tcl flow/spare_cells.tcl $(SCAN_STITCH_TCL) $(SDC_FILES) $<
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/place.tcl flow/spare_cells.tcl $(SCAN_STITCH_TCL) $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/cts.tcl flow/control_trees.tcl flow/timing.tcl flow/report.tcl $(LAYOUT_TOOL_OPTIONS) $(SDC_FILES) $<
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/cts.tcl flow/control_trees.tcl flow/timing.tcl flow/report.tcl $(LAYOUT_TOOL_OPTIONS) $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.odb FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/route.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/route.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/route.odb FORCE
-	@$(STAMP) $@ '$(LAYOUT_ENV)' flow/finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
 
 # STAGES
 # Each stage's rule names every file that its script writes, so that make sees the DEF and netlist change
@@ -53,26 +57,36 @@ $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/route.odb FORCE
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log; \
 	echo "floorplan took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/floorplan.log
+	cp -p $< $<.built
 
 $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(LAYOUT_DIR)/pdn.log; \
 	echo "pdn took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/pdn.log
+	cp -p $< $<.built
 
-$(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/scan_chains.txt &: $(LAYOUT_DIR)/place.stamp
+# The scan listing is written only when chains are stitched. Named on a layout without chains, it stays
+# older than the stamp and the stage is redone by every call.
+PLACE_PRODUCTS := $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(if $(SCAN_STITCH_TCL),$(LAYOUT_DIR)/scan_chains.txt)
+
+$(PLACE_PRODUCTS) &: $(LAYOUT_DIR)/place.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log; \
 	echo "place took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/place.log
+	cp -p $< $<.built
 
 $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/cts.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log; \
 	echo "cts took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/cts.log
+	cp -p $< $<.built
 
 $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: $(LAYOUT_DIR)/route.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log; \
 	echo "route took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/route.log
+	cp -p $< $<.built
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/final.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log; \
 	echo "finish took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/finish.log
+	cp -p $< $<.built
 
 # GDS
 # KLayout streams the final DEF with the kit's cell and SRAM layouts and its own layer map

@@ -18,8 +18,14 @@ fresh="$stamp.new"
     sha256sum "$@"
 } >"$fresh"
 
+# A stage keeps a copy of the stamp that it last ran from (STAMP.built). Inputs that return to that state,
+# after a make -n with another setting for example, take back its date and redo nothing.
+built="$stamp.built"
 if cmp -s "$fresh" "$stamp"; then
     rm -f "$fresh"
+elif [ -f "$built" ] && cmp -s "$fresh" "$built"; then
+    rm -f "$fresh"
+    cp -p "$built" "$stamp"
 else
     mv "$fresh" "$stamp"
 fi

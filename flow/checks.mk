@@ -7,6 +7,8 @@ FLOORPLAN_DEF ?= $(LAYOUT_DIR)/place.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 FINAL_DEF ?= $(LAYOUT_DIR)/final.def
 FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
+FINAL_SPEF ?= $(LAYOUT_DIR)/final
+CHAIN_SPARES ?=
 CLOCK_MODES ?= func shift capture
 CLOCK_CORNERS ?= slow fast
 
@@ -15,7 +17,7 @@ CLOCK_CORNERS ?= slow fast
 
 check-floorplan: $(FLOORPLAN_DEF)
 	mkdir -p $(CHECK_DIR)
-	$(CHECK_ENV) CHECK_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
+	$(CHECK_ENV) CHECK_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) CHAIN_SPARES="$(CHAIN_SPARES)" \
 	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log
 
 check-gds: $(FINAL_GDS)
@@ -23,7 +25,7 @@ check-gds: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_gds.py $(FINAL_GDS) --top $(TOP) 2>&1 | tee $(CHECK_DIR)/gds.log
 
 # One session for each mode and corner. The SPEF of a corner is read where the router left one
-# (final_slow.spef, final_fast.spef), and parasitics are estimated from placement otherwise.
+# (FINAL_SPEF with _slow.spef or _fast.spef), and parasitics are estimated from placement otherwise.
 # Targets can be tightened for a trial, for example make check-clocks CORE_SKEW_NS=0.4.
 check-clocks: $(FINAL_DEF)
 	mkdir -p $(CHECK_DIR)
@@ -32,7 +34,7 @@ check-clocks: $(FINAL_DEF)
 	  for corner in $(CLOCK_CORNERS); do \
 	    run=$(CHECK_DIR)/clocks_$${mode}_$$corner; \
 	    rm -f $$run.rpt; \
-	    $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_$$corner.spef CHECK_MODE=$$mode \
+	    $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_$$corner.spef CHECK_MODE=$$mode \
 	        CHECK_CORNER=$$corner CHECK_REPORT=$$run.rpt $(PNR) scripts/check_clocks.tcl >$$run.log 2>&1 || failed=1; \
 	    if [ -s $$run.rpt ]; then cat $$run.rpt; else tail -5 $$run.log; fi; \
 	  done; \
@@ -56,7 +58,7 @@ check-scan-enable: $(FINAL_DEF)
 	for corner in $(SCAN_EN_CORNERS); do \
 	  run=$(CHECK_DIR)/scan_enable_$$corner; \
 	  rm -f $$run.rpt; \
-	  $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_$$corner.spef CHECK_CORNER=$$corner \
+	  $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_$$corner.spef CHECK_CORNER=$$corner \
 	      CHECK_REPORT=$$run.rpt $(PNR) scripts/check_scan_enable.tcl >$$run.log 2>&1 || failed=1; \
 	  if [ -s $$run.rpt ]; then cat $$run.rpt; else tail -5 $$run.log; fi; \
 	done; \
@@ -118,13 +120,13 @@ check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
 	    $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_slew.log 2>&1
 	grep -E 'clock-path slew: .* FAIL$$' $(CASE_DIR)/clocks_slew.log
-	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_slow.spef CHECK_CORNER=slow \
+	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_slow.spef CHECK_CORNER=slow \
 	    SCAN_EN_SHIFT_WAIT_NS=25 $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_wait.log 2>&1
 	grep -E '^slow +rise +core .* FAIL$$' $(CASE_DIR)/scan_enable_wait.log
-	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_slow.spef CHECK_CORNER=slow \
+	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_slow.spef CHECK_CORNER=slow \
 	    CHECK_EXTRA_SDC=tests/cases/scan_en_late.sdc $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_late.log 2>&1
 	grep -E '^slow +fall +ring .* FAIL$$' $(CASE_DIR)/scan_enable_late.log
-	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_DIR)/final_slow.spef CHECK_CORNER=slow \
+	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_slow.spef CHECK_CORNER=slow \
 	    SCAN_EN_LOW_NS=30 $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_low.log 2>&1
 	grep -E '^slow +low time afe: .* FAIL$$' $(CASE_DIR)/scan_enable_low.log
 	@echo "check cases: every bad input failed"
@@ -143,7 +145,7 @@ test-doc: check-scan-enable sim-scan sim-capture-final
 # Data nets whose transition at slow passes the last delay-table point but one of the cell Liberty, in
 # each mode. SLEW_LAYOUT takes a DEF or a database.
 SLEW_LAYOUT ?= $(LAYOUT_DIR)/final.odb
-SLEW_SPEF ?= $(LAYOUT_DIR)/final_slow.spef
+SLEW_SPEF ?= $(FINAL_SPEF)_slow.spef
 SLEW_MODES ?= func shift capture
 
 .PHONY: report-slews spare-distance

@@ -22,6 +22,7 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.stamp
 	cp design.json $(ECO_SRC)/design.json
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch <$$patch; done
 	python3 scripts/eco_design.py $(ECO_SRC)
+	cp -p $< $<.built
 
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
@@ -34,51 +35,54 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_DIR)/inputs.stamp: $(ECO_DESIGN) FORCE
-	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(SYNTH_SCRIPT) $(ECO_RTL_FILES) $(SDC_FILES)
+	+@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(SYNTH_SCRIPT) $(ECO_RTL_FILES) $(SDC_FILES)
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.stamp
 	mkdir -p $(ECO_SYNTH_DIR)
 	start=$$(date +%s); $(call SYNTH_FLAT,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES)); \
 	echo "synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_SYNTH_DIR)/synth.log
+	cp -p $< $<.built
 
 # ECO LAYOUT
 # Edit: the hand-mapped connections on the routed 1.1 database. Route: a scratch session that holds every
 # other net and routes the changed ones. Splice: their wiring into the edited DEF. Finish: checks,
 # outputs and reports of the ECO layout. Each stage keeps its own database in $(ECO_LAYOUT_DIR).
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_TOP_LAYER ?= Metal3
-ECO_ENV = $(LAYOUT_ENV) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+ECO_ENV = $(LAYOUT_ENV) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
 .PHONY: eco eco-gds
 eco: $(ECO_LAYOUT_DIR)/eco.odb
 eco-gds: $(ECO_LAYOUT_DIR)/eco.gds
 
 $(ECO_LAYOUT_DIR)/edit.stamp: $(LAYOUT_DIR)/final.odb FORCE
-	@$(STAMP) $@ '$(ECO_ENV)' flow/eco1_edit.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.txt
+	+@$(STAMP) $@ '$(ECO_ENV)' flow/eco1_edit.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.txt
 
 $(ECO_LAYOUT_DIR)/edit.odb $(ECO_LAYOUT_DIR)/edit.def $(ECO_LAYOUT_DIR)/changed_nets.txt $(ECO_LAYOUT_DIR)/scan_chains.txt &: \
     $(ECO_LAYOUT_DIR)/edit.stamp
 	start=$$(date +%s); $(ECO_ENV) $(PNR) flow/eco1_edit.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/edit.log; \
 	echo "eco edit took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT_DIR)/edit.log
+	cp -p $< $<.built
 
 $(ECO_LAYOUT_DIR)/route.stamp: $(ECO_LAYOUT_DIR)/edit.def FORCE
-	@$(STAMP) $@ '$(ECO_ENV)' flow/eco1_route.tcl $(ECO_LAYOUT_DIR)/edit.def $(ECO_LAYOUT_DIR)/changed_nets.txt
+	+@$(STAMP) $@ '$(ECO_ENV)' flow/eco1_route.tcl $(ECO_LAYOUT_DIR)/edit.def $(ECO_LAYOUT_DIR)/changed_nets.txt
 
 $(ECO_LAYOUT_DIR)/route_scratch.def: $(ECO_LAYOUT_DIR)/route.stamp
 	start=$$(date +%s); $(ECO_ENV) $(PNR) flow/eco1_route.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/route.log; \
 	echo "eco route took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT_DIR)/route.log
 	@! grep -q 'violations are left' $(ECO_LAYOUT_DIR)/route.log || { echo "eco route: router violations left"; rm -f $@; exit 1; }
+	cp -p $< $<.built
 
 $(ECO_LAYOUT_DIR)/eco_routed.def: $(ECO_LAYOUT_DIR)/route_scratch.def $(ECO_LAYOUT_DIR)/edit.def scripts/eco_splice.py
 	python3 scripts/eco_splice.py $(ECO_LAYOUT_DIR)/edit.def $< $(ECO_LAYOUT_DIR)/changed_nets.txt $@
 
 $(ECO_LAYOUT_DIR)/finish.stamp: $(ECO_LAYOUT_DIR)/eco_routed.def FORCE
-	@$(STAMP) $@ '$(ECO_ENV)' flow/eco1_finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) \
+	+@$(STAMP) $@ '$(ECO_ENV)' flow/eco1_finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) \
 	    $(ECO_LAYOUT_DIR)/eco_routed.def $(ECO_LAYOUT_DIR)/scan_chains.txt
 
 $(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/eco.v &: $(ECO_LAYOUT_DIR)/finish.stamp
 	start=$$(date +%s); $(ECO_ENV) LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(PNR) flow/eco1_finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/finish.log; \
 	echo "eco finish took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT_DIR)/finish.log
+	cp -p $< $<.built
 
 $(ECO_LAYOUT_DIR)/eco.gds: $(ECO_LAYOUT_DIR)/eco.def flow/gds.py
 	$(ECO_ENV) klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ 2>&1 | tee $(ECO_LAYOUT_DIR)/gds.log
@@ -89,3 +93,20 @@ $(ECO_LAYOUT_DIR)/eco.gds: $(ECO_LAYOUT_DIR)/eco.def flow/gds.py
 eco-equivalence: $(ECO_LAYOUT_DIR)/eco.v $(ECO_DESIGN)
 	$(MAKE) equivalence NETLIST=$(ECO_LAYOUT_DIR)/eco.v RTL_FILES="$(ECO_RTL_FILES)" \
 	    EQCHECK_DIR=$(shell realpath -m $(ECO_DIR))/eqcheck EQCHECK_HINTS=
+
+# CHECKS ON THE ECO LAYOUT
+# The project's own checks, run on the ECO's DEF, GDS, netlist, parasitics and chain listing. The spare
+# flops that the ECO put into the chains are those that its listing names.
+ECO_CHAIN_SPARES = $(shell awk '$$4 ~ /^spare_/ {print $$4}' $(ECO_LAYOUT_DIR)/scan_chains.txt)
+ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_LAYOUT_DIR)/eco.def FINAL_DEF=$(ECO_LAYOUT_DIR)/eco.def \
+                 FINAL_GDS=$(ECO_LAYOUT_DIR)/eco.gds FINAL_SPEF=$(ECO_LAYOUT_DIR)/eco \
+                 SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt CHAIN_SPARES="$(ECO_CHAIN_SPARES)" \
+                 FINAL_NETLIST=$(ECO_LAYOUT_DIR)/eco.v SCAN_NETLIST=$(ECO_LAYOUT_DIR)/eco.v \
+                 SRAM_PIN_NETLIST=$(ECO_LAYOUT_DIR)/eco.v CHECK_DIR=$(ECO_DIR)/checks SIMS_DIR=$(ECO_DIR)/sims
+
+.PHONY: eco-checks eco-sims
+eco-checks: $(ECO_LAYOUT_DIR)/eco.gds
+	$(MAKE) $(ECO_CHECK_VARS) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins
+
+eco-sims: $(ECO_LAYOUT_DIR)/eco.v $(ECO_DESIGN)
+	$(MAKE) $(ECO_CHECK_VARS) sim-scan sim-capture-final

@@ -57,13 +57,12 @@ puts "eco route: $held nets held as special wiring, [dict size $changed] changed
 
 # LAYERS
 # The new wires stay on the lowest layers that reach the cells, so that fewer masks change
-set top_layer $::env(ECO_TOP_LAYER)
-set_routing_layers -signal Metal1-$top_layer
+set_routing_layers -signal Metal1-Metal3
 
 # ROUTING
 set guides $eco_dir/route.guide
 global_route -guide_file $guides -verbose
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1 \
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal3 -verbose 1 \
   -output_drc $eco_dir/route_drc.rpt
 
 # OUTPUT

@@ -50,7 +50,7 @@ sims: sim-scan sim-capture sim-xprop
 # SCAN SHIFT
 $(SIMS_DIR)/scan/lengths.txt: $(SCAN_CHAINS) $(SCAN_NETLIST) tests/scan/chain_lengths.py tests/cases/netlist.py
 	mkdir -p $(dir $@)
-	python3 tests/scan/chain_lengths.py $(SCAN_CHAINS) $(SCAN_NETLIST) $@
+	python3 tests/scan/chain_lengths.py $(SCAN_CHAINS) $(SCAN_NETLIST) $@ $(CHAIN_SPARES)
 
 sim-scan: $(SIMS_DIR)/scan/lengths.txt $(SCAN_NETLIST) $(SCAN_BENCH)
 	$(call sim_bench,scan,scan_tb,$(SCAN_NETLIST) $(SCAN_BENCH),+lengths=$<)

@@ -534,14 +534,21 @@ check "chains coverage" {
       dict set seen $name $index
     }
   }
-  # Spare flops are scan cells, but must stay out of the chains
+  # Spare flops are scan cells, but must stay out of the chains, except those that an ECO put
+  # into service (CHAIN_SPARES), which must be in them
+  set chain_spares [expr {[info exists ::env(CHAIN_SPARES)] ? $::env(CHAIN_SPARES) : {}}]
+  foreach name $chain_spares {
+    if {![dict exists $seen $name]} {
+      lappend bad "spare $name in no chain"
+    }
+  }
   set scan_flops 0
   set spare_flops 0
   foreach inst $cells {
     if {![is_scan_flop $inst]} {
       continue
     }
-    if {[string match spare_* [plain_name $inst]]} {
+    if {[string match spare_* [plain_name $inst]] && [plain_name $inst] ni $chain_spares} {
       incr spare_flops
       if {[dict exists $seen [plain_name $inst]]} {
         lappend bad "spare [plain_name $inst] in chain [dict get $seen [plain_name $inst]]"
@@ -554,8 +561,9 @@ check "chains coverage" {
     }
   }
   list [expr {$scan_flops > 0 && [llength $bad] == 0}] \
-    [format "%d scan flops in the layout, %d listed, %d spare flops outside the chains, %d faults%s" $scan_flops \
-      [dict size $seen] $spare_flops [llength $bad] [expr {[llength $bad] ? ": [shorten $bad]" : ""}]]
+    [format "%d scan flops in the layout, %d listed, %d spare flops outside the chains%s, %d faults%s" $scan_flops \
+      [dict size $seen] $spare_flops [expr {[llength $chain_spares] ? " and [join $chain_spares {, }] in them" : ""}] \
+      [llength $bad] [expr {[llength $bad] ? ": [shorten $bad]" : ""}]]
 }
 
 check "chains ends" {

@@ -138,11 +138,12 @@ not listed reads 0 and answers with ``bad address`` set.
 =============== ======== ====== =========== ==============================================
 address         name     access reset       fields
 =============== ======== ====== =========== ==============================================
-0x0000          ID       RO     0x4D505300  bits 3:0 N_PENS
-                                            (0x4D505308 at 8 pens)
+0x0000          ID       RO     0x4D505310  bits 3:0 N_PENS, bits 7:4 metal revision
+                                            (0x4D505318 at 8 pens)
 0x0001          CTRL     RW     0x00000000  bit 0 run, bit 1 track, bits 16+p pen p enable
-0x0002          STATUS   RO     0           bit 0 mixer busy, bit 1 fill busy,
-                                            bit 2 estimator busy, bit 3 tracker busy
+0x0002          STATUS   RO/W1C 0           bit 0 mixer busy, bit 1 fill busy,
+                                            bit 2 estimator busy, bit 3 tracker busy,
+                                            bit 4 reports_lost (write 1 to clear)
 0x0003          BURSTS   RO     0           bursts mixed, 32-bit wrapping count
 0x0004          DROPPED  RO     0           windows dropped at a busy side, wrapping
 0x0005          WINERR   RO     0           windows dropped on an error, wrapping
@@ -154,6 +155,16 @@ address         name     access reset       fields
 0x2000 + i      COEFL    RW     (memory)    u_coef row i, bits 31:0
 0x2100 + i      COEFH    RW     (memory)    u_coef row i, bits 63:32
 =============== ======== ====== =========== ==============================================
+
+The metal revision in ``ID`` is 0 in releases 1.0 and 1.1 and 1 in release
+1.2, the first change made on the base layers of an earlier release.
+
+``STATUS.reports_lost`` is set in the cycle in which the reports of a burst
+are dropped, the event that ``RPTDROP`` counts. It stays set until a ring
+write to ``STATUS`` with data bit 4 set, or until ``core_rst_n``. A write to
+``STATUS`` changes nothing else, and answers as a write to any read-only
+register does (read data 0). ``afe_rst_n`` and ``ring_rst_n`` leave the bit as
+it is. The bit reads 0 in the first access after a core reset.
 
 ``DROPPED`` and ``WINERR`` count events of the AFE domain and follow them by a
 few core cycles. An AFE reset alone may add one to either of them, and two
@@ -181,4 +192,6 @@ frequency port      words of one burst leave in pen order; a ring write does not
                     produce a word
 CTRL.run            read at each burst start; clearing it does not stop a burst
                     already being mixed
+STATUS bit 4        a dropped burst and a clearing write in the same cycle leave
+                    the bit set
 =================== ==================================================================

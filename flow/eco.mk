@@ -57,7 +57,8 @@ eco-gds: $(ECO_LAYOUT_DIR)/eco.gds
 $(ECO_LAYOUT_DIR)/edit.stamp: $(LAYOUT_DIR)/final.odb FORCE
 	+@$(STAMP) $@ '$(ECO_ENV)' flow/eco1_edit.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.txt
 
-$(ECO_LAYOUT_DIR)/edit.odb $(ECO_LAYOUT_DIR)/edit.def $(ECO_LAYOUT_DIR)/changed_nets.txt $(ECO_LAYOUT_DIR)/scan_chains.txt &: \
+$(ECO_LAYOUT_DIR)/edit.odb $(ECO_LAYOUT_DIR)/edit.def $(ECO_LAYOUT_DIR)/changed_nets.txt $(ECO_LAYOUT_DIR)/scan_chains.txt \
+    $(ECO_LAYOUT_DIR)/spares_used.txt &: \
     $(ECO_LAYOUT_DIR)/edit.stamp
 	start=$$(date +%s); $(ECO_ENV) $(PNR) flow/eco1_edit.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/edit.log; \
 	echo "eco edit took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT_DIR)/edit.log
@@ -110,3 +111,41 @@ eco-checks: $(ECO_LAYOUT_DIR)/eco.gds
 
 eco-sims: $(ECO_LAYOUT_DIR)/eco.v $(ECO_DESIGN)
 	$(MAKE) $(ECO_CHECK_VARS) sim-scan sim-capture-final
+
+# PICTURE
+# The ECO's region, with its spare cells and changed nets marked, committed under runs/
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/eco.def flow/picture.tcl
+	$(ECO_ENV) LAYOUT_DIR=$(ECO_LAYOUT_DIR) PICTURE_STAGE=eco PICTURE_WIDTH=1200 PICTURE_FILE=runs/eco1.png \
+	  PICTURE_ECO_CELLS=$(ECO_LAYOUT_DIR)/spares_used.txt PICTURE_ECO_NETS=$(ECO_LAYOUT_DIR)/changed_nets.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/eco_picture.log
+
+# TOUCHED PATHS
+# The worst setup and hold slack through each changed net, on the 1.1 layout and on the ECO's
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/changed_nets.txt scripts/eco_paths.tcl
+	mkdir -p $(ECO_DIR)/checks
+	$(ECO_ENV) PATHS_DEF=$(LAYOUT_DIR)/final.def PATHS_SPEF=$(LAYOUT_DIR)/final PATHS_NETS=$(ECO_LAYOUT_DIR)/changed_nets.txt \
+	    PATHS_REPORT=$(ECO_DIR)/checks/paths_1_1.txt $(PNR) scripts/eco_paths.tcl >$(ECO_DIR)/checks/paths_1_1.log 2>&1
+	$(ECO_ENV) PATHS_DEF=$(ECO_LAYOUT_DIR)/eco.def PATHS_SPEF=$(ECO_LAYOUT_DIR)/eco PATHS_NETS=$(ECO_LAYOUT_DIR)/changed_nets.txt \
+	    PATHS_REPORT=$(ECO_DIR)/checks/paths_1_2.txt $(PNR) scripts/eco_paths.tcl >$(ECO_DIR)/checks/paths_1_2.log 2>&1
+	paste -d ' ' $(ECO_DIR)/checks/paths_1_1.txt $(ECO_DIR)/checks/paths_1_2.txt \
+	    | awk '{printf "%-30s %8s %8s %8s %8s  %s\n", $$1, $$2, $$3, $$6, $$7, $$8}' | tee $(ECO_DIR)/checks/paths.txt
+
+# SPARE CELLS
+# The spare cells that the ECO used, and the distance from every register to the spares left, on 1.1
+# and after the ECO
+.PHONY: eco-spares
+eco-spares: $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/spares_used.txt scripts/eco_spare_table.py
+	mkdir -p $(ECO_DIR)/checks
+	python3 scripts/eco_spare_table.py $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/spares_used.txt \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef | tee $(ECO_DIR)/checks/spares_used.txt
+	$(MAKE) spare-distance DEF=$(LAYOUT_DIR)/final.def CHECK_DIR=$(ECO_DIR)/checks/spares_1_1
+	$(MAKE) spare-distance DEF=$(ECO_LAYOUT_DIR)/eco.def SPARES_USED=$(ECO_LAYOUT_DIR)/spares_used.txt \
+	    CHECK_DIR=$(ECO_DIR)/checks/spares_1_2
+
+# SLOW TRANSITIONS
+.PHONY: eco-slews
+eco-slews: $(ECO_LAYOUT_DIR)/eco.def
+	$(MAKE) report-slews SLEW_LAYOUT=$(ECO_LAYOUT_DIR)/eco.def SLEW_SPEF=$(ECO_LAYOUT_DIR)/eco_slow.spef \
+	    CHECK_DIR=$(ECO_DIR)/checks

@@ -140,6 +140,18 @@ foreach name [dict keys $changed] {
   puts [format "eco: %-32s %d loads" $name $loads]
 }
 
+# SPARES USED
+set spares_used {}
+foreach {inst_name pin net_name} $connections {
+  if {[string match spare_* $inst_name]} {
+    dict set spares_used $inst_name 1
+  }
+}
+set listing [open $eco_dir/spares_used.txt w]
+puts $listing [join [lsort [dict keys $spares_used]] \n]
+close $listing
+puts "eco: [dict size $spares_used] spare cells used"
+
 # WIRING
 # Every changed net loses its wires and is routed again, and every other net keeps its own
 set listing [open $eco_dir/changed_nets.txt w]

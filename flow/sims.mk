@@ -65,9 +65,17 @@ sim-capture-synth: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
 	$(call sim_bench,capture_synth,capture_tb,$< $(CAPTURE_BENCH))
 
 # The final netlist also shows a gated bank per domain taking two pulses with its enable set and none with it
-# cleared
-sim-capture-final: $(FINAL_NETLIST) $(CAPTURE_BENCH)
-	$(call sim_bench,capture_final,capture_tb,$< $(CAPTURE_BENCH),-DGATED_BANKS)
+# cleared. Its patterns load the enable registers by shift, at the positions that the chain listing gives.
+CAPTURE_LENGTHS := $(SIMS_DIR)/capture_final/lengths.txt
+CAPTURE_PATTERN := $(SIMS_DIR)/capture_final/gate_pattern.txt
+CAPTURE_LOADS := +lengths=$(CAPTURE_LENGTHS) +gate_pattern=$(CAPTURE_PATTERN)
+
+$(CAPTURE_PATTERN) $(CAPTURE_LENGTHS) &: $(SCAN_CHAINS) $(FINAL_NETLIST) tests/capture/gate_pattern.py tests/cases/netlist.py
+	mkdir -p $(dir $(CAPTURE_PATTERN))
+	python3 tests/capture/gate_pattern.py $(SCAN_CHAINS) $(FINAL_NETLIST) $(CAPTURE_PATTERN) $(CAPTURE_LENGTHS)
+
+sim-capture-final: $(FINAL_NETLIST) $(CAPTURE_BENCH) $(CAPTURE_PATTERN)
+	$(call sim_bench,capture_final,capture_tb,$< $(CAPTURE_BENCH),-DGATED_BANKS $(CAPTURE_LOADS))
 
 # RESET FROM AN UNKNOWN START
 XPROP_RUNS := sim-xprop-rtl sim-xprop-synth $(if $(wildcard $(FINAL_NETLIST)),sim-xprop-final)
@@ -133,7 +141,7 @@ gate-duty: $(TOP_BENCH) $(GATE_DUTY_PROBE) $(SYNTH_NETLIST) scripts/gate_duty.py
 # Each check is shown to fail on a copy with one known fault. The scan cases need the stitched netlist.
 CASES_DIR := $(SIMS_DIR)/cases
 
-sim-cases: sim-case-scan sim-case-capture sim-case-xprop
+sim-cases: sim-case-scan sim-case-capture sim-case-capture-gates sim-case-xprop
 
 sim-case-scan: $(SIMS_DIR)/scan/lengths.txt $(SCAN_NETLIST) $(SCAN_BENCH)
 	mkdir -p $(CASES_DIR)
@@ -150,8 +158,12 @@ sim-case-capture: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
 	$(call sim_case,case_occ_select,capture_tb,$(CASES_DIR)/occ_select.v $(CAPTURE_BENCH),,afe root: 2 pulses in capture)
 	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_latch.v --domain core --fault latch
 	$(call sim_case,case_occ_latch,capture_tb,$(CASES_DIR)/occ_latch.v $(CAPTURE_BENCH),,core root: pulse of)
+
+# The gated banks need the final netlist, whose chains load their enables
+sim-case-capture-gates: $(FINAL_NETLIST) $(CAPTURE_BENCH) $(CAPTURE_PATTERN)
+	mkdir -p $(CASES_DIR)
 	python3 tests/cases/gate_bypass.py $< $(CASES_DIR)/gate_bypass.v --gate u_mixer.u_gate_word.u_gate
-	$(call sim_case,case_gate_bypass,capture_tb,$(CASES_DIR)/gate_bypass.v $(CAPTURE_BENCH),-DGATED_BANKS,core bank root: 2 pulses in capture, expected 0)
+	$(call sim_case,case_gate_bypass,capture_tb,$(CASES_DIR)/gate_bypass.v $(CAPTURE_BENCH),-DGATED_BANKS $(CAPTURE_LOADS),core bank root: 2 pulses in capture, expected 0)
 
 sim-case-xprop: $(SYNTH_NETLIST) $(XPROP_BENCH)
 	mkdir -p $(CASES_DIR)

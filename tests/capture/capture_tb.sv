@@ -8,6 +8,7 @@ module capture_tb;
   localparam realtime TOLERANCE = 0.002;
   localparam int PATTERNS = 8;
   localparam int SHIFT_CYCLES = 6;
+  localparam int CHAINS = 19;
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -28,8 +29,8 @@ module capture_tb;
   logic test_occ_afe = 1'b0;
   logic rst_n = 1'b0;
   logic sample_valid = 1'b0;
-  logic [18:0] scan_in = '0;
-  wire  [18:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
 
   dinard_mps dut (
     .core_clk       (core_clk),
@@ -81,13 +82,93 @@ module capture_tb;
 
 `ifdef GATED_BANKS
   // GATED BANKS
-  // One gated bank per domain, watched at a register clock pin behind its gate. The bench holds each
-  // gate's enable in place of a loaded pattern, set through both capture cycles or cleared.
+  // One gated bank per domain, watched at a register clock pin behind its gate. Each pattern loads the
+  // gate's enable registers by shift, with values that set or clear the enable through both capture cycles.
   wire core_bank = dut.\u_mixer.word[0]$_DFF_PP0_ .CLK;
   wire afe_bank = dut.\u_capture.word[0]$_DFF_P_ .CLK;
 
   root_monitor #(.NAME("core bank"), .PERIOD(CORE_PERIOD)) core_bank_monitor (.root(core_bank));
   root_monitor #(.NAME("afe bank"), .PERIOD(AFE_PERIOD)) afe_bank_monitor (.root(afe_bank));
+
+  // CHAIN LENGTHS AND LOADED REGISTERS
+  int length [CHAINS];
+  int longest;
+  string load_domain [$];
+  int load_chain [$];
+  int load_position [$];
+  bit load_set [$];
+  bit load_clear [$];
+
+  initial begin
+    string path;
+    int file;
+    int chain;
+    int position;
+    int set_value;
+    int clear_value;
+    string domain;
+    string name;
+    int core_rows;
+    int afe_rows;
+
+    if (!$value$plusargs("lengths=%s", path)) $fatal(1, "CAPTURE FAIL: no +lengths=FILE given");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "CAPTURE FAIL: cannot open %s", path);
+    foreach (length[index]) length[index] = -1;
+    while ($fscanf(file, "%d %d", chain, position) == 2) begin
+      if (chain < 0 || chain >= CHAINS) $fatal(1, "CAPTURE FAIL: chain %0d out of range in %s", chain, path);
+      length[chain] = position;
+    end
+    $fclose(file);
+    longest = 0;
+    foreach (length[index]) begin
+      if (length[index] < 1) $fatal(1, "CAPTURE FAIL: no length for chain %0d in %s", index, path);
+      if (length[index] > longest) longest = length[index];
+    end
+
+    if (!$value$plusargs("gate_pattern=%s", path)) $fatal(1, "CAPTURE FAIL: no +gate_pattern=FILE given");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "CAPTURE FAIL: cannot open %s", path);
+    while ($fscanf(file, "%s %d %d %d %d %s", domain, chain, position, set_value, clear_value, name) == 6) begin
+      if (chain < 0 || chain >= CHAINS || position < 0 || position >= length[chain]) begin
+        $fatal(1, "CAPTURE FAIL: %s at chain %0d position %0d is outside the chains", name, chain, position);
+      end
+      load_domain.push_back(domain);
+      load_chain.push_back(chain);
+      load_position.push_back(position);
+      load_set.push_back(set_value[0]);
+      load_clear.push_back(clear_value[0]);
+    end
+    $fclose(file);
+    core_rows = 0;
+    afe_rows = 0;
+    foreach (load_domain[row]) begin
+      if (load_domain[row] == "core") core_rows++;
+      else if (load_domain[row] == "afe") afe_rows++;
+      else $fatal(1, "CAPTURE FAIL: domain %s in %s", load_domain[row], path);
+    end
+    if (core_rows == 0 || afe_rows == 0) begin
+      $fatal(1, "CAPTURE FAIL: %s loads %0d core and %0d afe registers", path, core_rows, afe_rows);
+    end
+  end
+
+  // A full load of the longest chain, random but for the listed registers of the domain. The bit for
+  // position p enters at the (p + 1)th edge from the end, so chains of every length hold it at the last edge.
+  task automatic load(string domain, bit enabled);
+    logic [CHAINS-1:0] stream [] = new[longest];
+
+    foreach (stream[cycle]) stream[cycle] = CHAINS'($urandom);
+    foreach (load_domain[row]) begin
+      if (load_domain[row] == domain) begin
+        stream[longest - 1 - load_position[row]][load_chain[row]] = enabled ? load_set[row] : load_clear[row];
+      end
+    end
+    foreach (stream[cycle]) begin
+      scan_in = stream[cycle];
+      #(SCAN_PERIOD / 2) scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2) scan_clk = 1'b0;
+    end
+  endtask
 `endif
 
   // PATTERNS
@@ -97,7 +178,7 @@ module capture_tb;
 
   task automatic shift(int cycles);
     repeat (cycles) begin
-      scan_in = 19'($urandom);
+      scan_in = CHAINS'($urandom);
       #(SCAN_PERIOD / 2) scan_clk = 1'b1;
       #(SCAN_PERIOD / 2) scan_clk = 1'b0;
     end
@@ -160,15 +241,11 @@ module capture_tb;
       automatic bit core_selected = (pattern < 2);
       automatic bit enabled = (pattern % 2 == 0);
 
+      // in_valid takes sample_valid at the first edge, so the afe patterns hold it at 1
       test_occ_core = core_selected;
       test_occ_afe = !core_selected;
       sample_valid = !core_selected;
-      shift(SHIFT_CYCLES);
-      if (core_selected) begin
-        force dut.\u_mixer.u_gate_word.u_gate .GATE = enabled;
-      end else begin
-        force dut.\u_capture.u_gate_word.u_gate .GATE = enabled;
-      end
+      load(core_selected ? "core" : "afe", enabled);
 
       #(3.0 + 2.3 * pattern);
       core_bank_monitor.rises.delete();
@@ -179,14 +256,12 @@ module capture_tb;
       check_pulses("afe bank", afe_bank_monitor.rises, !core_selected && enabled ? 2 : 0, AFE_PERIOD);
       scan_en = 1'b1;
       #(SCAN_PERIOD / 2);
-      release dut.\u_mixer.u_gate_word.u_gate .GATE;
-      release dut.\u_capture.u_gate_word.u_gate .GATE;
       sample_valid = 1'b0;
     end
     shift(SHIFT_CYCLES);
     failures += core_bank_monitor.faults + afe_bank_monitor.faults;
-    $display("CAPTURE gated banks: 4 patterns, %0d core and %0d afe bank pulses measured", core_bank_monitor.pulses,
-             afe_bank_monitor.pulses);
+    $display("CAPTURE gated banks: 4 patterns loaded in %0d shift cycles, %0d core and %0d afe bank pulses measured",
+             longest, core_bank_monitor.pulses, afe_bank_monitor.pulses);
 `endif
 
     foreach (first_pulse[name]) begin
@@ -208,7 +283,7 @@ module capture_tb;
   end
 
   initial begin
-    #20us;
+    #200us;
     $fatal(1, "CAPTURE FAIL: watchdog");
   end
 

@@ -159,11 +159,14 @@ sim-case-capture: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
 	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_latch.v --domain core --fault latch
 	$(call sim_case,case_occ_latch,capture_tb,$(CASES_DIR)/occ_latch.v $(CAPTURE_BENCH),,core root: pulse of)
 
-# The gated banks need the final netlist, whose chains load their enables
+# The gated banks need the final netlist, whose chains load their enables: a bypassed gate, and a pattern whose
+# enable registers are loaded inverted
 sim-case-capture-gates: $(FINAL_NETLIST) $(CAPTURE_BENCH) $(CAPTURE_PATTERN)
 	mkdir -p $(CASES_DIR)
 	python3 tests/cases/gate_bypass.py $< $(CASES_DIR)/gate_bypass.v --gate u_mixer.u_gate_word.u_gate
 	$(call sim_case,case_gate_bypass,capture_tb,$(CASES_DIR)/gate_bypass.v $(CAPTURE_BENCH),-DGATED_BANKS $(CAPTURE_LOADS),core bank root: 2 pulses in capture, expected 0)
+	python3 tests/capture/gate_pattern.py $(SCAN_CHAINS) $< $(CASES_DIR)/gate_pattern_inverted.txt $(CASES_DIR)/gate_pattern_lengths.txt --invert
+	$(call sim_case,case_gate_pattern,capture_tb,$< $(CAPTURE_BENCH),-DGATED_BANKS +lengths=$(CASES_DIR)/gate_pattern_lengths.txt +gate_pattern=$(CASES_DIR)/gate_pattern_inverted.txt,core bank root: 0 pulses in capture, expected 2)
 
 sim-case-xprop: $(SYNTH_NETLIST) $(XPROP_BENCH)
 	mkdir -p $(CASES_DIR)

@@ -96,8 +96,10 @@ T2   high     A gate on the buffer edge registers alone     An SRAM clock pin an
 T3   medium   Behind a gate the loaded state decides the    Two pulses at each OCC output on both         ``make sim-capture``: passes on both netlists,
               pulse count. The afe sample bank clears its   netlists. On the final netlist, one gated     and on the final netlist ``u_mixer.word`` and
               enable on the launch pulse when               bank per domain gets two pulses with its      ``u_capture.word`` take 2 pulses with the enable
-              ``sample_valid`` is 0, so two pulses at a     enable set in both cycles and none with it    held set and 0 with it cleared. A bypassed gate
-              gated bank cannot hold as worded.             cleared.                                      fails it (``make sim-case-capture``).
+              ``sample_valid`` is 0, so two pulses at a     enable set in both cycles and none with it    registers loaded by shift to set the enable and
+              gated bank cannot hold as worded.             cleared.                                      0 with them loaded to clear it. A bypassed gate
+                                                                                                          and an inverted load fail it (``make
+                                                                                                          sim-case-capture-gates``).
 T4   high     With an OCC gate's test enable on scan_en,    Only the gates added in 1.1 take scan_en as   ``make sim-capture`` (runt and count checks at
               the free-running clock passes all through     test enable. The OCC gates keep theirs tied   both roots) and ``make sim-scan`` (19 chains)
               shift, and a scan_en edge gives a runt or a   low.                                          pass on the final netlist.

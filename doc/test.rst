@@ -296,8 +296,9 @@ bench                               make target          what it checks
                                                          final netlist also 4 patterns at a gated bank
                                                          per domain (``u_mixer.word``,
                                                          ``u_capture.word``): two pulses at a register
-                                                         clock pin with the gate's enable held set, none
-                                                         with it held cleared
+                                                         clock pin with the gate's enable registers
+                                                         loaded by shift to set the enable, none with
+                                                         them loaded to clear it
 ``tests/gating/*_gate_tb.sv``       ``make sim-gates``   one gated bank per unit on the RTL: it holds
                                                          while its enable is low, loads on the first
                                                          enabled cycle, and its gated clock gives no
@@ -311,8 +312,8 @@ lengths that the bench expects. The capture bench holds ``scan_en`` low for
 Its pulse count includes the shift pulses at both roots. ``make sim-cases``
 shows that both benches fail on netlists with a known fault (a swapped or cut
 chain, a third pulse, a pulse on the wrong select, a short pulse, a bypassed
-functional gate). The bench holds a gate's enable in place of a loaded
-pattern, because no ATPG patterns exist yet. ``make sim-gates-cases`` shows
+functional gate) and that the capture bench fails on a gated-bank pattern
+whose enable registers are loaded inverted. ``make sim-gates-cases`` shows
 each gate bench failing with its gate's enable forced on and forced off.
 
 .. begin benches (generated)
@@ -332,6 +333,60 @@ the final netlist of the layout of commit 7743da8:
 
 The benches run without timing, so the first pulse comes on the third rising
 edge after the fall, as step 3 gives.
+
+Gated-bank patterns
+~~~~~~~~~~~~~~~~~~~
+
+On the final netlist the gated-bank patterns are loaded through the scan
+chains, as a tester's pattern is, and no gate pin is forced. Each load
+shifts as many cycles as the longest chain has flops. The registers in the
+table below get fixed values at the positions that the chain listing gives,
+and every other flop gets a random bit. The bit for position ``p`` enters
+``p + 1`` shift edges before the end of the load, so chains of every length
+hold their pattern after the last edge.
+
+``tests/capture/gate_pattern.py`` writes the positions and values for the
+bench from the chain listing and the netlist. It traces the fan-in of each
+gate's ``GATE`` pin through the logic to registers and ports, and stops if
+the cone differs from the enable registers below. The mixer gate's cone also
+holds ``test_mode``, ``core_rst_n`` and ``u_core_rst.sync``, through the
+reset mux that takes ``core_rst_n`` while ``test_mode`` is 1. The bench holds
+``core_rst_n`` at 1.
+
+The enable registers run on the OCC's pulses, so the enable can change at
+the first capture edge. We therefore also load the registers that decide
+their next value, so that the enable stays set or cleared for both cycles:
+
+- Mixer word gate, enabled by ``reading``. While ``reading`` is 1 it reloads
+  ``!read_end``, so ``word`` is loaded at 0, far below the last word (1023).
+  ``fill_pending`` at 1 keeps ``start`` low, which would otherwise set
+  ``reading`` at the first edge of a cleared pattern.
+- Capture word gate, enabled by ``odd_take`` from ``in_valid``,
+  ``in_first``, ``in_window`` and ``count[5]``. With ``count`` at 32 and
+  ``in_last`` at 0 the window stays open and ``count[5]`` stays set after
+  the first edge. ``in_valid`` reloads from ``sample_valid``, so the bench
+  holds that port at 1 through the AFE patterns. With ``in_window`` at 0 no
+  sample is taken, and the cleared enable holds too.
+
+The positions are the same in the listings of release 1.1 and 1.2. Bits of a
+field are given from the most significant one.
+
+========================= ===== ========================= ====== ======
+register                  chain positions                 set    clear
+========================= ===== ========================= ====== ======
+``u_mixer.reading``       6     642                       1      0
+``u_mixer.word[9:7]``     6     643, 641, 639             000    000
+``u_mixer.word[6:5]``     7     0, 3                      00     00
+``u_mixer.word[4:3]``     8     0, 3                      00     00
+``u_mixer.word[2:0]``     9     8, 14, 15                 000    000
+``u_mixer.fill_pending``  10    567                       1      1
+``u_capture.in_valid``    16    50                        1      1
+``u_capture.in_first``    16    51                        0      0
+``u_capture.in_last``     16    56                        0      0
+``u_capture.in_window``   16    102                       1      0
+``u_capture.count[10:5]`` 16    49, 47, 103, 104, 48, 97  000001 000001
+``u_capture.count[4:0]``  17    45, 48, 8, 46, 9          00000  00000
+========================= ===== ========================= ====== ======
 
 Renewing the figures
 --------------------

@@ -324,10 +324,10 @@ the final netlist of the layout of commit 7743da8:
 ::
 
    SCAN PASS: 19 chains, 10958 flops, 905 shift cycles
-   CAPTURE gated banks: 4 patterns, 32 core and 32 afe bank pulses measured
+   CAPTURE gated banks: 4 patterns loaded in 649 shift cycles, 2604 core and 2604 afe bank pulses measured
    CAPTURE afe root: first pulse 22.329 to 23.332 ns after scan_en fell (2.68 to 2.80 periods)
    CAPTURE core root: first pulse 18.006 to 23.094 ns after scan_en fell (2.30 to 2.96 periods)
-   CAPTURE PASS: 8 patterns, 96 core and 96 afe root pulses measured
+   CAPTURE PASS: 8 patterns, 2668 core and 2668 afe root pulses measured
 
 .. end benches
 

@@ -75,18 +75,58 @@ include flow/sims.mk
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 # ci runs the README's test steps and ends with a count of passed and failed steps. signoff rebuilds
-# every stage from the sources and runs the sign-off command and the project's own checks.
-.PHONY: ci signoff
+# every stage from the sources, the 1.1 layout and the ECO of release 1.2, and runs the sign-off command
+# on both configurations side by side, each on cores of its own, while the project's own checks of both
+# layouts run on the rest. Each part writes its log into $(SIGNOFF_LOGS), and the target fails when any
+# part failed.
+.PHONY: ci signoff signoff-base signoff-eco own-checks own-checks-base own-checks-eco
 
 ci:
 	bash scripts/ci.sh
 
-# SIGNOFF_ARGS passes options to the sign-off command, such as --record
+# SIGNOFF_ARGS passes options to the sign-off command. --record writes runs/signoff.csv, so a recording
+# run takes one configuration at a time (make signoff-eco SIGNOFF_ARGS=--record).
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_BASE_CPUS ?= 4-9
+SIGNOFF_ECO_CPUS ?= 10-14
 
-signoff: gds
-	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
+signoff: gds eco-gds eco-synth eco-src
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; $(MAKE) -j 3 -k signoff-base signoff-eco own-checks || status=$$?; \
+	grep -h -E '^SIGNOFF|^own checks' $(SIGNOFF_LOGS)/*.log; \
+	exit $$status
+
+signoff-base: gds
+	mkdir -p $(SIGNOFF_LOGS)
+	taskset -c $(SIGNOFF_BASE_CPUS) signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/base.log 2>&1
+
+signoff-eco: eco-gds eco-synth eco-src
+	mkdir -p $(SIGNOFF_LOGS)
+	taskset -c $(SIGNOFF_ECO_CPUS) signoff run signoff/$(TOP)_eco1.toml -j 5 $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/eco1.log 2>&1
+
+# The own checks of 1.1 take its hand-off views into folders of their own, since the default views are
+# those of release 1.2
+own-checks:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) own-checks-base >$(SIGNOFF_LOGS)/own_base.log 2>&1 || status=1; \
+	$(MAKE) own-checks-eco >$(SIGNOFF_LOGS)/own_eco1.log 2>&1 || status=1; \
+	echo "own checks: 1.1 $$(tail -n 1 $(SIGNOFF_LOGS)/own_base.log), 1.2 $$(tail -n 1 $(SIGNOFF_LOGS)/own_eco1.log)" \
+	    | tee $(SIGNOFF_LOGS)/own.log; \
+	exit $$status
+
+own-checks-base: gds
 	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases \
-	    check-handoff sims sim-resets sim-gates sim-gates-cases
-include flow/handoff.mk
+	    sims sim-resets sim-gates sim-gates-cases
+	$(MAKE) check-handoff HANDOFF_SOURCE=$(LAYOUT_DIR) HANDOFF_DIR=$(BUILD)/handoff_1_1 \
+	    HANDOFF_WORK=$(BUILD)/handoff_1_1_work CHECK_DIR=$(BUILD)/checks_1_1
+	@echo "passed"
+
+own-checks-eco: eco-gds
+	$(MAKE) eco-equivalence eco-checks eco-sims eco-resets eco-bench-base check-gds-layers check-gds-layers-case \
+	    eco-paths eco-spares eco-slews
+	$(MAKE) handoff check-handoff
+	@echo "passed"
 include flow/eco.mk
+include flow/handoff.mk

@@ -80,7 +80,8 @@ $(ECO_LAYOUT_DIR)/finish.stamp: $(ECO_LAYOUT_DIR)/eco_routed.def FORCE
 	+@$(STAMP) $@ '$(ECO_ENV)' flow/eco1_finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) \
 	    $(ECO_LAYOUT_DIR)/eco_routed.def $(ECO_LAYOUT_DIR)/scan_chains.txt
 
-$(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/eco.v &: $(ECO_LAYOUT_DIR)/finish.stamp
+$(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/eco.v $(ECO_LAYOUT_DIR)/eco_slow.spef \
+    $(ECO_LAYOUT_DIR)/eco_fast.spef &: $(ECO_LAYOUT_DIR)/finish.stamp
 	start=$$(date +%s); $(ECO_ENV) LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(PNR) flow/eco1_finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/finish.log; \
 	echo "eco finish took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT_DIR)/finish.log
 	cp -p $< $<.built
@@ -149,3 +150,32 @@ eco-spares: $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/spares_used.txt scripts/
 eco-slews: $(ECO_LAYOUT_DIR)/eco.def
 	$(MAKE) report-slews SLEW_LAYOUT=$(ECO_LAYOUT_DIR)/eco.def SLEW_SPEF=$(ECO_LAYOUT_DIR)/eco_slow.spef \
 	    CHECK_DIR=$(ECO_DIR)/checks
+
+# RELEASE 1.2 LAYOUT
+# The ECO's products under the names that the hand-off takes. The pins and their order are those of 1.1.
+ECO_FINAL := $(ECO_DIR)/final
+
+$(ECO_FINAL)/final.%: $(ECO_LAYOUT_DIR)/eco.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL)/final_%.spef: $(ECO_LAYOUT_DIR)/eco_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL)/pin_order.txt: $(LAYOUT_DIR)/pin_order.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL)/scan_chains.txt: $(ECO_LAYOUT_DIR)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# RESETS ON THE ECO NETLIST
+# The patched bench's random_start run on the ECO netlist, from a random two-state start for each seed and
+# once from an unknown start, with STATUS and ID read after each reset
+ECO_NETLIST_BENCH = $(ECO_SRC)/model/mps_model_pkg.sv $(ECO_LAYOUT_DIR)/eco.v $(ECO_SRC)/tb/mps_tb.sv
+
+.PHONY: eco-resets
+eco-resets: $(ECO_LAYOUT_DIR)/eco.v $(ECO_DESIGN)
+	$(MAKE) sim-resets SIMS_DIR=$(ECO_DIR)/sims TOP_BENCH="$(ECO_NETLIST_BENCH)"

@@ -8,46 +8,48 @@ set cells_before [llength [$block getInsts]]
 
 # CONNECTIONS
 # Mapped by hand on the 1.1 netlist. Each line connects a pin to a net, which is created when it is new.
-# The read-back of STATUS bit 4 takes the ring group's spares beside the address decoder, and the flag's
-# clear, gate enable, taps and register take the nearest core group. Existing nets that the logic
-# taps: _001537_ (address is STATUS), _001536_ (its complement), _002124_ (not a write in state WRITE),
-# _001578_ (state READ), _054604_ (ID read), _054596_ (bit 4 of the 1.1 read data), _001691_ (the
-# RPTDROP gate's enable, report_dropped or the core reset level). The group's first spare flop is not
-# used, because its Q pin abuts a register whose Metal1 left the router no clean access.
+# The read-back of STATUS bit 4 starts in the ring group's spares beside the address decoder, and the
+# flag's clear, gate enable, taps and register take the nearest core group. Existing nets that the logic
+# taps: _001537_ (address is STATUS), _001125_ (ring_we low), _001578_ (state READ), _054603_ (no ID
+# read), _054596_ (bit 4 of the 1.1 read data), _002124_ (no write in state WRITE). A net that gains a
+# pin is routed again whole, so the taps were chosen among nets whose wires stay below Metal4, and only
+# u_ring.wdata[4] has none such. The group's first spare flop is not used, because its Q pin abuts a
+# register whose Metal1 left the router no clean access.
 set connections {
   spare_ring_1_nand2_1_1          A        _001537_
   spare_ring_1_nand2_1_1          B        u_regfile.reports_lost
   spare_ring_1_nand2_1_1          Y        eco1_status_lost_n
-  spare_ring_1_nor2_1_2           A        eco1_status_lost_n
-  spare_ring_1_nor2_1_2           B        u_ring.we
-  spare_ring_1_nor2_1_2           Y        eco1_status_lost
-  spare_ring_1_nand2_1_2          A        eco1_status_lost
+  spare_ring_1_nand2_1_2          A        _001125_
   spare_ring_1_nand2_1_2          B        _001578_
-  spare_ring_1_nand2_1_2          Y        eco1_lost_read_n
+  spare_ring_1_nand2_1_2          Y        eco1_read_n
+  spare_ring_1_nor2_1_2           A        eco1_status_lost_n
+  spare_ring_1_nor2_1_2           B        eco1_read_n
+  spare_ring_1_nor2_1_2           Y        eco1_lost_read
 
   spare_core_37_nor2_1_1          A        _054596_
-  spare_core_37_nor2_1_1          B        _054604_
-  spare_core_37_nor2_1_1          Y        eco1_rdata_old_n
-  spare_core_37_nand2_1_0         A        eco1_rdata_old_n
-  spare_core_37_nand2_1_0         B        eco1_lost_read_n
+  spare_core_37_nor2_1_1          B        eco1_lost_read
+  spare_core_37_nor2_1_1          Y        eco1_rdata_n
+  spare_core_37_nand2_1_0         A        eco1_rdata_n
+  spare_core_37_nand2_1_0         B        _054603_
   spare_core_37_nand2_1_0         Y        eco1_rdata
   {u_regfile.ring_rdata[4]$_DFF_P_} D      eco1_rdata
 
-  spare_core_37_nor2_1_2          A        _002124_
-  spare_core_37_nor2_1_2          B        _001536_
-  spare_core_37_nor2_1_2          Y        eco1_status_write
-  spare_core_37_nand2_1_1         A        eco1_status_write
+  spare_core_37_nand2_1_1         A        _001537_
   spare_core_37_nand2_1_1         B        {u_ring.wdata[4]}
-  spare_core_37_nand2_1_1         Y        eco1_lost_clear_n
-  spare_core_37_inv_1_0           A        _001691_
-  spare_core_37_inv_1_0           Y        eco1_drop_or_reset_n
-  spare_core_37_nand2_1_2         A        eco1_lost_clear_n
-  spare_core_37_nand2_1_2         B        eco1_drop_or_reset_n
+  spare_core_37_nand2_1_1         Y        eco1_status_bit_n
+  spare_core_37_nor2_1_2          A        _002124_
+  spare_core_37_nor2_1_2          B        eco1_status_bit_n
+  spare_core_37_nor2_1_2          Y        eco1_lost_clear
+  spare_core_37_nor2_1_0          A        eco1_lost_clear
+  spare_core_37_nor2_1_0          B        u_tracker.report_dropped
+  spare_core_37_nor2_1_0          Y        eco1_lost_hold
+  spare_core_37_nand2_1_2         A        eco1_lost_hold
+  spare_core_37_nand2_1_2         B        eco1_core_rst_n
   spare_core_37_nand2_1_2         Y        eco1_lost_enable
 
-  spare_core_37_buf_2_0           A        scan_en_tree_1_1214_net
+  spare_core_37_buf_2_0           A        scan_en_tree_1_1210_net
   spare_core_37_buf_2_0           X        eco1_scan_en
-  {u_regfile.coef_word[3]$_DFFE_PP_} SCE   eco1_scan_en
+  {u_ring.wdata[9]$_DFFE_PP_}     SCE      eco1_scan_en
   spare_core_37_buf_1_0           A        u_core_rst_tree_1_74_net
   spare_core_37_buf_1_0           X        eco1_core_rst_n
   {u_regfile.bursts_count[8]$_DFF_PP0_} RESET_B eco1_core_rst_n
@@ -59,12 +61,10 @@ set connections {
   spare_core_37_sdfrbpq_1_1       RESET_B  eco1_core_rst_n
   spare_core_37_sdfrbpq_1_1       Q        u_regfile.reports_lost
 
-  spare_core_37_sdfrbpq_1_1       SCD      {u_regfile.coef_word[3]}
-  {u_regfile.coef_edge[5]$_DFF_P_} SCD     u_regfile.reports_lost
+  spare_core_37_sdfrbpq_1_1       SCD      {u_regfile.coef_word[2]}
+  {u_regfile.coef_word[1]$_DFFE_PP_} SCD   u_regfile.reports_lost
 }
 
-# Spare cells and the control trees' nets are marked dont_touch against repair, so the mark is lifted
-# for the edit and put back
 set changed {}
 set new_nets {}
 set untouched {}

@@ -29,6 +29,9 @@ foreach name $changed {
   }
 }
 set antennas [check_antennas -report_file $eco_dir/eco_antenna.rpt]
+set channel [open $eco_dir/route_drc.rpt]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
 
 # SCAN CHAINS
 # Each chain is traced back from its scan output through buffers and hold
@@ -84,4 +87,4 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # REPORTS
 extract_parasitics -ext_model_file [file dirname $kit]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 read_extraction eco
-stage_report eco [list "changed nets [llength $changed]" "antenna violations $antennas"]
+stage_report eco [list "changed nets [llength $changed]" "router violations $violations" "antenna violations $antennas"]

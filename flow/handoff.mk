@@ -1,10 +1,12 @@
 # HAND-OFF VIEWS
 # Views of the finished layout for chip integration, written into $(HANDOFF_DIR). HANDOFF_SOURCE names the
 # folder of final.odb, final.def, final.gds, pin_order.txt and scan_chains.txt, so that a copy of a layout
-# can be taken. Logs and the parts of the clock table stay in $(HANDOFF_WORK).
+# can be taken. The default is the release 1.2 layout, which the ECO stages gather in $(ECO_FINAL);
+# HANDOFF_SOURCE=$(LAYOUT_DIR) gives the views of 1.1. Logs and the parts of the clock table stay in
+# $(HANDOFF_WORK).
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_SOURCE ?= $(LAYOUT_DIR)
+HANDOFF_SOURCE ?= $(ECO_FINAL)
 HANDOFF_CPUS ?= 0-3
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_MODES := func shift capture
@@ -81,7 +83,7 @@ HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
 HANDOFF_CHECK_ENV = $(CHECK_ENV) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECK_DIR)
 HANDOFF_REASONS := scripts/handoff_reasons.txt
 
-check-handoff: $(HANDOFF_VIEWS)
+check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOURCE)/final_fast.spef
 	rm -rf $(HANDOFF_CHECK_DIR)
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	start=$$(date +%s); failed=0; \

@@ -42,6 +42,12 @@ step scan_enable make check-scan-enable
 step equivalence make equivalence
 step sram_pins make check-sram-pins
 step sram_pin_cases make check-sram-pins-cases
+
+# RELEASE 1.2 ECO ON THE ROUTED LAYOUT
+step eco_function signoff run signoff/dinard_mps_eco1.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_eco_function
+step eco make eco
+step eco_gate python3 scripts/ci_gate.py build/eco/layout --final eco_summary.rpt --route eco_summary.rpt --global-stages
+step eco_equivalence make eco-equivalence
 step handoff make handoff check-handoff check-handoff-cases
 
 # OWN SIMULATIONS ON THE FINAL NETLIST

@@ -6,7 +6,16 @@ import re
 import sys
 from pathlib import Path
 
-layout = Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout")
+import argparse
+
+parser = argparse.ArgumentParser()
+parser.add_argument("layout", nargs="?", default="build/layout")
+parser.add_argument("--final", default="final_summary.rpt", help="report with the slack lines")
+parser.add_argument("--route", default="route_summary.rpt", help="report with the router and antenna lines")
+parser.add_argument("--global-stages", nargs="*", default=["global_route_summary.rpt", "global_route_repaired_summary.rpt"],
+                    help="reports with the global-route overflow line; none for an ECO")
+arguments = parser.parse_args()
+layout = Path(arguments.layout)
 pending_file = Path("tb/pending")
 pending = set()
 if pending_file.exists():
@@ -27,10 +36,10 @@ def read(name):
 
 
 # SLACK
-final = read("final_summary.rpt")
+final = read(arguments.final)
 slack_lines = re.findall(r"^(setup|hold)\s+(\S+)\s+wns\s+(\S+)\s+tns\s+(\S+)", final, re.M)
 if final and not slack_lines:
-    failures.append("final_summary.rpt has no slack lines")
+    failures.append(f"{arguments.final} has no slack lines")
 for check, corner, wns, tns in slack_lines:
     checked += 1
     key = f"flow_{check}_{corner}"
@@ -39,11 +48,11 @@ for check, corner, wns, tns in slack_lines:
     print(f"{check:5} {corner:12} wns {wns:>8} tns {tns:>9}")
 
 # ROUTER AND ANTENNAS
-route = read("route_summary.rpt")
+route = read(arguments.route)
 for label, key in (("router violations", "flow_router_drc"), ("antenna violations", "flow_antenna")):
     match = re.search(rf"^{label} (\d+)", route, re.M)
     if route and not match:
-        failures.append(f"route_summary.rpt has no '{label}' line")
+        failures.append(f"{arguments.route} has no '{label}' line")
         continue
     if match:
         checked += 1
@@ -53,7 +62,7 @@ for label, key in (("router violations", "flow_router_drc"), ("antenna violation
             failures.append(f"{label}: {count}")
 
 # GLOBAL ROUTE
-for stage in ("global_route_summary.rpt", "global_route_repaired_summary.rpt"):
+for stage in arguments.global_stages:
     text = read(stage)
     match = re.search(r"^global route overflow (\d+)", text, re.M)
     if text and not match:

@@ -9,14 +9,15 @@ synth = "build/eco/synth/dinard_mps.v"
 def = "build/eco/layout/eco.def"
 gds = "build/eco/layout/eco.gds"
 
-# The ECO routes on Metal1 to Metal3 only, so the layers above keep every wire and via of 1.1
+# The ECO routes on Metal1 to Metal3 only. Of the nets that it routes again, only u_ring.wdata[4] had
+# wires on Metal4 (through Via3), so Via4 and the layers above keep every wire and via of 1.1.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "release 1.2 reuses the base layers of release 1.1 and changes only its wiring"
 
-# ECO targets: no cell added, removed, moved or resized, and exactly the 34 nets whose connections the
+# ECO targets: no cell added, removed, moved or resized, and exactly the 32 nets whose connections the
 # ECO changes (build/eco/layout/changed_nets.txt) routed again
 [[goal]]
 figure = "cells_added"
@@ -36,8 +37,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 34
-max = 34
+min = 32
+max = 32
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -177,9 +177,14 @@ def main():
         if kind:
             groups.setdefault((domain, int(group)), []).append((name, kind))
 
+    # A group whose clock gate an ECO took has no free flop left, since its flops share that gate's enable
     used = read_used(args.used)
     spares = {name for cells in groups.values() for name, _ in cells}
-    unknown = sorted(used - spares)
+    gates = {name for name in components if SPARE.match(name) and SPARE.match(name).group(3) == "gate"}
+    for gate in used & gates:
+        domain, group, _ = SPARE.match(gate).groups()
+        used |= {name for name, kind in groups.get((domain, int(group)), []) if kind == "flop"}
+    unknown = sorted(used - spares - gates)
     if unknown:
         sys.exit(f"spare distance: {len(unknown)} listed spares are no free-standing spare cell, such as {unknown[0]}")
 

@@ -10,7 +10,29 @@
    localparam logic [7:0] ST_ACCEPTED = 8'h01;
    localparam logic [7:0] ST_BAD      = 8'h02;
    localparam logic [7:0] ST_LATE     = 8'h04;
-@@ -179,6 +182,12 @@
+@@ -120,10 +123,20 @@
+     forever #(afe_period / 2.0) afe_clk = ~afe_clk;
+   end
+ 
++  // ring_stretch lengthens the next low phase of ring_clk once
++  realtime ring_stretch = 0.0;
++
+   initial begin
+     ring_clk = 1'b0;
+     pause(2.9);
+-    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
++    forever begin
++      #(ring_period / 2.0) ring_clk = 1'b1;
++      #(ring_period / 2.0) ring_clk = 1'b0;
++      if (ring_stretch > 0.0) begin
++        pause(ring_stretch);
++        ring_stretch = 0.0;
++      end
++    end
+   end
+ 
+   // scan_hold keeps scan_clk low from its next toggle
+@@ -179,6 +192,12 @@
    int              cnt_lo [8];
    int              cnt_hi [8];
  
@@ -23,7 +45,7 @@
    // run level as the core sees it at burst start
    logic    run_prev = 1'b0;
    realtime run_change_lo = 0.0;
-@@ -435,6 +444,9 @@
+@@ -435,6 +454,9 @@
          side_held[s] = 1'b1;
        end
      core_in_reset = 1'b1;
@@ -33,7 +55,7 @@
      ctrl_run = 1'b0;
      run_prev = 1'b0;
      run_change_lo = t;
-@@ -795,6 +807,8 @@
+@@ -795,6 +817,8 @@
        fail("bench: report FIFO near full while report_ready is random");
      if (occupancy + enabled > FIFO_DEPTH) begin
        count_event(ADDR_RPTDROP, 1'b1);
@@ -42,7 +64,7 @@
      end else begin
        for (int p = 0; p < PENS; p++)
          if (ctrl_pens[p]) report_q.push_back(report[p]);
-@@ -928,6 +942,8 @@
+@@ -928,6 +952,8 @@
    int          rq_length [16];
    int          rq_expect [16];    // -1 raw, 0 refused, 1 accepted, 2 any outcome
    bit          rq_gapless [16];   // starts right after byte 20 of the frame before
@@ -51,7 +73,7 @@
    logic [31:0] rs_data [16];
    logic [7:0]  rs_status [16];
  
-@@ -1030,10 +1046,12 @@
+@@ -1030,10 +1056,12 @@
            ring_byte = i;
            if (i == 7) begin
              ring_t7 = $realtime + ring_period / 2.0;
@@ -64,7 +86,7 @@
              if (rq_command[id][7] && rq_addr[id] == ADDR_CTRL) run_change_hi = ring_t16;
            end
            -> ring_byte_ev;
-@@ -1127,7 +1145,7 @@
+@@ -1127,7 +1155,7 @@
      case (addr_kind(addr))
        1: begin
          case (addr)
@@ -73,7 +95,7 @@
            ADDR_CTRL: value = {8'h00, 8'(ctrl_pens), 14'h0, ctrl_track, ctrl_run};
            ADDR_STATUS: known = 1'b0;
            ADDR_THRESH: value = {16'h0, thresh};
-@@ -1220,6 +1238,7 @@
+@@ -1220,6 +1248,7 @@
          apply_write(addr, data);
        end else begin
          expected_read(addr, value, known, lo, hi);
@@ -81,7 +103,7 @@
          if (lo >= 0) begin
            if (int'(rdata) < lo || int'(rdata) > hi)
              fail($sformatf("counter %h reads %0d, expected %0d to %0d", addr, rdata, lo, hi));
-@@ -1235,6 +1254,26 @@
+@@ -1235,6 +1264,26 @@
      end
      if (write && addr == ADDR_CTRL && status !== ST_ACCEPTED && status !== ST_LATE) ctrl_run = run_prev;
      if (write && addr_kind(addr) == 2) fq_write_inflight = 1'b0;
@@ -108,7 +130,7 @@
    endfunction
  
    task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input int expect_ok,
-@@ -1300,7 +1339,7 @@
+@@ -1300,7 +1349,7 @@
    endtask
  
    task automatic check_registers();
@@ -117,7 +139,7 @@
      reg_check(ADDR_THRESH);
      reg_check_gapless(ADDR_BURSTS, 3);
      reg_check_gapless(ADDR_RETURNED, 2);
-@@ -1310,7 +1349,13 @@
+@@ -1310,7 +1359,13 @@
    task automatic check_status_idle();
      logic [31:0] value;
      reg_read(ADDR_STATUS, value);
@@ -132,7 +154,7 @@
    endtask
  
    // CONFIGURATION
-@@ -1508,6 +1553,7 @@
+@@ -1508,6 +1563,7 @@
      traffic(1);
      drain();
      check_registers();
@@ -140,7 +162,7 @@
      // quiet reset with a refused frame inside, then a frame and a window at once
      repeat (50) @(negedge core_clk);
      fork
-@@ -1522,7 +1568,10 @@
+@@ -1522,7 +1578,10 @@
        end
      join
      fork
@@ -152,7 +174,7 @@
        traffic(2);
      join
      drain();
-@@ -1547,7 +1596,9 @@
+@@ -1547,7 +1606,9 @@
      traffic(1);
      drain();
      check_registers();
@@ -163,7 +185,7 @@
      traffic(1);
      pause(cycles(100));
      afe_rst_n = 1'b0;
-@@ -1557,7 +1608,10 @@
+@@ -1557,7 +1618,10 @@
      pause(0.5);
      afe_rst_n = 1'b1;
      afe_reset_release();
@@ -175,7 +197,7 @@
      traffic(1);
      // side 0 is still mixed when a window starts right after the synchronizer
      pause(cycles(100));
-@@ -1582,6 +1636,25 @@
+@@ -1582,6 +1646,25 @@
      start_pens({PENS{1'b1}}, 1'b1);
      traffic(1);
      drain();
@@ -201,7 +223,7 @@
      // ring reset at each cycle of a write frame
      for (int i = 0; i < 23; i++) begin
        case (i % 3)
-@@ -1767,8 +1840,18 @@
+@@ -1767,8 +1850,18 @@
      start_pens({PENS{1'b1}}, 1'b1);
      traffic(4);
      while (cand_q.size() > 0) @(negedge core_clk);
@@ -221,7 +243,7 @@
      // eight free entries take a burst of eight exactly
      ready_pops_left = 8;
      ready_mode = 3;
-@@ -1776,14 +1859,17 @@
+@@ -1776,14 +1869,17 @@
      ready_mode = 2;
      traffic(1);
      while (cand_q.size() > 0) @(negedge core_clk);
@@ -240,7 +262,7 @@
      ready_mode = 0;
      traffic(2);
      drain();
-@@ -2226,6 +2312,24 @@
+@@ -2226,6 +2322,135 @@
      check_registers();
    endtask
  
@@ -262,9 +284,128 @@
 +    ready_mode = mode;
 +  endtask
 +
++  // Places a frame so that the ring edge taking its byte 7 comes at t7. The low phase of ring_clk
++  // is stretched once while the ring is idle, and the frame starts on the falling edge 7.5 ring
++  // cycles before t7.
++  task automatic place_frame(input realtime t7, input bit write, input logic [15:0] addr,
++                             input logic [31:0] data, output logic [31:0] rdata, output logic [7:0] status);
++    realtime start = t7 - 7.5 * ring_period;
++    realtime fall;
++    int whole;
++    while (!ring_idle()) @(negedge ring_clk);
++    @(posedge ring_clk);
++    fall = $realtime + ring_period / 2.0;
++    whole = $rtoi((start - fall) / ring_period);
++    if (whole < 1) fail("bench: frame placed too close");
++    pause(1.0);
++    ring_stretch = start - fall - real'(whole) * ring_period;
++    while ($realtime < start - ring_period - 1.0) @(negedge ring_clk);
++    pause(1.0);
++    ring_request(8'h00, write ? 8'h80 : 8'h00, addr, data, 21, -1, rdata, status);
++    if (status !== ST_ACCEPTED) fail($sformatf("placed access to %h, status %h", addr, status));
++  endtask
++
++  // Probe bursts come from aligned windows sent back to back, so that the next window is captured
++  // while the last probe is judged. Each probe places one access whose byte 7 is taken half-way
++  // between core edges offset and offset + 1 after edge 0, and reads RPTDROP after the burst.
++  task automatic race_probe(input int offset, input bit write, input logic [15:0] addr,
++                            output logic [31:0] rdata, output logic [31:0] dropped);
++    realtime edge0;
++    logic [7:0] status;
++    @(window_end_ev);
++    @(posedge afe_clk);
++    @(posedge core_clk);
++    edge0 = $realtime;
++    place_frame(edge0 + (real'(offset) + 0.5) * core_period, write, addr, write ? 32'h10 : 32'h0,
++                rdata, status);
++    while (cand_q.size() > 0) @(negedge core_clk);
++    repeat (LOST_SETTLE) @(negedge core_clk);
++    reg_read(ADDR_RPTDROP, dropped);
++  endtask
++
++  // The read that first counts a dropped burst is taken in the cycle after the drop. A write of
++  // the same timing acts one cycle before its read-back, so it lands in the drop's own cycle.
++  task automatic test_lost_race();
++    logic [31:0] value, dropped, count;
++    int low, high, middle;
++    setup_pens(-1);
++    power_up(200.0);
++    afe_gaps = 1'b0;
++    ready_mode = 2;
++    load_coef(1'b0);
++    start_pens({PENS{1'b1}}, 1'b0);
++
++    // Two bursts fill the report FIFO, and the second gives the edge of the first frequency word.
++    traffic(1);
++    while (cand_q.size() > 0) @(negedge core_clk);
++    fork
++      repeat (12) aligned_window();
++      begin
++        @(window_end_ev);
++        @(posedge afe_clk);
++        @(posedge core_clk);
++        low = 0;
++        while (fq_pen.size() == 0) begin
++          @(posedge core_clk);
++          low++;
++        end
++        while (cand_q.size() > 0) @(negedge core_clk);
++        reg_read(ADDR_RPTDROP, count);
++
++        // first offset whose RPTDROP read counts the drop
++        high = low + 64;
++        while (high - low > 1) begin
++          middle = (low + high) / 2;
++          race_probe(middle, 1'b0, ADDR_RPTDROP, value, dropped);
++          if (dropped !== count + 1)
++            fail($sformatf("RPTDROP %0d after a probe burst, expected %0d", dropped, count + 1));
++          if (value === count) low = middle;
++          else if (value === count + 1) high = middle;
++          else fail($sformatf("RPTDROP read %0d during a dropped burst, expected %0d or %0d", value, count, count + 1));
++          count = dropped;
++          reg_write(ADDR_STATUS, 32'h10);
++        end
++        if (low == high - 64) fail("bench: no RPTDROP read before the drop");
++        $display("RPTDROP counts the drop from a read at edge %0d", high);
++
++        // STATUS reads on either side of the drop
++        for (int k = -1; k <= 0; k++) begin
++          race_probe(high + k, 1'b0, ADDR_STATUS, value, dropped);
++          if (value[4] !== (k == 0)) fail($sformatf("STATUS %h read at edge %0d of the drop", value, k));
++          count = dropped;
++          reg_write(ADDR_STATUS, 32'h10);
++        end
++
++        // clears one cycle before, in and one cycle after the drop's cycle
++        for (int k = -1; k <= 1; k++) begin
++          race_probe(high + k, 1'b1, ADDR_STATUS, value, dropped);
++          if (dropped !== count + 1)
++            fail($sformatf("RPTDROP %0d after a probe burst, expected %0d", dropped, count + 1));
++          count = dropped;
++          reg_read_raw(ADDR_STATUS, value);
++          $display("clear at edge %0d of the drop leaves STATUS %h", k, value);
++          if (value[4] !== (k <= 0)) fail($sformatf("STATUS %h after a clear at edge %0d of the drop", value, k));
++          reg_write(ADDR_STATUS, 32'h10);
++        end
++      end
++    join
++
++    ready_mode = 0;
++    drain();
++    check_registers();
++  endtask
++
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
+@@ -2245,6 +2470,7 @@
+       "occ":             test_occ();
+       "reset_sweep":     test_reset_sweep();
+       "random_start":    test_random_start();
++      "lost_race":       test_lost_race();
+       default:           fail($sformatf("unknown test %s", test_name));
+     endcase
+     repeat (20) @(negedge core_clk);
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -15,6 +15,15 @@
@@ -329,13 +470,25 @@
  +test=ring_collide     FREQ writes during mixing and during the fill, u_coef and
                         u_store reads while the tracker and estimator use them,
                         back-to-back u_coef reads and same-value writes until the
-@@ -77,6 +94,16 @@
+@@ -77,6 +94,28 @@
  Sign-off's bench check runs every run above except ``random_start``, because
  it takes twelve runs at most. ``random_start`` runs in ``make sim-resets``.
  
-+On the release 1.1 RTL every run of the patched bench fails, on the ID read
-+(``read of 0000 gave 4d505308, expected 4d505318``) or on a STATUS read after a
-+dropped burst.
++Release 1.2 adds a run of the same bench. It is listed in the ECO's sign-off
++configuration as a further bench (``[[extra_bench]]``), which counts for
++coverage and mutants.
++
++====================== ==========================================================
++plusargs               what it checks
++====================== ==========================================================
+++test=lost_race        a STATUS clear and a dropped burst in one core cycle, and
++                       one cycle to either side (see "Reports lost")
++====================== ==========================================================
++
++On the release 1.1 RTL every run of the patched bench fails. ``lost_race``
++fails first on a STATUS read (``STATUS 0000000a read at edge 0 of the drop``),
++and the other runs on the ID read (``read of 0000 gave 4d505308, expected
++4d505318``) or on a STATUS read after a dropped burst.
 +
 +A frame that starts in the first ring cycle after a reset is the first access
 +that the reset allows. After a core or afe reset it must be accepted. After a
@@ -345,4 +498,43 @@
 +
  Test modes
  ----------
+ 
+@@ -156,6 +195,38 @@
+ The cycles inside the reading (edges 15 to 1,019) are not swept one by one;
+ ``reset_core`` resets the core in the middle of a burst.
+ 
++Reports lost
++------------
++
++The ``lost_race`` run sets ``reports_lost`` and clears it in the same core
++cycle. Two bursts fill the report FIFO with ``report_ready`` low, so every later
++burst is dropped. Each probe burst comes from an aligned window (see "Reset
++sweeps"), and one access is placed so that the ring edge taking its byte 7
++falls half-way between core edges k and k + 1 after edge 0. To place it, the
++bench stretches one low phase of ``ring_clk`` while the ring is idle. The
++node's request then crosses to the core on fixed edges, so each k names one
++core cycle.
++
++- A binary search over k, from the first frequency word to 64 edges later,
++  finds the first k at which a read of ``RPTDROP`` counts the burst's drop.
++  Call it K.
++- STATUS reads at K - 1 and K must give ``reports_lost`` 0 and 1, so the flag
++  is set on the same edge as the counter.
++- STATUS writes of 0x10 at K - 1, K and K + 1 must leave it 1, 1 and 0.
++
++Every probe is followed by a read of ``RPTDROP``, which must show the burst's
++drop, and by a write of 0x10 that clears the flag for the next probe.
++
++The write at K lands in the drop's own cycle if a write acts exactly one core
++cycle before a read of the same timing takes its value, which is the order in
++which the core answers a write with its read-back. The interface document
++does not give that gap. A gap of two or more cycles would leave the flag set
++at K + 1 in a register where the set wins, so the run would fail there, but a
++register where the clear wins and whose writes act two cycles early would
++pass. On the current RTL K is 1,114 edges after edge 0, about 28 edges after
++the last frequency word. A register that let the clear win fails the run
++with ``STATUS 00000002 after a clear at edge 0 of the drop``.
++
+ Random start
+ ------------
  

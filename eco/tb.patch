@@ -55,7 +55,23 @@
      ctrl_run = 1'b0;
      run_prev = 1'b0;
      run_change_lo = t;
-@@ -795,6 +817,8 @@
+@@ -590,6 +612,7 @@
+   // AFE DRIVER
+   // One process drives the sample port, and tests queue windows and idle stretches.
+   bit afe_gaps = 1'b1;
++  bit afe_hold = 1'b0;   // a test drives the sample port itself
+   int afe_req_slot [$];
+   int afe_req_error [$];
+   int afe_req_len [$];
+@@ -621,6 +644,7 @@
+     bit first, last, started;
+     forever begin
+       @(negedge afe_clk);
++      if (afe_hold) continue;
+       if (afe_req_slot.size() == 0) begin
+         afe_put_idle();
+         continue;
+@@ -795,6 +819,8 @@
        fail("bench: report FIFO near full while report_ready is random");
      if (occupancy + enabled > FIFO_DEPTH) begin
        count_event(ADDR_RPTDROP, 1'b1);
@@ -64,7 +80,7 @@
      end else begin
        for (int p = 0; p < PENS; p++)
          if (ctrl_pens[p]) report_q.push_back(report[p]);
-@@ -928,6 +952,8 @@
+@@ -928,6 +954,8 @@
    int          rq_length [16];
    int          rq_expect [16];    // -1 raw, 0 refused, 1 accepted, 2 any outcome
    bit          rq_gapless [16];   // starts right after byte 20 of the frame before
@@ -73,7 +89,7 @@
    logic [31:0] rs_data [16];
    logic [7:0]  rs_status [16];
  
-@@ -1030,10 +1056,12 @@
+@@ -1030,10 +1058,12 @@
            ring_byte = i;
            if (i == 7) begin
              ring_t7 = $realtime + ring_period / 2.0;
@@ -86,7 +102,7 @@
              if (rq_command[id][7] && rq_addr[id] == ADDR_CTRL) run_change_hi = ring_t16;
            end
            -> ring_byte_ev;
-@@ -1127,7 +1155,7 @@
+@@ -1127,7 +1157,7 @@
      case (addr_kind(addr))
        1: begin
          case (addr)
@@ -95,7 +111,7 @@
            ADDR_CTRL: value = {8'h00, 8'(ctrl_pens), 14'h0, ctrl_track, ctrl_run};
            ADDR_STATUS: known = 1'b0;
            ADDR_THRESH: value = {16'h0, thresh};
-@@ -1220,6 +1248,7 @@
+@@ -1220,6 +1250,7 @@
          apply_write(addr, data);
        end else begin
          expected_read(addr, value, known, lo, hi);
@@ -103,7 +119,7 @@
          if (lo >= 0) begin
            if (int'(rdata) < lo || int'(rdata) > hi)
              fail($sformatf("counter %h reads %0d, expected %0d to %0d", addr, rdata, lo, hi));
-@@ -1235,6 +1264,26 @@
+@@ -1235,6 +1266,26 @@
      end
      if (write && addr == ADDR_CTRL && status !== ST_ACCEPTED && status !== ST_LATE) ctrl_run = run_prev;
      if (write && addr_kind(addr) == 2) fq_write_inflight = 1'b0;
@@ -130,7 +146,7 @@
    endfunction
  
    task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input int expect_ok,
-@@ -1300,7 +1349,7 @@
+@@ -1300,7 +1351,7 @@
    endtask
  
    task automatic check_registers();
@@ -139,7 +155,7 @@
      reg_check(ADDR_THRESH);
      reg_check_gapless(ADDR_BURSTS, 3);
      reg_check_gapless(ADDR_RETURNED, 2);
-@@ -1310,7 +1359,13 @@
+@@ -1310,7 +1361,13 @@
    task automatic check_status_idle();
      logic [31:0] value;
      reg_read(ADDR_STATUS, value);
@@ -154,7 +170,7 @@
    endtask
  
    // CONFIGURATION
-@@ -1508,6 +1563,7 @@
+@@ -1508,6 +1565,7 @@
      traffic(1);
      drain();
      check_registers();
@@ -162,7 +178,7 @@
      // quiet reset with a refused frame inside, then a frame and a window at once
      repeat (50) @(negedge core_clk);
      fork
-@@ -1522,7 +1578,10 @@
+@@ -1522,7 +1580,10 @@
        end
      join
      fork
@@ -174,7 +190,7 @@
        traffic(2);
      join
      drain();
-@@ -1547,7 +1606,9 @@
+@@ -1547,7 +1608,9 @@
      traffic(1);
      drain();
      check_registers();
@@ -185,7 +201,7 @@
      traffic(1);
      pause(cycles(100));
      afe_rst_n = 1'b0;
-@@ -1557,7 +1618,10 @@
+@@ -1557,7 +1620,10 @@
      pause(0.5);
      afe_rst_n = 1'b1;
      afe_reset_release();
@@ -197,7 +213,7 @@
      traffic(1);
      // side 0 is still mixed when a window starts right after the synchronizer
      pause(cycles(100));
-@@ -1582,6 +1646,25 @@
+@@ -1582,6 +1648,25 @@
      start_pens({PENS{1'b1}}, 1'b1);
      traffic(1);
      drain();
@@ -223,7 +239,7 @@
      // ring reset at each cycle of a write frame
      for (int i = 0; i < 23; i++) begin
        case (i % 3)
-@@ -1767,8 +1850,18 @@
+@@ -1767,8 +1852,18 @@
      start_pens({PENS{1'b1}}, 1'b1);
      traffic(4);
      while (cand_q.size() > 0) @(negedge core_clk);
@@ -243,7 +259,7 @@
      // eight free entries take a burst of eight exactly
      ready_pops_left = 8;
      ready_mode = 3;
-@@ -1776,14 +1869,17 @@
+@@ -1776,14 +1871,17 @@
      ready_mode = 2;
      traffic(1);
      while (cand_q.size() > 0) @(negedge core_clk);
@@ -262,7 +278,7 @@
      ready_mode = 0;
      traffic(2);
      drain();
-@@ -2226,6 +2322,135 @@
+@@ -2226,6 +2324,249 @@
      check_registers();
    endtask
  
@@ -395,14 +411,131 @@
 +    check_registers();
 +  endtask
 +
++  // AFE CAPTURE PULSES
++  // Capture with only test_occ_afe set gives the afe domain two pulses of afe_clk. The sample port
++  // carries a first sample from 1 ns after each rising afe_clk edge to 1 ns after the falling one,
++  // so the pulses must take it idle. A window opened there would make the next window's first
++  // sample an error, so WINERR must read exactly as before.
++  task automatic test_afe_capture();
++    logic [31:0] errors_before, errors_after;
++    setup_pens(-1);
++    power_up(200.0);
++    ready_mode = 1;
++    load_coef(1'b0);
++    start_pens({PENS{1'b1}}, 1'b1);
++    traffic(1);
++    drain();
++    check_registers();
++    reg_read_raw(ADDR_WINERR, errors_before);
++    repeat (10) @(negedge ring_clk);
++
++    // shift entered with scan_clk held low
++    checks_on = 1'b0;
++    coil_auto = 1'b0;
++    afe_hold = 1'b1;
++    @(negedge scan_clk);
++    scan_hold = 1'b1;
++    @(negedge core_clk);
++    test_mode = 1'b1;
++    scan_en = 1'b1;
++    test_occ_afe = 1'b1;
++    repeat (4) @(negedge afe_clk);
++
++    // capture
++    scan_en = 1'b0;
++    repeat (8) begin
++      @(posedge afe_clk);
++      pause(1.0);
++      {sample_valid, sample_first, sample_last} = 3'b110;
++      @(negedge afe_clk);
++      pause(1.0);
++      {sample_valid, sample_first, sample_last} = 3'b000;
++    end
++    scan_en = 1'b1;
++    repeat (4) @(negedge afe_clk);
++
++    // back to the functional mode, with no reset
++    @(negedge core_clk);
++    test_mode = 1'b0;
++    scan_en = 1'b0;
++    test_occ_afe = 1'b0;
++    scan_hold = 1'b0;
++    afe_hold = 1'b0;
++    coil_auto = 1'b1;
++    checks_on = 1'b1;
++    repeat (40) @(negedge core_clk);
++    check_registers();
++    traffic(1);
++    drain();
++    check_registers();
++    reg_read_raw(ADDR_WINERR, errors_after);
++    if (errors_after !== errors_before)
++      fail($sformatf("WINERR %0d after afe capture pulses, %0d before", errors_after, errors_before));
++  endtask
++
++  // FULL-SCALE PRODUCTS
++  // Samples at full scale with the sign of one pen's sine or cosine reference, frame by frame,
++  // so that each of its products is near 2^22.
++  function automatic int full_scale_window(input int pen, input bit sine, input bit negative);
++    int slot = new_window();
++    logic [23:0] f = fill_freq[burst_count % 2][pen];
++    logic signed [11:0] cos_value, sin_value;
++    bit high;
++    for (int n = 0; n < WINDOW / 32; n++) begin
++      sincos(frame_phase(f, n), cos_value, sin_value);
++      high = ((sine ? sin_value : cos_value) >= 0) != negative;
++      for (int c = 0; c < 32; c++) win_samples[slot][n * 32 + c] = high ? 12'sh7FF : 12'sh800;
++    end
++    return slot;
++  endfunction
++
++  // Pen 4 steps 1/32 turn a frame without tracking, so that its references reach full scale in
++  // every window whatever the seed. Bank 0 is filled before the FREQ writes, so the full-scale
++  // windows follow one burst.
++  task automatic test_full_scale();
++    setup_pens(-1);
++    pen_word[4] = 24'h080000;
++    power_up(200.0);
++    ready_mode = 1;
++    load_coef(1'b0);
++    start_pens({PENS{1'b1}}, 1'b0);
++    traffic(1);
++    while (cand_q.size() > 0) @(negedge core_clk);
++    for (int k = 0; k < 2; k++) begin
++      afe_request(full_scale_window(4, k[0], 1'b0), 0, 0);
++      while (cand_q.size() > 0) @(negedge core_clk);
++      for (int i = 128; i < 160; i += 4) reg_check_gapless(ADDR_STORE + 16'(i), 4);
++    end
++    drain();
++    check_registers();
++  endtask
++
++  // PEN 6 LAST
++  // Pen 7 is silent and disabled, so pen 6 is the last pen present in every channel.
++  task automatic test_pen_six_last();
++    setup_pens(PENS - 1);
++    power_up(200.0);
++    ready_mode = 1;
++    load_coef(1'b0);
++    start_pens({1'b0, {(PENS - 1){1'b1}}}, 1'b1);
++    traffic(2);
++    while (cand_q.size() > 0) @(negedge core_clk);
++    for (int i = 192; i < 224; i += 4) reg_check_gapless(ADDR_STORE + 16'(i), 4);
++    drain();
++    check_registers();
++  endtask
++
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2245,6 +2470,7 @@
+@@ -2245,6 +2586,10 @@
        "occ":             test_occ();
        "reset_sweep":     test_reset_sweep();
        "random_start":    test_random_start();
 +      "lost_race":       test_lost_race();
++      "afe_capture":     test_afe_capture();
++      "full_scale":      test_full_scale();
++      "pen_six_last":    test_pen_six_last();
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
      repeat (20) @(negedge core_clk);
@@ -470,19 +603,27 @@
  +test=ring_collide     FREQ writes during mixing and during the fill, u_coef and
                         u_store reads while the tracker and estimator use them,
                         back-to-back u_coef reads and same-value writes until the
-@@ -77,6 +94,28 @@
+@@ -77,6 +94,36 @@
  Sign-off's bench check runs every run above except ``random_start``, because
  it takes twelve runs at most. ``random_start`` runs in ``make sim-resets``.
  
-+Release 1.2 adds a run of the same bench. It is listed in the ECO's sign-off
-+configuration as a further bench (``[[extra_bench]]``), which counts for
-+coverage and mutants.
++Release 1.2 adds four runs of the same bench. They are listed in the ECO's
++sign-off configuration as a further bench (``[[extra_bench]]``), which counts
++for coverage and mutants.
 +
 +====================== ==========================================================
 +plusargs               what it checks
 +====================== ==========================================================
 ++test=lost_race        a STATUS clear and a dropped burst in one core cycle, and
 +                       one cycle to either side (see "Reports lost")
+++test=afe_capture      afe capture pulses take the sample port on rising edges
++                       of ``afe_clk`` (see "Test modes")
+++test=full_scale       pen 4 at 1/32 turn a frame, full-scale samples in phase
++                       with its cosine and then its sine, pen 4's ``STORE`` words
++                       read back
+++test=pen_six_last     pen 7 silent and disabled, so that pen 6 is the last pen
++                       present in every channel, pen 6's ``STORE`` words read
++                       back
 +====================== ==========================================================
 +
 +On the release 1.1 RTL every run of the patched bench fails. ``lost_race``
@@ -499,7 +640,24 @@
  Test modes
  ----------
  
-@@ -156,6 +195,38 @@
+@@ -94,6 +141,16 @@
+ before it checks anything else. The output monitors and the coil check are
+ off from the entry into shift until that reset.
+ 
++The ``afe_capture`` run enters shift the same way with ``test_occ_afe`` set,
++but ``scan_clk`` stays low and no domain is reset afterwards. In capture the
++sample port carries a first sample (``sample_valid`` and ``sample_first``)
++from 1 ns after each rising edge of ``afe_clk`` to 1 ns after the falling one,
++for eight afe cycles. The two capture pulses must take the port idle on their
++rising edges. A window opened there would turn the first sample of the next
++window into an error, so ``WINERR`` must read exactly as before the capture. The core and ring clocks are stopped in
++this capture, and the bench turns its monitors back on after it and checks
++every register and two more bursts.
++
+ The offset window holds one constant from -3 to 3 on each channel and
+ carries no pen, so the mixer sums stay small and the lowest reference bits
+ show in the phases of the store words. It is the second burst after the
+@@ -156,6 +213,38 @@
  The cycles inside the reading (edges 15 to 1,019) are not swept one by one;
  ``reset_core`` resets the core in the middle of a burst.
  
@@ -538,3 +696,70 @@
  Random start
  ------------
  
+@@ -207,8 +296,23 @@
+ here by its change. The last mutant check on the gated RTL (sign-off
+ ``--only mutants``) caught 26 of 30 mutants of all logic and 17 of 20 of the
+ control logic, within the bars of 26 and 14. For this analysis we read the
+-RTL around each change and the kit's behavioural SRAM model. No better test
+-was written for them in this release, and they stay listed.
++RTL around each change and the kit's behavioural SRAM model.
++
++Release 1.2 adds a run for three of them. We tried each on a copy of the
++patched RTL with the mutant made by hand, in Verilator.
++
++=========================================== =============== ====================================
++mutant                                      run             result
++=========================================== =============== ====================================
++``u_tracker.wt_valid`` stuck at 1 in pen    pen_six_last    passes, not caught
++6's sum bank enable
++``u_mixer.g_lane[4].u_lane.sum_q[24]``      full_scale      caught, ``read of 1080 gave
++stuck at 0                                                  fff05a00, expected fff00202``
++``u_occ_afe.u_mode_mux.clk1`` inverted      afe_capture     caught, ``counter 0005 reads 2,
++                                                            expected 0 to 1``
++=========================================== =============== ====================================
++
++Each is listed below with its reasoning, the three above with their runs.
+ 
+ - ``u_tracker.wt_valid`` never reset (control). The flag marks a store word
+   in the tracker's weight stage. The designs differ only between the fall of
+@@ -223,7 +327,15 @@
+   store words of a channel come for every present pen in turn, so the stage
+   holds a pen-6 word with its valid low only if pen 6 is the last present pen
+   of a channel. The workload run and five more seeds of it (run by hand on
+-  the mutant's build) did not reach that case.
++  the mutant's build) did not reach that case. The ``pen_six_last`` run makes
++  pen 6 the last present pen and still passes on the mutant, because the
++  estimator writes a word for every one of the 8 pens in each channel
++  whatever their presence, and pen 7's word always follows pen 6's in the
++  next cycle. The stage can hold a pen-6 word with its valid low only after a
++  core reset that lands between those two words. The bank then keeps
++  reloading while idle, but the next burst restarts the amplitude, moment and
++  peak at channel 0 and the X and Y sums at channels 0 and 16 before any of
++  them is read, so no port can show it at 8 pens.
+ - ``u_regfile.coef_en`` stuck at 1 (control). The coefficient memory is then
+   enabled in every cycle. Between the register file's own accesses its
+   enable pins carry no write, and the edge register takes the memory's output
+@@ -238,11 +350,20 @@
+ - ``u_mixer.g_lane[4].u_lane.sum_q[24]`` stuck at 0, the top bit of a lane's
+   carry-save sum. It is set only by products near full scale, and the
+   workload's samples and references stay below that. The workload with five
+-  more seeds did not set it either.
++  more seeds did not set it either. The ``full_scale`` run catches it. Pen 4
++  steps 1/32 turn a frame, and the samples are at full scale with the sign of
++  its cosine or sine. The bit is then set in 448 tree words of the two
++  windows, and pen 4's ``STORE`` words differ in the decay and slope fields.
++  The amplitude saturates at 4,095 either way and tracking is off, so only
++  the ``STORE`` reads show it. The run caught it for seeds 1 to 5.
+ - ``u_occ_afe.u_mode_mux.clk1`` inverted at the mode mux's shift input. It
+   inverts ``scan_clk`` at the afe root in test mode only, which no run of the
+-  functional bench enters with ``scan_clk`` running. The mutant check runs
+-  only the functional bench, so no run can see it.
++  functional bench enters with ``scan_clk`` running. The same input also
++  carries the afe capture pulses, which the mutant turns into rising edges at
++  the falling edges of ``afe_clk``. The ``afe_capture`` run catches it there,
++  for seeds 1 to 5.
++  We did not run ``scan_clk`` for it, because shift clocks every domain with
++  its gates open and leaves no state that the ports can judge.
+ 
+ Running one run
+ ---------------

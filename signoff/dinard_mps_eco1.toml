@@ -130,8 +130,9 @@ modes = ["capture"]
 from = ["u_ring.addr", "u_ring.wdata", "u_ring.we"]
 reason = "in capture only one domain is clocked per pattern, so the ring hold registers never change under a core capture"
 
-# Runs of the top-level bench beyond the twelve of design.json
+# Runs of the top-level bench beyond the twelve of design.json: the reports_lost race and the
+# runs written for three mutant survivors of release 1.1
 [[extra_bench]]
 top = "mps_tb"
 files = ["build/eco/src/model/mps_model_pkg.sv", "build/eco/src/tb/mps_tb.sv"]
-plusargs = ["+test=lost_race"]
+plusargs = ["+test=lost_race", "+test=afe_capture", "+test=full_scale", "+test=pen_six_last"]

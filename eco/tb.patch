@@ -36,7 +36,7 @@
    int              cnt_lo [8];
    int              cnt_hi [8];
  
-+  // STATUS.reports_lost: reads taken after lost_sure_t see 1, reads before lost_maybe_t see 0
++  // reports_lost reads 1 after lost_sure_t and 0 before lost_maybe_t
 +  localparam int LOST_SETTLE = 150;
 +  realtime lost_maybe_t = NEVER;
 +  realtime lost_sure_t = NEVER;
@@ -213,14 +213,15 @@
      traffic(1);
      // side 0 is still mixed when a window starts right after the synchronizer
      pause(cycles(100));
-@@ -1582,6 +1648,25 @@
+@@ -1582,6 +1648,26 @@
      start_pens({PENS{1'b1}}, 1'b1);
      traffic(1);
      drain();
 +    lose_reports();
 +
 +    // A STATUS read whose first byte is taken by the first ring edge after a ring reset. The node
-+    // may still be in reset then and pass the frame unanswered; the frames behind it are answered.
++    // may still be in reset then and pass the frame unanswered, but the frames behind it must be
++    // answered.
 +    @(negedge ring_clk);
 +    ring_rst_n = 1'b0;
 +    fork
@@ -239,7 +240,7 @@
      // ring reset at each cycle of a write frame
      for (int i = 0; i < 23; i++) begin
        case (i % 3)
-@@ -1767,8 +1852,18 @@
+@@ -1767,8 +1853,18 @@
      start_pens({PENS{1'b1}}, 1'b1);
      traffic(4);
      while (cand_q.size() > 0) @(negedge core_clk);
@@ -259,7 +260,7 @@
      // eight free entries take a burst of eight exactly
      ready_pops_left = 8;
      ready_mode = 3;
-@@ -1776,14 +1871,17 @@
+@@ -1776,14 +1872,17 @@
      ready_mode = 2;
      traffic(1);
      while (cand_q.size() > 0) @(negedge core_clk);
@@ -278,7 +279,7 @@
      ready_mode = 0;
      traffic(2);
      drain();
-@@ -2226,6 +2324,249 @@
+@@ -2226,6 +2325,249 @@
      check_registers();
    endtask
  
@@ -528,7 +529,7 @@
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2245,6 +2586,10 @@
+@@ -2245,6 +2587,10 @@
        "occ":             test_occ();
        "reset_sweep":     test_reset_sweep();
        "random_start":    test_random_start();

@@ -697,7 +697,7 @@
  Random start
  ------------
  
-@@ -207,8 +296,23 @@
+@@ -207,8 +296,22 @@
  here by its change. The last mutant check on the gated RTL (sign-off
  ``--only mutants``) caught 26 of 30 mutants of all logic and 17 of 20 of the
  control logic, within the bars of 26 and 14. For this analysis we read the
@@ -708,22 +708,21 @@
 +Release 1.2 adds a run for three of them. We tried each on a copy of the
 +patched RTL with the mutant made by hand, in Verilator.
 +
-+=========================================== =============== ====================================
-+mutant                                      run             result
-+=========================================== =============== ====================================
-+``u_tracker.wt_valid`` stuck at 1 in pen    pen_six_last    passes, not caught
-+6's sum bank enable
-+``u_mixer.g_lane[4].u_lane.sum_q[24]``      full_scale      caught, ``read of 1080 gave
-+stuck at 0                                                  fff05a00, expected fff00202``
-+``u_occ_afe.u_mode_mux.clk1`` inverted      afe_capture     caught, ``counter 0005 reads 2,
-+                                                            expected 0 to 1``
-+=========================================== =============== ====================================
++==================================================== ============= ====================================
++mutant                                               run           result
++==================================================== ============= ====================================
++``u_tracker.wt_valid`` stuck at 1 in pen 6's bank    pen_six_last  passes, not caught
++``u_mixer.g_lane[4].u_lane.sum_q[24]`` stuck at 0    full_scale    caught, ``read of 1080 gave
++                                                                   fff05a00, expected fff00202``
++``u_occ_afe.u_mode_mux.clk1`` inverted               afe_capture   caught, ``counter 0005 reads 2,
++                                                                   expected 0 to 1``
++==================================================== ============= ====================================
 +
 +Each is listed below with its reasoning, the three above with their runs.
  
  - ``u_tracker.wt_valid`` never reset (control). The flag marks a store word
    in the tracker's weight stage. The designs differ only between the fall of
-@@ -223,7 +327,15 @@
+@@ -223,7 +326,15 @@
    store words of a channel come for every present pen in turn, so the stage
    holds a pen-6 word with its valid low only if pen 6 is the last present pen
    of a channel. The workload run and five more seeds of it (run by hand on
@@ -740,7 +739,7 @@
  - ``u_regfile.coef_en`` stuck at 1 (control). The coefficient memory is then
    enabled in every cycle. Between the register file's own accesses its
    enable pins carry no write, and the edge register takes the memory's output
-@@ -238,11 +350,20 @@
+@@ -238,11 +349,20 @@
  - ``u_mixer.g_lane[4].u_lane.sum_q[24]`` stuck at 0, the top bit of a lane's
    carry-save sum. It is set only by products near full scale, and the
    workload's samples and references stay below that. The workload with five

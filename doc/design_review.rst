@@ -5,7 +5,8 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading of the plan added the cases
 S1 to S5, and a reading of the release 1.1 plan (register clock gating, reset
-and scan_en trees, spare cells) added T1 to T6. Each row gives the failing case, its severity, the fix now in the
+and scan_en trees, spare cells) added T1 to T6, and a reading of the release
+1.2 plan (a metal-only change from the spare cells) added U1 to U5. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or check that covers it. A row whose cover is not
 built yet says so.
 
@@ -114,4 +115,34 @@ T6   high     Behind a gate whose enable ignores the        A bank with a synchr
               while the bank is idle never reaches it, and                                                one) pass on the gated RTL, and ``make
                                                                                                           check-sram-pins`` passes on the routed netlist.
               the mend of S3 is undone.
+==== ======== ============================================= ============================================= ==================================================
+
+Release 1.2 reading
+-------------------
+
+==== ======== ============================================= ============================================= ==================================================
+id   severity failing case                                  fix                                           covered by
+==== ======== ============================================= ============================================= ==================================================
+U1   high     A run that starts with the core reset already The spare gate's enable is the set, the clear The patched bench's ``random_start`` run on the
+              low gives the ECO flop's reset pin no falling or the reset level, as for every 1.1 gate in  ECO netlist (``make eco-resets``, two random
+              edge, and a gate opened only by set or clear  front of asynchronously reset registers, and  starts and an unknown one), which reads ID and
+              gives it no clock edge, so a start value of 1 the patched RTL is written the same way.      STATUS after each reset, and sign-off's gatesim
+              survives and STATUS reads 0x00000010 idle.                                                  from random starts (runs/release_1_2.rst).
+U2   high     The scan_en and core reset leaves near the    A full leaf hands one sink to a spare buffer  The edit stage refuses any changed net over 8
+              register file hold 8 loads each, so the ECO   that it drives, and the new pins hang on that loads. Sign-off's electrical check on the ECO
+              gate's and flop's scan enables and the flop's buffer (``eco1_scan_en`` and                  layout passes, with the tapped nets' loads in
+              reset pin would be a ninth load.              ``eco1_core_rst_n``, 3 loads each).           runs/release_1_2.rst.
+U3   high     With only the scan input rewired, the ECO     The flop's and the gate's test enables go to  ``make eco-sims`` (sim-scan flushes all 19 chains
+              flop's scan enable stays tied, so it loads    ``scan_en``, and the chain checks accept the  of the ECO netlist, chain 11 with 650 flops) and
+              ``report_dropped`` on every shift edge and    spare flops that the ECO listing names.       ``make eco-checks`` (chain coverage names
+              its chain does not flush. The chain checks                                                  ``spare_core_37_sdfrbpq_1_1``).
+              also refuse a spare flop in a chain.
+U4   medium   The enable and the read-back bit need about   The logic was mapped on the 1.1 netlist       The spare-use table of runs/release_1_2.rst: 13
+              eight two-input cells, one group's whole      before the script: 9 two-input cells of core  cells, each with its group and distance to the
+              stock before the reset term and the taps.     group 37 and ring group 1, two buffers, the   logic it joins.
+                                                            gate and one flop, with no inverter.
+U5   medium   An incremental route of the changed nets also Every other net is held as special wiring in  The frozen check's ``nets_rerouted`` equals the 32
+              moves neighbouring nets and clock trunks,     a scratch session, only the changed nets are  changed nets, Via4 and the layers above are
+              which neither the layer comparison nor the    routed, and their wiring is spliced into the  frozen, and ``make eco-checks`` gives the clock
+              frozen check would show.                      edited DEF.                                   figures of 1.1.
 ==== ======== ============================================= ============================================= ==================================================

@@ -172,10 +172,17 @@ $(ECO_FINAL)/scan_chains.txt: $(ECO_LAYOUT_DIR)/scan_chains.txt
 	cp $< $@
 
 # RESETS ON THE ECO NETLIST
-# The patched bench's random_start run on the ECO netlist, from a random two-state start for each seed and
-# once from an unknown start, with STATUS and ID read after each reset
+# The patched bench's random_start run on the ECO netlist, from a random two-state start for two seeds and
+# once from an unknown start, with ID and STATUS read after each reset. A netlist run takes about six
+# minutes, against seconds for the RTL.
 ECO_NETLIST_BENCH = $(ECO_SRC)/model/mps_model_pkg.sv $(ECO_LAYOUT_DIR)/eco.v $(ECO_SRC)/tb/mps_tb.sv
+ECO_RESET_SEEDS ?= 1 2
 
-.PHONY: eco-resets
+.PHONY: eco-resets eco-bench-base
 eco-resets: $(ECO_LAYOUT_DIR)/eco.v $(ECO_DESIGN)
-	$(MAKE) sim-resets SIMS_DIR=$(ECO_DIR)/sims TOP_BENCH="$(ECO_NETLIST_BENCH)"
+	$(MAKE) sim-resets SIMS_DIR=$(ECO_DIR)/sims TOP_BENCH="$(ECO_NETLIST_BENCH)" RESET_SEEDS="$(ECO_RESET_SEEDS)"
+
+# The patched bench must fail on the 1.1 netlist, which lacks the change
+eco-bench-base: SIMS_DIR := $(ECO_DIR)/sims
+eco-bench-base: $(LAYOUT_DIR)/final.v $(ECO_DESIGN)
+	$(call sim_case,bench_on_1_1,mps_tb,$(ECO_SRC)/model/mps_model_pkg.sv $(LAYOUT_DIR)/final.v $(ECO_SRC)/tb/mps_tb.sv,$(SIM_FUNCTIONAL) +test=report_drop +period_ns=7.8125,with reports_lost clear after)

@@ -89,3 +89,4 @@ signoff: gds
 	    check-handoff sims sim-resets sim-gates sim-gates-cases
 include flow/handoff.mk
 include flow/eco.mk
+include flow/gds_compare.mk

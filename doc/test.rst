@@ -333,6 +333,37 @@ the final netlist of the layout of commit 7743da8:
 The benches run without timing, so the first pulse comes on the third rising
 edge after the fall, as step 3 gives.
 
+Layers of the metal revision
+----------------------------
+
+Release 1.2 changes the metal only, and reuses every mask below Metal1 of
+release 1.1. ``make check-gds-layers`` compares the ECO's GDS (``GDS_AFTER``,
+``build/eco/layout/eco.gds``) with the release 1.1 GDS (``GDS_BEFORE``,
+``build/layout/final.gds``) as the masks show them: the top cell flattened,
+with the kit's cell and SRAM layouts that the GDS merge places, and merged.
+Every layer/datatype of either file is XORed. The table in
+``build/checks/gds_layers.rst`` gives each layer's shapes in both files and
+the polygons of its XOR. Layer names come from the kit's KLayout layer
+properties. Metal1 to TopMetal2 and the vias between them are wiring layers,
+and a layer that holds only pins, texts or labels is a text layer. Every
+other layer counts as below Metal1, Cont included. The check fails when a
+layer below Metal1 differs, and lists the changed wiring layers, which are
+the masks to renew.
+
+The top cell's references to cells with geometry below Metal1 are compared
+too, by cell, position and orientation, and have a row of their own in the
+table. The merged layers alone can hide a change. A mirrored
+``sg13g2_fill_1`` is symmetric and leaves every layer as it was, and a filler
+moved by one site mostly leaves Cont and NWell unchanged, because its
+neighbours draw the same contacts and well in its place. Via cells hold no
+geometry below Metal1, so the router can move them.
+
+``make check-gds-layers-case`` writes a copy of ``GDS_AFTER`` with one filler
+moved by one site (0.48 um in x, ``tests/cases/move_filler.py``), the
+leftmost filler of the lowest row, and compares ``GDS_AFTER`` with it. It
+passes only when the comparison fails on the cell placements and lists the
+filler's old and new places.
+
 Renewing the figures
 --------------------
 
@@ -354,3 +385,5 @@ Not covered
   the functional data through the scan muxes are not simulated.
 - The scan enable check takes the scan ports' 40% budget for ``scan_en``. A
   tester that needs more must lengthen its waits by as much.
+- The layer comparison compares texts by position, so a label renamed in
+  place is not seen.

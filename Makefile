@@ -130,3 +130,4 @@ own-checks-eco: eco-gds
 	@echo "passed"
 include flow/eco.mk
 include flow/handoff.mk
+include flow/gds_compare.mk

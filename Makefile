@@ -84,9 +84,12 @@ include flow/sims.mk
 ci:
 	bash scripts/ci.sh
 
-# SIGNOFF_ARGS passes options to the sign-off command. --record writes runs/signoff.csv, so a recording
-# run takes one configuration at a time (make signoff-eco SIGNOFF_ARGS=--record).
+# SIGNOFF_ARGS passes options to the sign-off command, and SIGNOFF_BASE_ARGS and SIGNOFF_ECO_ARGS to one
+# configuration only. --record rewrites runs/signoff.csv, so only one configuration may take it in a run
+# (make signoff SIGNOFF_ECO_ARGS=--record).
 SIGNOFF_ARGS ?=
+SIGNOFF_BASE_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_ECO_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_BASE_CPUS ?= 4-9
 SIGNOFF_ECO_CPUS ?= 10-14
@@ -99,11 +102,11 @@ signoff: gds eco-gds eco-synth eco-src
 
 signoff-base: gds
 	mkdir -p $(SIGNOFF_LOGS)
-	taskset -c $(SIGNOFF_BASE_CPUS) signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/base.log 2>&1
+	taskset -c $(SIGNOFF_BASE_CPUS) signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_BASE_ARGS) >$(SIGNOFF_LOGS)/base.log 2>&1
 
 signoff-eco: eco-gds eco-synth eco-src
 	mkdir -p $(SIGNOFF_LOGS)
-	taskset -c $(SIGNOFF_ECO_CPUS) signoff run signoff/$(TOP)_eco1.toml -j 5 $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/eco1.log 2>&1
+	taskset -c $(SIGNOFF_ECO_CPUS) signoff run signoff/$(TOP)_eco1.toml -j 5 $(SIGNOFF_ECO_ARGS) >$(SIGNOFF_LOGS)/eco1.log 2>&1
 
 # The own checks of 1.1 take its hand-off views into folders of their own, since the default views are
 # those of release 1.2

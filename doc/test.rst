@@ -234,10 +234,18 @@ Chains
 
 Chains 0 to 15 belong to the core, 16 and 17 to the AFE and 18 to the ring.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The table is taken
-from ``build/layout/scan_chains.txt`` of the layout, which lists every scan
-flop with its chain and position (position 0 follows ``scan_in``). The file
-is handed over as ``build/handoff/scan_chains.txt``. Flop names are instance
-names of the final netlist.
+from the chain listing of the layout, which lists every scan flop with its
+chain and position (position 0 follows ``scan_in``). The file is handed over
+as ``build/handoff/scan_chains.txt``. Flop names are instance names of the
+final netlist.
+
+Release 1.2 adds one flop to chain 11. Its ``reports_lost`` register is the
+spare flop ``spare_core_37_sdfrbpq_1_1``, which the ECO joins after
+``u_regfile.coef_word[2]$_DFFE_PP_``, so the 1.2 listing
+(``build/eco/layout/scan_chains.txt``) has 650 flops in chain 11 and 10,959
+in all. The chain checks (``make eco-checks`` and ``make eco-sims``) accept
+exactly the spare flops that the listing names, and still refuse any other
+spare flop in a chain.
 
 .. begin chains (generated)
 

@@ -182,7 +182,23 @@ ECO_RESET_SEEDS ?= 1 2
 eco-resets: $(ECO_LAYOUT_DIR)/eco.v $(ECO_DESIGN)
 	$(MAKE) sim-resets SIMS_DIR=$(ECO_DIR)/sims TOP_BENCH="$(ECO_NETLIST_BENCH)" RESET_SEEDS="$(ECO_RESET_SEEDS)"
 
-# The patched bench must fail on the 1.1 netlist, which lacks the change
-eco-bench-base: SIMS_DIR := $(ECO_DIR)/sims
+# The patched bench must fail on the 1.1 netlist, which lacks the change. The bench reports a failure on
+# its last line and leaves the exit status to its crashes, so the lines decide.
+ECO_BASE_RUN := $(ECO_DIR)/sims/bench_on_1_1
+
 eco-bench-base: $(LAYOUT_DIR)/final.v $(ECO_DESIGN)
-	$(call sim_case,bench_on_1_1,mps_tb,$(ECO_SRC)/model/mps_model_pkg.sv $(LAYOUT_DIR)/final.v $(ECO_SRC)/tb/mps_tb.sv,$(SIM_FUNCTIONAL) +test=report_drop +period_ns=7.8125,with reports_lost clear after)
+	mkdir -p $(ECO_BASE_RUN)
+	printf '%s\n' $(SIM_MODELS) $(ECO_SRC)/model/mps_model_pkg.sv $(LAYOUT_DIR)/final.v $(ECO_SRC)/tb/mps_tb.sv \
+	    >$(ECO_BASE_RUN)/files.f
+	taskset -c $(SIM_CPUS) $(call SIM_RUN,$(ECO_BASE_RUN)/files.f,mps_tb,$(SIM_FUNCTIONAL) +test=report_drop +period_ns=7.8125) \
+	    >$(ECO_BASE_RUN)/sim.log 2>&1 || true
+	grep -m 1 'expected 4d505318' $(ECO_BASE_RUN)/sim.log
+	grep -m 1 'with reports_lost clear after' $(ECO_BASE_RUN)/sim.log
+	tail -n 1 $(ECO_BASE_RUN)/sim.log | grep '^BENCH FAIL'
+	@echo "bench_on_1_1: the patched bench fails on the 1.1 netlist, as it must"
+
+# TEST DOCUMENT
+# The chain table, scan enable figures and bench results of doc/test.rst, renewed on the ECO layout
+.PHONY: eco-test-doc
+eco-test-doc: $(ECO_LAYOUT_DIR)/eco.def
+	$(MAKE) $(ECO_CHECK_VARS) test-doc

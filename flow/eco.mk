@@ -155,6 +155,9 @@ eco-slews: $(ECO_LAYOUT_DIR)/eco.def
 # The ECO's products under the names that the hand-off takes. The pins and their order are those of 1.1.
 ECO_FINAL := $(ECO_DIR)/final
 
+# Kept after the hand-off has copied them, which make would otherwise delete as intermediate files
+.SECONDARY: $(addprefix $(ECO_FINAL)/,final.odb final.def final.gds final.v final_slow.spef final_fast.spef)
+
 $(ECO_FINAL)/final.%: $(ECO_LAYOUT_DIR)/eco.%
 	mkdir -p $(@D)
 	cp $< $@

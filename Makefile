@@ -113,8 +113,8 @@ signoff-eco: eco-gds eco-synth eco-src
 own-checks:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) own-checks-base >$(SIGNOFF_LOGS)/own_base.log 2>&1 || status=1; \
-	$(MAKE) own-checks-eco >$(SIGNOFF_LOGS)/own_eco1.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-base >$(SIGNOFF_LOGS)/own_base.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco >$(SIGNOFF_LOGS)/own_eco1.log 2>&1 || status=1; \
 	echo "own checks: 1.1 $$(tail -n 1 $(SIGNOFF_LOGS)/own_base.log), 1.2 $$(tail -n 1 $(SIGNOFF_LOGS)/own_eco1.log)" \
 	    | tee $(SIGNOFF_LOGS)/own.log; \
 	exit $$status

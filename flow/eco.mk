@@ -205,3 +205,9 @@ eco-bench-base: $(LAYOUT_DIR)/final.v $(ECO_DESIGN)
 .PHONY: eco-test-doc
 eco-test-doc: $(ECO_LAYOUT_DIR)/eco.def
 	$(MAKE) $(ECO_CHECK_VARS) test-doc
+
+# The README's small picture, of the release 1.2 layout
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_LAYOUT_DIR)/eco.def flow/picture.tcl
+	$(ECO_ENV) LAYOUT_DIR=$(ECO_LAYOUT_DIR) PICTURE_STAGE=eco PICTURE_WIDTH=720 PICTURE_FILE=runs/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/readme_picture.log

@@ -53,7 +53,16 @@ tree drivers resized for the clock    fill, GDS,      +0.176   0       +0.076   
 slew limit (release 1.1 layout)       sign-off        (s.o.)           (s.o.)
 release 1.1, make signoff from an     GDS, sign-off   +0.176   0       +0.076   0          0       4.12 mm2    release_1_1.rst
 empty folder, then --release (PASS)                                                                (61.9%)
+ECO 1, first spare flop of group 37   ECO route       n/a      n/a     n/a      0          1       61.9%       release_1_2.rst
+ECO 1, second flop, first taps        ECO finish,     +0.117   0       +0.075   0          0       61.9%       release_1_2.rst
+(frozen check: Metal4, Metal5 moved)  sign-off
+ECO 1, branches on held wires         ECO route       n/a      n/a     n/a      0          59      61.9%       release_1_2.rst
+ECO 1, taps below Metal4              ECO finish,     +0.117   0       +0.075   0          0       61.9%       release_1_2.rst
+                                      GDS
+release 1.2, make signoff from an     GDS, sign-off   +0.176   0       +0.076   0          0       4.12 mm2    release_1_2.rst
+empty folder, then --release                          (s.o.)           (s.o.)                      (61.9%)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
-``signoff.csv`` holds the main figures of the release 1.1 run, written by
-the sign-off command's record option; sign-off compares later runs with it.
+``signoff.csv`` holds the main figures of the release 1.1 run and of the
+ECO's configuration in the release 1.2 run, written by the sign-off
+command's record option; sign-off compares later runs with it.

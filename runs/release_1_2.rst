@@ -12,7 +12,45 @@ with ``scripts/eco_splice.py`` between the last two).
 Release run
 -----------
 
-SIGNOFF_SECTION
+The release run checked commit 922690d out into an empty folder and ran
+``make signoff SIGNOFF_ECO_ARGS=--record``. It rebuilt every stage of 1.1 and
+of the ECO, ran the sign-off command on both configurations side by side
+with the kit's extra DRC rules, and ran the own checks of both layouts, in
+6,181 s with exit 0::
+
+    SIGNOFF PASS dinard_mps: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS dinard_mps_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The routed 1.1 DEF of that build has the digest of the 1.1 release run
+(sha256 373a4ad3...), so ``make`` still rebuilds 1.1 byte for byte, and the
+ECO DEF equals the one of the working build (sha256 90234124...). The
+ECO's figures went into ``runs/signoff.csv``. ``signoff run
+signoff/dinard_mps_eco1.toml --release`` on the same build then gave
+RELEASE_VERDICT.
+
+The frozen check and the ECO's goals::
+
+    PASS  frozen       11 of 11 items passed, 631 s
+    PASS  goals        9 of 9 items passed, 0 s
+    cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 32
+
+==================================== ====================== ====================== ==============
+figure                               release 1.1            release 1.2            limit or goal
+==================================== ====================== ====================== ==============
+setup at slow                        +0.176 ns              +0.176 ns              0 ns
+hold at fast                         +0.076 ns              +0.076 ns              0 ns
+workload power                       41.2 mW                41.1 mW                60 mW
+clock / sequential power             9.0 / 17.2 mW          9.0 / 17.1 mW          reported
+IR drop                              0.054% (0.64 mV)       0.054% (0.64 mV)       3%
+DRC (main and extra rules), LVS      0, 13 of 13            0, 13 of 13            clean
+update latency                       1,087 cycles           1,087 cycles           1,200
+mutants, all / control (own bench)   26 / 17                26 / 17                26 / 14
+mutants, all (with the new runs)     n/a                    28 of 30
+coverage, lines / branches           99.8% / 98.9%          99.8% / 98.9%          90% / 90%
+synthesized cells                    71,272                 71,192 (patched RTL)
+placed cells, die                    83,690, 4,115,843 um2  83,690, 4,115,843 um2  4,190,000 um2
+registers                            10,966                 10,967
+==================================== ====================== ====================== ==============
 
 Mapping and routing
 -------------------
@@ -31,20 +69,21 @@ changed nets on Metal1 to Metal3. Their wiring is then spliced into the
 edited DEF, in which every other net keeps its 1.1 wires. Three mappings were
 routed:
 
-=========================== ============== ========================================== ==================================
-mapping                     changed nets   router result                              outcome
-=========================== ============== ========================================== ==================================
-first spare flop of group   34             1 Metal1 spacing violation at the flop's   next flop of the group taken
-37                                         Q pin after 16 rounds, at Metal3 and
-                                           Metal4 alike
-second flop, taps as first  34             clean in 20 s                              frozen check: Via3, Metal4, Via4
-mapped                                                                                and Metal5 changed, because 7 of
-                                                                                  the nets routed again had 1.1
-                                                                                  wires there
-keep the tapped nets'       34             59 cut shorts and spacing violations at    dropped, see tool notes
-wires, route a branch                      the pins where the branches join
-taps below Metal4           32             clean in 20 s                              released
-=========================== ============== ========================================== ==================================
+======================== ======== ======================================== ========================================
+mapping                  changed  router result                            outcome
+                         nets
+======================== ======== ======================================== ========================================
+first spare flop of      34       1 Metal1 spacing violation at the flop's next flop of the group taken
+group 37                          Q pin after 16 rounds, at Metal3 and
+                                  Metal4 alike
+second flop, first taps  34       clean in 20 s                            frozen check: Via3, Metal4, Via4 and
+                                                                           Metal5 changed, because 7 of the nets
+                                                                           routed again had 1.1 wires there
+tapped nets keep their   34       59 cut shorts and spacing violations at  dropped (tools/README.rst)
+wires, a branch is                the pins where the branches join
+routed
+taps below Metal4        32       clean in 20 s                            released
+======================== ======== ======================================== ========================================
 
 The released mapping takes every tap from a net whose 1.1 wires stay below
 Metal4 (``_001125_`` for ``ring_we`` low, ``_054603_`` for no ID read,
@@ -99,7 +138,7 @@ The edit changes the connections of 32 nets, 12 of them new:
 No net goes over 8 loads. ``eco1_scan_en`` and ``eco1_core_rst_n`` drive 3
 each, one sink taken from a full leaf (``u_ring.wdata[9]`` and
 ``u_regfile.bursts_count[8]``) and the new pins. The frozen check counts
-NETS_REROUTED nets routed again.
+32 nets routed again, the count of changed nets.
 
 Touched paths
 -------------
@@ -136,7 +175,41 @@ net                          setup 1.1 setup 1.2 hold 1.1 hold 1.2
 ``u_tracker.report_dropped`` 5.643     5.285     0.150    0.184
 ============================ ========= ========= ======== ========
 
-WORST_PATHS
+Worst paths
+-----------
+
+The three worst setup paths at slow and the worst hold path at fast of each
+mode, from the release run's timing of the ECO layout
+(``scripts/worst_paths.py``). They are the paths of 1.1, with the same
+slack, since no touched path comes near them::
+
+    capture: setup at slow_1p08V_125C, hold at fast_1p32V_m40C
+      setup +0.176 ns  u_buf1.u_mem -> u_mixer.buf_edge[1][20]$_DFF_P_ (core_clk)
+            launch clock 2.452, data 6.911 in 2 stages (largest 6.911 RM_IHPSG13_2P_512x32_c2_bm_bist), capture clock 2.149
+      setup +0.182 ns  u_buf1.u_mem -> u_mixer.buf_edge[1][21]$_DFF_P_ (core_clk)
+            launch clock 2.452, data 6.909 in 2 stages (largest 6.909 RM_IHPSG13_2P_512x32_c2_bm_bist), capture clock 2.150
+      setup +0.193 ns  u_buf1.u_mem -> u_mixer.buf_edge[1][23]$_DFF_P_ (core_clk)
+            launch clock 2.452, data 6.915 in 2 stages (largest 6.914 RM_IHPSG13_2P_512x32_c2_bm_bist), capture clock 2.165
+      hold  +0.076 ns  u_occ_core.u_shift_sync.meta$_DFF_PN0_ -> u_occ_core.u_shift_sync.q$_DFF_PN0_ (core_clk)
+            launch clock 0.888, data 0.105 in 2 stages (largest 0.105 sg13g2_dfrbpq_1), capture clock 0.982
+    func: setup at slow_1p08V_125C, hold at fast_1p32V_m40C
+      setup +0.176 ns  u_buf1.u_mem -> u_mixer.buf_edge[1][20]$_DFF_P_ (core_clk)
+            launch clock 2.396, data 6.912 in 2 stages (largest 6.911 RM_IHPSG13_2P_512x32_c2_bm_bist), capture clock 2.099
+      setup +0.182 ns  u_buf1.u_mem -> u_mixer.buf_edge[1][21]$_DFF_P_ (core_clk)
+            launch clock 2.396, data 6.909 in 2 stages (largest 6.909 RM_IHPSG13_2P_512x32_c2_bm_bist), capture clock 2.101
+      setup +0.193 ns  u_buf1.u_mem -> u_mixer.buf_edge[1][23]$_DFF_P_ (core_clk)
+            launch clock 2.396, data 6.915 in 2 stages (largest 6.914 RM_IHPSG13_2P_512x32_c2_bm_bist), capture clock 2.115
+      hold  +0.076 ns  u_occ_core.u_shift_sync.meta$_DFF_PN0_ -> u_occ_core.u_shift_sync.q$_DFF_PN0_ (core_clk)
+            launch clock 0.888, data 0.105 in 2 stages (largest 0.105 sg13g2_dfrbpq_1), capture clock 0.982
+    shift: setup at slow_1p08V_125C, hold at fast_1p32V_m40C
+      setup +6.770 ns  u_occ_core.count[1]$_DFFE_PN0P_ -> u_occ_core.count[0]$_DFFE_PN0P_ (core_clk)
+            launch clock 2.344, data 0.565 in 4 stages (largest 0.315 sg13g2_dfrbpq_1), capture clock 2.120
+      setup +6.774 ns  u_occ_core.count[1]$_DFFE_PN0P_ -> u_occ_core.count[1]$_DFFE_PN0P_ (core_clk)
+            launch clock 2.344, data 0.567 in 4 stages (largest 0.315 sg13g2_dfrbpq_1), capture clock 2.120
+      setup +7.086 ns  u_occ_core.u_shift_sync.meta$_DFF_PN0_ -> u_occ_core.u_shift_sync.q$_DFF_PN0_ (core_clk)
+            launch clock 2.344, data 0.284 in 2 stages (largest 0.283 sg13g2_dfrbpq_1), capture clock 2.120
+      hold  +0.076 ns  u_occ_core.u_shift_sync.meta$_DFF_PN0_ -> u_occ_core.u_shift_sync.q$_DFF_PN0_ (core_clk)
+            launch clock 0.888, data 0.105 in 2 stages (largest 0.105 sg13g2_dfrbpq_1), capture clock 0.982
 
 Layer comparison
 ----------------
@@ -189,3 +262,95 @@ same. The changed masks are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
 Metal4. ``make check-gds-layers-case`` moves the filler
 ``sg13g2_fill_8`` at (15.360, 15.120) um by one site, and the comparison
 fails on it as it must.
+
+Bench
+-----
+
+The patched bench (``eco/tb.patch``) expects ID 0x4D505318 and judges
+``STATUS`` bit 4 in every read. Its drop, reset and first-access cases sit
+in the ``report_drop`` and ``reset_*`` runs, and four new runs stand in the
+ECO configuration as an extra bench: ``lost_race`` (a drop and a clear in
+one core cycle), ``full_scale``, ``afe_capture`` and ``pen_six_last``. On
+the RTL all 16 runs pass, and on the 1.1 RTL all 16 fail. On the 1.1
+netlist, ``make eco-bench-base`` runs ``report_drop`` and it fails as it
+must::
+
+    MISMATCH at 142362.900 ns: read of 0000 gave 4d505308, expected 4d505318
+    MISMATCH at 137802.900 ns: STATUS 00000002 with reports_lost clear after a burst's reports were dropped
+    BENCH FAIL: 11 mismatches
+
+The random-start run on the ECO netlist (``make eco-resets``) passes from
+seeds 1 and 2 (232 s and 255 s) and from an unknown start.
+
+Of the 1.1 survivors, ``full_scale`` catches ``sum_q[24]`` stuck at 0 and
+``afe_capture`` the inverted ``scan_clk`` input of the afe mode mux (each on
+a hand-made mutant of the patched RTL, seeds 1 to 5). ``pen_six_last`` does
+not catch ``wt_valid`` stuck at 1 in pen 6's sum enable and stays in as a
+listed miss. At 8 pens the estimator writes every pen's word in each
+channel, so pen 7's word always follows pen 6's. In the release run the
+mutant check caught 28 of 30 with the new runs and 26 of 30 with the
+design's own runs, and 17 of 20 control mutants. The survivors are
+``~we`` stuck at 1 at the east table's read enable and in ``store_dout``,
+``wt_valid`` never reset, ``coef_en`` stuck at 1 and the pen 6 case above,
+each argued in the testbench notes.
+
+Checks on the ECO layout
+------------------------
+
+All from the release run's own checks (``make own-checks-eco``):
+
+============================= ==================================================================
+check                         result
+============================= ==================================================================
+equivalence with patched RTL  exit 0 in 16 s, x of the reference compared (``golden_x`` free)
+floorplan and chains          every item passes; 10,959 flops listed, 249 spare flops outside
+                              the chains and ``spare_core_37_sdfrbpq_1_1`` in them
+scan shift                    19 chains, 10,959 flops flushed, chain 11 with 650
+capture                       8 patterns, 2,672 pulses per root; gated banks loaded by shift in
+                              650 cycles, 2,608 pulses per bank
+clocks (func, slow)           core 0.399 / 2.548 ns, afe 0.311 / 1.607 ns, clock-path slew
+                              0.242 ns, as in 1.1
+scan enable                   core fall margin +13.485 ns at slow, as in 1.1
+memory-pin resets             0 registers
+hand-off                      174 figures compared, 0 failed
+data transitions at slow      60 of 80,945 data nets above 1.263 ns, worst ``_017563_`` 2.109 ns
+============================= ==================================================================
+
+``make check-clocks`` prints 9,607 of 10,593 core sinks behind clock gates,
+as in 1.1. The count takes every register clock pin behind a gate outside
+the OCCs, spare flops included, and the ECO's flop was such a sink before.
+
+Review items of 1.1
+-------------------
+
+- The hand-off's ring reference is now ``u_ring.answer_data[28]`` (was the
+  holding flop ``spare_ring_2_hold``), taken from the domain's own units.
+- 60 data nets of the 1.2 layout pass 1.263 ns at slow, the worst at 2.109
+  ns. The constraints keep 2.2 ns, and the specification states how the next
+  base-layer release derives the limit from the tables.
+- The capture bench loads the gated banks' enable registers by shift.
+- Spare distances are in "Spare cells" above, for 1.1 and after the change.
+- ``make -n`` and ``make -q`` no longer list every stage, and a layout
+  without chains no longer redoes the place stage. What made the working
+  build redo the place stage twice was not found.
+- The gated-sink figures are quoted as ``make check-clocks`` prints them.
+
+runs/review_1_1.rst holds the figures of each item.
+
+Picture
+-------
+
+runs/eco1.png shows the region of the change, with the spare cells taken
+and the changed nets marked (``make eco-picture``).
+
+Not done
+--------
+
+- Via3 and Metal4 are re-cut for the 2 and 5 polygons of
+  ``u_ring.wdata[4]``. Keeping them would need the data bit from another
+  net, such as the register file's copy of the written word one cycle later,
+  which changes when the clear acts.
+- The ECO netlist ran the random-start run from two seeds, where the RTL
+  runs four.
+- The density rules were not run, and the IR figure assumes ideal supplies
+  at the TopMetal1 straps.

@@ -189,22 +189,22 @@ slowest transition, and the wait and margin at the pin of least margin.
 .. begin scan-enable (generated)
 
 Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
-commit 7743da8. Times are in ns after the tester's scan_en edge, with the
+commit 922690d. Times are in ns after the tester's scan_en edge, with the
 16.000 ns input delay.
 
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
-fall core   10,535 18.560       0.311              31.353     13.485       17.332       14.541       PASS
+fall core   10,537 18.560       0.311              31.353     13.485       17.332       14.541       PASS
 fall afe    502    18.346       0.262              33.643     15.297       17.169       15.857       PASS
-fall ring   109    17.914       0.194              41.713     23.799       16.911       23.666       PASS
-rise core   10,535 18.712       0.371              40.499     22.494       17.365       23.114       PASS
+fall ring   109    17.942       0.194              41.717     23.804       16.932       23.658       PASS
+rise core   10,537 18.712       0.371              40.499     22.494       17.365       23.114       PASS
 rise afe    502    18.469       0.319              41.759     23.290       17.219       23.371       PASS
-rise ring   109    18.059       0.235              41.712     23.653       16.970       23.608       PASS
+rise ring   109    18.059       0.235              41.717     23.658       16.974       23.609       PASS
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 
-The scan_en tree has 1,596 buffers and 0 inverters, at most 6 deep and with a
-fanout of at most 8, and ends at 11,148 pins. At the slow corner the fall
+The scan_en tree has 1,597 buffers and 0 inverters, at most 7 deep and with a
+fanout of at most 8, and ends at 11,150 pins. At the slow corner the fall
 reaches the core synchronizer at 17.671 ns and the AFE synchronizer at 17.628
 ns, so the first pulse can leave the core root from 30.951 ns and the AFE root
 from 32.951 ns. At the fast corner scan_en reaches a scan-enable pin 0.741 ns
@@ -250,7 +250,7 @@ spare flop in a chain.
 .. begin chains (generated)
 
 Made by ``make test-doc`` from the scan chain listing of the layout of commit
-7743da8.
+922690d.
 
 ===== ====== ====== =============== ================ =============================================== ===============================================
 chain domain length input           output           first flop (after the input)                    last flop (drives the output)
@@ -266,7 +266,7 @@ chain domain length input           output           first flop (after the input
 8     core   649    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.word[4]$_DFF_PP0_``                   ``u_mixer.buf_edge[1][1]$_DFF_P_``
 9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge[1][2]$_DFF_P_``              ``u_mixer.buf_edge[1][5]$_DFF_P_``
 10    core   648    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][8]$_DFF_P_``              ``u_mixer.buf_edge[1][14]$_DFF_P_``
-11    core   649    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][15]$_DFF_P_``             ``u_mixer.buf_edge[1][16]$_DFF_P_``
+11    core   650    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][15]$_DFF_P_``             ``u_mixer.buf_edge[1][16]$_DFF_P_``
 12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.buf_edge[1][17]$_DFF_P_``             ``u_mixer.buf_edge[1][23]$_DFF_P_``
 13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.g_lane[6].u_lane.acc_q[12]$_DFF_P_``  ``u_mixer.g_lane[6].u_lane.sum_q[12]$_DFF_P_``
 14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[6].u_lane.acc_i[3]$_DFF_P_``   ``u_mixer.g_lane[6].u_lane.carry_i[8]$_DFF_P_``
@@ -276,8 +276,8 @@ chain domain length input           output           first flop (after the input
 18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.addr[0]$_DFFE_PP_``                    ``u_ring.answer_data[6]$_DFFE_PP_``
 ===== ====== ====== =============== ================ =============================================== ===============================================
 
-The chains hold 10,958 scan flops. The longest has 649, so a full load or
-unload takes 649 shift cycles (25.96 us at 40 ns).
+The chains hold 10,959 scan flops. The longest has 650, so a full load or
+unload takes 650 shift cycles (26.00 us at 40 ns).
 
 .. end chains
 
@@ -327,15 +327,15 @@ each gate bench failing with its gate's enable forced on and forced off.
 .. begin benches (generated)
 
 Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
-the final netlist of the layout of commit 7743da8:
+the final netlist of the layout of commit 922690d:
 
 ::
 
-   SCAN PASS: 19 chains, 10958 flops, 905 shift cycles
-   CAPTURE gated banks: 4 patterns loaded in 649 shift cycles, 2604 core and 2604 afe bank pulses measured
+   SCAN PASS: 19 chains, 10959 flops, 906 shift cycles
+   CAPTURE gated banks: 4 patterns loaded in 650 shift cycles, 2608 core and 2608 afe bank pulses measured
    CAPTURE afe root: first pulse 22.329 to 23.332 ns after scan_en fell (2.68 to 2.80 periods)
    CAPTURE core root: first pulse 18.006 to 23.094 ns after scan_en fell (2.30 to 2.96 periods)
-   CAPTURE PASS: 8 patterns, 2668 core and 2668 afe root pulses measured
+   CAPTURE PASS: 8 patterns, 2672 core and 2672 afe root pulses measured
 
 .. end benches
 

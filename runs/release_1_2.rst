@@ -26,7 +26,18 @@ The routed 1.1 DEF of that build has the digest of the 1.1 release run
 ECO DEF equals the one of the working build (sha256 90234124...). The
 ECO's figures went into ``runs/signoff.csv``. ``signoff run
 signoff/dinard_mps_eco1.toml --release`` on the same build then gave
-RELEASE_VERDICT.
+SIGNOFF PASS in 2,797 s, with nothing open::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dinard_mps_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+It leaves out the kit's extra DRC rules for a release of over 10,000 cells
+(the first run passed them) and counts mutants of the design's own runs
+only, which catch 26 of 30.
+
+CI (``.ci/run`` on a fresh clone of 8af7187 with an empty HOME) passed 22
+steps with 0 failures in 1,395 s.
 
 The frozen check and the ECO's goals::
 

@@ -93,8 +93,7 @@ $(ECO_LAYOUT_DIR)/eco.gds: $(ECO_LAYOUT_DIR)/eco.def flow/gds.py
 # The ECO netlist against the patched RTL, with the same settings as the 1.1 check
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_LAYOUT_DIR)/eco.v $(ECO_DESIGN)
-	$(MAKE) equivalence NETLIST=$(ECO_LAYOUT_DIR)/eco.v RTL_FILES="$(ECO_RTL_FILES)" \
-	    EQCHECK_DIR=$(shell realpath -m $(ECO_DIR))/eqcheck EQCHECK_HINTS=
+	$(MAKE) equivalence $(ECO_EQUIVALENCE_VARS)
 
 # CHECKS ON THE ECO LAYOUT
 # The project's own checks, run on the ECO's DEF, GDS, netlist, parasitics and chain listing. The spare

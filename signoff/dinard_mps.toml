@@ -51,6 +51,13 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
+# Runs of the top-level bench beyond the twelve of design.json: the reports_lost race and the
+# runs written for three mutant survivors of release 1.1
+[[extra_bench]]
+top = "mps_tb"
+files = ["model/mps_model_pkg.sv", "tb/mps_tb.sv"]
+plusargs = ["+test=lost_race", "+test=afe_capture", "+test=full_scale", "+test=pen_six_last"]
+
 # Workload power of the specification's release 1.1 target, read with the
 # clock and register shares that the power check reports beside it
 [[goal]]

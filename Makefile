@@ -75,62 +75,41 @@ include flow/sims.mk
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 # ci runs the README's test steps and ends with a count of passed and failed steps. signoff rebuilds
-# every stage from the sources, the 1.1 layout and the ECO of release 1.2, and runs the sign-off command
-# on both configurations side by side, each on cores of its own, while the project's own checks of both
-# layouts run on the rest. Each part writes its log into $(SIGNOFF_LOGS), and the target fails when any
-# part failed.
-.PHONY: ci signoff signoff-base signoff-eco own-checks own-checks-base own-checks-eco
+# every stage from the sources and runs the sign-off command on its cores, while the project's own checks
+# of the layout run on the rest. Each part writes its log into $(SIGNOFF_LOGS), and the target fails when
+# either part failed.
+.PHONY: ci signoff signoff-run own-checks
 
 ci:
 	bash scripts/ci.sh
 
-# SIGNOFF_ARGS passes options to the sign-off command, and SIGNOFF_BASE_ARGS and SIGNOFF_ECO_ARGS to one
-# configuration only. --record rewrites runs/signoff.csv, so only one configuration may take it in a run
-# (make signoff SIGNOFF_ECO_ARGS=--record).
+# SIGNOFF_ARGS passes options to the sign-off command (make signoff SIGNOFF_ARGS=--record)
 SIGNOFF_ARGS ?=
-SIGNOFF_BASE_ARGS ?= $(SIGNOFF_ARGS)
-SIGNOFF_ECO_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-SIGNOFF_BASE_CPUS ?= 4-9
-SIGNOFF_ECO_CPUS ?= 10-14
+SIGNOFF_CPUS ?= 4-14
 
-signoff: gds eco-gds eco-synth eco-src
+signoff: gds
 	mkdir -p $(SIGNOFF_LOGS)
-	status=0; $(MAKE) -j 3 -k signoff-base signoff-eco own-checks || status=$$?; \
+	status=0; $(MAKE) -j 2 -k signoff-run own-checks || status=$$?; \
 	grep -h -E '^SIGNOFF|^own checks' $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
-signoff-base: gds
+signoff-run: gds
 	mkdir -p $(SIGNOFF_LOGS)
-	taskset -c $(SIGNOFF_BASE_CPUS) signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_BASE_ARGS) >$(SIGNOFF_LOGS)/base.log 2>&1
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/signoff.log 2>&1
 
-signoff-eco: eco-gds eco-synth eco-src
-	mkdir -p $(SIGNOFF_LOGS)
-	taskset -c $(SIGNOFF_ECO_CPUS) signoff run signoff/$(TOP)_eco1.toml -j 5 $(SIGNOFF_ECO_ARGS) >$(SIGNOFF_LOGS)/eco1.log 2>&1
-
-# The own checks of 1.1 take its hand-off views into folders of their own, since the default views are
-# those of release 1.2
-own-checks:
+own-checks: gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory own-checks-base >$(SIGNOFF_LOGS)/own_base.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco >$(SIGNOFF_LOGS)/own_eco1.log 2>&1 || status=1; \
-	echo "own checks: 1.1 $$(tail -n 1 $(SIGNOFF_LOGS)/own_base.log), 1.2 $$(tail -n 1 $(SIGNOFF_LOGS)/own_eco1.log)" \
-	    | tee $(SIGNOFF_LOGS)/own.log; \
+	$(MAKE) --no-print-directory own-checks-layout >$(SIGNOFF_LOGS)/own_layout.log 2>&1 || status=1; \
+	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own_layout.log)" | tee $(SIGNOFF_LOGS)/own.log; \
 	exit $$status
 
-own-checks-base: gds
-	$(MAKE) check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases \
-	    sims sim-resets sim-gates sim-gates-cases
-	$(MAKE) check-handoff HANDOFF_SOURCE=$(LAYOUT_DIR) HANDOFF_DIR=$(BUILD)/handoff_1_1 \
-	    HANDOFF_WORK=$(BUILD)/handoff_1_1_work CHECK_DIR=$(BUILD)/checks_1_1
-	@echo "passed"
-
-own-checks-eco: eco-gds
-	$(MAKE) eco-equivalence eco-checks eco-sims eco-resets eco-bench-base check-gds-layers check-gds-layers-case \
-	    eco-paths eco-spares eco-slews
+.PHONY: own-checks-layout
+own-checks-layout: gds
+	$(MAKE) equivalence check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases \
+	    sims sim-resets sim-gates sim-gates-cases report-slews spare-distance
 	$(MAKE) handoff check-handoff
 	@echo "passed"
-include flow/eco.mk
+
 include flow/handoff.mk
-include flow/gds_compare.mk

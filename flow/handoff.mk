@@ -1,12 +1,10 @@
 # HAND-OFF VIEWS
 # Views of the finished layout for chip integration, written into $(HANDOFF_DIR). HANDOFF_SOURCE names the
 # folder of final.odb, final.def, final.gds, pin_order.txt and scan_chains.txt, so that a copy of a layout
-# can be taken. The default is the release 1.2 layout, which the ECO stages gather in $(ECO_FINAL);
-# HANDOFF_SOURCE=$(LAYOUT_DIR) gives the views of 1.1. Logs and the parts of the clock table stay in
-# $(HANDOFF_WORK).
+# can be taken. Logs and the parts of the clock table stay in $(HANDOFF_WORK).
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_SOURCE ?= $(ECO_FINAL)
+HANDOFF_SOURCE ?= $(LAYOUT_DIR)
 HANDOFF_CPUS ?= 0-3
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_MODES := func shift capture

@@ -48,33 +48,6 @@ set picture_script {
     lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
   }
 
-  # ECO CELLS AND WIRES
-  # The spare cells and the nets that an ECO changed, named one a line in the files given
-  # The picture shows the box of every cell on those nets, 20 um wider all round.
-  if {[info exists ::env(PICTURE_ECO_CELLS)]} {
-    set area {}
-    foreach {variable kind group} {PICTURE_ECO_CELLS Inst 2 PICTURE_ECO_NETS Net 0} {
-      set listing [open $::env($variable)]
-      foreach name [split [string trim [read $listing]] \n] {
-        select -type $kind -name [string map {\\ ""} $name] -highlight $group
-        if {$kind eq "Net"} {
-          foreach iterm [[$block findNet $name] getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          }
-        }
-      }
-      close $listing
-    }
-    set margin [expr {20 * $microns}]
-    set x_min [expr {([tcl::mathfunc::min {*}[lmap box $area {lindex $box 0}]] - $margin) / double($microns)}]
-    set y_min [expr {([tcl::mathfunc::min {*}[lmap box $area {lindex $box 1}]] - $margin) / double($microns)}]
-    set x_max [expr {([tcl::mathfunc::max {*}[lmap box $area {lindex $box 2}]] + $margin) / double($microns)}]
-    set y_max [expr {([tcl::mathfunc::max {*}[lmap box $area {lindex $box 3}]] + $margin) / double($microns)}]
-    lappend options -area [list $x_min $y_min $x_max $y_max] -display_option {Nets/Signal false} \
-      -display_option {Nets/Clock false}
-  }
-
   save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)
 }
 gui::show $picture_script false

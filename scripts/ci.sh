@@ -43,13 +43,7 @@ step equivalence make equivalence
 step sram_pins make check-sram-pins
 step sram_pin_cases make check-sram-pins-cases
 
-# RELEASE 1.2 ECO ON THE ROUTED LAYOUT
-# The mutants of the patched copy run in the ECO's sign-off, and CI leaves them out to stay near 30 minutes
-step eco_source make eco-src
-step eco_function signoff run signoff/dinard_mps_eco1.toml --only "${CI_ECO_FUNCTION_CHECKS:-design,bench,coverage}" --out build/signoff/ci_eco_function
-step eco make eco
-step eco_gate python3 scripts/ci_gate.py build/eco/layout --final eco_summary.rpt --route eco_summary.rpt --global-stages
-step eco_equivalence make eco-equivalence
+# HAND-OFF VIEWS
 step handoff make handoff check-handoff check-handoff-cases
 
 # OWN SIMULATIONS ON THE FINAL NETLIST

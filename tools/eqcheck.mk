@@ -61,7 +61,3 @@ equivalence:
 	grep -E 'Verdict|diagnosis' eqcheck.out | cut -c1-400 || true; \
 	echo "eqcheck: $(NETLIST), exit $$status, $$(( $$(date +%s) - start )) s" | tee status.txt; \
 	test $$status -eq 0
-
-# The settings that check the ECO netlist against the patched RTL, in a folder of its own
-ECO_EQUIVALENCE_VARS = NETLIST=$(ECO_LAYOUT_DIR)/eco.v RTL_FILES="$(ECO_RTL_FILES)" \
-                       EQCHECK_DIR=$(shell realpath -m $(ECO_DIR))/eqcheck EQCHECK_HINTS=

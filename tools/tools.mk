@@ -25,9 +25,6 @@ define SYNTH_UNITS_RECIPE
 $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_UNITS_DIR) $(SYNTH_THREADS) $(TOP) units $(RTL_FILES) >$(SYNTH_UNITS_DIR)/synth.log 2>&1
 endef
 
-# $(call SYNTH_FLAT,DIR,FILES): the flat build of other sources, such as the patched copy of an ECO
-SYNTH_FLAT = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(SYNTH_THREADS) $(TOP) flat $(2) 2>&1 | tee $(1)/synth.log
-
 # A new tool version or command line redoes synthesis, as changed inputs do
 SYNTH_SETTINGS = $(shell $(SYNTH) --version) PDK_ROOT=$(PDK_ROOT) $(SYNTH_RECIPE)
 

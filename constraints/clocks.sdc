@@ -28,5 +28,5 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # ELECTRICAL
 set_max_fanout 8 [current_design]
-set_max_transition 2.2 [current_design]
+set_max_transition 1.13 [current_design]
 set_max_transition 0.3 -clock_path [all_clocks]

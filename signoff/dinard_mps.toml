@@ -31,6 +31,12 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Electrical limits of the specification. The data limit is the slow library's delay-table point
+# 1.263 ns less 10%; the constraints also bound clock paths at 0.3 ns.
+[timing]
+max_slew_ns = 1.13
+max_fanout = 8
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -57,6 +63,11 @@ output_ns = [0.0, 3.5]
 top = "mps_tb"
 files = ["model/mps_model_pkg.sv", "tb/mps_tb.sv"]
 plusargs = ["+test=lost_race", "+test=afe_capture", "+test=full_scale", "+test=pen_six_last"]
+
+# Setup margin of the specification's release 1.3 target, set by the buffer reads
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
 
 # Workload power of the specification's release 1.1 target, read with the
 # clock and register shares that the power check reports beside it

@@ -142,21 +142,65 @@ test-doc: check-scan-enable sim-scan sim-capture-final
 	    --benches $(SIMS_DIR)/scan/sim.log $(SIMS_DIR)/capture_final/sim.log --layout-commit $(LAYOUT_COMMIT)
 
 # REPORTS ON THE ROUTED LAYOUT
-# Data nets whose transition at slow passes the last delay-table point but one of the cell Liberty, in
-# each mode. SLEW_LAYOUT takes a DEF or a database.
+# The worst data-net and clock-path slews against the limits of the SDC, in each mode and corner, with
+# the count of data nets above the repair aim and above the last delay-table point but one. One session
+# for each mode and corner, with the SPEF and Liberty of that corner. SLEW_LAYOUT takes a DEF or a
+# database, and SLEW_EXTRA_SDC is read after the mode's constraints.
 SLEW_LAYOUT ?= $(LAYOUT_DIR)/final.odb
-SLEW_SPEF ?= $(FINAL_SPEF)_slow.spef
+SLEW_SPEF ?= $(FINAL_SPEF)
 SLEW_MODES ?= func shift capture
+SLEW_CORNERS ?= slow fast
+SLEW_AIM_NS ?= 1.0
+SLEW_EXTRA_SDC ?=
+SLEW_ENV = $(CHECK_ENV) SLEW_LAYOUT=$(SLEW_LAYOUT) SLEW_AIM_NS=$(SLEW_AIM_NS)
 
-.PHONY: report-slews spare-distance
+.PHONY: report-slews report-slews-case spare-distance
 
-report-slews: $(SLEW_LAYOUT) $(SLEW_SPEF)
+report-slews: $(SLEW_LAYOUT) $(foreach corner,$(SLEW_CORNERS),$(SLEW_SPEF)_$(corner).spef)
 	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/slews_summary.txt
+	failed=0; \
 	for mode in $(SLEW_MODES); do \
-	  $(CHECK_ENV) SLEW_LAYOUT=$(SLEW_LAYOUT) SLEW_SPEF=$(SLEW_SPEF) SLEW_MODE=$$mode \
-	      $(PNR) scripts/slow_slews.tcl >$(CHECK_DIR)/slews_$$mode.log 2>&1 || { tail -5 $(CHECK_DIR)/slews_$$mode.log; exit 1; }; \
-	  sed -n '/^slews:/,$$p' $(CHECK_DIR)/slews_$$mode.log; \
-	done
+	  for corner in $(SLEW_CORNERS); do \
+	    run=$(CHECK_DIR)/slews_$${mode}_$$corner; \
+	    rm -f $$run.rpt; \
+	    start=$$(date +%s.%N); \
+	    status=0; \
+	    $(SLEW_ENV) SLEW_SPEF=$(SLEW_SPEF)_$$corner.spef SLEW_MODE=$$mode SLEW_CORNER=$$corner \
+	        SLEW_EXTRA_SDC=$(SLEW_EXTRA_SDC) SLEW_REPORT=$$run.rpt $(PNR) scripts/report_slews.tcl >$$run.log 2>&1 || status=$$?; \
+	    seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "%.1f", end - start}'); \
+	    if [ -s $$run.rpt ]; then cat $$run.rpt; else tail -5 $$run.log; fi; \
+	    summary=$$(grep -s '^summary ' $$run.rpt || true); \
+	    if [ $$status -ne 0 ] || [ -z "$$summary" ]; then failed=1; fi; \
+	    if [ -z "$$summary" ]; then \
+	      echo "$$mode $$corner FAIL: the session ended with status $$status and no summary"; \
+	      summary="summary $$mode $$corner none none none none - - FAIL"; \
+	    fi; \
+	    echo "$$summary $$seconds" >>$(CHECK_DIR)/slews_summary.txt; \
+	  done; \
+	done; \
+	echo; \
+	awk 'BEGIN {printf "%-8s %-6s %10s %8s %9s %11s %8s %10s %7s  %s\n", "mode", "corner", "worst data", "margin", \
+	         "data over", "worst clock", "margin", "clock over", "time s", "result"} \
+	     {printf "%-8s %-6s %10s %8s %9s %11s %8s %10s %7s  %s\n", $$2, $$3, $$4, $$5, $$8, $$6, $$7, $$9, $$11, $$10}' \
+	    $(CHECK_DIR)/slews_summary.txt | tee $(CHECK_DIR)/slews.rpt; \
+	if [ $$failed -ne 0 ]; then echo "slew report: FAIL" | tee -a $(CHECK_DIR)/slews.rpt; exit 1; fi; \
+	echo "slew report: PASS" | tee -a $(CHECK_DIR)/slews.rpt
+
+# The report must pass with both limits raised far above the layout, and fail on the data limit once an
+# extra line lowers it below every data net
+SLEW_CASE_DIR := $(CHECK_DIR)/slew_cases
+SLEW_CASE_ENV = $(SLEW_ENV) SLEW_SPEF=$(SLEW_SPEF)_slow.spef SLEW_MODE=func SLEW_CORNER=slow
+
+report-slews-case: $(SLEW_LAYOUT) $(SLEW_SPEF)_slow.spef
+	mkdir -p $(SLEW_CASE_DIR)
+	$(SLEW_CASE_ENV) SLEW_EXTRA_SDC=tests/cases/slew_loose.sdc $(PNR) scripts/report_slews.tcl \
+	    >$(SLEW_CASE_DIR)/slews_loose.log 2>&1
+	grep -E '^summary func slow .* PASS$$' $(SLEW_CASE_DIR)/slews_loose.log
+	! $(SLEW_CASE_ENV) SLEW_EXTRA_SDC=tests/cases/slew_tight.sdc $(PNR) scripts/report_slews.tcl \
+	    >$(SLEW_CASE_DIR)/slews_tight.log 2>&1
+	grep -E '^func +slow +data slew: .* limit 0\.050 ns, .* FAIL$$' $(SLEW_CASE_DIR)/slews_tight.log
+	@echo "slew report case: passed with loose limits and failed on the lowered data limit"
 
 # Distance from every register of a domain to the nearest spare group of that domain. SPARES_USED names a
 # file of spare instances already taken by an ECO, one a line.

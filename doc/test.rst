@@ -229,6 +229,45 @@ The earliest arrival matters for the last shift edge. The tester changes
 ``scan_en`` only with ``scan_clk`` low, at least 20 ns after the last rising
 edge, which is far more than the last shift edge needs to reach every flop.
 
+Transitions
+-----------
+
+The constraints of every mode limit data transitions to 1.13 ns and clock
+paths to 0.3 ns (specification, "Clocks, resets and modes").
+``make report-slews`` judges the routed layout against both limits in the
+functional, shift and capture modes at the slow and fast corners. Each of
+the six sessions reads the layout with the SPEF and Liberty of its corner
+and takes the limits from the mode's SDC. It gives the worst data net with
+its driver and margin, the number of data nets above the limit, above the
+repair aim of 1.0 ns (``SLEW_AIM_NS``) and above 1.263 ns, the last input
+transition of the delay tables but one, and the worst clock-path pin with
+its margin. A pin is held to the clock-path limit where the timer carries a
+clock to it in that mode, so the OCC mux inputs that a mode deselects are
+held to the data limit. The report ends with a table of the six sessions,
+and fails when a net or pin is over its limit, when the SDC sets no data
+limit or leaves a clock without a clock-path limit, or when it finds no
+nets. The six sessions take about 22 s.
+
+On the release 1.1 layout, which was repaired to the former 2.2 ns limit,
+the three modes give the same figures:
+
+====== =================== ======== ======================== ================== ========
+corner worst data          margin   data nets over 1.13 ns,  worst clock path   margin
+                                    1.0 ns, 1.263 ns
+====== =================== ======== ======================== ================== ========
+slow   2.109 ns            -0.979   105, 188, 60             0.242 ns           0.058
+fast   0.693 ns            0.437    0, 0, 0                  0.117 ns           0.183
+====== =================== ======== ======================== ================== ========
+
+The worst data net at both corners is ``_017563_``, driven by an
+``sg13g2_a22oi_1``, and the worst clock-path pins are those that
+``make check-clocks`` finds.
+
+``make report-slews-case`` runs the functional mode at slow twice. With
+both limits raised to 10 ns (``tests/cases/slew_loose.sdc``) it must pass,
+and with the data limit lowered to 0.05 ns (``tests/cases/slew_tight.sdc``)
+it must fail on the data limit.
+
 Chains
 ------
 
@@ -450,3 +489,6 @@ Not covered
   tester that needs more must lengthen its waits by as much.
 - The layer comparison compares texts by position, so a label renamed in
   place is not seen.
+- The slew report judges the design-wide data limit and the clock-path
+  limits. It counts a limit that the SDC sets on a port, a cell or the data
+  paths of a clock, but does not judge it.

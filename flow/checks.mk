@@ -211,3 +211,17 @@ spare-distance: $(DEF) $(SPARES_USED)
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/spare_distance.py $(DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(if $(SPARES_USED),--used $(SPARES_USED)) | tee $(CHECK_DIR)/spare_distance.log
+
+# The SRAM reads of each mode: the clock pin's lead over its edge registers at slow and fast, its slew,
+# the read's setup at slow and hold at fast, and the clock cells that launch and capture do not share
+READS_MODES ?= func capture
+.PHONY: report-reads
+
+report-reads: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF)_slow.spef $(FINAL_SPEF)_fast.spef
+	mkdir -p $(CHECK_DIR)
+	for mode in $(READS_MODES); do \
+	  $(CHECK_ENV) READS_LAYOUT=$(LAYOUT_DIR)/final.odb READS_SPEF_DIR=$(dir $(FINAL_SPEF)) \
+	      READS_SPEF_NAME=$(notdir $(FINAL_SPEF)) READS_MODE=$$mode $(PNR) scripts/sram_reads.tcl \
+	      >$(CHECK_DIR)/reads_$$mode.log 2>&1 || { tail -5 $(CHECK_DIR)/reads_$$mode.log; exit 1; }; \
+	  sed -n '/^reads:/,$$p' $(CHECK_DIR)/reads_$$mode.log; \
+	done

@@ -58,19 +58,21 @@ foreach name {core_clk afe_clk ring_clk scan_clk scan_en test_mode test_occ_core
 source flow/control_trees.tcl
 
 # ELECTRICAL REPAIR
-# A fifth of each slew limit is kept in hand, because the sign-off
-# extraction read 2.215 ns on a net that the router's estimate had left just
-# inside the 2.2 ns data limit.
+# Data nets are repaired to about 1.0 ns, 12% under the 1.13 ns limit, because routing and extraction
+# add capacitance that the placement estimate does not see. The same margin runs after the trees and
+# on global routes, and once more on the extracted parasitics of the routed database.
+set slew_margin 12
 estimate_parasitics -placement
-repair_design -slew_margin 20 {*}$::layout_repair_design_options
+repair_design -slew_margin $slew_margin {*}$::layout_repair_design_options
 detailed_placement
 
 # EDGE REGISTER LEAVES
-# Each read port of an SRAM and its edge registers hang on sibling leaves of
-# one branch buffer. Launch and capture then share the whole tree but the
-# last cells, and the register leaves can be delayed on their own. A port
-# with more than 56 registers gets a middle level on the register side, and
-# its macro leaf a second buffer to match.
+# The read of each SRAM port with edge registers launches at the macro's clock pin and captures at
+# those registers. The pin and the register leaves (8 registers a leaf at most) hang on one parent
+# buffer beside the macro, so that the two clocks share the whole tree but the last stage. The pin
+# takes no leaf buffer of its own, so it leads the registers by one leaf delay, which the read's
+# budget counts. A port with more than 7 leaves exceeds the fanout limit of 8 under one parent, so its
+# leaves go under middle buffers of up to 4 and the pin gets one leaf buffer, which keeps the same lead.
 proc pin_names {iterms} {
   return [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
@@ -86,6 +88,7 @@ proc add_buffer {cell pins name location} {
   }
 }
 
+set edge_leaf_limit 7
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -109,22 +112,24 @@ foreach macro [$block getInsts] {
     }
 
     set name edge_${macro_name}_$port
-    add_buffer sg13g2_buf_4 [concat [list $clock_pin] $registers] ${name}_branch [centroid [concat [list $clock_pin] $registers]]
-
     set ordered [lsort -real -index 0 [lmap iterm $registers {list [lindex [pin_location $iterm] 0] $iterm}]]
-    set leaves {}
+    set groups {}
     for {set first 0} {$first < [llength $ordered]} {incr first 8} {
-      set members [lmap entry [lrange $ordered $first [expr {$first + 7}]] {lindex $entry 1}]
+      lappend groups [lmap entry [lrange $ordered $first [expr {$first + 7}]] {lindex $entry 1}]
+    }
+    set parent [add_buffer sg13g2_buf_4 [concat [list $clock_pin] $registers] ${name}_parent \
+      [centroid [concat [list $clock_pin] $registers]]]
+    set leaves {}
+    foreach members $groups {
       lappend leaves [add_buffer sg13g2_buf_2 $members ${name}_leaf[llength $leaves] [centroid $members]]
     }
-    set macro_leaf [add_buffer sg13g2_buf_2 [list $clock_pin] ${name}_macro [pin_location $clock_pin]]
-    if {[llength $leaves] > 7} {
+    if {[llength $leaves] > $edge_leaf_limit} {
       set inputs [lmap leaf $leaves {$leaf findITerm A}]
-      for {set first 0; set group 0} {$first < [llength $inputs]} {incr first 8; incr group} {
-        set members [lrange $inputs $first [expr {$first + 7}]]
+      for {set first 0; set group 0} {$first < [llength $inputs]} {incr first 4; incr group} {
+        set members [lrange $inputs $first [expr {$first + 3}]]
         add_buffer sg13g2_buf_4 $members ${name}_middle$group [centroid $members]
       }
-      add_buffer sg13g2_buf_2 [list [$macro_leaf findITerm A]] ${name}_macro_middle [pin_location $clock_pin]
+      add_buffer sg13g2_buf_2 [list $clock_pin] ${name}_macro [pin_location $clock_pin]
     }
     puts "edge leaves: [$macro getName] ${port}_CLK with [llength $registers] registers on [llength $leaves] leaves"
   }
@@ -263,10 +268,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# TIMING REPAIR
+# REPAIR AFTER THE TREES
+# Setup is repaired to 0.35 ns, the specification's 0.30 ns goal with 0.05 ns for the difference
+# between the estimate and sign-off's extraction
 stage_report cts_built
 
-repair_timing -setup -setup_margin 0.05
+repair_design -slew_margin $slew_margin {*}$::layout_repair_design_options
+repair_timing -setup -setup_margin 0.35
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 

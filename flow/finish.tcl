@@ -5,7 +5,7 @@ set layout_dir $::env(LAYOUT_DIR)
 # DESIGN
 source flow/timing.tcl
 source flow/report.tcl
-read_db $layout_dir/route.odb
+read_db $layout_dir/repair.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_constraints

@@ -17,13 +17,14 @@ LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST
              SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
              PLACE_DENSITY=$(PLACE_DENSITY) LAYOUT_TOOL_OPTIONS=$(LAYOUT_TOOL_OPTIONS)
 
-.PHONY: floorplan pdn place cts route finish gds
+.PHONY: floorplan pdn place cts route repair finish gds
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.png
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+repair: $(LAYOUT_DIR)/repair.odb
 finish: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -47,7 +48,10 @@ $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.odb FORCE
 	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/route.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
 
-$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/route.odb FORCE
+$(LAYOUT_DIR)/repair.stamp: $(LAYOUT_DIR)/route.odb FORCE
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/repair.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
+
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/repair.odb FORCE
 	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
 
 # STAGES
@@ -81,6 +85,11 @@ $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def &: $(LAYOUT_DIR)/cts.stamp
 $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: $(LAYOUT_DIR)/route.stamp
 	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log; \
 	echo "route took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/route.log
+	cp -p $< $<.built
+
+$(LAYOUT_DIR)/repair.odb $(LAYOUT_DIR)/repair.def &: $(LAYOUT_DIR)/repair.stamp
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/repair.tcl 2>&1 | tee $(LAYOUT_DIR)/repair.log; \
+	echo "repair took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/repair.log
 	cp -p $< $<.built
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/final.stamp

@@ -54,12 +54,14 @@ estimate_parasitics -global_routing
 stage_report global_route {"global route overflow 0"}
 
 # REPAIR ON GLOBAL ROUTES
+# Slews keep the 12% margin of placement. Setup is repaired to 0.2 ns here, less than after the trees,
+# because global-route estimates read setup worse than the extraction after detailed routing does.
 file delete $congestion
 global_route -start_incremental
-repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0.05
+repair_design -slew_margin 12
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.2
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_congestion $congestion
@@ -76,32 +78,14 @@ set route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -ver
   -output_drc $layout_dir/route_drc.rpt]
 detailed_route {*}$route_args
 
-# REPAIR ON ROUTED WIRES
-# Each round times the extraction as sign-off does and mends what misses on
-# incremental routes. Extraction drops the router's patches, so the writes
-# come ahead of it, and the last database written is the routed result.
+# ROUTED RESULT
+# The extraction drops the router's patches, so the database is written ahead of it
+set violations [count_markers $layout_dir/route_drc.rpt]
+set antennas [check_antennas -report_file $layout_dir/route_antenna.rpt]
+write_db $layout_dir/route.odb
+write_def $layout_dir/route.def
+
 set rules [file dirname $::env(KIT_REF)]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-for {set round 0} {1} {incr round} {
-  set violations [count_markers $layout_dir/route_drc.rpt]
-  set antennas [check_antennas -report_file $layout_dir/route_antenna.rpt]
-  write_db $layout_dir/route.odb
-  write_def $layout_dir/route.def
-  extract_parasitics -ext_model_file $rules
-  read_extraction route
-
-  set setup [sta::worst_slack -max -corner slow]
-  set hold [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner shift_fast])}]
-  puts [format "route: round %d, setup slow %.3f, hold fast %.3f ns" $round $setup $hold]
-  if {($setup >= 0.03 && $hold >= 0.03) || $round == 2} {
-    break
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.05
-  detailed_placement
-  global_route -end_incremental
-  detailed_route {*}$route_args
-}
-
-# REPORTS
+extract_parasitics -ext_model_file $rules
+read_extraction route
 stage_report route [list "router violations $violations" "antenna violations $antennas"]

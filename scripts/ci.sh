@@ -38,6 +38,7 @@ step layout make finish
 step early signoff run signoff/dinard_mps.toml --early build/layout/place.def --out build/signoff/ci_early
 step floorplan make check-floorplan
 step route_gate python3 scripts/ci_gate.py build/layout
+step slews make report-slews
 step scan_enable make check-scan-enable
 step equivalence make equivalence
 step sram_pins make check-sram-pins

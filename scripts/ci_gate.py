@@ -11,7 +11,7 @@ import argparse
 parser = argparse.ArgumentParser()
 parser.add_argument("layout", nargs="?", default="build/layout")
 parser.add_argument("--final", default="final_summary.rpt", help="report with the slack lines")
-parser.add_argument("--route", default="route_summary.rpt", help="report with the router and antenna lines")
+parser.add_argument("--route", default="repair_summary.rpt", help="report with the router and antenna lines")
 parser.add_argument("--global-stages", nargs="*", default=["global_route_summary.rpt", "global_route_repaired_summary.rpt"],
                     help="reports with the global-route overflow line; none for an ECO")
 arguments = parser.parse_args()

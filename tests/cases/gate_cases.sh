@@ -17,13 +17,13 @@ expect_fail() {
 
 for name in setup drc overflow missing; do
   mkdir -p "$work/$name"
-  cp "$layout"/final_summary.rpt "$layout"/route_summary.rpt "$layout"/global_route_summary.rpt \
+  cp "$layout"/final_summary.rpt "$layout"/repair_summary.rpt "$layout"/global_route_summary.rpt \
      "$layout"/global_route_repaired_summary.rpt "$work/$name/"
 done
 sed -i -E '0,/^setup /s/^(setup\s+\S+\s+wns\s+)\S+/\1-0.123/' "$work/setup/final_summary.rpt"
-sed -i -E 's/^router violations [0-9]+/router violations 7/' "$work/drc/route_summary.rpt"
+sed -i -E 's/^router violations [0-9]+/router violations 7/' "$work/drc/repair_summary.rpt"
 sed -i -E 's/^global route overflow [0-9]+/global route overflow 3/' "$work/overflow/global_route_summary.rpt"
-rm "$work/missing/route_summary.rpt"
+rm "$work/missing/repair_summary.rpt"
 
 for name in setup drc overflow missing; do
   expect_fail "$name"

@@ -1,0 +1,169 @@
+set kit $::env(KIT_REF)
+set layout $::env(READS_LAYOUT)
+set spef_dir $::env(READS_SPEF_DIR)
+set spef_name $::env(READS_SPEF_NAME)
+set mode [expr {[info exists ::env(READS_MODE)] && $::env(READS_MODE) ne "" ? $::env(READS_MODE) : "func"}]
+foreach corner {slow fast} {
+  set file $spef_dir/${spef_name}_$corner.spef
+  if {![file exists $file]} {
+    error "no file $file"
+  }
+}
+
+# DESIGN
+# Both corners are loaded, since only the clock arrivals and slacks of one mode are read, and each
+# corner's figures come from its own scene
+set corner_libs {slow {} fast {}}
+dict lappend corner_libs slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+dict lappend corner_libs fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $::env(MACROS) {
+  dict lappend corner_libs slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  dict lappend corner_libs fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $layout
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_dir/${spef_name}_$corner.spef
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock path of a pin back to the clock port, as a list of driving cells from the pin upwards
+proc clock_path {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      foreach name {A0 CLK} {
+        set input [$inst findITerm $name]
+        if {$input ne "NULL"} {
+          break
+        }
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+proc arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival at $pin"
+  }
+  return [list $early $late]
+}
+
+# READS
+# For each SRAM port whose data outputs drive registers: the clock pin's lead over the earliest of
+# those registers' clock pins (late arrivals), the cells from the last common driver down to each, the clock pin's
+# slew, and the worst setup at slow and hold at fast of the read.
+set block [ord::get_db_block]
+puts [format "reads: %s mode, %s" $mode $layout]
+puts [format "%-24s %-4s %4s %8s %8s %8s %8s %8s  %s" macro port regs "lead s" "lead f" "slew s" setup hold "unshared clock path (pin side | register side)"]
+set count 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach port {A B} {
+    set clock [$macro findITerm ${port}_CLK]
+    set outputs [lmap iterm [$macro getITerms] {
+      if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set iterm
+    }]
+    set registers {}
+    foreach output $outputs {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+          lappend registers [[$load getInst] findITerm CLK]
+        }
+      }
+    }
+    if {$clock eq "NULL" || [llength $registers] == 0} {
+      continue
+    }
+    incr count
+    set clock_pin [pin_name $clock]
+    set leads {}
+    foreach corner {slow fast} {
+      set macro_late [lindex [arrival $clock_pin $corner] 1]
+      set earliest ""
+      foreach register $registers {
+        set late [lindex [arrival [pin_name $register] $corner] 1]
+        if {$earliest eq "" || $late < $earliest} {
+          set earliest $late
+        }
+      }
+      lappend leads [expr {$earliest - $macro_late}]
+    }
+
+    # Unshared cells: those on either path that the other does not hold, for the first register
+    set macro_path [clock_path $clock]
+    set register_path [clock_path [lindex $registers 0]]
+    set pin_side [lmap inst $macro_path {
+      if {$inst in $register_path} {
+        break
+      }
+      [$inst getMaster] getName
+    }]
+    set register_side [lmap inst $register_path {
+      if {$inst in $macro_path} {
+        break
+      }
+      [$inst getMaster] getName
+    }]
+    set common [lindex [lmap inst $macro_path {
+      if {$inst ni $register_path} {
+        continue
+      }
+      string map {\\ {}} [$inst getName]
+    }] 0]
+
+    set slew [get_property [get_pins $clock_pin] slew_max]
+    set pins [get_pins [lmap output $outputs {pin_name $output}]]
+    set setup_paths [find_timing_paths -path_delay max -corner slow -through $pins]
+    set hold_paths [find_timing_paths -path_delay min -corner fast -through $pins]
+    if {[llength $setup_paths] == 0 || [llength $hold_paths] == 0} {
+      error "no timed read through [$macro getName] ${port}_DOUT"
+    }
+    puts [format "%-24s %-4s %4d %8.3f %8.3f %8.3f %8.3f %8.3f  %s | %s (below %s)" \
+      [string map {\\ {}} [$macro getName]] $port [llength $registers] {*}$leads $slew \
+      [get_property [lindex $setup_paths 0] slack] [get_property [lindex $hold_paths 0] slack] \
+      [join [lreverse $pin_side] " > "] [join [lreverse $register_side] " > "] $common]
+  }
+}
+if {$count == 0} {
+  error "no SRAM read port with edge registers found"
+}
+puts "reads: $count ports"

@@ -6,5 +6,7 @@
 # repair leaves all their loads on one net
 set ::layout_repair_design_options {-case_ports}
 
-# The tree builder spends skew on timing unless it is bounded
-set ::layout_cts_options {-max_skew 0.3}
+# The tree builder spends skew on timing unless it is bounded. It also copies
+# buffers that stand in the clock network, which split each SRAM's parent
+# buffer over several branches of the tree.
+set ::layout_cts_options {-max_skew 0.3 -no_gate_clones}

@@ -138,7 +138,7 @@ not listed reads 0 and answers with ``bad address`` set.
 =============== ======== ====== =========== ==============================================
 address         name     access reset       fields
 =============== ======== ====== =========== ==============================================
-0x0000          ID       RO     0x4D505310  bits 3:0 N_PENS, bits 7:4 metal revision
+0x0000          ID       RO     0x4D505310  bits 3:0 N_PENS, bits 7:4 register revision
                                             (0x4D505318 at 8 pens)
 0x0001          CTRL     RW     0x00000000  bit 0 run, bit 1 track, bits 16+p pen p enable
 0x0002          STATUS   RO/W1C 0           bit 0 mixer busy, bit 1 fill busy,
@@ -156,8 +156,11 @@ address         name     access reset       fields
 0x2100 + i      COEFH    RW     (memory)    u_coef row i, bits 63:32
 =============== ======== ====== =========== ==============================================
 
-The metal revision in ``ID`` is 0 in releases 1.0 and 1.1 and 1 in release
-1.2, the first change made on the base layers of an earlier release.
+The register revision in ``ID`` counts the changes to the registers that
+software can see. It is 0 in releases 1.0 and 1.1 and 1 from release 1.2 on,
+where ``STATUS.reports_lost`` exists. A new layout with the same registers
+keeps the value, so ``ID`` does not tell mask sets apart. The integration
+notes name the mask set of each release.
 
 ``STATUS.reports_lost`` is set in the cycle in which the reports of a burst
 are dropped, the event that ``RPTDROP`` counts. It stays set until a ring

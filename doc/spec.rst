@@ -308,28 +308,34 @@ ring_clk   40 ns      ring            ring clock mux        none stated
 scan_clk   40 ns      tester          both OCCs, ring mux   none stated
 ========== ========== =============== ===================== =====================
 
-Transitions are limited to 0.3 ns on every clock path and to 2.2 ns on every
-other net, in every mode and at every corner, and the slow corner binds both.
-At slow the standard cells are characterized for input transitions up to
-2.507 ns and the SRAM pins up to 0.595 ns, which their Liberty also sets as
-the limit of each pin. The data limit stays 0.3 ns inside the cell tables and
-20% above the worst data transition of the release 1.0 layout at slow
-(1.83 ns, where a weak AND-OR gate drives a long wire), which leaves room for
-the sign-off extraction to differ from the router's. The clock limit is half
-the range of the SRAM clock pins and 0.09 ns above the worst pin of the 1.0
-trees at slow (0.21 ns). The clock check (``make check-clocks``) holds every
-buffer, gate, mux and clock pin of the trees to it in each mode and corner.
+Transitions are limited to 0.3 ns on every clock path and to 1.13 ns on
+every other net, in every mode and at every corner, and the slow corner binds
+both. The slow cell Liberty takes input transitions up to 2.507 ns, and its
+delay tables' last step, from 1.263 to 2.507 ns, is their widest, so a delay
+read above 1.263 ns is interpolated over 1.244 ns. The data limit is that
+last point but one less 10% for the sign-off extraction to differ from the
+router's, which gives 1.13 ns. Releases 1.0 to 1.2 kept 2.2 ns, 20% above
+the worst data transition of the 1.0 layout, and on the 1.1 layout 60 data
+nets lay above 1.263 ns at slow (worst 2.109 ns). The SRAM pins are
+characterized up to 0.595 ns, which their Liberty also sets as each pin's
+limit. The clock limit is half that range and 0.09 ns above the worst pin of
+the 1.0 trees at slow (0.21 ns). The clock check (``make check-clocks``)
+holds every buffer, gate, mux and clock pin of the trees to it in each mode
+and corner.
 
-The metal-only releases on the release 1.1 base layers keep the 2.2 ns data
-limit. Above 1.263 ns, the last input transition of the slow cell tables but
-one, a delay is interpolated over the tables' widest span of 1.244 ns, and on
-the release 1.1 layout 60 of the 80,933 data nets lie there at slow with
-extracted parasitics (worst 2.109 ns, at the output of an ``sg13g2_a22oi_1``),
-as ``make report-slews`` counts them. The next base-layer release will take
-its data limit from the slow cell Liberty instead of from a layout. The limit
-will be the last input transition of the delay tables but one, so that no
-data delay is read from the last span, less 10% for the sign-off extraction
-to differ from the router's. With the kit's tables that gives 1.13 ns.
+The flow's repair aims below both limits, because routing and extraction add
+wire and coupling capacitance that the placement and global-route estimates
+do not see. A net repaired to 1.10 ns would fail 1.13 ns with 3% more
+capacitance. Data nets are therefore repaired with a 12% margin, to about
+1.0 ns, at placement, after the trees, on the global routes and once more on
+the extracted parasitics of the routed database. A tree driver whose loads
+see more than 0.225 ns at placement takes the next drive strength, which
+leaves the trees at about 0.25 ns once routed. The nets of high fanout get
+their buffer trees before the clock trees are built. The reset, ``scan_en``
+and ``test_mode`` trees come from the control-tree builder, which sizes each
+buffer so that its resistance times its load stays under 0.1 ns, and the
+sample broadcast and reference bits are buffered by the placement repair at
+the 1.0 ns aim.
 
 Each domain has its own active-low reset port, asserted asynchronously and
 released through mps_reset_sync. In ``test_mode`` the synchronizer is bypassed

@@ -88,7 +88,8 @@ proc arrival {pin corner} {
 # slew, and the worst setup at slow and hold at fast of the read.
 set block [ord::get_db_block]
 puts [format "reads: %s mode, %s" $mode $layout]
-puts [format "%-24s %-4s %4s %8s %8s %8s %8s %8s  %s" macro port regs "lead s" "lead f" "slew s" setup hold "unshared clock path (pin side | register side)"]
+puts [format "%-24s %-4s %4s %8s %8s %8s %8s %8s %8s %8s  %s" macro port regs "lead s" "lead f" "slew s" access \
+  "t setup" setup hold "unshared clock path (pin side | register side)"]
 set count 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -157,8 +158,14 @@ foreach macro [$block getInsts] {
     if {[llength $setup_paths] == 0 || [llength $hold_paths] == 0} {
       error "no timed read through [$macro getName] ${port}_DOUT"
     }
-    puts [format "%-24s %-4s %4d %8.3f %8.3f %8.3f %8.3f %8.3f  %s | %s (below %s)" \
-      [string map {\\ {}} [$macro getName]] $port [llength $registers] {*}$leads $slew \
+    # Access time and the register's setup time of the worst read, from its report
+    with_output_to_variable text [list report_checks -path_delay max -corner slow -through $pins -digits 3]
+    if {![regexp {([-0-9.]+)\s+[-0-9.]+ [v^] \S+/[AB]_DOUT} $text -> access] ||
+        ![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> setup_time]} {
+      error "no access or setup time in the read report of [$macro getName] $port"
+    }
+    puts [format "%-24s %-4s %4d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s | %s (below %s)" \
+      [string map {\\ {}} [$macro getName]] $port [llength $registers] {*}$leads $slew $access [expr {-$setup_time}] \
       [get_property [lindex $setup_paths 0] slack] [get_property [lindex $hold_paths 0] slack] \
       [join [lreverse $pin_side] " > "] [join [lreverse $register_side] " > "] $common]
   }

@@ -204,9 +204,11 @@ foreach domain {core afe ring} {
     }
     if {$earliest eq "" || $arrival < $earliest} {
       set earliest $arrival
+      set earliest_pin $name
     }
     if {$latest eq "" || $arrival > $latest} {
       set latest $arrival
+      set latest_pin $name
     }
     incr count
     incr gated_count $gated
@@ -234,6 +236,7 @@ foreach domain {core afe ring} {
     $count $earliest $latest $insertion_text $skew $skew_text [expr {$passed ? "PASS" : "FAIL"}]]
   say [format "%-7s %-6s %-5s %d of the %d sinks are behind functional clock gates" $mode $corner $domain \
     $gated_count $count]
+  say [format "%-7s %-6s %-5s earliest %s, latest %s" $mode $corner $domain $earliest_pin $latest_pin]
   if {[llength $strangers]} {
     say "  [llength $strangers] sinks carry another clock, such as [lindex $strangers 0]"
   }

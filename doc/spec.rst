@@ -761,7 +761,7 @@ gate                 bank                         bits enable                   
                      ``coef_word``,                    ``coef_en`` or ``!pin_rst_n``
                      ``coef_mask_high``,
                      ``coef_mask_low``
-``u_gate_lost``      ``reports_lost``             1    ``report_dropped``,            exact, release 1.2
+``u_gate_lost``      ``reports_lost``             1    ``report_dropped``,            exact
                                                        ``lost_clear`` or ``!rst_n``
 ==================== ============================ ==== ============================== ========================================
 
@@ -899,56 +899,19 @@ The grid has Metal1 rails, TopMetal1 straps 4 um wide in pairs every 100 um
 supply pins. TopMetal2 is never drawn. At about 60 mW a strap pair fed from one
 end loses about 10 mV (0.8%), so the pitch is set by routing, not by the drop.
 
-Release 1.2 change
-------------------
+Reports lost
+------------
 
-Release 1.2 adds the metal revision to ``ID`` and the sticky
-``reports_lost`` bit to ``STATUS`` (interface document, "Registers"). It is
-made as a metal-only change of the routed 1.1 layout: every cell keeps its
-master and place, and the logic is built from the spare cells that 1.1
-placed. The 1.1 sources and flow are unchanged, and the change is kept as
-patches in ``eco/`` with its own sign-off configuration.
-
-``reports_lost`` is one register behind its own clock gate, like the
-register file's counters. The gate opens for ``report_dropped``, for
+``reports_lost`` (``STATUS`` bit 4, interface document, "Registers") is one
+register of the register file behind its own clock gate, ``u_gate_lost``,
+like the file's counters. The gate opens for ``report_dropped``, for
 ``lost_clear`` (state ``WRITE``, ``ring_we``, address ``STATUS`` and data
 bit 4) and while ``rst_n`` is low, so that a start with the reset already
 low still clears the register at a clock edge. Under the gate the next value
 is ``report_dropped``, so a drop and a clear in the same cycle leave the bit
-set. The metal revision is a constant of the read multiplexer.
+set. The register is on the core reset and in the core scan chains like
+every other register of the file.
 
-In the layout the register is the spare flop ``spare_core_37_sdfrbpq_1_1``
-on its group's spare clock gate ``spare_core_37_gate``. The logic maps onto
-two-input spares of the core group 37 and the ring group 1, which sit next to
-the register file's address decoder. Existing nets of the 1.1 netlist give
-the terms that the logic needs.
-
-======================= ================================================ ===============================
-net                     function                                         cell
-======================= ================================================ ===============================
-``eco1_status_lost_n``  not (address is ``STATUS`` and ``reports_lost``) ``spare_ring_1_nand2_1_1``
-``eco1_read_n``         not (state ``READ`` and ``ring_we`` low)         ``spare_ring_1_nand2_1_2``
-``eco1_lost_read``      ``reports_lost`` read from ``STATUS``            ``spare_ring_1_nor2_1_2``
-``eco1_rdata_n``        not (1.1 read data bit 4 or ``eco1_lost_read``)  ``spare_core_37_nor2_1_1``
-``eco1_rdata``          read data bit 4, with the ``ID`` revision bit    ``spare_core_37_nand2_1_0``
-``eco1_status_bit_n``   not (address is ``STATUS`` and data bit 4)       ``spare_core_37_nand2_1_1``
-``eco1_lost_clear``     ``lost_clear``                                   ``spare_core_37_nor2_1_2``
-``eco1_lost_hold``      neither ``lost_clear`` nor ``report_dropped``    ``spare_core_37_nor2_1_0``
-``eco1_lost_enable``    gate enable, also while ``rst_n`` is low         ``spare_core_37_nand2_1_2``
-``eco1_core_rst_n``     the core reset for the flop and the enable       ``spare_core_37_buf_1_0``
-``eco1_scan_en``        ``scan_en`` for the flop and the gate            ``spare_core_37_buf_2_0``
-======================= ================================================ ===============================
-
-The flop's and the gate's test enables take ``scan_en``, and the flop's
-reset pin the register file's core reset. Both come through a spare buffer
-that a full leaf of the tree drives in place of one of its sinks
-(``u_ring.wdata[9]`` on ``scan_en``, ``u_regfile.bursts_count[8]`` on the
-reset), because the leaves hold the fanout limit of 8. The flop joins core
-chain 11 after ``u_regfile.coef_word[2]``, which makes that chain 650 flops
-long.
-
-Only the nets whose connections change are routed, on Metal1 to Metal3, and
-every other net keeps its 1.1 wires. A net that gains a pin is routed again
-whole, so the taps were taken among nets whose wires stay below Metal4. Only
-``u_ring.wdata[4]`` has no such copy, and its 1.1 Metal4 wire goes.
-
+Release 1.2 added the register and the revision bit of ``ID`` as a
+metal-only change of the 1.1 layout, built from its spare cells, and release
+1.3 carries the same function in the sources.

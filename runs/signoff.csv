@@ -13,17 +13,3 @@ dinard_mps,setup_slack_ns,0.176466
 dinard_mps,synth_cells,71272
 dinard_mps,timed_endpoints,73206
 dinard_mps,wire_length_um,5.25852e+06
-dinard_mps_eco1,bench_update_latency_cycles,1086
-dinard_mps_eco1,cell_area_um2,1.4227e+06
-dinard_mps_eco1,core_area_um2,3.9922e+06
-dinard_mps_eco1,die_area_um2,4.11584e+06
-dinard_mps_eco1,excepted_endpoints,4140
-dinard_mps_eco1,exceptions,22
-dinard_mps_eco1,hold_slack_ns,0.075697
-dinard_mps_eco1,max_delays_ns,56.1455
-dinard_mps_eco1,period_ns,7.8125
-dinard_mps_eco1,power_mw,41.0611
-dinard_mps_eco1,setup_slack_ns,0.176466
-dinard_mps_eco1,synth_cells,71192
-dinard_mps_eco1,timed_endpoints,73212
-dinard_mps_eco1,wire_length_um,5.26039e+06

@@ -6,7 +6,10 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second reading of the plan added the cases
 S1 to S5, and a reading of the release 1.1 plan (register clock gating, reset
 and scan_en trees, spare cells) added T1 to T6, and a reading of the release
-1.2 plan (a metal-only change from the spare cells) added U1 to U5. Each row gives the failing case, its severity, the fix now in the
+1.2 plan (a metal-only change from the spare cells) added U1 to U5. A
+reading of the release 1.3 plan (a new layout with the 1.2 function, a data
+transition limit from the cell tables and the buffer reads' margin) added V1
+to V3. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or check that covers it. A row whose cover is not
 built yet says so.
 
@@ -119,6 +122,9 @@ T6   high     Behind a gate whose enable ignores the        A bank with a synchr
 
 Release 1.2 reading
 -------------------
+
+The make targets and patches named in this table are those of the release
+1.2 commit (922690d), from which that release is built.
 
 ==== ======== ============================================= ============================================= ==================================================
 id   severity failing case                                  fix                                           covered by

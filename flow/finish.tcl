@@ -72,6 +72,5 @@ write_def $layout_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $layout_dir/final.v
 
 # REPORTS
-extract_parasitics -ext_model_file [file dirname $::env(KIT_REF)]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-read_extraction final
+extract_routed final
 stage_report final

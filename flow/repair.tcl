@@ -23,33 +23,64 @@ proc count_markers {report} {
 
 # CLOCK PIN SLEW
 # Sign-off holds the slew at every register clock pin to 150 ps at the typical corner, which is about
-# 0.19 ns at slow. A leaf of a gated bank whose registers lie far apart reached 0.217 ns at slow on
-# its routed wire, so every tree driver with a register clock pin over 0.175 ns by the extraction takes
-# the next drive strength.
+# 0.19 ns at slow. A leaf of a gated bank whose registers lie far apart read 174 ps there (0.209 ns at
+# slow in this extraction), so every tree driver with a register clock pin over 0.175 ns at slow takes
+# the next drive strength. A driver that is already the strongest buffer gets a new buffer at the far
+# pins instead, because its wire, not its drive, sets their slew.
 set clock_pin_aim 0.175
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+# Each tree driver with register clock pins over the aim, with those pins
 proc slow_clock_drivers {aim stronger} {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $stronger [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger $master] && $master ne "sg13g2_buf_16"} {
       continue
     }
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
+    set pins {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [dict exists $stronger [[[$iterm getInst] getMaster] getName]]} {
+      if {![$iterm isInputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $aim} {
-        lappend drivers $inst
-        break
+        lappend pins $iterm
       }
+    }
+    if {[llength $pins]} {
+      lappend drivers [list $inst $pins]
     }
   }
   return $drivers
+}
+
+proc strengthen_clock_driver {inst pins stronger} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    puts "repair: [$inst getName] $master to [dict get $stronger $master]"
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    return
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+  }
+  set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  set name [$inst getName]_far
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] \
+    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
+    -buffer_name $name -net_name $name
+  [[lindex $pins 0] getNet] setSigType CLOCK
+  puts "repair: [$inst getName] $master keeps its cell, [llength $pins] far pins on a new buffer"
 }
 
 # REPAIR ON EXTRACTED PARASITICS
@@ -57,11 +88,9 @@ proc slow_clock_drivers {aim stronger} {
 # earlier stages and setup to 0.35 ns, and routes the changed nets again. The first round always runs,
 # a second only where the first left a slew over its limit, setup under 0.32 ns or hold under 0.03 ns.
 # The extraction drops the router's patches, so each result is written ahead of it.
-set rules [file dirname $::env(KIT_REF)]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
   -output_drc $layout_dir/repair_drc.rpt]
-extract_parasitics -ext_model_file $rules
-read_extraction repair
+extract_routed repair
 for {set round 0} {$round < 2} {incr round} {
   set setup [sta::worst_slack -max -corner slow]
   set hold [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner shift_fast])}]
@@ -74,9 +103,8 @@ for {set round 0} {$round < 2} {incr round} {
   }
 
   global_route -start_incremental
-  foreach inst $clock_drivers {
-    puts "repair: [$inst getName] [[$inst getMaster] getName] to [dict get $stronger [[$inst getMaster] getName]]"
-    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger [[$inst getMaster] getName]]]
+  foreach entry $clock_drivers {
+    strengthen_clock_driver {*}$entry $stronger
   }
   repair_design -slew_margin 12
   repair_timing -setup -setup_margin 0.35
@@ -90,8 +118,7 @@ for {set round 0} {$round < 2} {incr round} {
   set antennas [check_antennas -report_file $layout_dir/repair_antenna.rpt]
   write_db $layout_dir/repair.odb
   write_def $layout_dir/repair.def
-  extract_parasitics -ext_model_file $rules
-  read_extraction repair
+  extract_routed repair
 }
 
 # REPORTS

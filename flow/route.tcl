@@ -85,7 +85,5 @@ set antennas [check_antennas -report_file $layout_dir/route_antenna.rpt]
 write_db $layout_dir/route.odb
 write_def $layout_dir/route.def
 
-set rules [file dirname $::env(KIT_REF)]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-read_extraction route
+extract_routed route
 stage_report route [list "router violations $violations" "antenna violations $antennas"]

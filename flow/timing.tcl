@@ -72,3 +72,37 @@ proc read_extraction {name} {
   }
   file delete $spef
 }
+
+# The platform's RC script gives each via a tenth of the resistance that the technology LEF states, and
+# sign-off extracts with the LEF's values. A clock leaf read 0.157 ns at slow with the platform's vias
+# and 0.209 ns with the LEF's, so the routed stages take the LEF's values back before they extract.
+proc lef_cut_resistances {} {
+  set channel [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+  set layer ""
+  set cut 0
+  set values {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    }
+  }
+  close $channel
+  if {[dict size $values] == 0} {
+    error "no cut resistance found in the technology LEF"
+  }
+  return $values
+}
+
+proc extract_routed {name} {
+  dict for {layer ohms} [lef_cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file [file dirname $::env(KIT_REF)]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  read_extraction $name
+}

@@ -20,7 +20,7 @@ set spare_roots {core u_occ_core.u_mode_mux.u_mux afe u_occ_afe.u_mode_mux.u_mux
 set tie_fanout 8
 
 # DOMAIN REGIONS
-# A flop belongs to the domain whose clock mux drives its clock pin, past any buffers
+# A flop belongs to the domain whose clock mux drives its clock pin, past any buffers and clock gates
 set root_domains {}
 dict for {domain root} $spare_roots {
   dict set root_domains [[[[$block findInst $root] findITerm X] getNet] getName] $domain
@@ -32,70 +32,167 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$clock getNet]
-  for {set depth 0} {$depth < 16 && ![dict exists $root_domains [$net getName]]} {incr depth} {
-    set driver ""
+  for {set depth 0} {$depth < 32 && ![dict exists $root_domains [$net getName]]} {incr depth} {
+    set input ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-        set driver [$iterm getInst]
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master_name]} {
+        set input [[$iterm getInst] findITerm A]
+      } elseif {[regexp {^sg13g2_s?lgcp_} $master_name]} {
+        set input [[$iterm getInst] findITerm CLK]
       }
     }
-    if {$driver eq ""} {
+    if {$input eq "" || [$input getNet] eq "NULL"} {
       break
     }
-    set net [[$driver findITerm A] getNet]
+    set net [$input getNet]
   }
   if {[dict exists $root_domains [$net getName]]} {
-    lassign [$inst getLocation] x y
-    dict lappend flop_points [dict get $root_domains [$net getName]] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set box [$inst getBBox]
+    dict lappend flop_points [dict get $root_domains [$net getName]] \
+      [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
   }
 }
 
-# The region is the box of the middle 96% of the domain's flops on each axis, cut into rows of
-# evenly spaced points. Each point takes the place of the nearest flop that is not already next to
-# another group, so no group lands on a macro or outside the domain.
-proc grid_points {domain points count} {
-  set xs [lsort -real [lmap point $points {lindex $point 0}]]
-  set ys [lsort -real [lmap point $points {lindex $point 1}]]
-  set edge [expr {[llength $points] / 50}]
-  set x_min [lindex $xs $edge]
-  set width [expr {max([lindex $xs end-$edge] - $x_min, 1.0)}]
-  set y_min [lindex $ys $edge]
-  set height [expr {max([lindex $ys end-$edge] - $y_min, 1.0)}]
-  set rows [expr {min($count, max(1, round(sqrt($count * $height / $width))))}]
-  puts [format "spare cells: %s region x %.0f to %.0f um, y %.0f to %.0f um, %d groups in %d rows" $domain \
-    $x_min [expr {$x_min + $width}] $y_min [expr {$y_min + $height}] $count $rows]
+# KEEP-OUTS
+# Every macro, placement blockage and region fence, grown by the margin. Soft blockages count too,
+# because legalization ignores them and would leave a group in a table channel or the corridor.
+set keepout_margin 10.0
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keepouts [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend keepouts [$blockage getBBox]
+}
+foreach region [$block getRegions] {
+  lappend keepouts {*}[$region getBoundaries]
+}
+set keepouts [lmap box $keepouts {
+  list [expr {double([$box xMin]) / $dbu - $keepout_margin}] [expr {double([$box yMin]) / $dbu - $keepout_margin}] \
+    [expr {double([$box xMax]) / $dbu + $keepout_margin}] [expr {double([$box yMax]) / $dbu + $keepout_margin}]
+}]
 
-  set grid {}
-  for {set row 0} {$row < $rows} {incr row} {
-    set columns [expr {$count * ($row + 1) / $rows - $count * $row / $rows}]
-    set gap [expr {min($width / $columns, $height / $rows) / 2}]
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {$x_min + ($column + 0.5) * $width / $columns}]
-      set y [expr {$y_min + ($row + 0.5) * $height / $rows}]
-      set best ""
-      set nearest [list $x $y]
-      foreach point $points {
-        lassign $point point_x point_y
-        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
-        if {$best ne "" && $distance >= $best} {
-          continue
-        }
-        set crowded 0
-        foreach taken $grid {
-          if {abs([lindex $taken 0] - $point_x) + abs([lindex $taken 1] - $point_y) < $gap} {
-            set crowded 1
-            break
-          }
-        }
-        if {!$crowded} {
-          set best $distance
-          set nearest $point
-        }
+# FREE ROW SPANS
+# Each row becomes its stretches clear of the keep-outs, as {y x_min x_max} in um with y at its foot
+set free_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {double([$box yMin]) / $dbu}]
+  set top [expr {double([$box yMax]) / $dbu}]
+  set spans [list [list [expr {double([$box xMin]) / $dbu + $keepout_margin}] \
+    [expr {double([$box xMax]) / $dbu - $keepout_margin}]]]
+  foreach keepout $keepouts {
+    lassign $keepout left bottom right upper
+    if {$upper <= $y || $bottom >= $top} {
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span x_min x_max
+      if {$x_min < min($x_max, $left)} {
+        lappend cut [list $x_min [expr {min($x_max, $left)}]]
       }
-      lappend grid $nearest
+      if {max($x_min, $right) < $x_max} {
+        lappend cut [list [expr {max($x_min, $right)}] $x_max]
+      }
+    }
+    set spans $cut
+  }
+  foreach span $spans {
+    lappend free_spans [list $y {*}$span]
+  }
+}
+
+proc free_site {x y} {
+  global free_spans
+  set best ""
+  foreach span $free_spans {
+    lassign $span row_y x_min x_max
+    set distance [expr {abs($row_y - $y)}]
+    if {$best ne "" && $distance >= $best} {
+      continue
+    }
+    set site_x [expr {min(max($x, $x_min), $x_max)}]
+    set distance [expr {$distance + abs($site_x - $x)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set site [list $site_x $row_y]
     }
   }
-  return $grid
+  return $site
+}
+
+proc worst_distance {points grid} {
+  set worst 0.0
+  foreach point $points {
+    lassign $point x y
+    set nearest ""
+    foreach site $grid {
+      set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+      if {$distance <= $worst} {
+        set nearest ""
+        break
+      }
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne ""} {
+      set worst $nearest
+    }
+  }
+  return $worst
+}
+
+# GRID
+# A domain's area is the box of the 50 um tiles that hold its flops, which keeps the afe and ring
+# groups near their own logic. Alternate rows are shifted by half a column, and columns twice the
+# row pitch apart then cover the area with the least Manhattan distance. Of the row counts next to
+# that ratio and both shifts, the grid with the nearest worst flop is kept.
+proc grid_points {domain points count} {
+  set tile 50.0
+  set tiles_x {}
+  set tiles_y {}
+  foreach point $points {
+    lappend tiles_x [expr {floor([lindex $point 0] / $tile)}]
+    lappend tiles_y [expr {floor([lindex $point 1] / $tile)}]
+  }
+  set x_min [expr {[tcl::mathfunc::min {*}$tiles_x] * $tile}]
+  set width [expr {([tcl::mathfunc::max {*}$tiles_x] + 1) * $tile - $x_min}]
+  set y_min [expr {[tcl::mathfunc::min {*}$tiles_y] * $tile}]
+  set height [expr {([tcl::mathfunc::max {*}$tiles_y] + 1) * $tile - $y_min}]
+
+  set ideal [expr {sqrt(2.0 * $count * $height / $width)}]
+  set best ""
+  for {set rows [expr {max(1, int(floor($ideal)) - 1)}]} {$rows <= min($count, int(ceil($ideal)) + 1)} {incr rows} {
+    foreach shift {-0.25 0.25} {
+      set grid {}
+      for {set row 0} {$row < $rows} {incr row} {
+        set columns [expr {$count * ($row + 1) / $rows - $count * $row / $rows}]
+        set pitch [expr {$width / $columns}]
+        set offset [expr {$row % 2 ? $shift * $pitch : -$shift * $pitch}]
+        for {set column 0} {$column < $columns} {incr column} {
+          lappend grid [free_site [expr {$x_min + ($column + 0.5) * $pitch + $offset}] \
+            [expr {$y_min + ($row + 0.5) * $height / $rows}]]
+        }
+      }
+      set worst [worst_distance $points $grid]
+      if {$best eq "" || $worst < $best} {
+        set best $worst
+        set best_rows $rows
+        set best_grid $grid
+      }
+    }
+  }
+  puts [format "spare cells: %s area x %.0f to %.0f um, y %.0f to %.0f um, %d groups in %d rows, worst flop %.0f um" \
+    $domain $x_min [expr {$x_min + $width}] $y_min [expr {$y_min + $height}] $count $best_rows $best]
+  return $best_grid
 }
 
 # GROUPS

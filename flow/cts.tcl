@@ -73,6 +73,8 @@ detailed_placement
 # takes no leaf buffer of its own, so it leads the registers by one leaf delay, which the read's
 # budget counts. A port with more than 7 leaves exceeds the fanout limit of 8 under one parent, so its
 # leaves go under middle buffers of up to 4 and the pin gets one leaf buffer, which keeps the same lead.
+# A leaf of sg13g2_buf_2 on 8 registers was too weak for the builder, which put an sg13g2_buf_16 under
+# it and made those registers the latest of the core.
 proc pin_names {iterms} {
   return [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
@@ -121,7 +123,7 @@ foreach macro [$block getInsts] {
       [centroid [concat [list $clock_pin] $registers]]]
     set leaves {}
     foreach members $groups {
-      lappend leaves [add_buffer sg13g2_buf_2 $members ${name}_leaf[llength $leaves] [centroid $members]]
+      lappend leaves [add_buffer sg13g2_buf_4 $members ${name}_leaf[llength $leaves] [centroid $members]]
     }
     if {[llength $leaves] > $edge_leaf_limit} {
       set inputs [lmap leaf $leaves {$leaf findITerm A}]

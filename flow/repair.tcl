@@ -83,6 +83,43 @@ proc strengthen_clock_driver {inst pins stronger} {
   puts "repair: [$inst getName] $master keeps its cell, [llength $pins] far pins on a new buffer"
 }
 
+# CLOCK INSERTION
+# The specification allows 3.0 ns of insertion on core_clk and 2.7 ns on afe_clk. The extraction with
+# the LEF's vias reads the trees about 0.3 ns later than the estimate that the builder balanced, and
+# capture mode adds about 0.05 ns at the OCC. The leaf driver of every register clock pin later than
+# 0.12 ns inside its target at slow in func therefore takes the next drive strength, or its own driver
+# does where the leaf is already the strongest buffer.
+set insertion_aims {core_clk 2.88 afe_clk 2.58}
+
+proc late_clock_drivers {aims stronger} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    if {[llength $clocks] != 1 || ![dict exists $aims $clocks]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival <= [dict get $aims $clocks]} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {![dict exists $stronger [get_property $driver ref_name]]} {
+      set input [get_pins -quiet [get_full_name $driver]/A]
+      if {$input eq ""} {
+        continue
+      }
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+    if {[dict exists $stronger [get_property $driver ref_name]]} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  return [lmap name [dict keys $drivers] {[ord::get_db_block] findInst $name}]
+}
+
 # REPAIR ON EXTRACTED PARASITICS
 # Each round reads the extraction as sign-off scales it, repairs slews with the 12% margin of the
 # earlier stages and setup to 0.35 ns, and routes the changed nets again. The first round always runs,
@@ -96,15 +133,22 @@ for {set round 0} {$round < 2} {incr round} {
   set hold [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner shift_fast])}]
   set slews [sta::max_slew_violation_count]
   set clock_drivers [slow_clock_drivers $clock_pin_aim $stronger]
-  puts [format "repair: before round %d, setup slow %.3f, hold fast %.3f ns, %d slew violations, %d slow clock leaves" \
-    $round $setup $hold $slews [llength $clock_drivers]]
-  if {$round > 0 && $setup >= 0.32 && $hold >= 0.03 && $slews == 0 && [llength $clock_drivers] == 0} {
+  set late_drivers [late_clock_drivers $insertion_aims $stronger]
+  puts [format "repair: before round %d, setup slow %.3f, hold fast %.3f ns, %d slew violations, %d slow clock leaves, %d late clock leaves" \
+    $round $setup $hold $slews [llength $clock_drivers] [llength $late_drivers]]
+  if {$round > 0 && $setup >= 0.32 && $hold >= 0.03 && $slews == 0 && [llength $clock_drivers] == 0 &&
+      [llength $late_drivers] == 0} {
     break
   }
 
   global_route -start_incremental
   foreach entry $clock_drivers {
     strengthen_clock_driver {*}$entry $stronger
+  }
+  foreach inst $late_drivers {
+    if {[lsearch -exact -index 0 $clock_drivers $inst] < 0} {
+      strengthen_clock_driver $inst {} $stronger
+    }
   }
   repair_design -slew_margin 12
   repair_timing -setup -setup_margin 0.35
@@ -124,4 +168,5 @@ for {set round 0} {$round < 2} {incr round} {
 # REPORTS
 stage_report repair [list "router violations $violations" "antenna violations $antennas" \
   "slew violations [sta::max_slew_violation_count]" \
-  "clock leaves over $clock_pin_aim ns [llength [slow_clock_drivers $clock_pin_aim $stronger]]"]
+  "clock leaves over $clock_pin_aim ns [llength [slow_clock_drivers $clock_pin_aim $stronger]]" \
+  "late clock leaves [llength [late_clock_drivers $insertion_aims $stronger]]"]

@@ -419,8 +419,12 @@ Spare cells
 
 The block carries 950 spare cells for a metal-only change, in 50 groups: 40
 over the core logic, 6 along the buffer channel of the capture unit in the
-south and 4 in the north band near the ring node. The groups stand on evenly
-spaced rows over the region where each domain's flops are placed.
+south and 4 in the north band near the ring node. Each domain's groups stand
+on a regular grid over the 50 um tiles that hold its flops, in rows with
+every other row shifted by half a column, and each group is moved to the
+nearest row site 10 um clear of the macros, blockages and fences.
+``make spare-distance`` gives the distance from every register to the
+nearest group of its domain.
 
 ======================= ========= =====
 cell                    per group total
@@ -448,56 +452,26 @@ group. Spare flops are in no scan chain. Instances are named
 ``spare_<domain>_<group>_...``, and ``make spares-picture`` draws them on the
 routed layout.
 
-Release 1.2
------------
+Releases and mask sets
+----------------------
 
-Release 1.2 is a metal-only change of release 1.1. It adds the metal
-revision to ``ID``, which reads 0x4D505318 at 8 pens, and the sticky
-``reports_lost`` bit 4 to ``STATUS``, cleared by a write of 1 (interface
-document, "Registers"). Every other register, port and timing arc behaves as
-in 1.1, and every cell keeps its master and place. The hand-off views
-(``make handoff``) are written from the ECO's database, and
-``build/handoff_1_1`` holds those of 1.1 when ``make signoff`` has run.
+``ID`` names the register revision, not the masks (interface document,
+"Registers"). Each release is built from its own commit.
 
-The masks below Metal1 are those of 1.1. The GDS of 1.2 differs from that of
-1.1 on seven wiring masks only (``make check-gds-layers``, merged polygons of
-the difference):
+======= ======== ============ ========================================================
+release commit   ``ID``       masks
+======= ======== ============ ========================================================
+1.0     2ad8253  0x4D505308   all
+1.1     7743da8  0x4D505308   all (register clock gating)
+1.2     922690d  0x4D505318   Metal1 to Metal4 and Via1 to Via3 of a change on 1.1's
+                              layout; every other mask is that of 1.1
+1.3     README   0x4D505318   all; the function of 1.2, with ``reports_lost`` in the
+                              register file's sources, scan chains and gate table
+======= ======== ============ ========================================================
 
-=========== ========== ==================
-mask        gds        differing polygons
-=========== ========== ==================
-Metal1      8/0        46
-Via1        19/0       74
-Metal2      10/0       189
-Via2        29/0       229
-Metal3      30/0       105
-Via3        49/0       5
-Metal4      50/0       2
-=========== ========== ==================
-
-Cont and every other layer below Metal1, the cell placements, Via4, Metal5,
-TopVia1 and TopMetal1 show no difference. The new wires run on Metal1 to
-Metal3. Via3 and Metal4 change only because ``u_ring.wdata[4]``, which the
-change taps, is routed again without its 1.1 wire on Metal4.
-
-The change takes 13 spare cells: the clock gate, one flop, both buffers and
-all six two-input gates of core group 37, and three two-input gates of ring
-group 1 (DINARD-MPS specification, "Release 1.2 change"). The other three
-flops of core group 37 now share their gate with ``reports_lost``, so they
-can only serve a register with the same enable.
-
-====== ====== ========== ============
-region groups cells 1.1  free in 1.2
-====== ====== ========== ============
-core   40     760        747
-afe    6      114        114
-ring   4      76         73
-====== ====== ========== ============
-
-``reports_lost`` is a register in core scan chain 11, after
-``u_regfile.coef_word[2]``, so that chain grows to 650 flops and the load of
-a pattern to 650 shift cycles. The chain listing of the hand-off is that of
-1.2.
+Release 1.2 made ``reports_lost`` from 13 spare cells of 1.1 and left every
+other cell in its place. In 1.3 the flag is an ordinary register of the
+register file, and every spare cell is free again.
 
 Open items
 ----------

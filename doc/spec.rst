@@ -891,8 +891,40 @@ node between them. The coil-drive bus crosses west to east in a band below the
 north macros, with coil_in_data and coil_out_data in the same order at the
 same height. Pins are on Metal3 (west and east) and Metal4 (north and south).
 Every SRAM read port drives edge registers placed at its pins, and each SRAM
-clock pin and its edge registers hang on sibling leaves of one branch buffer,
-so that only the last leaf differs between launch and capture.
+clock pin and the leaves of its edge registers hang on one parent buffer
+beside the macro (see "Read budgets").
+
+Read budgets
+~~~~~~~~~~~~
+
+A read launches at the SRAM's clock pin and captures in the edge registers.
+At slow the buffer reads (stage M1) have the period less the uncertainty,
+the access time and the register's setup time, 7.8125 - 0.25 - 6.93 - 0.33 =
+0.31 ns at zero skew. That leaves nothing for derate on the clock paths under
+the release 1.3 goal of +0.30 ns, so launch and capture share the tree down
+to one parent buffer beside the macro. The parent drives the clock pin and
+the register leaves (8 registers a leaf at most), and the tree builder adds
+one buffer under it on each side, so the pin is one leaf ahead of its
+registers. That lead is the buffer reads' margin. The registers are not
+delayed, because the core's insertion delay is near its 3.0 ns target. A
+port with more than 7 leaves puts them under middle buffers of 4, and gives
+the pin one buffer of its own.
+
+The budget of each read at slow in the functional mode is below, with the
+lead and slack of the 1.3 layout (``make report-reads``). Hold is judged at
+fast with the same lead. The clock pins see 0.05 to 0.07 ns of slew at slow,
+below the 0.15 ns near which the kit's SRAM tables are read.
+
+======================= ========== ========== ============== ============== ===============
+read                    access     setup      lead needed    lead (1.3)     slack (1.3)
+======================= ========== ========== ============== ============== ===============
+buffers, port B         6.93 ns    0.33 ns    0.05 ns        0.19-0.22 ns   +0.46 ns or more
+tables, port A          5.49 ns    0.33 ns    none           0.05-0.14 ns   +1.77 ns or more
+u_coef and u_store      5.46 ns    0.33 ns    none           0.12-0.22 ns   +1.84 ns or more
+======================= ========== ========== ============== ============== ===============
+
+The lead needed is the goal less the slack at zero skew, with 0.03 ns for the
+derate on the unshared buffers, rounded up.
 
 The grid has Metal1 rails, TopMetal1 straps 4 um wide in pairs every 100 um
 (the block's supply pins) and Metal5 straps over every SRAM to its Metal4

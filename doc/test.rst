@@ -278,13 +278,8 @@ chain and position (position 0 follows ``scan_in``). The file is handed over
 as ``build/handoff/scan_chains.txt``. Flop names are instance names of the
 final netlist.
 
-Release 1.2 adds one flop to chain 11. Its ``reports_lost`` register is the
-spare flop ``spare_core_37_sdfrbpq_1_1``, which the ECO joins after
-``u_regfile.coef_word[2]$_DFFE_PP_``, so the 1.2 listing
-(``build/eco/layout/scan_chains.txt``) has 650 flops in chain 11 and 10,959
-in all. The chain checks (``make eco-checks`` and ``make eco-sims``) accept
-exactly the spare flops that the listing names, and still refuse any other
-spare flop in a chain.
+``reports_lost`` is an ordinary register of the register file and stands in
+a core chain like the other registers of the file.
 
 .. begin chains (generated)
 
@@ -415,8 +410,7 @@ their next value, so that the enable stays set or cleared for both cycles:
   holds that port at 1 through the AFE patterns. With ``in_window`` at 0 no
   sample is taken, and the cleared enable holds too.
 
-The positions are the same in the listings of release 1.1 and 1.2. Bits of a
-field are given from the most significant one.
+Bits of a field are given from the most significant one.
 
 ========================= ===== ========================= ====== ======
 register                  chain positions                 set    clear
@@ -434,37 +428,6 @@ register                  chain positions                 set    clear
 ``u_capture.count[10:5]`` 16    49, 47, 103, 104, 48, 97  000001 000001
 ``u_capture.count[4:0]``  17    45, 48, 8, 46, 9          00000  00000
 ========================= ===== ========================= ====== ======
-
-Layers of the metal revision
-----------------------------
-
-Release 1.2 changes the metal only, and reuses every mask below Metal1 of
-release 1.1. ``make check-gds-layers`` compares the ECO's GDS (``GDS_AFTER``,
-``build/eco/layout/eco.gds``) with the release 1.1 GDS (``GDS_BEFORE``,
-``build/layout/final.gds``) as the masks show them: the top cell flattened,
-with the kit's cell and SRAM layouts that the GDS merge places, and merged.
-Every layer/datatype of either file is XORed. The table in
-``build/checks/gds_layers.rst`` gives each layer's shapes in both files and
-the polygons of its XOR. Layer names come from the kit's KLayout layer
-properties. Metal1 to TopMetal2 and the vias between them are wiring layers,
-and a layer that holds only pins, texts or labels is a text layer. Every
-other layer counts as below Metal1, Cont included. The check fails when a
-layer below Metal1 differs, and lists the changed wiring layers, which are
-the masks to renew.
-
-The top cell's references to cells with geometry below Metal1 are compared
-too, by cell, position and orientation, and have a row of their own in the
-table. The merged layers alone can hide a change. A mirrored
-``sg13g2_fill_1`` is symmetric and leaves every layer as it was, and a filler
-moved by one site mostly leaves Cont and NWell unchanged, because its
-neighbours draw the same contacts and well in its place. Via cells hold no
-geometry below Metal1, so the router can move them.
-
-``make check-gds-layers-case`` writes a copy of ``GDS_AFTER`` with one filler
-moved by one site (0.48 um in x, ``tests/cases/move_filler.py``), the
-leftmost filler of the lowest row, and compares ``GDS_AFTER`` with it. It
-passes only when the comparison fails on the cell placements and lists the
-filler's old and new places.
 
 Renewing the figures
 --------------------

@@ -152,3 +152,30 @@ U5   medium   An incremental route of the changed nets also Every other net is h
               which neither the layer comparison nor the    routed, and their wiring is spliced into the  frozen, and ``make eco-checks`` gives the clock
               frozen check would show.                      edited DEF.                                   figures of 1.1.
 ==== ======== ============================================= ============================================= ==================================================
+
+Release 1.3 reading
+-------------------
+
+==== ======== ============================================= ============================================= ==================================================
+id   severity failing case                                  fix                                           covered by
+==== ======== ============================================= ============================================= ==================================================
+V1   medium   At zero skew the read budget leaves 7.8125 -  Each SRAM clock pin and its edge-register     Sign-off setup at slow: the buffer reads are the
+              0.25 - 6.96 - 0.33 = 0.27 ns, under the +0.30 leaves hang on one parent buffer beside the   worst paths of func and capture at +0.468 ns.
+              ns goal. With B_CLK on its own branch from    macro, with the pin one stage ahead of the    ``make report-reads`` gives each read's lead, pin
+              the OCC, derate on both unshared branches     registers (the lead in the specification's    slew, hold at fast and unshared cells
+              takes about 0.19 ns more, and delaying the    read budgets). No register is delayed, and    (runs/release_1_3.rst), and ``make check-clocks``
+              edge registers breaks the 3.0 ns insertion    the tree builder no longer copies the parent. insertion and skew.
+              target.
+V2   medium   Repair aimed at the sign-off limits leaves    Repair aims at about 1.0 ns for data (a 12%   Sign-off's electrical check in every mode and
+              nets just under them before extraction. A     margin) and 0.225 ns for tree drivers, the    corner, and ``make report-slews``: worst data slew
+              reference-bit net at 1.10 ns fails 1.13 ns    limits stay 1.13 and 0.3 ns, and the repair   0.977 ns and clock path 0.270 ns at slow
+              with 3% more capacitance after routing, and a stage runs on the extracted parasitics of the (runs/release_1_3.rst).
+              clock leaf at 0.29 ns fails 0.3 ns with 3.5%  routed database.
+              more.
+V3   medium   A clock-slew check at clock pins and at slow  ``make check-clocks`` reads the slew at every ``make check-clocks`` on the 1.3 layout: 16,075
+              only would pass 0.35 ns at the input of a new pin of every tree (buffers, gates, muxes and  pins in func, the edge parents and leaves among
+              branch buffer, on the scan_clk branch into an clock pins) in func, shift and capture at     them, worst 0.270 ns at slow and 0.181 ns at fast.
+              OCC mux in shift, or any miss at fast.        slow and fast, and fails on any pin over the
+                                                            limit.
+==== ======== ============================================= ============================================= ==================================================
+

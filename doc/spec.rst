@@ -857,19 +857,19 @@ synthesized area, and added the gated trees, the control trees, the split
 tie cells and the spare cells. Its first gated layout ended at 1.25 times the
 synthesized area, so the growth is now 1.27.
 
-=================================== ================================== ==================================
-item                                release 1.0                        release 1.1
-=================================== ================================== ==================================
-synthesized cell area               1,193,476 um2                      1,120,156 um2
-growth                              1.2                                1.27
-macro area (twelve SRAMs)           1,048,204 um2                      1,048,204 um2
-core                                2,280.48 x 1,757.70 um (1.297 : 1) 2,276.16 x 1,753.92 um (1.298 : 1)
-die                                 2,311.20 x 1,787.94 um (1.293 : 1) 2,306.88 x 1,784.16 um (1.293 : 1)
-die to core margin                  15.36 um in x, 15.12 um in y       15.36 um in x, 15.12 um in y
-utilization, placed and final       61% and 63%                        60% and 62%
-=================================== ================================== ==================================
+=================================== ================================== ================================== ======================
+item                                release 1.0                        release 1.1                        release 1.3
+=================================== ================================== ================================== ======================
+synthesized cell area               1,193,476 um2                      1,120,156 um2                      1,119,215 um2
+growth                              1.2                                1.27                               1.27
+macro area (twelve SRAMs)           1,048,204 um2                      1,048,204 um2                      1,048,204 um2
+core                                2,280.48 x 1,757.70 um (1.297 : 1) 2,276.16 x 1,753.92 um (1.298 : 1) as 1.1
+die                                 2,311.20 x 1,787.94 um (1.293 : 1) 2,306.88 x 1,784.16 um (1.293 : 1) as 1.1
+die to core margin                  15.36 um in x, 15.12 um in y       15.36 um in x, 15.12 um in y       as 1.1
+utilization, placed and final       61% and 63%                        60% and 62%                        60% and 63%
+=================================== ================================== ================================== ======================
 
-The 1.1 die is 4,115,843 um2, within the outline goal of at most
+The 1.1 die, which 1.3 keeps, is 4,115,843 um2, within the outline goal of at most
 4,190,000 um2 that the locked limits set at the RTL freeze.
 
 At the RTL freeze the outline is set from the measured area of the first

@@ -412,22 +412,18 @@ their next value, so that the enable stays set or cleared for both cycles:
 
 Bits of a field are given from the most significant one.
 
-========================= ===== ========================= ====== ======
-register                  chain positions                 set    clear
-========================= ===== ========================= ====== ======
-``u_mixer.reading``       6     642                       1      0
-``u_mixer.word[9:7]``     6     643, 641, 639             000    000
-``u_mixer.word[6:5]``     7     0, 3                      00     00
-``u_mixer.word[4:3]``     8     0, 3                      00     00
-``u_mixer.word[2:0]``     9     8, 14, 15                 000    000
-``u_mixer.fill_pending``  10    567                       1      1
-``u_capture.in_valid``    16    50                        1      1
-``u_capture.in_first``    16    51                        0      0
-``u_capture.in_last``     16    56                        0      0
-``u_capture.in_window``   16    102                       1      0
-``u_capture.count[10:5]`` 16    49, 47, 103, 104, 48, 97  000001 000001
-``u_capture.count[4:0]``  17    45, 48, 8, 46, 9          00000  00000
-========================= ===== ========================= ====== ======
+========================= ===== ========================================== =========== ===========
+register                  chain positions                                  set         clear
+========================= ===== ========================================== =========== ===========
+``u_mixer.reading``       9     23                                         1           0
+``u_mixer.word[9:0]``     9     12, 13, 14, 11, 10, 6, 25, 639, 628, 636   0000000000  0000000000
+``u_mixer.fill_pending``  10    571                                        1           1
+``u_capture.in_valid``    16    67                                         1           1
+``u_capture.in_first``    16    79                                         0           0
+``u_capture.in_window``   16    80                                         1           0
+``u_capture.in_last``     16    71                                         0           0
+``u_capture.count[10:0]`` 16    89, 86, 84, 83, 88, 92, 35, 32, 37, 38, 34 00000100000 00000100000
+========================= ===== ========================================== =========== ===========
 
 Renewing the figures
 --------------------

@@ -264,31 +264,33 @@ the block's clock muxes (DINARD-MPS test, "Modes"), so the top sees one clock
 pin per domain. The three functional clocks are asynchronous to each other,
 and the block bounds its own crossings. Insertion is measured from the clock
 pin to every register of the domain, the OCC flops aside, by ``make
-check-clocks`` on the layout of commit 7743da8 with each corner's SPEF, and
-it counts the registers behind the functional clock gates with the rest. The clock pins
+check-clocks`` on the layout of commit 1f42aaf with each corner's SPEF, and
+it counts the registers behind the functional clock gates with the rest. The
+SRAM clock pins count too, so the earliest arrival of the core is a buffer's
+clock pin, which leads its registers (specification, "Read budgets"). The clock pins
 are driven by ``sg13g2_buf_8``, as in the block's constraints.
 
 ======== ======= ========== ============= ============= ============ ==========
 mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
 ======== ======= ========== ============= ============= ============ ==========
-func     slow    core       core_clk      2.149         2.548        0.399
-func     slow    afe        afe_clk       1.296         1.607        0.311
-func     slow    ring       ring_clk      1.203         1.245        0.042
-func     fast    core       core_clk      0.879         1.057        0.178
-func     fast    afe        afe_clk       0.532         0.649        0.117
-func     fast    ring       ring_clk      0.491         0.518        0.027
-shift    slow    core       scan_clk      2.308         2.707        0.399
-shift    slow    afe        scan_clk      2.760         3.071        0.311
-shift    slow    ring       scan_clk      2.627         2.670        0.042
-shift    fast    core       scan_clk      0.952         1.130        0.178
-shift    fast    afe        scan_clk      1.148         1.264        0.117
-shift    fast    ring       scan_clk      1.093         1.119        0.027
-capture  slow    core       core_clk      2.208         2.607        0.399
-capture  slow    afe        afe_clk       1.623         1.934        0.311
-capture  slow    ring       scan_clk      2.627         2.670        0.042
-capture  fast    core       core_clk      0.903         1.082        0.178
-capture  fast    afe        afe_clk       0.667         0.784        0.117
-capture  fast    ring       scan_clk      1.093         1.119        0.027
+func     slow    core       core_clk      2.454         2.925        0.471
+func     slow    afe        afe_clk       1.727         2.031        0.304
+func     slow    ring       ring_clk      1.126         1.188        0.062
+func     fast    core       core_clk      1.037         1.343        0.306
+func     fast    afe        afe_clk       0.742         0.886        0.144
+func     fast    ring       ring_clk      0.482         0.515        0.033
+shift    slow    core       scan_clk      2.602         3.073        0.471
+shift    slow    afe        scan_clk      2.627         2.931        0.304
+shift    slow    ring       scan_clk      2.758         2.821        0.062
+shift    fast    core       scan_clk      1.123         1.428        0.306
+shift    fast    afe        scan_clk      1.108         1.252        0.144
+shift    fast    ring       scan_clk      1.164         1.197        0.033
+capture  slow    core       core_clk      2.507         2.978        0.471
+capture  slow    afe        afe_clk       1.752         2.055        0.304
+capture  slow    ring       scan_clk      2.758         2.821        0.062
+capture  fast    core       core_clk      1.057         1.363        0.306
+capture  fast    afe        afe_clk       0.750         0.894        0.144
+capture  fast    ring       scan_clk      1.164         1.197        0.033
 ======== ======= ========== ============= ============= ============ ==========
 
 The targets of the specification (section "Clocks, resets and modes") are
@@ -302,17 +304,14 @@ reference register and that register's early and late arrival. The
 reference is the register nearest the mean among those of the domain's own
 units (DINARD-MPS specification, "Units"), so it is never a spare cell. The
 block's constraints take the register nearest the mean among all sinks,
-spare flops included, and for the ring domain at slow in the functional and
-capture modes that is the holding flop ``spare_ring_2_hold``. Its early and
-late arrivals lie within 3 ps of those of the table's reference
-(``u_ring.answer_data[28]``). For the functional mode:
+spare flops included. For the functional mode:
 
 ========== ============== ==============
 clock      slow mean (ns) fast mean (ns)
 ========== ============== ==============
-core_clk   2.275          0.930
-afe_clk    1.453          0.588
-ring_clk   1.157          0.473
+core_clk   2.497          1.021
+afe_clk    1.781          0.742
+ring_clk   1.047          0.439
 ========== ============== ==============
 
 The models also carry each clock's insertion as ``min_clock_tree_path`` and

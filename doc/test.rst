@@ -189,31 +189,31 @@ slowest transition, and the wait and margin at the pin of least margin.
 .. begin scan-enable (generated)
 
 Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
-commit 922690d. Times are in ns after the tester's scan_en edge, with the
+commit 1f42aaf. Times are in ns after the tester's scan_en edge, with the
 16.000 ns input delay.
 
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
-fall core   10,537 18.560       0.311              31.353     13.485       17.332       14.541       PASS
-fall afe    502    18.346       0.262              33.643     15.297       17.169       15.857       PASS
-fall ring   109    17.942       0.194              41.717     23.804       16.932       23.658       PASS
-rise core   10,537 18.712       0.371              40.499     22.494       17.365       23.114       PASS
-rise afe    502    18.469       0.319              41.759     23.290       17.219       23.371       PASS
-rise ring   109    18.059       0.235              41.717     23.658       16.974       23.609       PASS
+fall core   10,537 18.903       0.668              32.074     13.205       17.613       14.322       PASS
+fall afe    502    18.447       0.270              33.267     14.945       17.285       15.896       PASS
+fall ring   109    18.192       0.140              41.845     23.653       17.142       23.497       PASS
+rise core   10,537 19.031       0.743              41.277     22.266       17.651       22.799       PASS
+rise afe    502    18.569       0.326              41.130     22.714       17.340       23.169       PASS
+rise ring   109    18.336       0.167              41.848     23.512       17.207       23.435       PASS
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 
-The scan_en tree has 1,597 buffers and 0 inverters, at most 7 deep and with a
+The scan_en tree has 1,596 buffers and 0 inverters, at most 6 deep and with a
 fanout of at most 8, and ends at 11,150 pins. At the slow corner the fall
-reaches the core synchronizer at 17.671 ns and the AFE synchronizer at 17.628
-ns, so the first pulse can leave the core root from 30.951 ns and the AFE root
-from 32.951 ns. At the fast corner scan_en reaches a scan-enable pin 0.741 ns
+reaches the core synchronizer at 17.869 ns and the AFE synchronizer at 18.054
+ns, so the first pulse can leave the core root from 30.915 ns and the AFE root
+from 32.915 ns. At the fast corner scan_en reaches a scan-enable pin 0.939 ns
 after the block pin at the earliest, and the last shift edge reaches every
-scan flop within 3.071 ns of the scan_clk pin (slow corner).
+scan flop within 3.073 ns of the scan_clk pin (slow corner).
 
 With scan_en low for 160 ns, the second pulse has passed the core shift mux by
-51.381 ns and the AFE one by 54.524 ns at the latest, and the rise leaves
-margins of 126.384 and 123.181 ns there (slow corner, PASS and PASS).
+51.418 ns and the AFE one by 54.595 ns at the latest, and the rise leaves
+margins of 126.525 and 123.536 ns there (slow corner, PASS and PASS).
 
 .. end scan-enable
 
@@ -284,34 +284,34 @@ a core chain like the other registers of the file.
 .. begin chains (generated)
 
 Made by ``make test-doc`` from the scan chain listing of the layout of commit
-922690d.
+1f42aaf.
 
-===== ====== ====== =============== ================ =============================================== ===============================================
-chain domain length input           output           first flop (after the input)                    last flop (drives the output)
-===== ====== ====== =============== ================ =============================================== ===============================================
-0     core   648    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[1].u_lane.carry_i[8]$_DFF_P_`` ``u_mixer.g_lane[1].u_lane.carry_i[4]$_DFF_P_``
-1     core   649    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[1].u_lane.acc_i[3]$_DFF_P_``   ``u_mixer.g_hold[1].held_i[24]$_DFF_P_``
-2     core   649    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[1].u_lane.carry_q[7]$_DFF_P_`` ``u_mixer.g_lane[1].u_lane.carry_q[5]$_DFF_P_``
-3     core   649    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.g_hold[1].held_q[2]$_DFF_P_``         ``u_mixer.g_hold[1].held_q[3]$_DFF_P_``
-4     core   649    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge[0][11]$_DFF_P_``             ``u_mixer.g_hold[1].held_q[7]$_DFF_P_``
-5     core   648    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.sample_west[13]$_DFF_P_``             ``u_mixer.buf_edge[0][16]$_DFF_P_``
-6     core   649    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge[0][19]$_DFF_P_``             ``u_mixer.buf_edge[0][23]$_DFF_P_``
-7     core   649    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.word[6]$_DFF_PP0_``                   ``u_mixer.last[1]$_DFF_P_``
-8     core   649    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.word[4]$_DFF_PP0_``                   ``u_mixer.buf_edge[1][1]$_DFF_P_``
-9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge[1][2]$_DFF_P_``              ``u_mixer.buf_edge[1][5]$_DFF_P_``
-10    core   648    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][8]$_DFF_P_``              ``u_mixer.buf_edge[1][14]$_DFF_P_``
-11    core   650    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][15]$_DFF_P_``             ``u_mixer.buf_edge[1][16]$_DFF_P_``
-12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.buf_edge[1][17]$_DFF_P_``             ``u_mixer.buf_edge[1][23]$_DFF_P_``
-13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.g_lane[6].u_lane.acc_q[12]$_DFF_P_``  ``u_mixer.g_lane[6].u_lane.sum_q[12]$_DFF_P_``
-14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[6].u_lane.acc_i[3]$_DFF_P_``   ``u_mixer.g_lane[6].u_lane.carry_i[8]$_DFF_P_``
-15    core   649    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[6].u_lane.sum_i[7]$_DFF_P_``   ``u_mixer.g_lane[6].u_lane.sum_i[11]$_DFF_P_``
-16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.in_data[2]$_DFF_P_``                ``u_capture.in_data[9]$_DFF_P_``
-17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.g_even[7].sample[10]$_DFF_P_``      ``u_capture.g_even[9].sample[4]$_DFF_P_``
-18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.addr[0]$_DFFE_PP_``                    ``u_ring.answer_data[6]$_DFFE_PP_``
-===== ====== ====== =============== ================ =============================================== ===============================================
+===== ====== ====== =============== ================ ====================================================== =====================================================
+chain domain length input           output           first flop (after the input)                           last flop (drives the output)
+===== ====== ====== =============== ================ ====================================================== =====================================================
+0     core   648    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[2].u_lane.carry_q[11]$_DFF_P_``       ``u_mixer.g_lane[2].u_lane.carry_q[6]$_DFF_P_``
+1     core   649    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[2].u_lane.acc_q[12]$_DFF_P_``         ``u_mixer.g_lane[2].u_lane.acc_q[6]$_DFF_P_``
+2     core   649    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[3].u_lane.acc_q[12]$_DFF_P_``         ``u_mixer.g_hold[3].held_q[7]$_DFF_P_``
+3     core   649    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.g_hold[2].held_q[24]$_DFF_P_``               ``u_mixer.buf_edge[0][9]$_DFF_P_``
+4     core   649    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge[0][10]$_DFF_P_``                    ``u_mixer.buf_edge[0][14]$_DFF_P_``
+5     core   649    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[2].u_lane.carry_i[5]$_DFF_P_``        ``u_mixer.g_lane[2].u_lane.acc_i[9]$_DFF_P_``
+6     core   649    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge[0][18]$_DFF_P_``                    ``u_mixer.buf_edge[0][20]$_DFF_P_``
+7     core   649    ``scan_in[7]``  ``scan_out[7]``  ``u_estimator.g_unit[0].u_cordic.start_y[16]$_DFF_P_`` ``u_estimator.g_unit[0].u_cordic.start_y[3]$_DFF_P_``
+8     core   648    ``scan_in[8]``  ``scan_out[8]``  ``u_estimator.drain_group[0]$_DFFE_PP0P_``             ``u_mixer.buf_rd_en[0]$_DFF_PP0_``
+9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge[1][0]$_DFF_P_``                     ``u_mixer.buf_edge[1][4]$_DFF_P_``
+10    core   649    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][7]$_DFF_P_``                     ``u_mixer.buf_edge[1][12]$_DFF_P_``
+11    core   649    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][13]$_DFF_P_``                    ``u_mixer.g_lane[5].u_lane.acc_q[7]$_DFF_P_``
+12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.g_lane[5].u_lane.carry_q[6]$_DFF_P_``        ``u_mixer.buf_edge[1][20]$_DFF_P_``
+13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.sample_east[9]$_DFF_P_``                     ``u_mixer.g_hold[7].held_q[8]$_DFF_P_``
+14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_hold[6].held_q[3]$_DFF_P_``                ``u_mixer.g_lane[6].u_lane.acc_q[10]$_DFF_P_``
+15    core   649    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[6].u_lane.acc_q[11]$_DFF_P_``         ``u_mixer.g_lane[6].u_lane.carry_q[13]$_DFF_P_``
+16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.in_data[0]$_DFF_P_``                       ``u_capture.g_even[2].sample[6]$_DFF_P_``
+17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.g_even[2].sample[2]$_DFF_P_``              ``u_capture.g_even[12].sample[0]$_DFF_P_``
+18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.u_core_sync.meta[1]$_DFF_PP0_``               ``u_ring.answer_data[16]$_DFFE_PP_``
+===== ====== ====== =============== ================ ====================================================== =====================================================
 
-The chains hold 10,959 scan flops. The longest has 650, so a full load or
-unload takes 650 shift cycles (26.00 us at 40 ns).
+The chains hold 10,959 scan flops. The longest has 649, so a full load or
+unload takes 649 shift cycles (25.96 us at 40 ns).
 
 .. end chains
 
@@ -361,15 +361,15 @@ each gate bench failing with its gate's enable forced on and forced off.
 .. begin benches (generated)
 
 Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
-the final netlist of the layout of commit 922690d:
+the final netlist of the layout of commit 1f42aaf:
 
 ::
 
-   SCAN PASS: 19 chains, 10959 flops, 906 shift cycles
-   CAPTURE gated banks: 4 patterns loaded in 650 shift cycles, 2608 core and 2608 afe bank pulses measured
+   SCAN PASS: 19 chains, 10959 flops, 905 shift cycles
+   CAPTURE gated banks: 4 patterns loaded in 649 shift cycles, 2604 core and 2604 afe bank pulses measured
    CAPTURE afe root: first pulse 22.329 to 23.332 ns after scan_en fell (2.68 to 2.80 periods)
    CAPTURE core root: first pulse 18.006 to 23.094 ns after scan_en fell (2.30 to 2.96 periods)
-   CAPTURE PASS: 8 patterns, 2672 core and 2672 afe root pulses measured
+   CAPTURE PASS: 8 patterns, 2668 core and 2668 afe root pulses measured
 
 .. end benches
 

@@ -61,8 +61,19 @@ ECO 1, taps below Metal4              ECO finish,     +0.117   0       +0.075   
                                       GDS
 release 1.2, make signoff from an     GDS, sign-off   +0.176   0       +0.076   0          0       4.12 mm2    release_1_2.rst
 empty folder, then --release                          (s.o.)           (s.o.)                      (61.9%)
+1.3 first layout: 1.13 ns limit,      fill, sign-off  +0.556   0       +0.075   0          0       62%         release_1_3.rst
+parent buffers, repair stage (clock                   (s.o.)           (s.o.)
+pin 174 ps at typical)
+1.3 clock leaves resized (clock pin   fill, sign-off  n/a      n/a     n/a      0          0       62%         release_1_3.rst
+169 ps at typical)
+1.3 LEF via resistances, far pins,    fill, sign-off  +0.547   0       +0.075   0          0       63%         release_1_3.rst
+spare grid (insertion 3.033 ns)                       (s.o.)           (s.o.)
+1.3 edge leaves sg13g2_buf_4, late    fill, sign-off  +0.468   0       +0.076   0          0       63%         release_1_3.rst
+clock leaves strengthened                             (s.o.)           (s.o.)
+release 1.3, make signoff from an     GDS, sign-off   +0.468   0       +0.076   0          0       4.12 mm2    release_1_3.rst
+empty folder, then --release                          (s.o.)           (s.o.)                      (62.8%)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
-``signoff.csv`` holds the main figures of the release 1.1 run and of the
-ECO's configuration in the release 1.2 run, written by the sign-off
-command's record option; sign-off compares later runs with it.
+``signoff.csv`` holds the main figures of the latest release run, written
+by the sign-off command's record option; sign-off compares later runs with
+it.

@@ -246,11 +246,11 @@ Each VDD strap starts at x = 44.44 + 100 k um (k = 0 to 22), its VSS strap
 grid. TopMetal2 belongs to the top and is never drawn inside the block, so the
 top may route it anywhere over the block.
 
-The block's static IR drop is 0.054% (0.64 mV) at 41.2 mW, from the
-release 1.1 run, with an ideal supply at every TopMetal1 strap pin. The
+The block's static IR drop is 0.21% (2.52 mV, on VSS) at 42.3 mW, from the
+release 1.3 run, with an ideal supply at every TopMetal1 strap pin. The
 top must therefore cross every strap with its TopMetal2 grid along the
 strap's length. A strap pair fed from one end loses about 0.8% at 60 mW, as
-the specification's floorplan estimates, which is about 0.55% at the
+the specification's floorplan estimates, which is about 0.56% at the
 measured power (an estimate scaled by power, not a measurement). The specification's limit is 3% per rail for the whole
 chip. In a hierarchy the drops add, so the top's own drop from its pads to
 the strap pins may take at most 2.9% (35 mV of 1.2 V). A top that feeds the
@@ -464,7 +464,7 @@ release commit   ``ID``       masks
 1.1     7743da8  0x4D505308   all (register clock gating)
 1.2     922690d  0x4D505318   Metal1 to Metal4 and Via1 to Via3 of a change on 1.1's
                               layout; every other mask is that of 1.1
-1.3     README   0x4D505318   all; the function of 1.2, with ``reports_lost`` in the
+1.3     5787d4c  0x4D505318   all; the function of 1.2, with ``reports_lost`` in the
                               register file's sources, scan chains and gate table
 ======= ======== ============ ========================================================
 

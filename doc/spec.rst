@@ -330,7 +330,7 @@ capacitance. Data nets are therefore repaired with a 12% margin, to about
 1.0 ns, at placement, after the trees, on the global routes and once more on
 the extracted parasitics of the routed database. A tree driver whose loads
 see more than 0.225 ns at placement takes the next drive strength, which
-leaves the trees at about 0.25 ns once routed. The nets of high fanout get
+left the 1.3 trees at 0.270 ns once routed. The nets of high fanout get
 their buffer trees before the clock trees are built. The reset, ``scan_en``
 and ``test_mode`` trees come from the control-tree builder, which sizes each
 buffer so that its resistance times its load stays under 0.1 ns, and the

@@ -3,7 +3,21 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := dinard_mps
+
+# LAYOUTS
+# One netlist, two hard macros: the base layout in a 1.3 : 1 outline, and with LAYOUT=tall the tall
+# derivative in a 1 : 1.3 outline. Each builds in a folder of its own, so both can run side by side.
+LAYOUT ?= base
+ifeq ($(LAYOUT),base)
 BUILD := build
+MACRO_NAME := dinard_mps
+else ifeq ($(LAYOUT),tall)
+BUILD := build_tall
+MACRO_NAME := dinard_mps_tall
+else
+$(error LAYOUT must be base or tall, not $(LAYOUT))
+endif
+CONFIG := signoff/$(MACRO_NAME).toml
 
 # DESIGN FILES
 # design.json lists the RTL in reading order
@@ -96,7 +110,7 @@ signoff: gds
 
 signoff-run: gds
 	mkdir -p $(SIGNOFF_LOGS)
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/signoff.log 2>&1
+	taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/signoff.log 2>&1
 
 own-checks: gds
 	mkdir -p $(SIGNOFF_LOGS)

@@ -10,12 +10,22 @@ SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 PLACE_DENSITY ?= 0.6
 
+# Each outline has its own floorplan script, and both share the procedures of floorplan_common.tcl
+FLOORPLAN_TCL := $(if $(filter tall,$(LAYOUT)),flow/floorplan_tall.tcl,flow/floorplan.tcl)
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
              FUNC_SDC=$(LAYOUT_SDC) KIT_REF=$(KIT_REF) MACROS="$(MACROS)" PLATFORM_DIR=$(PLATFORM_DIR) \
              SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
              PLACE_DENSITY=$(PLACE_DENSITY) LAYOUT_TOOL_OPTIONS=$(LAYOUT_TOOL_OPTIONS)
+
+# The derivative moves a spare group that lands farther than SPARE_REACH um from every register of its
+# domain towards the nearest of them, so that the group's flops share a tree branch with registers
+ifeq ($(LAYOUT),tall)
+SPARE_REACH ?= 40
+LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH)
+endif
 
 .PHONY: floorplan pdn place cts route repair finish gds
 
@@ -34,7 +44,7 @@ gds: $(LAYOUT_DIR)/final.gds
 # every stage from synthesis on. Under -n a stage after one that is listed is judged by the database it
 # has now, which the listed stage may still change.
 $(LAYOUT_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
-	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/floorplan.tcl $(LAYOUT_NETLIST) $(SDC_FILES)
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' $(FLOORPLAN_TCL) flow/floorplan_common.tcl $(LAYOUT_NETLIST) $(SDC_FILES)
 
 $(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
 	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/pdn.tcl $(SCAN_SWAP_TCL) $<
@@ -59,7 +69,7 @@ $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/repair.odb FORCE
 # with the database in the same run. A product named on a rule without a recipe kept its old date, and the
 # GDS of the previous layout survived a rebuild.
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
-	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log; \
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) $(FLOORPLAN_TCL) 2>&1 | tee $(LAYOUT_DIR)/floorplan.log; \
 	echo "floorplan took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/floorplan.log
 	cp -p $< $<.built
 

@@ -192,7 +192,44 @@ proc grid_points {domain points count} {
   }
   puts [format "spare cells: %s area x %.0f to %.0f um, y %.0f to %.0f um, %d groups in %d rows, worst flop %.0f um" \
     $domain $x_min [expr {$x_min + $width}] $y_min [expr {$y_min + $height}] $count $best_rows $best]
+  if {[info exists ::env(SPARE_REACH)]} {
+    set best_grid [pull_to_registers $domain $points $best_grid $::env(SPARE_REACH)]
+  }
   return $best_grid
+}
+
+# A group far from every register of its domain gets a tree branch of its own, which is longer than
+# those of the registers around it. Such a group is moved to the nearest register, as long as the
+# domain's worst register stays within its spare-distance goal.
+set spare_goals {core 350.0 afe 210.0 ring 210.0}
+
+proc pull_to_registers {domain points grid reach} {
+  global spare_goals
+  set goal [dict get $spare_goals $domain]
+  set moved 0
+  for {set index 0} {$index < [llength $grid]} {incr index} {
+    lassign [lindex $grid $index] x y
+    set nearest ""
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set target $point
+      }
+    }
+    if {$nearest <= $reach} {
+      continue
+    }
+    set trial [lreplace $grid $index $index [free_site {*}$target]]
+    if {[worst_distance $points $trial] <= $goal} {
+      set grid $trial
+      incr moved
+      puts [format "spare cells: %s group %d moved from %.0f, %.0f um to the register %.0f um away" \
+        $domain $index $x $y $nearest]
+    }
+  }
+  puts [format "spare cells: %s, %d groups moved, worst flop %.0f um" $domain $moved [worst_distance $points $grid]]
+  return $grid
 }
 
 # GROUPS

@@ -88,11 +88,12 @@ FORCE:
 include flow/sims.mk
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
-# ci runs the README's test steps and ends with a count of passed and failed steps. signoff rebuilds
-# every stage from the sources and runs the sign-off command on its cores, while the project's own checks
-# of the layout run on the rest. Each part writes its log into $(SIGNOFF_LOGS), and the target fails when
-# either part failed.
-.PHONY: ci signoff signoff-run own-checks
+# ci runs the README's test steps and ends with a count of passed and failed steps. signoff rebuilds both
+# layouts from the sources and runs, for each, the sign-off command beside the project's own checks of the
+# layout. The base is built first on cores 0 to 7. Its checks then run on cores 0 to 6 while the derivative
+# is built and checked on cores 7 to 14, so that no core gets two threads. Each part writes its log into the
+# layout's $(SIGNOFF_LOGS), and the target fails when any part failed.
+.PHONY: ci signoff signoff-layout signoff-run own-checks
 
 ci:
 	bash scripts/ci.sh
@@ -100,22 +101,47 @@ ci:
 # SIGNOFF_ARGS passes options to the sign-off command (make signoff SIGNOFF_ARGS=--record)
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-SIGNOFF_CPUS ?= 4-14
+SIGNOFF_OUT := $(BUILD)/signoff/$(MACRO_NAME)
+SIGNOFF_JOBS ?= 4
+OWN_THREADS ?= 3
+ifeq ($(LAYOUT),tall)
+SIGNOFF_CPUS ?= 10-13
+OWN_CPUS ?= 7-9
+else
+SIGNOFF_CPUS ?= 3-6
+OWN_CPUS ?= 0-2
+endif
 
-signoff: gds
+signoff:
+	mkdir -p build/signoff_logs build_tall/signoff_logs
+	taskset -c 0-7 $(MAKE) --no-print-directory LAYOUT=base gds >build/signoff_logs/layout.log 2>&1
+	status=0; \
+	$(MAKE) --no-print-directory LAYOUT=base signoff-layout >build/signoff_logs/make.log 2>&1 & base=$$!; \
+	{ taskset -c 7-14 $(MAKE) --no-print-directory LAYOUT=tall gds >build_tall/signoff_logs/layout.log 2>&1 && \
+	  $(MAKE) --no-print-directory LAYOUT=tall signoff-layout >build_tall/signoff_logs/make.log 2>&1; } & tall=$$!; \
+	wait $$base || status=1; \
+	wait $$tall || status=1; \
+	grep -H -E '^SIGNOFF|^own checks' build/signoff_logs/*.log build_tall/signoff_logs/*.log; \
+	exit $$status
+
+# One layout: make signoff-layout LAYOUT=tall
+signoff-layout: gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; $(MAKE) -j 2 -k signoff-run own-checks || status=$$?; \
-	grep -h -E '^SIGNOFF|^own checks' $(SIGNOFF_LOGS)/*.log; \
+	grep -h -E '^SIGNOFF|^own checks' $(SIGNOFF_LOGS)/signoff.log $(SIGNOFF_LOGS)/own.log; \
 	exit $$status
 
 signoff-run: gds
 	mkdir -p $(SIGNOFF_LOGS)
-	taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) >$(SIGNOFF_LOGS)/signoff.log 2>&1
+	taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    >$(SIGNOFF_LOGS)/signoff.log 2>&1
 
 own-checks: gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory own-checks-layout >$(SIGNOFF_LOGS)/own_layout.log 2>&1 || status=1; \
+	taskset -c $(OWN_CPUS) $(MAKE) --no-print-directory own-checks-layout PNR_THREADS=$(OWN_THREADS) \
+	    SIM_THREADS=$(OWN_THREADS) EQCHECK_THREADS=$(OWN_THREADS) SIM_CPUS=$(OWN_CPUS) EQCHECK_CPUS=$(OWN_CPUS) \
+	    HANDOFF_CPUS=$(OWN_CPUS) >$(SIGNOFF_LOGS)/own_layout.log 2>&1 || status=1; \
 	echo "own checks: $$(tail -n 1 $(SIGNOFF_LOGS)/own_layout.log)" | tee $(SIGNOFF_LOGS)/own.log; \
 	exit $$status
 

@@ -39,28 +39,31 @@ set freq_top [expr {$coil_bottom - 10.0}]
 set freq_bottom [expr {$freq_top - [llength [get_ports freq_*]] * $flank_pitch}]
 
 # TABLE STACKS
-# One column at the centre, tables R0 over their 80 um channels as in the base: u_ref0 to u_ref2 in the
-# lower stack, 40 um above the buffer block, and u_ref3 to u_ref5 in the upper stack. The tables' 784 um
-# width leaves flanks of about 485 um on either side.
+# Tables R0 over their 80 um channels as in the base. u_ref0 to u_ref2 (pens 0 to 3) stand at the west
+# edge, 40 um above the buffer block, and u_ref3 to u_ref5 (pens 4 to 7) at the east edge above the
+# mixer field. Each stack's lanes sit on its inner side. Between the stacks a 185 um lane runs the whole
+# height, so the clock and the sample bus reach the north without going round a macro. One centre
+# column for both stacks gave the lanes room, but every tree branch to the north and south centre had
+# to go round the column, and core insertion came out at 3.12 ns.
 set table_channel 80.0
 set stack_gap 40.0
 set stack_tables [expr {[llength $tables] / 2}]
 set table_step [snap_up [expr {$table_height + $table_channel}] $row_height]
 set stack_height [expr {$stack_tables * $table_step}]
 set table_rows [snap_up $table_height $row_height]
-set column_x [expr {$core_llx + [snap_down [expr {$center_x - $table_width / 2 - $core_llx}] $site_width]}]
+set table_east_x [expr {$core_llx + [snap_down [expr {$core_width - $table_width}] $site_width]}]
 set flank_width [expr {$core_width - $table_width}]
 set lower_y [expr {$core_lly + [snap_up [expr {$buffer_top + $stack_gap - $core_lly}] $row_height]}]
 set lower_top [expr {$lower_y + $stack_height}]
 
-# The mixer field lies between the stacks, and the stacks' flanks hold lanes and reference generator
-# too. North of the upper stack sit the estimator, the tracker and report FIFO, the register file, the
-# ring node and the coil-drive stages. Placed cell areas of the 1.3 layout in um2:
+# The mixer field lies between the stacks at full width, and the inner sides of the stacks hold lanes
+# and reference generator too. North of the east stack sit the estimator, the tracker and report FIFO,
+# the register file, the ring node and the coil-drive stages. Placed cell areas of the 1.3 layout in um2:
 set field_area [expr {700000.0 + 120000.0}]
 set north_area [expr {360000.0 + 190000.0 + 90000.0}]
 
 # The field's height gives both parts the same density. The north part is the full width from the
-# upper stack to the north macros, with the gap between those macros.
+# east stack to the north macros, with the gap between those macros.
 set north_gap [expr {($coef_x - ($core_llx + $store_width)) * $store_height}]
 set flanks [expr {2 * $flank_width * $stack_height}]
 set north_span [expr {$north_y - $lower_top - $stack_height}]
@@ -70,7 +73,7 @@ set field_height [snap_down $field_height $row_height]
 set upper_y [expr {$lower_top + $field_height}]
 set upper_top [expr {$upper_y + $stack_height}]
 if {$field_height < 2 * $table_channel || $upper_top > $freq_bottom - 10.0} {
-  error "floorplan: no room for the mixer field ($field_height um) or the upper stack (top $upper_top um)"
+  error "floorplan: no room for the mixer field ($field_height um) or the east stack (top $upper_top um)"
 }
 puts [format "floorplan: field %.1f um high, densities field %.2f, north %.2f" $field_height \
   [expr {$field_area / ($flanks + $field_height * $core_width)}] \
@@ -78,8 +81,8 @@ puts [format "floorplan: field %.1f um high, densities field %.2f, north %.2f" $
 
 for {set index 0} {$index < $stack_tables} {incr index} {
   set offset [expr {($index + 1) * $table_step - $table_rows}]
-  put_macro [lindex $tables $index] $column_x [expr {$lower_y + $offset}] R0
-  put_macro [lindex $tables [expr {$stack_tables + $index}]] $column_x [expr {$upper_y + $offset}] R0
+  put_macro [lindex $tables $index] $core_llx [expr {$lower_y + $offset}] R0
+  put_macro [lindex $tables [expr {$stack_tables + $index}]] $table_east_x [expr {$upper_y + $offset}] R0
 }
 
 # HALOS AND BLOCKAGES

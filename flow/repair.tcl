@@ -30,7 +30,11 @@ proc count_markers {report} {
 set clock_pin_aim 0.175
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 
-# Each tree driver with register clock pins over the aim, with those pins
+# The derivative also holds every other pin of the trees to TREE_SLEW_AIM. Its late leaves, resized
+# below, loaded a small branch driver until the leaves' inputs read 0.397 ns at slow.
+set ::tree_slew_aim [expr {[info exists ::env(TREE_SLEW_AIM)] ? $::env(TREE_SLEW_AIM) : ""}]
+
+# Each tree driver with register clock pins over the aim, or other tree pins over the tree aim, with those pins
 proc slow_clock_drivers {aim stronger} {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -44,11 +48,19 @@ proc slow_clock_drivers {aim stronger} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      if {![$iterm isInputSignal]} {
         continue
       }
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        if {$::tree_slew_aim ne "" && [get_property $pin slew_max] > $::tree_slew_aim} {
+          lappend pins $iterm
+        }
+        continue
+      }
       if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $aim} {
+        lappend pins $iterm
+      } elseif {$::tree_slew_aim ne "" && [get_property $pin slew_max] > $::tree_slew_aim} {
         lappend pins $iterm
       }
     }

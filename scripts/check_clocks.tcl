@@ -153,7 +153,7 @@ while {[llength $queue]} {
     foreach {name pattern} $roots {
       if {[string match $pattern [plain_name $inst]]} {
         set next_domain $name
-        if {$inversions} {
+        if {$inversions % 2} {
           error "clock of $name is inverted ahead of its root"
         }
       }

@@ -33,14 +33,32 @@ step resets make sim-resets
 step gates make sim-gates sim-gates-cases
 
 # FLOW AT FULL SIZE
+# The base and the tall derivative are laid out side by side, each in its own build folder
+layouts() {
+  local status=0
+  make finish >build/ci/layout_base.log 2>&1 &
+  local base=$!
+  make LAYOUT=tall finish >build/ci/layout_tall.log 2>&1 &
+  local tall=$!
+  wait "$base" || { echo "base layout failed:"; tail -n 25 build/ci/layout_base.log; status=1; }
+  wait "$tall" || { echo "tall layout failed:"; tail -n 25 build/ci/layout_tall.log; status=1; }
+  return "$status"
+}
+
 step synth make synth
-step layout make finish
+step synth_tall make LAYOUT=tall synth
+step layouts layouts
 step early signoff run signoff/dinard_mps.toml --early build/layout/place.def --out build/signoff/ci_early
+step early_tall signoff run signoff/dinard_mps_tall.toml --early build_tall/layout/place.def --out build_tall/signoff/ci_early
 step floorplan make check-floorplan
+step floorplan_tall make LAYOUT=tall check-floorplan
 step route_gate python3 scripts/ci_gate.py build/layout
+step route_gate_tall python3 scripts/ci_gate.py build_tall/layout
 step slews make report-slews
+step slews_tall make LAYOUT=tall report-slews
 step scan_enable make check-scan-enable
 step equivalence make equivalence
+step equivalence_tall make LAYOUT=tall equivalence
 step sram_pins make check-sram-pins
 step sram_pin_cases make check-sram-pins-cases
 

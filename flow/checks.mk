@@ -225,3 +225,20 @@ report-reads: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF)_slow.spef $(FINAL_SPEF)_fast
 	      >$(CHECK_DIR)/reads_$$mode.log 2>&1 || { tail -5 $(CHECK_DIR)/reads_$$mode.log; exit 1; }; \
 	  sed -n '/^reads:/,$$p' $(CHECK_DIR)/reads_$$mode.log; \
 	done
+
+# SUPPLY STRAP DROP
+# The worst drop along the TopMetal1 supply straps when the top crosses them with TopMetal2 at each pitch of
+# STRAP_PITCHES (um), and when it feeds them from one end only. The current of STRAP_POWER_MW is spread
+# evenly over the straps of a rail and along each strap. With LAYOUT=tall the DEF is that of the tall layout,
+# and STRAP_POWER_MW should then be the power of its own sign-off run.
+STRAP_DEF ?= $(FINAL_DEF)
+STRAP_PITCHES ?= 100 200 400 800
+STRAP_POWER_MW ?= 42.3
+STRAP_SUPPLY_V ?= 1.2
+.PHONY: strap-drop
+
+strap-drop: $(STRAP_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/strap_drop.py $(STRAP_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(addprefix --pitch ,$(STRAP_PITCHES)) --power-mw $(STRAP_POWER_MW) --supply-v $(STRAP_SUPPLY_V) \
+	    | tee $(CHECK_DIR)/strap_drop.log

@@ -133,13 +133,15 @@ check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 
 # TEST DOCUMENT
 # The chain table, scan enable figures and bench results of doc/test.rst, renewed on the current layout.
+# The derivative's have blocks of their own, named with -tall.
 # LAYOUT_COMMIT names the commit that the layout was built from.
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 test-doc: check-scan-enable sim-scan sim-capture-final
 	python3 scripts/test_doc.py doc/test.rst --chains $(SCAN_CHAINS) \
 	    --scan-enable $(CHECK_DIR)/scan_enable_slow.rpt $(CHECK_DIR)/scan_enable_fast.rpt \
-	    --benches $(SIMS_DIR)/scan/sim.log $(SIMS_DIR)/capture_final/sim.log --layout-commit $(LAYOUT_COMMIT)
+	    --benches $(SIMS_DIR)/scan/sim.log $(SIMS_DIR)/capture_final/sim.log --layout-commit $(LAYOUT_COMMIT) \
+	    $(if $(filter tall,$(LAYOUT)),--suffix -tall)
 
 # REPORTS ON THE ROUTED LAYOUT
 # The worst data-net and clock-path slews against the limits of the SDC, in each mode and corner, with

@@ -161,13 +161,14 @@ def main():
     parser.add_argument("--scan-enable", nargs=2, required=True, metavar=("SLOW", "FAST"))
     parser.add_argument("--benches", nargs=2, required=True, metavar=("SCAN_LOG", "CAPTURE_LOG"))
     parser.add_argument("--layout-commit", required=True)
+    parser.add_argument("--suffix", default="", help="ending of the block names, such as -tall for the derivative")
     args = parser.parse_args()
 
     path = Path(args.document)
     text = path.read_text()
-    text = replace_block(text, "chains", chain_block(args.chains, args.layout_commit))
-    text = replace_block(text, "scan-enable", scan_enable_block(*args.scan_enable, args.layout_commit))
-    text = replace_block(text, "benches", bench_block(*args.benches, args.layout_commit))
+    text = replace_block(text, "chains" + args.suffix, chain_block(args.chains, args.layout_commit))
+    text = replace_block(text, "scan-enable" + args.suffix, scan_enable_block(*args.scan_enable, args.layout_commit))
+    text = replace_block(text, "benches" + args.suffix, bench_block(*args.benches, args.layout_commit))
     path.write_text(text)
     print(f"test_doc: {path} renewed for the layout of commit {args.layout_commit}")
 

@@ -15,10 +15,11 @@ CLOCK_CORNERS ?= slow fast
 .PHONY: check-floorplan check-gds check-clocks check-scan-enable check-cases test-doc check-sram-pins \
         check-sram-pins-cases
 
+# The floorplan check takes its outline and core clock edges from the layout named here, never from the DEF
 check-floorplan: $(FLOORPLAN_DEF)
 	mkdir -p $(CHECK_DIR)
-	$(CHECK_ENV) CHECK_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) CHAIN_SPARES="$(CHAIN_SPARES)" \
-	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log
+	$(CHECK_ENV) CHECK_LAYOUT=$(LAYOUT) CHECK_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
+	    CHAIN_SPARES="$(CHAIN_SPARES)" $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log
 
 check-gds: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
@@ -92,7 +93,9 @@ check-sram-pins-cases:
 	@echo "memory pin cases: each ended as expected"
 
 # BAD INPUTS
-# Every check must fail on a layout or GDS spoiled in one respect, with the line of the target spoiled.
+# Every check must fail on a layout or GDS spoiled in one respect, with the line of the target spoiled. The
+# floorplan check must pass on the layout's own DEF, and fail on the outline when that DEF is checked as the
+# other layout's.
 # The clock check must pass with loose targets and fail with one target tightened or a slew limit set. The
 # scan enable check must fail with a short tester wait, a short capture and a slow scan_en tree.
 CASE_DIR := $(CHECK_DIR)/cases
@@ -100,9 +103,11 @@ CASE_DIR := $(CHECK_DIR)/cases
 check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	rm -rf $(CASE_DIR)
 	mkdir -p $(CASE_DIR)
-	python3 tests/cases/make_layout_cases.py $(FLOORPLAN_DEF) $(SCAN_CHAINS) $(CASE_DIR) $(FINAL_DEF)
-	while read name def chains target; do \
-	  if $(CHECK_ENV) CHECK_DEF=$$def SCAN_CHAINS=$$chains $(PNR) scripts/check_floorplan.tcl \
+	$(CHECK_ENV) CHECK_LAYOUT=$(LAYOUT) CHECK_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
+	    $(PNR) scripts/check_floorplan.tcl >$(CASE_DIR)/own_layout.log 2>&1 || { grep '^FAIL' $(CASE_DIR)/own_layout.log; exit 1; }
+	python3 tests/cases/make_layout_cases.py $(LAYOUT) $(FLOORPLAN_DEF) $(SCAN_CHAINS) $(CASE_DIR) $(FINAL_DEF)
+	while read name layout def chains target; do \
+	  if $(CHECK_ENV) CHECK_LAYOUT=$$layout CHECK_DEF=$$def SCAN_CHAINS=$$chains $(PNR) scripts/check_floorplan.tcl \
 	      >$(CASE_DIR)/$$name.log 2>&1; then \
 	    echo "$$name: the floorplan check passed"; exit 1; \
 	  fi; \

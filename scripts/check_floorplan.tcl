@@ -4,8 +4,19 @@ set chains_file $::env(SCAN_CHAINS)
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
 
 # TARGETS
-set target_aspect 1.3
-set aspect_tolerance 0.01
+# Each layout has its own outline (width and height) and its own edges for the core clock ports. The layout
+# is named by make, because a DEF of the wrong outline must fail rather than choose its own targets.
+set layouts {
+  base {outline {1.3 1} core_clock_edges north}
+  tall {outline {1 1.3} core_clock_edges {west east}}
+}
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : ""}]
+if {![dict exists $layouts $layout]} {
+  puts "CHECK_LAYOUT must name the layout ([join [dict keys $layouts] " or "]), not '$layout'"
+  exit 1
+}
+lassign [dict get $layouts $layout outline] outline_width outline_height
+set outline_tolerance 0.01
 # Utilization may fall 10 points below the planned 62%, and rise to 70% at most
 set utilization_low 0.52
 set utilization_high 0.70
@@ -91,15 +102,15 @@ proc find_inst {name} {
   return NULL
 }
 
-# ASPECT
-check aspect {
+# OUTLINE
+check outline {
   set width [microns [expr {[$die xMax] - [$die xMin]}]]
   set height [microns [expr {[$die yMax] - [$die yMin]}]]
   set ratio [expr {$width / $height}]
-  set error [expr {abs($ratio / $target_aspect - 1.0)}]
-  list [expr {$error <= $aspect_tolerance}] \
-    [format "die %.2f x %.2f um, %.4f : 1 (%.2f%% from %.1f, limit %.0f%%)" $width $height $ratio \
-      [expr {100 * $error}] $target_aspect [expr {100 * $aspect_tolerance}]]
+  set error [expr {abs($ratio * $outline_height / $outline_width - 1.0)}]
+  list [expr {$error <= $outline_tolerance}] \
+    [format "die %.2f x %.2f um, %.4f : 1 (%.2f%% from %s's %g : %g, limit %.0f%%)" $width $height $ratio \
+      [expr {100 * $error}] $layout $outline_width $outline_height [expr {100 * $outline_tolerance}]]
 }
 
 # UTILIZATION
@@ -190,16 +201,17 @@ proc pin_edge {bterm} {
   return [list inside $x $y]
 }
 
-set pin_sides {
-  south {sample_* afe_clk}
-  west {freq_* coil_in_*}
-  east {coil_out_*}
-  north {report_* ring_* core_clk}
-}
+# The core clock ports stand at the core OCC, which is north in the base and at a flank in the tall layout
+set pin_sides [list \
+  south south {sample_* afe_clk} \
+  west west {freq_* coil_in_*} \
+  east east {coil_out_*} \
+  north north {report_* ring_*} \
+  core_clk [dict get $layouts $layout core_clock_edges] {core_clk core_rst_n}]
 
 set bterms [$block getBTerms]
-foreach {side patterns} $pin_sides {
-  check "pins $side" {
+foreach {name edges patterns} $pin_sides {
+  check "pins $name" {
     set count 0
     set bad {}
     set missing {}
@@ -211,7 +223,7 @@ foreach {side patterns} $pin_sides {
         }
         incr matched
         set edge [lindex [pin_edge $bterm] 0]
-        if {$edge ne $side} {
+        if {$edge ni $edges} {
           lappend bad "[$bterm getName] $edge"
         }
       }
@@ -221,7 +233,8 @@ foreach {side patterns} $pin_sides {
       incr count $matched
     }
     list [expr {[llength $bad] == 0 && [llength $missing] == 0}] \
-      [format "%d of %d ports of %s on the %s edge%s%s" [expr {$count - [llength $bad]}] $count $patterns $side \
+      [format "%d of %d ports of %s on the %s edge%s%s" [expr {$count - [llength $bad]}] $count $patterns \
+        [join $edges " or "] \
         [expr {[llength $bad] ? ", elsewhere: [shorten $bad]" : ""}] \
         [expr {[llength $missing] ? ", no port matches $missing" : ""}]]
   }

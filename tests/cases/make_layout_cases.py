@@ -1,8 +1,9 @@
 import re
 import sys
 
-good_def, good_chains, output = sys.argv[1:4]
-routed_def = sys.argv[4] if len(sys.argv) > 4 else None
+layout, good_def, good_chains, output = sys.argv[1:5]
+routed_def = sys.argv[5] if len(sys.argv) > 5 else None
+other_layout = {"base": "tall", "tall": "base"}[layout]
 
 with open(good_def) as source:
     design = source.read()
@@ -44,7 +45,7 @@ def chain_line(entry, name):
 cases = []
 
 
-def write_case(name, target, text=None, lines=None):
+def write_case(name, target, text=None, lines=None, checked_as=layout):
     def_file = good_def
     chains_file = good_chains
     if text is not None:
@@ -55,8 +56,12 @@ def write_case(name, target, text=None, lines=None):
         chains_file = f"{output}/{name}_chains.txt"
         with open(chains_file, "w") as sink:
             sink.write("\n".join(lines) + "\n")
-    cases.append(f"{name} {def_file} {chains_file} {target}")
+    cases.append(f"{name} {checked_as} {def_file} {chains_file} {target}")
 
+
+# OTHER LAYOUT
+# The good DEF, unchanged, checked against the outline of the other layout
+write_case("other_layout", "outline", checked_as=other_layout)
 
 # MACRO FLIPPED
 write_case("macro_flipped", "macros",
@@ -120,7 +125,7 @@ if routed_def:
     nets = routed.index("\nNETS ")
     head, tail = routed[:nets], routed[nets:]
     tail = replace_once(r"(\n\s+NEW )Metal5 ", r"\1TopMetal1 ", tail)
-    cases.append(f"wire_topmetal1 {output}/wire_topmetal1.def {good_chains} layers wires")
+    cases.append(f"wire_topmetal1 {layout} {output}/wire_topmetal1.def {good_chains} layers wires")
     with open(f"{output}/wire_topmetal1.def", "w") as sink:
         sink.write(head + tail)
 

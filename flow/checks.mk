@@ -27,7 +27,9 @@ check-gds: $(FINAL_GDS)
 
 # One session for each mode and corner. The SPEF of a corner is read where the router left one
 # (FINAL_SPEF with _slow.spef or _fast.spef), and parasitics are estimated from placement otherwise.
-# Targets can be tightened for a trial, for example make check-clocks CORE_SKEW_NS=0.4.
+# Targets can be tightened for a trial, for example make check-clocks CORE_SKEW_NS=0.4. The longest routed
+# leaf net of each domain is reported against LEAF_WIRE_AIM_UM and fails nothing, but a leaf net without a
+# routed wire fails the session.
 check-clocks: $(FINAL_DEF)
 	mkdir -p $(CHECK_DIR)
 	failed=0; \
@@ -96,8 +98,9 @@ check-sram-pins-cases:
 # Every check must fail on a layout or GDS spoiled in one respect, with the line of the target spoiled. The
 # floorplan check must pass on the layout's own DEF, and fail on the outline when that DEF is checked as the
 # other layout's.
-# The clock check must pass with loose targets and fail with one target tightened or a slew limit set. The
-# scan enable check must fail with a short tester wait, a short capture and a slow scan_en tree.
+# The clock check must pass with loose targets and fail with one target tightened, a slew limit set or on the
+# placed DEF, whose leaf nets have no routed wires. The scan enable check must fail with a short tester wait,
+# a short capture and a slow scan_en tree.
 CASE_DIR := $(CHECK_DIR)/cases
 
 check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
@@ -125,6 +128,9 @@ check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
 	    $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_slew.log 2>&1
 	grep -E 'clock-path slew: .* FAIL$$' $(CASE_DIR)/clocks_slew.log
+	! $(CHECK_ENV) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
+	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_placed.log 2>&1
+	grep -E '^func +slow +core .* unrouted +FAIL$$' $(CASE_DIR)/clocks_placed.log
 	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_slow.spef CHECK_CORNER=slow \
 	    SCAN_EN_SHIFT_WAIT_NS=25 $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_wait.log 2>&1
 	grep -E '^slow +rise +core .* FAIL$$' $(CASE_DIR)/scan_enable_wait.log

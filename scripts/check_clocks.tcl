@@ -144,7 +144,7 @@ while {[llength $queue]} {
     }
     dict set tree_pins [pin_name $iterm] 1
     if {$output eq ""} {
-      dict set sinks [pin_name $iterm] [list $domain $inversions $gated]
+      dict set sinks [pin_name $iterm] [list $domain $inversions $gated $net]
       continue
     }
     set out_term [$inst findITerm $output]
@@ -255,6 +255,56 @@ if {[llength $unrooted]} {
   incr failures
   say [format "%-7s %-6s %d register clock pins behind no domain root, such as %s  FAIL" $mode $corner \
     [llength $unrooted] [lindex $unrooted 0]]
+}
+
+# LEAF WIRES
+# A leaf net drives register or SRAM clock pins. Its length is that of the routed wire in the DEF, and a
+# leaf net without one fails the domain, because a placed DEF would otherwise report 0 um.
+set leaf_aim [target LEAF_WIRE_AIM_UM 400]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_nets {}
+set leaf_sinks {}
+dict for {name entry} $sinks {
+  lassign $entry domain inversions gated net
+  if {$domain eq "none" || ![get_property [get_pins $name] is_register_clock]} {
+    continue
+  }
+  dict set leaf_nets $domain [$net getName] $net
+  dict incr leaf_sinks [$net getName]
+}
+
+say [format "%-7s %-6s leaf wires: longest routed leaf net of each domain, aim %.1f um" $mode $corner $leaf_aim]
+say [format "%-7s %-6s %-5s %9s %8s %8s %10s %6s  %-40s %s" \
+  mode corner domain "leaf nets" unrouted "over aim" "longest um" sinks net result]
+foreach domain {core afe ring} {
+  set nets [expr {[dict exists $leaf_nets $domain] ? [dict get $leaf_nets $domain] : {}}]
+  set unrouted {}
+  set over 0
+  set longest 0.0
+  set longest_net none
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend unrouted $name
+      continue
+    }
+    set length [expr {double([$wire getLength]) / $dbu}]
+    if {$length > $leaf_aim} {
+      incr over
+    }
+    if {$longest_net eq "none" || $length > $longest} {
+      set longest $length
+      set longest_net $name
+    }
+  }
+  if {[dict size $nets] == 0 || [llength $unrouted]} {
+    incr failures
+    say [format "%-7s %-6s %-5s %9d %8d %8s %10s %6s  %-40s %s" $mode $corner $domain [dict size $nets] \
+      [llength $unrouted] - none - [expr {[llength $unrouted] ? "[lindex $unrouted 0] unrouted" : "none"}] FAIL]
+    continue
+  }
+  say [format "%-7s %-6s %-5s %9d %8d %8d %10.1f %6d  %-40s %s" $mode $corner $domain [dict size $nets] 0 $over \
+    $longest [dict get $leaf_sinks $longest_net] $longest_net [expr {$longest > $leaf_aim ? "OVER AIM" : "within aim"}]]
 }
 
 # CLOCK-PATH SLEW

@@ -153,7 +153,8 @@ while {[llength $queue]} {
     foreach {name pattern} $roots {
       if {[string match $pattern [plain_name $inst]]} {
         set next_domain $name
-        if {$inversions} {
+        # Repair may put an inverter pair on a clock net ahead of a root, which leaves the clock upright
+        if {$inversions % 2} {
           error "clock of $name is inverted ahead of its root"
         }
       }

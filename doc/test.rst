@@ -218,11 +218,12 @@ margins of 126.525 and 123.536 ns there (slow corner, PASS and PASS).
 .. end scan-enable
 
 The tester's waits are make variables, so a shorter wait can be tried
-(``make check-scan-enable SCAN_EN_SHIFT_WAIT_NS=25``). ``make check-cases``
+(``make check-scan-enable SCAN_EN_SHIFT_WAIT_NS=15``). ``make check-cases``
 shows the check failing on that wait, on a 30 ns low time
-(``SCAN_EN_LOW_NS=30``) and on a ``scan_en`` tree made 20 ns slower at its
+(``SCAN_EN_LOW_NS=30``) and on a ``scan_en`` tree made 30 ns slower at its
 root (``tests/cases/scan_en_late.sdc``), which fails the ring fall and every
-rise. The core and AFE falls still pass in that case, because
+rise. The cases of the 1.1 layout (a 25 ns wait and a tree 20 ns slower)
+pass on the 1.3 layout, whose margins are larger. The core and AFE falls still pass in that case, because
 the late tree delays the synchronizers as much as the flops.
 
 The earliest arrival matters for the last shift edge. The tester changes

@@ -47,7 +47,7 @@ check-clocks: $(FINAL_DEF)
 
 # The fall of scan_en into capture and its rise before shifting, at every scan-enable pin and controller input,
 # one session per corner. The tester's waits are those of the test document, and can be shortened for a
-# trial, for example make check-scan-enable SCAN_EN_SHIFT_WAIT_NS=25.
+# trial, for example make check-scan-enable SCAN_EN_SHIFT_WAIT_NS=15.
 SCAN_EN_CORNERS ?= slow fast
 SCAN_EN_CAPTURE_WAIT_NS ?= 40.0
 SCAN_EN_SHIFT_WAIT_NS ?= 40.0
@@ -132,7 +132,7 @@ check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_placed.log 2>&1
 	grep -E '^func +slow +core .* unrouted +FAIL$$' $(CASE_DIR)/clocks_placed.log
 	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_slow.spef CHECK_CORNER=slow \
-	    SCAN_EN_SHIFT_WAIT_NS=25 $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_wait.log 2>&1
+	    SCAN_EN_SHIFT_WAIT_NS=15 $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_wait.log 2>&1
 	grep -E '^slow +rise +core .* FAIL$$' $(CASE_DIR)/scan_enable_wait.log
 	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_slow.spef CHECK_CORNER=slow \
 	    CHECK_EXTRA_SDC=tests/cases/scan_en_late.sdc $(PNR) scripts/check_scan_enable.tcl >$(CASE_DIR)/scan_enable_late.log 2>&1

@@ -1,24 +1,29 @@
 # HAND-OFF VIEWS
 # Views of the finished layout for chip integration, written into $(HANDOFF_DIR). HANDOFF_SOURCE names the
 # folder of final.odb, final.def, final.gds, pin_order.txt and scan_chains.txt, so that a copy of a layout
-# can be taken. Logs and the parts of the clock table stay in $(HANDOFF_WORK).
+# can be taken. Logs and the parts of the clock table stay in $(HANDOFF_WORK). The views name the macro
+# $(MACRO_NAME), so that a top can hold both layouts, while the copies of the routed database and DEF keep
+# the design name $(TOP).
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_SOURCE ?= $(LAYOUT_DIR)
 HANDOFF_CPUS ?= 0-3
-HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_ENV = $(LAYOUT_ENV) MACRO_NAME=$(MACRO_NAME) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) \
+              HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow fast
 HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _pg.v _slow.spef _fast.spef) \
-                        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_model.sdc)
-HANDOFF_MODELS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_DIR)/$(TOP)_$(run).lib)
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .odb .def) \
+HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(MACRO_NAME),.lef .v _pg.v _slow.spef _fast.spef) \
+                        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(MACRO_NAME)_$(mode)_model.sdc)
+HANDOFF_MODELS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_DIR)/$(MACRO_NAME)_$(run).lib)
+HANDOFF_GDS := $(HANDOFF_DIR)/$(MACRO_NAME).gds
+HANDOFF_COPIES := $(HANDOFF_GDS) $(addprefix $(HANDOFF_DIR)/$(MACRO_NAME),.odb .def) \
                   $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt \
                   $(HANDOFF_DIR)/integration.rst $(HANDOFF_DIR)/test.rst \
                   $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(SDC_FILES))
-HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP)_clocks.txt $(HANDOFF_COPIES)
+HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(MACRO_NAME)_clocks.txt \
+                 $(HANDOFF_COPIES)
 
 .PHONY: handoff check-handoff check-handoff-cases
 
@@ -27,9 +32,13 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 # COPIES
-$(HANDOFF_DIR)/$(TOP).%: $(HANDOFF_SOURCE)/final.%
+$(addprefix $(HANDOFF_DIR)/$(MACRO_NAME),.odb .def): $(HANDOFF_DIR)/$(MACRO_NAME).%: $(HANDOFF_SOURCE)/final.%
 	mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF_GDS): $(HANDOFF_SOURCE)/final.gds scripts/rename_gds.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/rename_gds.py $< $@ $(TOP) $(MACRO_NAME)
 
 $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/%: $(HANDOFF_SOURCE)/%
 	mkdir -p $(@D)
@@ -55,22 +64,22 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.d
 	start=$$(date +%s); $(HANDOFF_ENV) HANDOFF_STEP=layout taskset -c $(HANDOFF_CPUS) $(PNR) flow/handoff.tcl \
 	    2>&1 | tee $(HANDOFF_WORK)/layout.log; \
 	echo "hand-off layout took $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_WORK)/layout.log
-	python3 scripts/antenna_lef.py $(HANDOFF_WORK)/$(TOP)_abstract.lef $(HANDOFF_SOURCE)/final.def \
-	    $(HANDOFF_DIR)/$(TOP).lef --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cells $(ANTENNA_LEFS) \
+	python3 scripts/antenna_lef.py $(HANDOFF_WORK)/$(MACRO_NAME)_abstract.lef $(HANDOFF_SOURCE)/final.def \
+	    $(HANDOFF_DIR)/$(MACRO_NAME).lef --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cells $(ANTENNA_LEFS) \
 	    --table $(HANDOFF_WORK)/antenna.txt | tee -a $(HANDOFF_WORK)/layout.log
 
 # TIMING MODELS
 # One session for each mode and corner, which also writes that part of the clock table
 define HANDOFF_MODEL_RULE
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib $(HANDOFF_WORK)/clocks_$(1)_$(2).txt &: $(HANDOFF_DIR)/$(TOP)_$(2).spef \
-    $(HANDOFF_DIR)/$(TOP)_$(1)_model.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/$(MACRO_NAME)_$(1)_$(2).lib $(HANDOFF_WORK)/clocks_$(1)_$(2).txt &: \
+    $(HANDOFF_DIR)/$(MACRO_NAME)_$(2).spef $(HANDOFF_DIR)/$(MACRO_NAME)_$(1)_model.sdc flow/handoff.tcl
 	start=$$$$(date +%s); $$(HANDOFF_ENV) HANDOFF_STEP=$(1)_$(2) taskset -c $$(HANDOFF_CPUS) $$(PNR) flow/handoff.tcl \
 	    2>&1 | tee $$(HANDOFF_WORK)/$(1)_$(2).log; \
 	echo "hand-off $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $$(HANDOFF_WORK)/$(1)_$(2).log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/$(TOP)_clocks.txt: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/clocks_$(run).txt)
+$(HANDOFF_DIR)/$(MACRO_NAME)_clocks.txt: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/clocks_$(run).txt)
 	printf '%-8s %-6s %-9s %6s %8s %8s %8s  %s\n' mode corner clock regs mean ref_early ref_late reference >$@
 	cat $^ >>$@
 
@@ -78,14 +87,14 @@ $(HANDOFF_DIR)/$(TOP)_clocks.txt: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/
 # The LEF against the pin order, then the block's own timing of the routed layout and a top that reads
 # the LEF and the models, one session for each view, mode and corner, compared by port group
 HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
-HANDOFF_CHECK_ENV = $(CHECK_ENV) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECK_DIR)
+HANDOFF_CHECK_ENV = $(CHECK_ENV) MACRO_NAME=$(MACRO_NAME) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECK_DIR)
 HANDOFF_REASONS := scripts/handoff_reasons.txt
 
 check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOURCE)/final_fast.spef
 	rm -rf $(HANDOFF_CHECK_DIR)
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	start=$$(date +%s); failed=0; \
-	python3 scripts/check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SOURCE)/pin_order.txt \
+	python3 scripts/check_lef.py $(HANDOFF_DIR)/$(MACRO_NAME).lef $(HANDOFF_SOURCE)/pin_order.txt \
 	    | tee $(HANDOFF_CHECK_DIR)/lef.log || failed=1; \
 	for run in $(HANDOFF_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
@@ -111,8 +120,9 @@ HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)_cases
 check-handoff-cases: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_CASE_DIR)
 	mkdir -p $(HANDOFF_CASE_DIR)
-	python3 tests/cases/spoil_handoff.py $(HANDOFF_DIR) $(HANDOFF_CASE_DIR) $(HANDOFF_WORK)/$(TOP)_abstract.lef
-	python3 scripts/check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SOURCE)/pin_order.txt >/dev/null
+	python3 tests/cases/spoil_handoff.py $(HANDOFF_DIR) $(HANDOFF_CASE_DIR) $(HANDOFF_WORK)/$(MACRO_NAME)_abstract.lef \
+	    $(MACRO_NAME)
+	python3 scripts/check_lef.py $(HANDOFF_DIR)/$(MACRO_NAME).lef $(HANDOFF_SOURCE)/pin_order.txt >/dev/null
 	while read name rule; do \
 	  if python3 scripts/check_lef.py $(HANDOFF_CASE_DIR)/$$name.lef $(HANDOFF_SOURCE)/pin_order.txt \
 	      >$(HANDOFF_CASE_DIR)/$$name.log 2>&1; then \

@@ -2,6 +2,7 @@ set source_dir $::env(HANDOFF_SOURCE)
 set out_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
 set top $::env(TOP)
+set macro_name $::env(MACRO_NAME)
 set step $::env(HANDOFF_STEP)
 set kit $::env(KIT_REF)
 set modes {func shift capture}
@@ -28,27 +29,47 @@ proc model_sdc {file} {
   return $kept
 }
 
+# The database keeps the design name of the RTL, and the views take the macro's name after they are written
+proc rename_design {file pattern replacement count} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set found [regsub -all -line $pattern $text $replacement text]
+  if {$found != $count} {
+    error "$file: $found lines match $pattern, not $count"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 read_db $source_dir/final.odb
 
 if {$step eq "layout"} {
   # ABSTRACT
   # The antenna figures of the pins are written into a copy after the session, from the routed DEF
-  write_abstract_lef -bloat_occupied_layers $work_dir/${top}_abstract.lef
+  set abstract $work_dir/${macro_name}_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  rename_design $abstract "^(MACRO|END|  FOREIGN) $top\\M" "\\1 $macro_name" 3
 
   # NETLISTS
   set fill {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-  write_verilog -remove_cells $fill $out_dir/$top.v
-  write_verilog -include_pwr_gnd -remove_cells $fill $out_dir/${top}_pg.v
+  write_verilog -remove_cells $fill $out_dir/$macro_name.v
+  write_verilog -include_pwr_gnd -remove_cells $fill $out_dir/${macro_name}_pg.v
+  foreach netlist [list $out_dir/$macro_name.v $out_dir/${macro_name}_pg.v] {
+    rename_design $netlist "^module $top\\M" "module $macro_name" 1
+  }
 
   # PARASITICS
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $work_dir/$top.spef
+  set spef $work_dir/$macro_name.spef
   write_spef $spef
+  rename_design $spef "^\\*DESIGN \"$top\"" "*DESIGN \"$macro_name\"" 1
   set channel [open $spef]
   set text [read $channel]
   close $channel
   dict for {corner scale} $cap_scale {
-    set channel [open $out_dir/${top}_$corner.spef w]
+    set channel [open $out_dir/${macro_name}_$corner.spef w]
     puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $channel
   }
@@ -56,7 +77,7 @@ if {$step eq "layout"} {
 
   # MODEL CONSTRAINTS
   foreach mode $modes {
-    set channel [open $out_dir/${top}_${mode}_model.sdc w]
+    set channel [open $out_dir/${macro_name}_${mode}_model.sdc w]
     puts $channel [join [model_sdc constraints/$mode.sdc] \n]
     close $channel
   }
@@ -78,15 +99,18 @@ foreach macro $::env(MACROS) {
 }
 
 # TIMING
-read_spef $out_dir/${top}_$corner.spef
+# The SPEF names the macro, not the design of the database, and read_spef would warn of it at each run
+suppress_message STA 9785
+read_spef $out_dir/${macro_name}_$corner.spef
 set ::clock_tree_built 1
-read_sdc $out_dir/${top}_${mode}_model.sdc
+read_sdc $out_dir/${macro_name}_${mode}_model.sdc
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # MODEL
-write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $out_dir/${top}_${mode}_$corner.lib
+write_timing_model -library_name ${macro_name}_${mode}_$corner -cell_name $macro_name \
+  $out_dir/${macro_name}_${mode}_$corner.lib
 puts "hand-off $mode $corner: timing model written"
 
 # CLOCK ARRIVALS

@@ -3,7 +3,7 @@ set view $::env(CHECK_VIEW)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set report_file $::env(CHECK_REPORT)
-set top $::env(TOP)
+set macro_name $::env(MACRO_NAME)
 file delete $report_file
 
 if {$view ni {block model} || $mode ni {func shift capture}} {
@@ -57,13 +57,13 @@ if {$view eq "block"} {
   set work_dir $::env(CHECK_WORK)
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-  read_lef $handoff_dir/$top.lef
+  read_lef $handoff_dir/$macro_name.lef
   read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-  read_liberty $handoff_dir/${top}_${mode}_$corner.lib
+  read_liberty $handoff_dir/${macro_name}_${mode}_$corner.lib
 
-  set master [[ord::get_db] findMaster $top]
+  set master [[ord::get_db] findMaster $macro_name]
   if {$master eq "NULL"} {
-    error "the hand-off LEF has no macro $top"
+    error "the hand-off LEF has no macro $macro_name"
   }
   set widths {}
   foreach mterm [$master getMTerms] {
@@ -90,7 +90,7 @@ if {$view eq "block"} {
     set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
     puts $channel [format "  %s %s%s;" [dict get $directions $name] $range $name]
   }
-  puts $channel "  $top u_block ("
+  puts $channel "  $macro_name u_block ("
   puts $channel [join [lmap name $names {format "    .%s(%s)" $name $name}] ",\n"]
   puts $channel "  );"
   puts $channel "endmodule"
@@ -112,19 +112,20 @@ if {$view eq "block"} {
   # Latencies of the neighbors' clocks, from the hand-off's table of the block's clock arrivals
   set ::top_mode $mode
   set ::block_arrivals {}
-  set channel [open $handoff_dir/${top}_clocks.txt]
+  set channel [open $handoff_dir/${macro_name}_clocks.txt]
   foreach line [split [read $channel] \n] {
     if {[llength $line] == 8 && [lindex $line 0] eq $mode && [lindex $line 1] eq $corner} {
       # Spare cells sit at the top of the netlist, every functional register inside a unit
       if {![regexp {^u_\w+\.} [lindex $line 7]]} {
-        error "the reference of [lindex $line 2] in ${top}_clocks.txt is no register of a unit: [lindex $line 7]"
+        error "the reference of [lindex $line 2] in ${macro_name}_clocks.txt is no register of a unit:\
+          [lindex $line 7]"
       }
       dict set ::block_arrivals [lindex $line 2] [lrange $line 5 6]
     }
   }
   close $channel
   if {[dict size $::block_arrivals] == 0} {
-    error "${top}_clocks.txt has no arrivals for $mode at $corner"
+    error "${macro_name}_clocks.txt has no arrivals for $mode at $corner"
   }
   read_sdc scripts/handoff_top.sdc
 }

@@ -4,8 +4,6 @@ import pathlib
 import re
 import sys
 
-TOP = "dinard_mps"
-
 
 def pin_block(text, name):
     start = text.index(f"  PIN {name}\n")
@@ -27,7 +25,8 @@ def shift_rect(block, dx, dy):
 
 def main():
     handoff, cases, abstract = (pathlib.Path(argument) for argument in sys.argv[1:4])
-    lef = (handoff / f"{TOP}.lef").read_text()
+    macro = sys.argv[4]
+    lef = (handoff / f"{macro}.lef").read_text()
 
     # LEF CASES
     spoiled = {
@@ -59,9 +58,9 @@ def main():
     # Every setup constraint of report_ready 0.2 ns longer, with the other views as handed off
     views = cases / "views"
     views.mkdir()
-    for name in (f"{TOP}.lef", f"{TOP}_clocks.txt"):
+    for name in (f"{macro}.lef", f"{macro}_clocks.txt"):
         (views / name).write_text((handoff / name).read_text())
-    model = (handoff / f"{TOP}_func_slow.lib").read_text()
+    model = (handoff / f"{macro}_func_slow.lib").read_text()
     start = model.index('pin("report_ready")')
     end = model.index("\n    pin(", start)
 
@@ -74,7 +73,7 @@ def main():
     changed = block[:setup] + re.sub(r'"([-\d.,]+)"', longer, block[setup:table_end]) + block[table_end:]
     if changed == block:
         sys.exit("model: report_ready has no setup arc to spoil")
-    (views / f"{TOP}_func_slow.lib").write_text(model[:start] + changed + model[end:])
+    (views / f"{macro}_func_slow.lib").write_text(model[:start] + changed + model[end:])
     print(f"wrote {len(spoiled)} spoiled LEFs and one spoiled model into {cases}")
 
 

@@ -84,9 +84,11 @@ $(HANDOFF_DIR)/$(MACRO_NAME)_clocks.txt: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF
 	cat $^ >>$@
 
 # CHECKS OF THE VIEWS
-# The LEF against the pin order, then the block's own timing of the routed layout and a top that reads
-# the LEF and the models, one session for each view, mode and corner, compared by port group
+# The LEF against the pin order and the macro's name in every view that holds one, then the block's own
+# timing of the routed layout and a top that reads the LEF and the models, one session for each view, mode
+# and corner, compared by port group
 HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
+HANDOFF_NAMED_VIEWS := $(filter-out %.sdc,$(HANDOFF_LAYOUT_VIEWS)) $(HANDOFF_MODELS) $(HANDOFF_GDS)
 HANDOFF_CHECK_ENV = $(CHECK_ENV) MACRO_NAME=$(MACRO_NAME) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECK_DIR)
 HANDOFF_REASONS := scripts/handoff_reasons.txt
 
@@ -96,6 +98,8 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOUR
 	start=$$(date +%s); failed=0; \
 	python3 scripts/check_lef.py $(HANDOFF_DIR)/$(MACRO_NAME).lef $(HANDOFF_SOURCE)/pin_order.txt \
 	    | tee $(HANDOFF_CHECK_DIR)/lef.log || failed=1; \
+	$(PYTHON_EXE) scripts/check_view_names.py $(MACRO_NAME) $(HANDOFF_NAMED_VIEWS) \
+	    | tee $(HANDOFF_CHECK_DIR)/names.log || failed=1; \
 	for run in $(HANDOFF_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  for view in block model; do \
@@ -113,8 +117,8 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOUR
 
 # BAD INPUTS
 # The LEF check must fail on each spoiled copy of the LEF with the line of the rule spoiled, among them the
-# abstract as the layout tool writes it, and the comparison on a model whose report_ready setup arc is 0.2 ns
-# longer
+# abstract as the layout tool writes it, the comparison on a model whose report_ready setup arc is 0.2 ns
+# longer, and the name check on each view that names another macro
 HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)_cases
 
 check-handoff-cases: $(HANDOFF_VIEWS)
@@ -139,4 +143,12 @@ check-handoff-cases: $(HANDOFF_VIEWS)
 	! python3 scripts/compare_handoff.py --reasons $(HANDOFF_REASONS) --runs func_slow $(HANDOFF_CASE_DIR) \
 	    >$(HANDOFF_CASE_DIR)/compare.log 2>&1
 	grep -E '^report_ready +func +slow +setup .* FAIL' $(HANDOFF_CASE_DIR)/compare.log
+	while read name; do \
+	  if $(PYTHON_EXE) scripts/check_view_names.py $(MACRO_NAME) $(HANDOFF_CASE_DIR)/names/$$name \
+	      >$(HANDOFF_CASE_DIR)/names/$$name.log 2>&1; then \
+	    echo "$$name: the name check passed"; exit 1; \
+	  fi; \
+	  grep "^FAIL macro: $$name" $(HANDOFF_CASE_DIR)/names/$$name.log \
+	    || { echo "$$name: no failure of the name"; exit 1; }; \
+	done <$(HANDOFF_CASE_DIR)/name_cases.txt
 	@echo "hand-off cases: every bad input failed"

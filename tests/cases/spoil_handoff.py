@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes spoiled copies of the hand-off LEF and of the functional slow model, each wrong in one respect."""
+"""Writes spoiled copies of the hand-off LEF, the functional slow model and the views that name the macro, each
+wrong in one respect."""
 import pathlib
 import re
 import sys
@@ -74,7 +75,33 @@ def main():
     if changed == block:
         sys.exit("model: report_ready has no setup arc to spoil")
     (views / f"{macro}_func_slow.lib").write_text(model[:start] + changed + model[end:])
-    print(f"wrote {len(spoiled)} spoiled LEFs and one spoiled model into {cases}")
+
+    # NAME CASES
+    # Views that name another macro, under their own file names. The check reads only the header of the
+    # SPEF, so the copy ends there.
+    other = "other_macro"
+    named = cases / "names"
+    named.mkdir()
+    spef = []
+    with open(handoff / f"{macro}_slow.spef") as lines:
+        for line in lines:
+            if line.startswith("*NAME_MAP"):
+                break
+            spef.append(line)
+    renamed = {
+        f"{macro}.lef": re.sub(rf"^(MACRO|END|  FOREIGN) {macro}\b", rf"\1 {other}", lef, flags=re.M),
+        f"{macro}_func_slow.lib": model.replace(f'cell ("{macro}")', f'cell ("{other}")'),
+        f"{macro}.v": re.sub(rf"^module {macro}\b", f"module {other}",
+                             (handoff / f"{macro}.v").read_text(), count=1, flags=re.M),
+        f"{macro}_slow.spef": "".join(spef).replace(f'*DESIGN "{macro}"', f'*DESIGN "{other}"'),
+    }
+    for name, text in renamed.items():
+        if other not in text:
+            sys.exit(f"{name}: the name was not changed")
+        (named / name).write_text(text)
+    (cases / "name_cases.txt").write_text("\n".join(renamed) + "\n")
+    print(f"wrote {len(spoiled)} spoiled LEFs, one spoiled model and {len(renamed)} views of another name "
+          f"into {cases}")
 
 
 if __name__ == "__main__":

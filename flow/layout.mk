@@ -22,11 +22,13 @@ LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST
 
 # The derivative moves a spare group that lands farther than SPARE_REACH um from every register of its
 # domain towards the nearest of them, so that the group's flops share a tree branch with registers
-# and its repair after routing holds every tree pin, not only the register clock pins, below TREE_SLEW_AIM
+# its tree splits leaves whose registers span more than LEAF_SPAN_UM, and its repair after routing holds
+# every tree pin, not only the register clock pins, below TREE_SLEW_AIM
 ifeq ($(LAYOUT),tall)
 SPARE_REACH ?= 40
+LEAF_SPAN_UM ?= 300
 TREE_SLEW_AIM ?= 0.26
-LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) TREE_SLEW_AIM=$(TREE_SLEW_AIM)
+LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM)
 endif
 
 .PHONY: floorplan pdn place cts route repair finish gds

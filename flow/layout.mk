@@ -23,12 +23,17 @@ LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST
 # The derivative moves a spare group that lands farther than SPARE_REACH um from every register of its
 # domain towards the nearest of them, so that the group's flops share a tree branch with registers
 # its tree splits leaves whose registers span more than LEAF_SPAN_UM, and its repair after routing holds
-# every tree pin, not only the register clock pins, below TREE_SLEW_AIM
+# every tree pin, not only the register clock pins, below TREE_SLEW_AIM. The repair reads late leaves in
+# the func scene at slow. The derivative's capture path through the core OCC is 0.33 ns longer than its
+# func path (0.06 ns on the afe), so the func aims are the capture aims of 2.85 and 2.55 ns less that.
 ifeq ($(LAYOUT),tall)
 SPARE_REACH ?= 40
 LEAF_SPAN_UM ?= 300
 TREE_SLEW_AIM ?= 0.26
-LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM)
+LATE_LEAF_SCENE ?= slow
+INSERTION_AIMS ?= core_clk 2.52 afe_clk 2.49
+LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM) \
+              LATE_LEAF_SCENE=$(LATE_LEAF_SCENE) INSERTION_AIMS="$(INSERTION_AIMS)"
 endif
 
 .PHONY: floorplan pdn place cts route repair finish gds

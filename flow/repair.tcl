@@ -103,6 +103,28 @@ proc strengthen_clock_driver {inst pins stronger} {
 # does where the leaf is already the strongest buffer.
 set insertion_aims {core_clk 2.88 afe_clk 2.58}
 
+# The arrival property is the latest over every scene, which in the derivative is that of shift mode, where
+# scan_clk reaches the core 0.7 ns later than core_clk does in func. The derivative therefore reads each
+# pin's arrival in the func scene of LATE_LEAF_SCENE, against aims of its own (INSERTION_AIMS).
+if {[info exists ::env(INSERTION_AIMS)]} {
+  set insertion_aims $::env(INSERTION_AIMS)
+}
+set ::late_leaf_scene [expr {[info exists ::env(LATE_LEAF_SCENE)] ? $::env(LATE_LEAF_SCENE) : ""}]
+
+proc pin_arrival {pin} {
+  if {$::late_leaf_scene eq ""} {
+    return [get_property $pin arrival_max_rise]
+  }
+  with_output_to_variable text [list report_arrival -scene $::late_leaf_scene -digits 4 $pin]
+  set late ""
+  foreach {-> clock value} [regexp -all -inline {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text] {
+    if {$late eq "" || $value > $late} {
+      set late $value
+    }
+  }
+  return $late
+}
+
 proc late_clock_drivers {aims stronger} {
   set drivers {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -113,7 +135,7 @@ proc late_clock_drivers {aims stronger} {
     if {[llength $clocks] != 1 || ![dict exists $aims $clocks]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [pin_arrival $pin]
     if {$arrival eq "" || $arrival <= [dict get $aims $clocks]} {
       continue
     }

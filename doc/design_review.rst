@@ -9,7 +9,8 @@ and scan_en trees, spare cells) added T1 to T6, and a reading of the release
 1.2 plan (a metal-only change from the spare cells) added U1 to U5. A
 reading of the release 1.3 plan (a new layout with the 1.2 function, a data
 transition limit from the cell tables and the buffer reads' margin) added V1
-to V3. Each row gives the failing case, its severity, the fix now in the
+to V3, and a reading of the release 1.4 plan (a tall derivative of the same
+netlist) added W1 to W3. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or check that covers it. A row whose cover is not
 built yet says so.
 
@@ -179,3 +180,33 @@ V3   medium   A clock-slew check at clock pins and at slow  ``make check-clocks`
                                                             limit.
 ==== ======== ============================================= ============================================= ==================================================
 
+Release 1.4 reading
+-------------------
+
+A reading of the 1.4 plan (the same design in a 1 : 1.3 outline beside the
+1.3 base) recomputed the outline, the room per region, the clock reach, the
+strap drop and the port distances. It found W1 to W3.
+
+==== ======== ============================================= ============================================= ==================================================
+id   severity failing case                                  fix                                           covered by
+==== ======== ============================================= ============================================= ==================================================
+W1   high     The plan took the spare cells out of the      The spares stay balanced and counted sinks.   make check-clocks LAYOUT=tall in capture at slow,
+              tree's balance target. make check-clocks      In the derivative a group farther than 40 um  10,594 core sinks with the 200 spare flops:
+              counts every sink, so remote spare flops keep from every register of its domain moves to    insertion 2.923 ns, skew 0.474 ns, earliest the
+              their long branches near 2.98 to 3.03 ns      the nearest register, within the spare-       u_buf1 read clock pin and latest a lane 0
+              while the rest move earlier: insertion and    distance goals, and the 1.3 repair of late    register, no spare at either end of core or afe.
+              skew over the 3.0 and 0.6 ns targets. In 1.3  leaves stays. The 2.85 ns aim is judged with  The aim is missed and listed. make spare-distance:
+              a spare flop is also the earliest core sink.  every sink counted.                           345.9, 203.3 and 183.4 um.
+W2   medium   17 TopMetal1 strap pairs of 2,276 um replace  The integration notes give, for each layout,  make strap-drop on each layout's final DEF (0.023
+              23 of 1,754 um, so a strap fed from one end   the TopMetal2 crossing pitch that the top     and 0.024 mV at 200 um, 7.1 and 12.4 mV from one
+              drops 12.4 mV against 7.1 mV. Sign-off's IR   must keep (200 um, ends within 100 um), the   end), the IR figure of each layout's sign-off run,
+              figure puts an ideal supply along every strap block's estimate of the strap drop there, and and the integration notes' section on supplies.
+              and cannot show this. The 1.3 notes gave the  the top's share: 36 mV less the block's
+              top 35 mV, which with the block's 2.52 mV is  signed-off IR figure and the strap drop.
+              over the 36 mV of 3% at 1.2 V.
+W3   low      The plan said that the core_clk pin-to-OCC    The plan states the longer wire, and the      The routed wire from the core_clk pin to the core
+              wire would be no longer than in 1.3. With the insertion aim includes it.                    OCC is 943.7 um in the derivative and 911.4 um in
+              OCC at the centre and the pin on the west                                                   the base; make check-clocks measures insertion
+              edge it is about 0.89 mm, against about 0.81                                                from the pin.
+              mm in 1.3.
+==== ======== ============================================= ============================================= ==================================================

@@ -894,6 +894,69 @@ Every SRAM read port drives edge registers placed at its pins, and each SRAM
 clock pin and the leaves of its edge registers hang on one parent buffer
 beside the macro (see "Read budgets").
 
+Tall derivative
+~~~~~~~~~~~~~~~
+
+Release 1.4 lays the same netlist out a second time as ``dinard_mps_tall``,
+for a chip that gives the block a slot 1 wide by 1.3 tall. The outline is the
+base's turned on its side: the base core's height becomes the width, and its
+width the height on the nearest whole row. Macros stay R0 or MX, so the
+tables' 784 um width sets the plan.
+
+=============================== ==================================== ====================================
+item                            ``dinard_mps`` (1.3 and 1.4)         ``dinard_mps_tall``
+=============================== ==================================== ====================================
+core                            2,276.16 x 1,753.92 um (1.298 : 1)   1,753.92 x 2,275.56 um (1 : 1.297)
+die                             2,306.88 x 1,784.16 um, 4,115,843    1,784.64 x 2,305.80 um, 4,115,023
+                                um2                                  um2
+utilization, placed and final   60% and 63%                          60% and 62%
+table stacks                    west and east flanks, level          west edge low, east edge high
+core OCC and ``core_clk``       centroid of the rows, pin north      centre of the mixer field, pin west
+``core_clk`` pin to OCC         about 0.81 mm                        about 0.89 mm
+TopMetal1 strap pairs           23 of 1,754 um                       17 of 2,276 um
+=============================== ==================================== ====================================
+
+The buffer block stands at the south centre as in the base, with the capture
+unit, the afe OCC and the read edge registers in its channel. ``u_ref0`` to
+``u_ref2`` (pens 0 to 3) stand at the west edge, 40 um above the buffer
+block, and ``u_ref3`` to ``u_ref5`` (pens 4 to 7) at the east edge above
+the mixer field. Each stack's lanes take its inner side. ``u_store`` and
+``u_coef`` take the north corners, with the coil-drive band and the
+frequency ports under them on the flanks as in the base.
+
+The mixer field is the full-width band between the two stacks. Its height
+is set so that the field part and the north part are placed equally dense,
+from the placed cell areas of 1.3: the mixer and reference generator (0.82
+mm2) go into the field and the stacks' inner sides, and the estimator,
+tracker, report FIFO, register file, ring node and coil-drive stages (0.64
+mm2) into the band above the east stack and the gap between the north
+macros. Both come to 69%, with a field of 192.8 um. The core OCC stands at
+the field's centre, and ``core_clk`` enters on the west edge at its height.
+
+Between the stacks a lane of 185 um runs the whole height, so tree
+branches and the sample bus reach the north and south without going round a
+macro. The plan's first floorplan, one column of both stacks at the centre,
+placed the lanes without overflow, but the column closes Metal1 to Metal4
+over 784 x 1,074 um at the die's centre, and every branch to the north and
+south centre had to go round it. Its core insertion was 3.117 ns in capture
+at slow (run record of release 1.4).
+
+The derivative's own layout settings (``flow/layout.mk``) are:
+
+- A spare group farther than 40 um from every register of its domain moves
+  to the nearest register, as long as the domain's spare distance stays
+  within its goal (350 um core, 210 um afe and ring). Such a group would get
+  a tree branch of its own, longer than its neighbours'.
+- A tree leaf whose registers span more than 300 um (width plus height) is
+  split, the far half on a copy of the leaf driver under the same parent, as
+  long as the parent drives fewer than eight pins.
+- The repair after routing holds every pin of the trees, not only the
+  register clock pins, to 0.26 ns.
+- The repair reads late leaves in func at slow. Its aims are the capture
+  aims of 2.85 ns (core) and 2.55 ns (afe) less the capture path's extra
+  length through the OCC, 0.33 ns and 0.06 ns in the derivative, so 2.52 and
+  2.49 ns.
+
 Read budgets
 ~~~~~~~~~~~~
 

@@ -152,7 +152,7 @@ test-doc: check-scan-enable sim-scan sim-capture-final
 	python3 scripts/test_doc.py doc/test.rst --chains $(SCAN_CHAINS) \
 	    --scan-enable $(CHECK_DIR)/scan_enable_slow.rpt $(CHECK_DIR)/scan_enable_fast.rpt \
 	    --benches $(SIMS_DIR)/scan/sim.log $(SIMS_DIR)/capture_final/sim.log --layout-commit $(LAYOUT_COMMIT) \
-	    $(if $(filter tall,$(LAYOUT)),--suffix -tall)
+	    $(if $(filter tall,$(LAYOUT)),--suffix=-tall)
 
 # REPORTS ON THE ROUTED LAYOUT
 # The worst data-net and clock-path slews against the limits of the SDC, in each mode and corner, with

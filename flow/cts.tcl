@@ -205,7 +205,7 @@ if {[info exists ::env(LEAF_SPAN_UM)]} {
     set ordered [lsort -real -index [expr {$width > $height ? 0 : 1}] $registers]
     set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
     set copy [odb::dbInst_create $block $master [$inst getName]_far]
-    set net [odb::dbNet_create $block [$inst getName]_far]
+    set net [odb::dbNet_create $block [$inst getName]_far_net]
     $net setSigType CLOCK
     [$copy findITerm A] connect $parent
     [$copy findITerm X] connect $net

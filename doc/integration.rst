@@ -56,8 +56,11 @@ file                                content                                     
 
 The block's constraints source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, so they are read from the folder above
-``constraints/`` with that helper installed. The SPEF scaling follows the
-sign-off parasitics of the block.
+``constraints/`` with that helper installed. The SPEFs are extracted with
+the via resistances of the technology LEF and scaled by corner, as the
+block's sign-off parasitics are. The routed database keeps the platform's via
+resistances, a tenth of the LEF's, so a top that extracts the block from
+``dinard_mps.odb`` itself must set them back first.
 
 Timing models
 -------------
@@ -138,8 +141,9 @@ make up for them:
   arrival of ``dinard_mps_clocks.txt`` (early for hold, late for setup).
 - The block credits clock reconvergence between a launching register and
   the reference register of a budget. At the top that credit is lost, so
-  every output group reads 0.05 ns to 0.31 ns worse through the model than
-  in the block. The inputs match within 2 ps.
+  every output group reads up to 0.29 ns worse through the model than in
+  the block, and up to 0.33 ns on the tall derivative. The inputs match
+  within 0.02 ns.
 
 The same netlist-and-SPEF route serves any case that the models cannot
 hold, such as a top that needs the exact output slack.
@@ -160,10 +164,11 @@ clocks at the block's reference arrivals. Each port group's worst setup and
 hold slack is compared with the block's own timing of the routed layout
 with the SPEF and the constraints of the same corner and mode. A difference
 over 50 ps fails unless ``scripts/handoff_reasons.txt`` gives a reason whose
-range covers it. The comparison is recorded in ``runs/handoff_views.rst``.
-The LEF check and the 12 timing sessions took 41 s on two
-threads, and ``make check-handoff-cases`` shows the check failing on
-spoiled views.
+range covers it. The tall derivative has its own reasons, measured on its
+layout, in ``scripts/handoff_reasons_tall.txt``. The comparison is recorded
+in ``runs/handoff_views.rst``. The LEF check and the 12 timing sessions took
+41 s on two threads, and ``make check-handoff-cases`` shows the check
+failing on spoiled views.
 
 Outline and pins
 ----------------

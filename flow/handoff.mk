@@ -90,7 +90,8 @@ $(HANDOFF_DIR)/$(MACRO_NAME)_clocks.txt: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF
 HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
 HANDOFF_NAMED_VIEWS := $(filter-out %.sdc,$(HANDOFF_LAYOUT_VIEWS)) $(HANDOFF_MODELS) $(HANDOFF_GDS)
 HANDOFF_CHECK_ENV = $(CHECK_ENV) MACRO_NAME=$(MACRO_NAME) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECK_DIR)
-HANDOFF_REASONS := scripts/handoff_reasons.txt
+# Each layout has written reasons of its own, with the ranges measured on it
+HANDOFF_REASONS := $(if $(filter tall,$(LAYOUT)),scripts/handoff_reasons_tall.txt,scripts/handoff_reasons.txt)
 
 check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOURCE)/final_fast.spef
 	rm -rf $(HANDOFF_CHECK_DIR)

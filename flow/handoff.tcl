@@ -61,6 +61,27 @@ if {$step eq "layout"} {
   }
 
   # PARASITICS
+  # The routed database keeps the platform's via resistances, a tenth of those in the technology LEF. The
+  # layout's final SPEF and sign-off extract with the LEF's values, so the views must take them too, or
+  # every model reads the block's tree and data paths faster than the block's own timing does.
+  set channel [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+  set cut_layer ""
+  set cut_ohms {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set cut_layer ""
+      set layer_name $name
+    } elseif {[regexp {^\s*END\M} $line]} {
+      set cut_layer ""
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut_layer $layer_name
+    } elseif {$cut_layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $cut_layer] setResistance $ohms
+      lappend cut_ohms $cut_layer $ohms
+    }
+  }
+  close $channel
+  puts "hand-off: cut resistances of the technology LEF: $cut_ohms"
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $work_dir/$macro_name.spef
   write_spef $spef

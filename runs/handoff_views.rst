@@ -308,3 +308,73 @@ figures compared, 0 failed, limit 50 ps, and the bad cases of
 ``make check-handoff-cases`` failed as they should in CI. The LEF now carries
 the antenna figures of every signal pin, and the LEF check fails on a pin
 without them (integration notes, "Antenna figures").
+
+Via resistances and the tall derivative
+---------------------------------------
+
+We ran ``make LAYOUT=tall handoff check-handoff`` on the derivative's layout
+of commit c4aa078, from a copy of its files (``HANDOFF_SOURCE``). Four
+figures failed, all with the model on the pessimistic side::
+
+  scan_in_core   func     slow   hold      0.619    0.529   -0.090  FAIL
+  scan_in_core   shift    slow   hold      0.548    0.455   -0.093  FAIL
+  scan_in_core   capture  slow   hold      0.584    0.493   -0.091  FAIL
+  scan_out_ring  capture  slow   hold      1.492    1.119   -0.373  FAIL
+
+The hand-off session extracts the parasitics from ``final.odb``, and the
+routed database keeps the platform's via resistances (2 ohm for Via1 to
+Via4, 0.4 ohm and 0.22 ohm for the top vias), a tenth of those in the
+technology LEF. Since 8ed195f the layout's final SPEF takes the LEF's values,
+as sign-off does, so the models, the clock table and the hand-off SPEF read
+every path faster through its vias than the block's own timing. The error
+grows with the insertion, and it showed wherever the reference register of a
+budget and the capturing register differ in insertion. On the derivative's
+previous layout, the block's own timing with the hand-off SPEF in place of
+the final one gave the model's input slacks of capture at slow within 9 ps
+(``scan_in_core`` setup 1.696 ns in both, against 1.666 ns with the final
+SPEF). The hand-off session now sets the LEF's cut resistances before it
+extracts. The mean arrivals of the clock table rise by 0.02 ns to 0.10 ns on
+both layouts.
+
+The same error was behind the four shift-input reasons of the base. They are
+no longer needed there, because the base's inputs now match within 17 ps.
+
+================ ================ ================ ================ ======
+layout           via resistances  inputs, worst    outputs          failed
+================ ================ ================ ================ ======
+base             platform         0.077            -0.271 to +0.029 0
+base             LEF              0.017            -0.286 to -0.019 0
+tall             platform         0.093            -0.373 to +0.033 4
+tall             LEF              0.014            -0.332 to -0.012 0
+tall, previous   platform         0.070            -0.353 to +0.032 2
+tall, previous   LEF              0.017            -0.315 to -0.011 0
+================ ================ ================ ================ ======
+
+Differences are the model's slack less the block's, in ns, and the inputs
+column gives the largest input difference in either direction. Each run
+compares 174 figures. The base ran on a copy of ``build/layout``, and its
+four shift-input reasons were used before the change and not after. The
+derivative's rows with the LEF's values count with
+``scripts/handoff_reasons_tall.txt``, which ``make LAYOUT=tall`` now reads
+instead of the base's file, and the others with the base's file. The
+previous layout failed ``sample`` setup in shift at fast (+0.051 ns) and
+``scan_out_ring`` hold in capture at slow (-0.353 ns).
+
+The derivative's remaining differences have two causes, each with a written
+reason:
+
+- Every output group reads 0.01 ns to 0.33 ns worse through the model. Over
+  all 84 output figures the difference is the block's clock reconvergence
+  credit within 21 ps. The largest credits are in capture, where the ring
+  registers and their reference share the ``scan_clk`` path through the
+  delay chain and the ring mux (0.311 ns at slow for ``scan_out_ring``).
+- The reset setup reads 0.75 ns to 2.11 ns better through the model. Port
+  by port the difference is the early clock arrival at the block's worst
+  endpoint within 41 ps, and the block meets its bound with at least
+  3.28 ns of slack.
+
+``make handoff`` took about 70 s and the check 26 s on three threads, and
+``make check-handoff-cases`` failed every bad input on both layouts. The
+earlier derivative layout with 21 failed figures was not kept, so it was not
+checked again. A top that extracts the block from the routed database itself
+still gets the platform's via resistances, as the integration notes say.

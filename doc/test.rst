@@ -426,6 +426,96 @@ register                  chain positions                                  set  
 ``u_capture.count[10:0]`` 16    89, 86, 84, 83, 88, 92, 35, 32, 37, 38, 34 00000100000 00000100000
 ========================= ===== ========================================== =========== ===========
 
+Tall derivative
+---------------
+
+The tall derivative ``dinard_mps_tall`` is the same netlist laid out in a
+1 : 1.3 outline (DINARD-MPS specification, "Tall derivative"). Its modes,
+tester sequence, clock muxes, gates and chain counts are those above. Its
+chains are stitched by the location of its own flops, so each chain holds
+other flops in another order, and its scan enable figures are its own. The
+derivative's listing is handed over as ``build_tall/handoff/scan_chains.txt``.
+
+.. begin chains-tall (generated)
+
+Made by ``make test-doc`` from the scan chain listing of the layout of commit
+c4aa078.
+
+===== ====== ====== =============== ================ ============================================== ================================================
+chain domain length input           output           first flop (after the input)                   last flop (drives the output)
+===== ====== ====== =============== ================ ============================================== ================================================
+0     core   648    ``scan_in[0]``  ``scan_out[0]``  ``u_refgen.g_slot[1].data[18]$_DFF_P_``        ``u_refgen.g_slot[1].data[21]$_DFF_P_``
+1     core   649    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[0].u_lane.ref_q[17]$_DFF_P_`` ``u_mixer.buf_edge[0][0]$_DFF_P_``
+2     core   649    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.buf_edge[0][3]$_DFF_P_``             ``u_mixer.buf_edge[0][5]$_DFF_P_``
+3     core   649    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.buf_edge[0][8]$_DFF_P_``             ``u_mixer.buf_edge[0][10]$_DFF_P_``
+4     core   649    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge[0][13]$_DFF_P_``            ``u_mixer.g_lane[0].u_lane.carry_q[10]$_DFF_P_``
+5     core   649    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[0].u_lane.sum_q[8]$_DFF_P_``  ``u_mixer.buf_edge[0][16]$_DFF_P_``
+6     core   649    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge[0][17]$_DFF_P_``            ``u_mixer.buf_edge[0][20]$_DFF_P_``
+7     core   649    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.buf_edge[0][22]$_DFF_P_``            ``u_mixer.g_lane[0].u_lane.acc_q[10]$_DFF_P_``
+8     core   648    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.g_lane[0].u_lane.acc_q[8]$_DFF_P_``  ``u_mixer.buf_rd_addr[8]$_DFF_P_``
+9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_rd_addr[6]$_DFF_P_``             ``u_mixer.buf_edge[1][4]$_DFF_P_``
+10    core   649    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][5]$_DFF_P_``             ``u_mixer.buf_edge[1][11]$_DFF_P_``
+11    core   649    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][12]$_DFF_P_``            ``u_mixer.g_hold[1].held_q[9]$_DFF_P_``
+12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.g_hold[1].held_q[21]$_DFF_P_``       ``u_mixer.buf_edge[1][16]$_DFF_P_``
+13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.buf_edge[1][18]$_DFF_P_``            ``u_mixer.buf_edge[1][21]$_DFF_P_``
+14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[6].u_lane.sum_q[5]$_DFF_P_``  ``u_mixer.g_hold[6].held_q[26]$_DFF_P_``
+15    core   649    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_hold[6].held_q[24]$_DFF_P_``       ``u_mixer.g_lane[6].u_lane.acc_q[25]$_DFF_P_``
+16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.g_even[16].sample[10]$_DFF_P_``    ``u_capture.g_even[23].sample[10]$_DFF_P_``
+17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.g_even[21].sample[10]$_DFF_P_``    ``u_capture.in_data[11]$_DFF_P_``
+18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.u_core_sync.meta[1]$_DFF_PP0_``       ``u_ring.answer_data[18]$_DFFE_PP_``
+===== ====== ====== =============== ================ ============================================== ================================================
+
+The chains hold 10,959 scan flops. The longest has 649, so a full load or
+unload takes 649 shift cycles (25.96 us at 40 ns).
+
+.. end chains-tall
+
+.. begin scan-enable-tall (generated)
+
+Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
+commit c4aa078. Times are in ns after the tester's scan_en edge, with the
+16.000 ns input delay.
+
+==== ====== ====== ============ ================== ========== ============ ============ ============ ======
+edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
+==== ====== ====== ============ ================== ========== ============ ============ ============ ======
+fall core   10,537 18.815       1.158              32.188     13.373       17.507       14.362       PASS
+fall afe    502    18.143       0.112              33.092     14.976       17.102       15.925       PASS
+fall ring   109    18.154       0.120              42.213     24.059       17.143       23.666       PASS
+rise core   10,537 19.011       1.222              41.427     22.416       17.583       22.876       PASS
+rise afe    502    18.299       0.132              41.644     23.420       17.161       23.569       PASS
+rise ring   109    18.294       0.143              42.221     23.927       17.205       23.607       PASS
+==== ====== ====== ============ ================== ========== ============ ============ ============ ======
+
+The scan_en tree has 1,596 buffers and 0 inverters, at most 6 deep and with a
+fanout of at most 8, and ends at 11,150 pins. At the slow corner the fall
+reaches the core synchronizer at 17.790 ns and the AFE synchronizer at 17.866
+ns, so the first pulse can leave the core root from 31.110 ns and the AFE root
+from 32.740 ns. At the fast corner scan_en reaches a scan-enable pin 0.862 ns
+after the block pin at the earliest, and the last shift edge reaches every
+scan flop within 3.334 ns of the scan_clk pin (slow corner).
+
+With scan_en low for 160 ns, the second pulse has passed the core shift mux by
+51.589 ns and the AFE one by 54.385 ns at the latest, and the rise leaves
+margins of 126.268 and 123.578 ns there (slow corner, PASS and PASS).
+
+.. end scan-enable-tall
+
+.. begin benches-tall (generated)
+
+Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
+the final netlist of the layout of commit c4aa078:
+
+::
+
+   SCAN PASS: 19 chains, 10959 flops, 905 shift cycles
+   CAPTURE gated banks: 4 patterns loaded in 649 shift cycles, 2604 core and 2604 afe bank pulses measured
+   CAPTURE afe root: first pulse 22.329 to 23.332 ns after scan_en fell (2.68 to 2.80 periods)
+   CAPTURE core root: first pulse 18.006 to 23.094 ns after scan_en fell (2.30 to 2.96 periods)
+   CAPTURE PASS: 8 patterns, 2668 core and 2668 afe root pulses measured
+
+.. end benches-tall
+
 Renewing the figures
 --------------------
 
@@ -434,7 +524,7 @@ written by ``make test-doc`` (``scripts/test_doc.py``), which runs
 ``make check-scan-enable``, ``make sim-scan`` and the final-netlist capture
 bench first. On a new layout we run it with the commit that the layout was
 built from, for example ``make test-doc LAYOUT_COMMIT=1f99d4b``, and commit
-the document.
+the document. ``make test-doc LAYOUT=tall`` renews the derivative's blocks.
 
 Not covered
 -----------

@@ -196,7 +196,7 @@ W1   high     The plan took the spare cells out of the      The spares stay bala
               their long branches near 2.98 to 3.03 ns      the nearest register, within the spare-       u_buf1 read clock pin and latest a lane 0
               while the rest move earlier: insertion and    distance goals, and the 1.3 repair of late    register, no spare at either end of core or afe.
               skew over the 3.0 and 0.6 ns targets. In 1.3  leaves stays. The 2.85 ns aim is judged with  The aim is missed and listed. make spare-distance:
-              a spare flop is also the earliest core sink.  every sink counted.                           345.9, 203.3 and 183.4 um.
+              a spare flop is also the earliest core sink.  every sink counted.                           328.9, 180.1 and 159.8 um.
 W2   medium   17 TopMetal1 strap pairs of 2,276 um replace  The integration notes give, for each layout,  make strap-drop on each layout's final DEF (0.023
               23 of 1,754 um, so a strap fed from one end   the TopMetal2 crossing pitch that the top     and 0.024 mV at 200 um, 7.1 and 12.4 mV from one
               drops 12.4 mV against 7.1 mV. Sign-off's IR   must keep (200 um, ends within 100 um), the   end), the IR figure of each layout's sign-off run,

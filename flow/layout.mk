@@ -26,6 +26,7 @@ LAYOUT_ENV = TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST
 # every tree pin, not only the register clock pins, below TREE_SLEW_AIM. The repair reads late leaves in
 # the func scene at slow. The derivative's capture path through the core OCC is 0.33 ns longer than its
 # func path (0.06 ns on the afe), so the func aims are the capture aims of 2.85 and 2.55 ns less that.
+# With REPAIR_CASE_NETS the repair after routing also repairs the nets under case analysis.
 ifeq ($(LAYOUT),tall)
 SPARE_REACH ?= 40
 LEAF_SPAN_UM ?= 300
@@ -33,7 +34,7 @@ TREE_SLEW_AIM ?= 0.26
 LATE_LEAF_SCENE ?= slow
 INSERTION_AIMS ?= core_clk 2.52 afe_clk 2.49
 LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM) \
-              LATE_LEAF_SCENE=$(LATE_LEAF_SCENE) INSERTION_AIMS="$(INSERTION_AIMS)"
+              LATE_LEAF_SCENE=$(LATE_LEAF_SCENE) INSERTION_AIMS="$(INSERTION_AIMS)" REPAIR_CASE_NETS=1
 endif
 
 .PHONY: floorplan pdn place cts route repair finish gds
@@ -68,7 +69,7 @@ $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.odb FORCE
 	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/route.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/repair.stamp: $(LAYOUT_DIR)/route.odb FORCE
-	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/repair.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<
+	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/repair.tcl flow/timing.tcl flow/report.tcl $(LAYOUT_TOOL_OPTIONS) $(SDC_FILES) $<
 
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/repair.odb FORCE
 	+@$(STAMP) $@ '$(LAYOUT_ENV)' flow/finish.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES) $<

@@ -11,6 +11,97 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal Metal1-Metal5
 
+# CONTROL NETS
+# In the derivative a leaf of the scan_en tree in the buffer channel also drove the scan enables of two
+# register-file clock gates 2.5 mm away in the north, over 0.42 pF of wire, which sign-off read at
+# 1.234 ns. With REPAIR_CASE_NETS the repair passes the layout tool's own repair options to
+# repair_design, as the tree stage does, so that the nets under case analysis are repaired too, and a
+# load farther than 600 um from the driver of its control-tree net moves to the net of the same tree
+# whose driver is nearest to it and drives fewer than eight pins. Only the trees' sinks move, never
+# their buffers, so no branch can end up under itself. The trees hold no inverter, so every
+# net of one tree carries the same signal. The trees' nets are held from repair, so each move lifts
+# that hold for the moment.
+set ::layout_repair_design_options {}
+set control_reach 600.0
+if {[info exists ::env(REPAIR_CASE_NETS)] && [info exists ::env(LAYOUT_TOOL_OPTIONS)] && $::env(LAYOUT_TOOL_OPTIONS) ne ""} {
+  source $::env(LAYOUT_TOOL_OPTIONS)
+}
+
+proc iterm_location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+}
+
+proc move_far_control_loads {reach} {
+  set trees {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ![regexp {^(.+)_tree_[0-9]+_[0-9]+$} [[$driver getInst] getName] -> tree]} {
+      continue
+    }
+    dict lappend trees $tree [list $net $driver $loads]
+  }
+  set moved {}
+  dict for {tree nets} $trees {
+    foreach entry $nets {
+      lassign $entry net driver -
+      lassign [iterm_location $driver] driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} {
+          continue
+        }
+        lassign [iterm_location $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+          continue
+        }
+        set best ""
+        foreach other $nets {
+          lassign $other other_net other_driver other_loads
+          if {$other_net eq $net || $other_loads >= 8} {
+            continue
+          }
+          lassign [iterm_location $other_driver] other_x other_y
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $other_net $distance]
+          }
+        }
+        if {$best eq "" || [lindex $best 1] > $reach} {
+          continue
+        }
+        set target [lindex $best 0]
+        set kept [list [$net isDoNotTouch] [$target isDoNotTouch]]
+        $net setDoNotTouch 0
+        $target setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $target
+        $net setDoNotTouch [lindex $kept 0]
+        $target setDoNotTouch [lindex $kept 1]
+        set index [lsearch -exact -index 0 $nets $target]
+        lset nets $index 2 [expr {[lindex $nets $index 2] + 1}]
+        lappend moved $net $target
+        puts [format "repair: %s/%s moved from %s to %s, %.0f um from its driver" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$net getName] [$target getName] [lindex $best 1]]
+      }
+    }
+  }
+  foreach net [lsort -unique $moved] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [llength [lsort -unique $moved]]
+}
+
 proc count_markers {report} {
   if {![file exists $report]} {
     return 0
@@ -176,6 +267,9 @@ for {set round 0} {$round < 2} {incr round} {
   }
 
   global_route -start_incremental
+  if {$round == 0 && [info exists ::env(REPAIR_CASE_NETS)]} {
+    puts "repair: [move_far_control_loads $control_reach] control nets changed"
+  }
   foreach entry $clock_drivers {
     strengthen_clock_driver {*}$entry $stronger
   }
@@ -184,7 +278,7 @@ for {set round 0} {$round < 2} {incr round} {
       strengthen_clock_driver $inst {} $stronger
     }
   }
-  repair_design -slew_margin 12
+  repair_design -slew_margin 12 {*}$::layout_repair_design_options
   repair_timing -setup -setup_margin 0.35
   repair_timing -hold -hold_margin 0.05
   detailed_placement

@@ -439,7 +439,7 @@ derivative's listing is handed over as ``build_tall/handoff/scan_chains.txt``.
 .. begin chains-tall (generated)
 
 Made by ``make test-doc`` from the scan chain listing of the layout of commit
-c4aa078.
+a41b4b8.
 
 ===== ====== ====== =============== ================ ============================================== ================================================
 chain domain length input           output           first flop (after the input)                   last flop (drives the output)
@@ -473,30 +473,30 @@ unload takes 649 shift cycles (25.96 us at 40 ns).
 .. begin scan-enable-tall (generated)
 
 Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
-commit c4aa078. Times are in ns after the tester's scan_en edge, with the
+commit a41b4b8. Times are in ns after the tester's scan_en edge, with the
 16.000 ns input delay.
 
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
-fall core   10,537 18.815       1.158              32.188     13.373       17.507       14.362       PASS
-fall afe    502    18.143       0.112              33.092     14.976       17.102       15.925       PASS
-fall ring   109    18.154       0.120              42.213     24.059       17.143       23.666       PASS
-rise core   10,537 19.011       1.222              41.427     22.416       17.583       22.876       PASS
-rise afe    502    18.299       0.132              41.644     23.420       17.161       23.569       PASS
-rise ring   109    18.294       0.143              42.221     23.927       17.205       23.607       PASS
+fall core   10,537 18.728       0.290              31.540     13.533       17.440       14.707       PASS
+fall afe    502    18.139       0.112              33.088     14.977       17.100       15.924       PASS
+fall ring   109    18.176       0.120              42.239     24.064       17.137       23.672       PASS
+rise core   10,537 18.819       0.344              40.734     22.630       17.477       23.245       PASS
+rise afe    502    18.294       0.132              41.644     23.425       17.159       23.571       PASS
+rise ring   109    18.322       0.143              42.243     23.921       17.202       23.612       PASS
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 
 The scan_en tree has 1,596 buffers and 0 inverters, at most 6 deep and with a
 fanout of at most 8, and ends at 11,150 pins. At the slow corner the fall
-reaches the core synchronizer at 17.790 ns and the AFE synchronizer at 17.866
-ns, so the first pulse can leave the core root from 31.110 ns and the AFE root
-from 32.740 ns. At the fast corner scan_en reaches a scan-enable pin 0.862 ns
+reaches the core synchronizer at 17.787 ns and the AFE synchronizer at 17.862
+ns, so the first pulse can leave the core root from 31.107 ns and the AFE root
+from 32.736 ns. At the fast corner scan_en reaches a scan-enable pin 0.723 ns
 after the block pin at the earliest, and the last shift edge reaches every
-scan flop within 3.334 ns of the scan_clk pin (slow corner).
+scan flop within 3.333 ns of the scan_clk pin (slow corner).
 
 With scan_en low for 160 ns, the second pulse has passed the core shift mux by
-51.589 ns and the AFE one by 54.385 ns at the latest, and the rise leaves
+51.586 ns and the AFE one by 54.380 ns at the latest, and the rise leaves
 margins of 126.268 and 123.578 ns there (slow corner, PASS and PASS).
 
 .. end scan-enable-tall
@@ -504,7 +504,7 @@ margins of 126.268 and 123.578 ns there (slow corner, PASS and PASS).
 .. begin benches-tall (generated)
 
 Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
-the final netlist of the layout of commit c4aa078:
+the final netlist of the layout of commit a41b4b8:
 
 ::
 

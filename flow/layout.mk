@@ -134,8 +134,10 @@ spares-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	$(LAYOUT_ENV) PICTURE_STAGE=final PICTURE_WIDTH=720 PICTURE_SPARES=1 PICTURE_FILE=runs/spares.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/spares_picture.log
 
-# The README's small picture of the routed layout, committed under runs/
+# The README's small picture of the routed layout, committed under runs/, and the derivative's beside it
+LAYOUT_PICTURE := runs/layout$(if $(filter tall,$(LAYOUT)),_tall).png
+
 .PHONY: picture
 picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
-	$(LAYOUT_ENV) PICTURE_STAGE=final PICTURE_WIDTH=720 PICTURE_FILE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	$(LAYOUT_ENV) PICTURE_STAGE=final PICTURE_WIDTH=720 PICTURE_FILE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/readme_picture.log

@@ -192,7 +192,7 @@ id   severity failing case                                  fix                 
 ==== ======== ============================================= ============================================= ==================================================
 W1   high     The plan took the spare cells out of the      The spares stay balanced and counted sinks.   make check-clocks LAYOUT=tall in capture at slow,
               tree's balance target. make check-clocks      In the derivative a group farther than 40 um  10,594 core sinks with the 200 spare flops:
-              counts every sink, so remote spare flops keep from every register of its domain moves to    insertion 2.923 ns, skew 0.474 ns, earliest the
+              counts every sink, so remote spare flops keep from every register of its domain moves to    insertion 2.922 ns, skew 0.474 ns, earliest the
               their long branches near 2.98 to 3.03 ns      the nearest register, within the spare-       u_buf1 read clock pin and latest a lane 0
               while the rest move earlier: insertion and    distance goals, and the 1.3 repair of late    register, no spare at either end of core or afe.
               skew over the 3.0 and 0.6 ns targets. In 1.3  leaves stays. The 2.85 ns aim is judged with  The aim is missed and listed. make spare-distance:

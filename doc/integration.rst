@@ -1,10 +1,12 @@
 DINARD-MPS integration
 ======================
 
-DINARD-MPS is delivered as one flat hardened block for the chip top. The top
-places it as a macro, routes to its pins on Metal3 and Metal4, feeds its
-TopMetal1 supply straps from TopMetal2 and times it through the Liberty models
-below. Behaviour at the ports is in the interface document,
+DINARD-MPS is delivered as a flat hardened block for the chip top, in two
+layouts of one netlist: ``dinard_mps``, 1.3 wide by 1 tall, and the tall
+derivative ``dinard_mps_tall``, 1 wide by 1.3 tall, for a slot of that shape.
+A chip uses one of them. The top places it as a macro, routes to its pins on
+Metal3 and Metal4, feeds its TopMetal1 supply straps from TopMetal2 and times
+it through the Liberty models below. Behaviour at the ports is in the interface document,
 and the scan and clock-controller rules for test are in the document DINARD-MPS test.
 
 Hand-off views
@@ -12,7 +14,9 @@ Hand-off views
 
 ``make handoff`` writes every view into ``build/handoff/`` from the finished
 layout in ``build/layout/`` and the committed files, with its logs in
-``build/handoff_work/``. Setting ``HANDOFF_SOURCE`` to another folder with
+``build/handoff_work/``. ``make handoff LAYOUT=tall`` does the same for the
+derivative in ``build_tall/``, and its files carry ``dinard_mps_tall`` in
+place of ``dinard_mps``. Setting ``HANDOFF_SOURCE`` to another folder with
 ``final.odb``, ``final.def``, ``final.gds``, ``pin_order.txt`` and
 ``scan_chains.txt`` takes the views from a copy of a layout instead. The tool
 that runs each step is named in ``tools/README.rst``. On two threads the whole
@@ -170,6 +174,30 @@ in ``runs/handoff_views.rst``. The LEF check and the 12 timing sessions took
 41 s on two threads, and ``make check-handoff-cases`` shows the check
 failing on spoiled views.
 
+Two hard macros
+---------------
+
+Both layouts hold the same netlist, built from the same RTL, constraints and
+scan insertion, and both are signed off from one commit. The pin names, port
+budgets, modes, clocks and resets, registers and ``ID`` (0x4D505318), the 19
+scan chains with their domains, and the test procedure are the same. They
+differ in:
+
+- the name, which every hand-off view of the derivative carries as
+  ``dinard_mps_tall``: the file names, the LEF ``MACRO``, the Liberty library
+  and cell, the netlist module, the SPEF's design and the GDS top cell. Its
+  routed database and DEF keep the netlist's design name ``dinard_mps``,
+  which sign-off reads, and ``make check-handoff`` checks the name in twelve
+  views;
+- the outline and the pin positions (below). Each interface keeps its edge,
+  but ``core_clk`` and ``core_rst_n`` enter on the west edge in the
+  derivative, level with its core clock controller at the die's centre;
+- the supply straps, the clock arrivals, the models' arcs and the order of
+  the flops in each chain, since each layout is placed, stitched and routed
+  on its own.
+
+An integrator tells them apart by the macro name and by the LEF's ``SIZE``.
+
 Outline and pins
 ----------------
 
@@ -203,6 +231,31 @@ north  Metal4  ``report_valid``, ``report_ready``, ``report_data[0..63]``,      
                ``ring_out_data[0..7]``
 east   Metal3  ``coil_out_data[0..127]``, ``coil_out_valid``                        y 1,425.90 to
                                                                                     1,587.18
+====== ======= ==================================================================== ====================
+
+The derivative's die is 1,784.64 x 2,305.80 um (``build_tall/layout/final.def``
+and its LEF), with the same pin layers and the same order within each group:
+
+====== ======= ==================================================================== ====================
+edge   layer   pins in order                                                        span (um)
+====== ======= ==================================================================== ====================
+south  Metal4  ``scan_clk``, ``scan_en``, ``test_mode``, ``test_occ_core``,         x 72.96 to 117.12
+               ``test_occ_afe``, ``scan_in[0..18]``
+south  Metal4  ``sample_valid``, ``sample_first``, ``sample_last``,                 x 876.96 to 907.68
+               ``sample_data[0..11]``, ``afe_clk``, ``afe_rst_n``
+south  Metal4  ``scan_out[0..18]``                                                  x 1,670.40 to
+                                                                                    1,704.96
+west   Metal3  ``core_clk``, ``core_rst_n``                                         y 1,135.68 to
+                                                                                    1,138.20
+west   Metal3  ``freq_word[0..23]``, ``freq_pen[0..3]``, ``freq_valid``             y 1,900.92 to
+                                                                                    1,936.20
+west   Metal3  ``coil_in_data[0..127]``, ``coil_in_valid``                          y 1,947.54 to
+                                                                                    2,108.82
+north  Metal4  ``report_valid``, ``report_ready``, ``report_data[0..63]``,          x 577.44 to 748.32
+               ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``,
+               ``ring_in_data[0..7]``, ``ring_out_frame``, ``ring_out_data[0..7]``
+east   Metal3  ``coil_out_data[0..127]``, ``coil_out_valid``                        y 1,947.54 to
+                                                                                    2,108.82
 ====== ======= ==================================================================== ====================
 
 Antenna figures
@@ -244,22 +297,55 @@ Supplies
 --------
 
 The block has one supply pair, VDD and VSS, with no power domains. Its supply
-pins are 23 pairs of vertical TopMetal1 straps, 4 um wide and 100 um apart.
-Each VDD strap starts at x = 44.44 + 100 k um (k = 0 to 22), its VSS strap
-10 um further east, and both run from y = 14.9 um (VSS 14.49 um) to
-1,769.26 um. The top connects them from its TopMetal2
-grid. TopMetal2 belongs to the top and is never drawn inside the block, so the
-top may route it anywhere over the block.
+pins are vertical TopMetal1 strap pairs, 4 um wide and 100 um apart, with the
+VSS strap 10 um east of its VDD strap:
 
-The block's static IR drop is 0.21% (2.52 mV, on VSS) at 42.3 mW, from the
-release 1.3 run, with an ideal supply at every TopMetal1 strap pin. The
-top must therefore cross every strap with its TopMetal2 grid along the
-strap's length. A strap pair fed from one end loses about 0.8% at 60 mW, as
-the specification's floorplan estimates, which is about 0.56% at the
-measured power (an estimate scaled by power, not a measurement). The specification's limit is 3% per rail for the whole
-chip. In a hierarchy the drops add, so the top's own drop from its pads to
-the strap pins may take at most 2.9% (35 mV of 1.2 V). A top that feeds the
-straps more sparsely must add the block's larger share to its own.
+=================== ====== ====================================== ======================
+layout              pairs  VDD strap x (um)                       y (um)
+=================== ====== ====================================== ======================
+``dinard_mps``      23     44.44 + 100 k, k = 0 to 22             14.9 to 1,769.26
+``dinard_mps_tall`` 17     85.32 + 100 k, k = 0 to 16             14.9 to 2,290.9
+=================== ====== ====================================== ======================
+
+The top connects them from its TopMetal2 grid. TopMetal2 belongs to the top
+and is never drawn inside the block, so the top may route it anywhere over
+the block.
+
+Sign-off's static IR figure puts an ideal supply along the whole length of
+every TopMetal1 strap, so it leaves out the drop along the straps themselves.
+That drop depends on where the top feeds them. ``make strap-drop`` estimates
+it from the straps of the final DEF and the TopMetal1 sheet resistance of the
+technology LEF (0.021 ohm/sq), with the workload's current spread evenly over
+the straps and along each. The top must cross every strap with TopMetal2 at
+most every 200 um, with the first and last crossing within 100 um of the
+strap's ends. Fed from one end only, a strap would drop too much for a
+budget that the top shares.
+
+=================== ========= =========== ================ =============== ===================== ===============
+layout              strap     current a   drop at 200 um   drop from one   block's IR at         top's share
+                    length    strap       crossings        end             sign-off              of 36 mV
+=================== ========= =========== ================ =============== ===================== ===============
+``dinard_mps``      1,754 um  1.53 mA     0.023 mV         7.1 mV (0.59%)  2.52 mV (0.21%), VSS  33.4 mV (2.78%)
+``dinard_mps_tall`` 2,276 um  2.07 mA     0.024 mV         12.4 mV (1.03%) 0.73 mV (0.061%), VSS 35.2 mV (2.94%)
+=================== ========= =========== ================ =============== ===================== ===============
+
+The currents are those of 42.3 mW at 1.2 V, the base's workload power of
+release 1.3 (the derivative draws 39.8 mW, so its strap figures err high).
+The IR figures are those of the release 1.4 run. The specification's limit is 3% per rail (36 mV at 1.2 V) for the
+whole chip. In a hierarchy the drops add, so the top's own drop from its pads
+to the strap crossings may take at most 36 mV less the block's IR figure and
+less the strap drop, as in the last column. Release 1.3's notes gave the top
+35 mV, which with the block's 2.52 mV came to 37.5 mV, over the limit.
+
+The block's figure of 2.52 mV sits on one Metal1 VSS rail just east of
+``u_buf1`` (x = 1,875 to 1,944 um, y = 128.52 um). The VSS strap over the SRAM
+joins only the SRAM's Metal5 straps there, so that stretch of rail is fed from
+the next strap, 81 um away, and carries a clock leaf buffer and two flops of
+the capture unit. About 2.0 mV of the figure come from the sign-off tool's
+resistor network, which takes three pieces 5 nm wide at the supply pins of
+one buffer in place of the 3.08 um of rail there (run record of release 1.4,
+"IR drop"). The grid itself has no fault, and the signed-off figure stands
+in the budget.
 
 Clocks
 ------
@@ -303,21 +389,55 @@ met: at most 3.0 ns of insertion and 0.6 ns of skew for ``core_clk``, and
 2.7 ns and 0.5 ns for ``afe_clk``. In shift every domain runs on
 ``scan_clk``.
 
+The derivative's trees, by the same check on its layout of commit a41b4b8.
+Its core OCC stands at the die's centre with ``core_clk`` on the west edge,
+and its ``scan_clk`` path to the core OCC is longer than the base's, so the
+shift arrivals come later:
+
+======== ======= ========== ============= ============= ============ ==========
+mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
+======== ======= ========== ============= ============= ============ ==========
+func     slow    core       core_clk      2.122         2.596        0.474
+func     slow    afe        afe_clk       1.674         1.840        0.166
+func     slow    ring       ring_clk      1.240         1.271        0.032
+func     fast    core       core_clk      0.898         1.180        0.282
+func     fast    afe        afe_clk       0.733         0.797        0.064
+func     fast    ring       ring_clk      0.517         0.541        0.025
+shift    slow    core       scan_clk      2.835         3.309        0.474
+shift    slow    afe        scan_clk      3.167         3.333        0.166
+shift    slow    ring       scan_clk      3.165         3.197        0.032
+shift    fast    core       scan_clk      1.191         1.473        0.282
+shift    fast    afe        scan_clk      1.366         1.430        0.064
+shift    fast    ring       scan_clk      1.353         1.378        0.025
+capture  slow    core       core_clk      2.448         2.922        0.474
+capture  slow    afe        afe_clk       1.732         1.898        0.166
+capture  slow    ring       scan_clk      3.165         3.197        0.032
+capture  fast    core       core_clk      1.030         1.312        0.282
+capture  fast    afe        afe_clk       0.756         0.820        0.064
+capture  fast    ring       scan_clk      1.353         1.378        0.025
+======== ======= ========== ============= ============= ============ ==========
+
+The derivative meets the same targets. Its capture insertion of 2.922 ns on
+``core_clk`` misses the derivative's own aim of 2.85 ns, which stays open in
+``tb/pending``.
+
 The neighbours match the mean arrival, which is what the port budgets count
 from. ``dinard_mps_clocks.txt`` gives it for every mode and corner with a
-reference register and that register's early and late arrival. The
+reference register and that register's early and late arrival
+(``dinard_mps_tall_clocks.txt`` for the derivative). The
 reference is the register nearest the mean among those of the domain's own
 units (DINARD-MPS specification, "Units"), so it is never a spare cell. The
 block's constraints take the register nearest the mean among all sinks,
 spare flops included. For the functional mode:
 
-========== ============== ==============
-clock      slow mean (ns) fast mean (ns)
-========== ============== ==============
-core_clk   2.497          1.021
-afe_clk    1.781          0.742
-ring_clk   1.047          0.439
-========== ============== ==============
+========== ============== ============== ============== ==============
+clock      base, slow     base, fast     derivative,    derivative,
+           mean (ns)      mean (ns)      slow mean (ns) fast mean (ns)
+========== ============== ============== ============== ==============
+core_clk   2.564          1.092          2.246          0.955
+afe_clk    1.814          0.780          1.670          0.717
+ring_clk   1.073          0.463          1.190          0.498
+========== ============== ============== ============== ==============
 
 The models also carry each clock's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. A timer that keeps the top's clocks ideal moves
@@ -414,7 +534,7 @@ heavily must time those ports against the models again.
   says.
 - The top's TopMetal2 grid crosses every TopMetal1 strap of the block.
 - The transition at every input stays within the block's limits at the
-  slow corner, 0.3 ns at a clock pin and 2.2 ns elsewhere (DINARD-MPS
+  slow corner, 0.3 ns at a clock pin and 1.13 ns elsewhere (DINARD-MPS
   specification, "Clocks, resets and modes").
 - The top's antenna check counts the block's figures at each pin.
 
@@ -429,6 +549,15 @@ every other row shifted by half a column, and each group is moved to the
 nearest row site 10 um clear of the macros, blockages and fences.
 ``make spare-distance`` gives the distance from every register to the
 nearest group of its domain.
+
+The derivative has the same groups and mix. A group of the derivative that
+lands farther than 40 um from every register of its domain moves to the
+nearest register, as long as the domain's worst register stays within the
+spare-distance goal, since a group far from registers gets a longer tree
+branch than theirs. Two core, three afe and three ring groups moved. The
+worst register is 328.9 um from a group in the core, 180.1 um in the afe
+domain and 159.8 um in the ring domain, against 330.1, 171.5 and 204.1 um
+in the base.
 
 ======================= ========= =====
 cell                    per group total
@@ -471,6 +600,8 @@ release commit   ``ID``       masks
                               layout; every other mask is that of 1.1
 1.3     5787d4c  0x4D505318   all; the function of 1.2, with ``reports_lost`` in the
                               register file's sources, scan chains and gate table
+1.4     a41b4b8  0x4D505318   ``dinard_mps``: none, the layout of 1.3 unchanged (same
+                              routed DEF); ``dinard_mps_tall``: all, a new hard macro
 ======= ======== ============ ========================================================
 
 Release 1.2 made ``reports_lost`` from 13 spare cells of 1.1 and left every

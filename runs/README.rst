@@ -72,8 +72,22 @@ spare grid (insertion 3.033 ns)                       (s.o.)           (s.o.)
 clock leaves strengthened                             (s.o.)           (s.o.)
 release 1.3, make signoff from an     GDS, sign-off   +0.468   0       +0.076   0          0       4.12 mm2    release_1_3.rst
 empty folder, then --release                          (s.o.)           (s.o.)                      (62.8%)
+1.4 tall, centre column (insertion    fill            +0.332   0       +0.073   0          0       64%         release_1_4.rst
+3.117 ns, afe skew 0.566 ns)
+1.4 tall, stacks at the edges         fill            +0.379   0       +0.075   0          0       63%         release_1_4.rst
+1.4 tall, long leaves split           fill            +0.374   0       +0.075   0          0       63%         release_1_4.rst
+1.4 tall, late leaves read in func    fill            +0.358   0       +0.075   0          0       62%         release_1_4.rst
+1.4 tall, leaves split three times    fill            +0.351   0       +0.075   0          0       62%         release_1_4.rst
+(not kept)
+1.4 tall, first sign-off pass (logic  fill, sign-off  +0.450   0       +0.076   0          0       62%         release_1_4.rst
+stopped, 2 slews over 1.13 ns)                        (s.o.)           (s.o.)
+1.4 tall, control sinks moved         fill            +0.357   0       +0.075   0          0       62%         release_1_4.rst
+release 1.4, make signoff from an     GDS, sign-off   +0.468   0       +0.076   0          0       4.12 mm2    release_1_4.rst
+empty folder: base                                    (s.o.)           (s.o.)                      (62.8%)
+release 1.4, same run: tall           GDS, sign-off   +0.450   0       +0.076   0          0       4.12 mm2    release_1_4.rst
+derivative                                            (s.o.)           (s.o.)                      (62.4%)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
-``signoff.csv`` holds the main figures of the latest release run, written
-by the sign-off command's record option; sign-off compares later runs with
-it.
+``signoff.csv`` holds the main figures of the latest release run for both
+configurations, written by the sign-off command's record option; sign-off
+compares later runs with it.

@@ -600,7 +600,7 @@ release commit   ``ID``       masks
                               layout; every other mask is that of 1.1
 1.3     5787d4c  0x4D505318   all; the function of 1.2, with ``reports_lost`` in the
                               register file's sources, scan chains and gate table
-1.4     a41b4b8  0x4D505318   ``dinard_mps``: none, the layout of 1.3 unchanged (same
+1.4     6b634cb  0x4D505318   ``dinard_mps``: none, the layout of 1.3 unchanged (same
                               routed DEF); ``dinard_mps_tall``: all, a new hard macro
 ======= ======== ============ ========================================================
 

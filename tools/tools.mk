@@ -26,7 +26,7 @@ $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_UNITS_DIR) $(SYNTH_THREADS) $(TOP) units $(RTL_
 endef
 
 # A new tool version or command line redoes synthesis, as changed inputs do
-SYNTH_SETTINGS = $(shell $(SYNTH) --version) PDK_ROOT=$(PDK_ROOT) $(SYNTH_RECIPE)
+SYNTH_SETTINGS = $(shell $(SYNTH) --version) PDK_ROOT=$(PDK_ROOT) CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(SYNTH_RECIPE)
 
 # SIMULATION
 # Four-state netlist and RTL runs without timing checks, because the SRAM

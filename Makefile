@@ -11,13 +11,20 @@ LAYOUT ?= base
 ifeq ($(LAYOUT),base)
 BUILD := build
 MACRO_NAME := dinard_mps
+CORE_PERIOD_NS := 6.9444
 else ifeq ($(LAYOUT),tall)
 BUILD := build_tall
 MACRO_NAME := dinard_mps_tall
+CORE_PERIOD_NS := 7.8125
 else
 $(error LAYOUT must be base or tall, not $(LAYOUT))
 endif
 CONFIG := signoff/$(MACRO_NAME).toml
+
+# SPEED GRADES
+# The base macro runs core_clk at 144 MHz and the derivative at 128 MHz. The constraints read the period
+# from the environment, so every tool that reads them gets it, and a build changes with it.
+export CORE_PERIOD_NS
 
 # DESIGN FILES
 # design.json lists the RTL in reading order

@@ -1,6 +1,7 @@
 # FUNCTIONAL CLOCKS
 # core_clk and afe_clk run in every mode. In shift they reach only the OCC flops and clock gates.
-create_clock -name core_clk -period 7.8125 [get_ports core_clk]
+# The core period is the speed grade's, which the flow and sign-off set for each macro in CORE_PERIOD_NS.
+create_clock -name core_clk -period $::env(CORE_PERIOD_NS) [get_ports core_clk]
 create_clock -name afe_clk -period 8.333 [get_ports afe_clk]
 
 if {$constraint_mode eq "func"} {

@@ -134,7 +134,7 @@ GATE_DUTY_PROBE := tests/power/gate_duty.sv
 
 .PHONY: gate-duty
 gate-duty: $(TOP_BENCH) $(GATE_DUTY_PROBE) $(SYNTH_NETLIST) scripts/gate_duty.py
-	$(call sim_bench,gate_duty,mps_tb,$(TOP_BENCH) $(GATE_DUTY_PROBE),$(SIM_FUNCTIONAL) +test=workload +period_ns=7.8125)
+	$(call sim_bench,gate_duty,mps_tb,$(TOP_BENCH) $(GATE_DUTY_PROBE),$(SIM_FUNCTIONAL) +test=workload +period_ns=$(CORE_PERIOD_NS))
 	python3 scripts/gate_duty.py $(SIMS_DIR)/gate_duty/sim.log $(SYNTH_NETLIST) | tee $(SIMS_DIR)/gate_duty/duty.txt
 
 # DAMAGED DESIGNS

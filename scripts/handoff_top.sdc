@@ -1,4 +1,4 @@
-set core_period 7.8125
+set core_period $::env(CORE_PERIOD_NS)
 set afe_period 8.333
 set slow_period 40.0
 

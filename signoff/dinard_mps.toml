@@ -1,5 +1,5 @@
 include = "signoff/dinard_mps.limits.toml"
-design = "design.json"
+design = "design_144mhz.json"
 patience = 4
 
 [files]
@@ -22,14 +22,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "6.9444" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "6.9444" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_NS = "6.9444" }
 
 # Electrical limits of the specification. The data limit is the slow library's delay-table point
 # 1.263 ns less 10%; the constraints also bound clock paths at 0.3 ns.
@@ -44,12 +47,13 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # Test-mode port budgets of the specification: the scan ports take 40% of
-# their chain's clock period, and the functional ports, which the tester
-# holds or ignores in the test modes, take the shorter of their own budgets
+# their chain's clock period (2.78 ns on the core chains at 144 MHz), and the
+# functional ports, which the tester holds or ignores in the test modes, take
+# the shorter of their own budgets
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 3.1]
-output_ns = [0.0, 3.1]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = ["*"]
@@ -64,7 +68,12 @@ top = "mps_tb"
 files = ["model/mps_model_pkg.sv", "tb/mps_tb.sv"]
 plusargs = ["+test=lost_race", "+test=afe_capture", "+test=full_scale", "+test=pen_six_last"]
 
-# Setup margin of the specification's release 1.3 target, set by the buffer reads
+# The 144 MHz speed grade of the base macro
+[[goal]]
+figure = "period_core_clk_ns"
+max = 6.9444
+
+# Setup margin of the specification's release 1.3 target, which holds on every path at 144 MHz
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.30

@@ -22,14 +22,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "7.8125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "7.8125" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_NS = "7.8125" }
 
 # Electrical limits of the specification. The data limit is the slow library's delay-table point
 # 1.263 ns less 10%; the constraints also bound clock paths at 0.3 ns.

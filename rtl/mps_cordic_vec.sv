@@ -20,6 +20,28 @@ module mps_cordic_vec #(
     16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd0
   };
 
+  // The x and y adders ripple, which took 6.2 ns at the slow corner. Each half
+  // of a carry-select add ripples on its own, and the low half's carry picks
+  // one of two upper sums, so the depth is about halved.
+  localparam int LOW_BITS = XY_BITS / 2;
+  localparam int HIGH_BITS = XY_BITS - LOW_BITS;
+
+  function automatic logic [XY_BITS-1:0] select_add(
+    input logic [XY_BITS-1:0] a,
+    input logic [XY_BITS-1:0] b,
+    input logic               carry_in
+  );
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LOW_BITS+1:0]  low;          // bit 0 only carries in
+    logic [HIGH_BITS-1:0] high_plain;
+    logic [HIGH_BITS:0]   high_carry;   // bit 0 only carries in
+    /* verilator lint_on UNUSEDSIGNAL */
+    low = {1'b0, a[LOW_BITS-1:0], 1'b1} + {1'b0, b[LOW_BITS-1:0], carry_in};
+    high_plain = a[XY_BITS-1:LOW_BITS] + b[XY_BITS-1:LOW_BITS];
+    high_carry = {a[XY_BITS-1:LOW_BITS], 1'b1} + {b[XY_BITS-1:LOW_BITS], 1'b1};
+    return {low[LOW_BITS+1] ? high_carry[HIGH_BITS:1] : high_plain, low[LOW_BITS:1]};
+  endfunction
+
   logic signed [XY_BITS-1:0] x [ITERATIONS];
   logic signed [XY_BITS-1:0] y [ITERATIONS];
   logic        [15:0]        z [ITERATIONS];
@@ -65,6 +87,13 @@ module mps_cordic_vec #(
     logic signed [XY_BITS-1:0] stage_x;
     logic signed [XY_BITS-1:0] stage_y;
     logic        [15:0]        stage_z;
+    logic                      y_negative;
+    logic        [XY_BITS-1:0] x_shifted;
+    logic        [XY_BITS-1:0] y_shifted;
+
+    assign y_negative = y[i][XY_BITS-1];
+    assign x_shifted = x[i] >>> i;
+    assign y_shifted = y[i] >>> i;
 
     mps_clock_gate u_gate_stage (
       .clk         (clk),
@@ -73,16 +102,11 @@ module mps_cordic_vec #(
       .gclk        (stage_clk)
     );
 
+    // Subtraction adds the inverted operand and a carry
     always_ff @(posedge stage_clk) begin
-      if (y[i] < 0) begin
-        stage_x <= x[i] - (y[i] >>> i);
-        stage_y <= y[i] + (x[i] >>> i);
-        stage_z <= z[i] - ATAN_STEP[i];
-      end else begin
-        stage_x <= x[i] + (y[i] >>> i);
-        stage_y <= y[i] - (x[i] >>> i);
-        stage_z <= z[i] + ATAN_STEP[i];
-      end
+      stage_x <= select_add(x[i], y_negative ? ~y_shifted : y_shifted, y_negative);
+      stage_y <= select_add(y[i], y_negative ? x_shifted : ~x_shifted, !y_negative);
+      stage_z <= y_negative ? z[i] - ATAN_STEP[i] : z[i] + ATAN_STEP[i];
     end
 
     assign x[i+1] = stage_x;
@@ -93,7 +117,12 @@ module mps_cordic_vec #(
   // LAST ITERATION
   localparam int LAST = ITERATIONS - 1;
 
-  logic result_clk;
+  logic                 result_clk;
+  logic                 last_negative;
+  logic [XY_BITS-1:0]   last_shifted;
+
+  assign last_negative = y[LAST][XY_BITS-1];
+  assign last_shifted = y[LAST] >>> LAST;
 
   mps_clock_gate u_gate_result (
     .clk         (clk),
@@ -103,8 +132,8 @@ module mps_cordic_vec #(
   );
 
   always_ff @(posedge result_clk) begin
-    mag <= 29'((y[LAST] < 0) ? x[LAST] - (y[LAST] >>> LAST) : x[LAST] + (y[LAST] >>> LAST));
-    phase <= (y[LAST] < 0) ? z[LAST] - ATAN_STEP[LAST] : z[LAST] + ATAN_STEP[LAST];
+    mag <= 29'(select_add(x[LAST], last_negative ? ~last_shifted : last_shifted, last_negative));
+    phase <= last_negative ? z[LAST] - ATAN_STEP[LAST] : z[LAST] + ATAN_STEP[LAST];
   end
 
 endmodule

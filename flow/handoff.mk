@@ -86,11 +86,13 @@ $(HANDOFF_DIR)/$(MACRO_NAME)_clocks.txt: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF
 # CHECKS OF THE VIEWS
 # The LEF against the pin order and the macro's name in every view that holds one, then the block's own
 # timing of the routed layout and a top that reads the LEF and the models, one session for each view, mode
-# and corner, compared by port group
+# and corner, compared port by port. Model less block must be minus the block's clock reconvergence credit on
+# the port's worst path, and credits.rst gives the largest credit of each group for the integration notes.
 HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
 HANDOFF_NAMED_VIEWS := $(filter-out %.sdc,$(HANDOFF_LAYOUT_VIEWS)) $(HANDOFF_MODELS) $(HANDOFF_GDS)
 HANDOFF_CHECK_ENV = $(CHECK_ENV) MACRO_NAME=$(MACRO_NAME) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECK_DIR)
-# Each layout has written reasons of its own, with the ranges measured on it
+# Each layout has written reasons of its own for the figures that no credit explains, with the ranges
+# measured on it
 HANDOFF_REASONS := $(if $(filter tall,$(LAYOUT)),scripts/handoff_reasons_tall.txt,scripts/handoff_reasons.txt)
 
 check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOURCE)/final_fast.spef
@@ -112,14 +114,16 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOUR
 	  done; \
 	done; \
 	python3 scripts/compare_handoff.py --reasons $(HANDOFF_REASONS) --runs "$(HANDOFF_RUNS)" \
-	    --table $(HANDOFF_CHECK_DIR)/compare.rst $(HANDOFF_CHECK_DIR) || failed=1; \
+	    --table $(HANDOFF_CHECK_DIR)/compare.rst --credits $(HANDOFF_CHECK_DIR)/credits.rst $(HANDOFF_CHECK_DIR) \
+	    | tee $(HANDOFF_CHECK_DIR)/compare.log || failed=1; \
 	echo "hand-off check took $$(( $$(date +%s) - start )) s"; \
 	exit $$failed
 
 # BAD INPUTS
 # The LEF check must fail on each spoiled copy of the LEF with the line of the rule spoiled, among them the
 # abstract as the layout tool writes it, the comparison on a model whose report_ready setup arc is 0.2 ns
-# longer, and the name check on each view that names another macro
+# longer (pessimistic) and whose coil_out_valid clock-to-output arc is 0.1 ns shorter (optimistic), and the
+# name check on each view that names another macro
 HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)_cases
 
 check-handoff-cases: $(HANDOFF_VIEWS)
@@ -143,7 +147,8 @@ check-handoff-cases: $(HANDOFF_VIEWS)
 	done
 	! python3 scripts/compare_handoff.py --reasons $(HANDOFF_REASONS) --runs func_slow $(HANDOFF_CASE_DIR) \
 	    >$(HANDOFF_CASE_DIR)/compare.log 2>&1
-	grep -E '^report_ready +func +slow +setup .* FAIL' $(HANDOFF_CASE_DIR)/compare.log
+	grep -E '^FAIL report_ready \(report_ready\) func slow setup: .* model pessimistic' $(HANDOFF_CASE_DIR)/compare.log
+	grep -E '^FAIL coil_out_valid \(coil_out\) func slow setup: .* model optimistic' $(HANDOFF_CASE_DIR)/compare.log
 	while read name; do \
 	  if $(PYTHON_EXE) scripts/check_view_names.py $(MACRO_NAME) $(HANDOFF_CASE_DIR)/names/$$name \
 	      >$(HANDOFF_CASE_DIR)/names/$$name.log 2>&1; then \

@@ -130,34 +130,58 @@ if {$view eq "block"} {
   read_sdc scripts/handoff_top.sdc
 }
 
-# WORST SLACK BY PORT GROUP
-proc group_slack {direction ports delay} {
+# WORST SLACK BY PORT
+# Each port's worst path with its clock reconvergence credit, which the path API gives in seconds. The
+# expanded reports beside the table show the same credit as the line "clock reconvergence pessimism".
+proc worst_path {direction port delay} {
   set side [expr {$direction eq "in" ? "-from" : "-to"}]
   set worst ""
-  foreach path [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+  foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
     }
   }
-  if {$worst eq ""} {
-    return none
-  }
-  return [format %.3f $worst]
+  return $worst
 }
 
+set path_file [file rootname $report_file].paths
+file delete $path_file
 set lines {}
 foreach {name direction patterns} $groups {
   set ports [get_ports $patterns]
   if {[llength $ports] == 0} {
     error "group $name matches no port"
   }
-  lappend lines [format "%-8s %-6s %-5s %-14s %4d %8s %8s" $view $mode $corner $name [llength $ports] \
-    [group_slack $direction $ports max] [group_slack $direction $ports min]]
+  set by_name {}
+  foreach port $ports {
+    dict set by_name [get_full_name $port] $port
+  }
+  foreach port_name [lsort -dictionary [dict keys $by_name]] {
+    set port [dict get $by_name $port_name]
+    set figures {}
+    foreach delay {max min} {
+      set path [worst_path $direction $port $delay]
+      if {$path eq ""} {
+        lappend figures none none
+        continue
+      }
+      # The API signs a hold credit negative, as it moves the required time earlier. Both checks are
+      # written as the slack that the credit adds.
+      set crpr [$path check_crpr]
+      set credit [expr {1e9 * ($delay eq "max" ? $crpr : 0.0 - $crpr)}]
+      lappend figures [format %.3f [get_property $path slack]] [format %.3f $credit]
+      set side [expr {$direction eq "in" ? "-from" : "-to"}]
+      sta::redirect_file_append_begin $path_file
+      report_checks $side $port -path_delay $delay -format full_clock_expanded -digits 3
+      sta::redirect_file_end
+    }
+    lappend lines [format "%-6s %-8s %-5s %-14s %-18s %8s %8s %8s %8s" $view $mode $corner $name $port_name {*}$figures]
+  }
 }
 
 set channel [open $report_file w]
-puts $channel [format "%-8s %-6s %-5s %-14s %4s %8s %8s" view mode corner group ports setup hold]
+puts $channel [format "%-6s %-8s %-5s %-14s %-18s %8s %8s %8s %8s" view mode corner group port setup \
+  setup_credit hold hold_credit]
 puts $channel [join $lines \n]
 close $channel
-puts [join $lines \n]
+puts "[llength $lines] ports of [expr {[llength $groups] / 3}] groups written to $report_file"

@@ -55,8 +55,9 @@ def main():
         listing.append(f"{name} {rule}")
     (cases / "lef_cases.txt").write_text("\n".join(listing) + "\n")
 
-    # MODEL CASE
-    # Every setup constraint of report_ready 0.2 ns longer, with the other views as handed off
+    # MODEL CASES
+    # Every setup constraint of report_ready 0.2 ns longer, so that the model is pessimistic there, with the
+    # other views as handed off
     views = cases / "views"
     views.mkdir()
     for name in (f"{macro}.lef", f"{macro}_clocks.txt"):
@@ -74,6 +75,21 @@ def main():
     changed = block[:setup] + re.sub(r'"([-\d.,]+)"', longer, block[setup:table_end]) + block[table_end:]
     if changed == block:
         sys.exit("model: report_ready has no setup arc to spoil")
+    model = model[:start] + changed + model[end:]
+
+    # Every clock-to-output delay of coil_out_valid 0.1 ns shorter, so that the model is optimistic there by
+    # less than the port's reconvergence credit and a range below zero would still hold the difference
+    start = model.index('pin("coil_out_valid")')
+    end = model.index("\n    pin(", start)
+
+    def shorter(match):
+        return '"' + ",".join(f"{float(value) - 0.1:.5f}" for value in match.group(1).split(",")) + '"'
+
+    block = model[start:end]
+    changed = re.sub(r"cell_(?:rise|fall)\(\w+\) \{.*?\}",
+                     lambda table: re.sub(r'"([-\d.,]+)"', shorter, table.group(0)), block, flags=re.S)
+    if changed == block:
+        sys.exit("model: coil_out_valid has no clock-to-output arc to spoil")
     (views / f"{macro}_func_slow.lib").write_text(model[:start] + changed + model[end:])
 
     # NAME CASES

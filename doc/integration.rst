@@ -128,7 +128,7 @@ make up for them:
   as crossings.
 - The bound of each reset port to its synchronizer (one period of the
   domain's clock, ``-ignore_clock_latency``) becomes a setup arc that holds
-  the clock's insertion. Read as a bound, it is 0.75 ns to 2.5 ns too loose.
+  the clock's insertion. Read as a bound, it is 0.4 ns to 2.9 ns too loose.
   The bound is met inside the block by its own timing, so the top only
   delivers an asynchronous edge and times its own reset tree. There is no
   hold check on a reset port.
@@ -145,9 +145,10 @@ make up for them:
   arrival of ``dinard_mps_clocks.txt`` (early for hold, late for setup).
 - The block credits clock reconvergence between a launching register and
   the reference register of a budget. At the top that credit is lost, so
-  every output group reads up to 0.29 ns worse through the model than in
-  the block, and up to 0.33 ns on the tall derivative. The inputs match
-  within 0.02 ns.
+  each output reads worse through the model than in the block by the
+  credit on its worst path, up to 0.264 ns on the base and 0.313 ns on the
+  derivative (table below). The top must budget this pessimism. The inputs
+  earn no credit and match within 0.02 ns.
 
 The same netlist-and-SPEF route serves any case that the models cannot
 hold, such as a top that needs the exact output slack.
@@ -164,15 +165,53 @@ the block as a macro from its LEF, with every block port on a top port of
 the same name, and times it with the kit's cell Liberty and the model of
 each mode and corner. The top's constraints are ``scripts/handoff_top.sdc``,
 written from the budgets, drivers and loads below, with the neighbours'
-clocks at the block's reference arrivals. Each port group's worst setup and
-hold slack is compared with the block's own timing of the routed layout
-with the SPEF and the constraints of the same corner and mode. A difference
-over 50 ps fails unless ``scripts/handoff_reasons.txt`` gives a reason whose
-range covers it. The tall derivative has its own reasons, measured on its
-layout, in ``scripts/handoff_reasons_tall.txt``. The comparison is recorded
-in ``runs/handoff_views.rst``. The LEF check and the 12 timing sessions took
-41 s on two threads, and ``make check-handoff-cases`` shows the check
-failing on spoiled views.
+clocks at the block's reference arrivals.
+
+Each port's worst setup and hold slack in the top is compared with the
+block's own timing of the routed layout, with the SPEF and the constraints
+of the same corner and mode. The block's session also reads the clock
+reconvergence credit of that port's worst path, and writes the path
+expanded with its clock (``block_MODE_CORNER.paths``, line "clock
+reconvergence pessimism"). The model's slack less the block's must equal
+minus that credit within 30 ps. A model that is optimistic or pessimistic
+beyond that fails, whatever the port's credit. The only written reasons left
+are those of the reset ports' setup arcs (previous section), in
+``scripts/handoff_reasons.txt`` and ``scripts/handoff_reasons_tall.txt``.
+
+On both layouts the rest, after the credit, lies between -25 ps and +15 ps,
+and it is largest in shift at slow. Up to 21 ps of it is common to every
+port of one direction in a run, with opposite signs for inputs and outputs,
+and the part that varies from port to port stays within 10 ps. The 30 ps
+tolerance leaves 5 ps over the largest rest seen. ``make
+check-handoff-cases`` spoils the func model at slow twice: the
+``report_ready`` setup arc 0.2 ns longer (pessimistic) and the
+``coil_out_valid`` clock-to-output arcs 0.1 ns shorter (optimistic). Both
+fail. The optimistic arc moved the port's difference from -0.139 to -0.034 ns
+on the base, which a range below zero would have passed.
+
+The largest credit of each output group, over its ports and over setup and
+hold, is below in ns. It is the pessimism that the models add to the
+group's outputs at the top. The figures are for the layout of release 1.3
+(base) and the derivative's layout of release 1.4, both timed with a core
+period of 7.8125 ns, and they must be measured again on any new layout.
+Every input group has no credit in any mode or corner.
+
+============= ============= ============= ============= ============= ============= =============
+outputs       func slow     func fast     shift slow    shift fast    capture slow  capture fast
+              (base / tall) (base / tall) (base / tall) (base / tall) (base / tall) (base / tall)
+============= ============= ============= ============= ============= ============= =============
+freq          0.129 / 0.093 0.069 / 0.042 0.146 / 0.169 0.081 / 0.074 0.188 / 0.129 0.074 / 0.057
+coil_out      0.129 / 0.166 0.069 / 0.078 0.146 / 0.169 0.081 / 0.110 0.249 / 0.313 0.074 / 0.078
+report_out    0.129 / 0.093 0.069 / 0.042 0.146 / 0.169 0.081 / 0.074 0.212 / 0.129 0.074 / 0.057
+ring_out      0.089 / 0.085 0.041 / 0.048 0.050 / 0.055 0.026 / 0.026 0.264 / 0.293 0.118 / 0.143
+scan_out_core 0.193 / 0.093 0.130 / 0.042 0.129 / 0.169 0.103 / 0.074 0.161 / 0.129 0.134 / 0.057
+scan_out_afe  0.135 / 0.128 0.061 / 0.059 0.050 / 0.039 0.026 / 0.018 0.134 / 0.132 0.060 / 0.061
+scan_out_ring 0.089 / 0.103 0.041 / 0.037 0.050 / 0.055 0.026 / 0.026 0.264 / 0.311 0.118 / 0.132
+============= ============= ============= ============= ============= ============= =============
+
+``build/checks/handoff/credits.rst`` holds the same table for the layout
+that was checked, and ``compare.rst`` every port's figures. The LEF check
+and the 12 timing sessions took 36 s to 46 s on two threads.
 
 Two hard macros
 ---------------

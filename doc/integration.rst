@@ -460,6 +460,54 @@ The derivative meets the same targets. Its capture insertion of 2.922 ns on
 ``core_clk`` misses the derivative's own aim of 2.85 ns, which stays open in
 ``tb/pending``.
 
+Sign-off reports two clock figures of its own, ``clock_latency_ns`` and
+``clock_skew_ns``, which measure other things than the tables above. At
+every register clock pin that a clock reaches, sign-off takes the arrival
+midway between the early and the late arrival, so the 0.95 and 1.05
+derates cancel. SRAM clock pins and clock gates are left out, and the OCC
+flops count. ``clock_latency_ns`` is the largest mean of these arrivals
+over every clock, mode and corner, and ``clock_skew_ns`` the largest spread
+(latest less earliest). The release 1.4 run gave:
+
+================== ========== ========= =============================================== ==========================
+figure             layout     value     what it measures                                our figure for the same
+================== ========== ========= =============================================== ==========================
+clock_latency_ns   base       2.687 ns  mean arrival of ``scan_clk`` in shift at slow,  2.701 ns, mean of
+                                        over all 11,209 registers                       ``dinard_mps_clocks.txt``
+clock_latency_ns   derivative 3.000 ns  mean arrival of ``scan_clk`` in capture at      3.011 ns, mean of
+                                        slow, over the 129 ring registers               ``dinard_mps_tall_clocks.txt``
+clock_skew_ns      base       0.450 ns  spread of ``core_clk`` in func and capture at   0.471 ns, ``make
+                                        slow (2.357 to 2.807 ns in capture)             check-clocks``
+clock_skew_ns      derivative 0.567 ns  spread of ``core_clk`` in capture at slow, from 0.474 ns, ``make
+                                        the four core OCC flops (2.173 ns) to the       check-clocks``
+                                        latest register (2.741 ns)
+================== ========== ========= =============================================== ==========================
+
+They differ from ``make check-clocks`` (2.978 and 0.471 ns on the base,
+2.922 and 0.474 ns on the derivative, ``core_clk`` in capture at slow) for
+these reasons:
+
+- The latency figure is a mean and not the latest arrival, and it belongs
+  to ``scan_clk``, not ``core_clk``. The mean of ``core_clk`` in capture at
+  slow is 2.607 ns on the base and 2.544 ns on the derivative.
+- A midway arrival lies about 5% below the late arrival that ``make
+  check-clocks`` reads, and every spread shrinks by the same 5%. The base's
+  0.450 ns midway is 0.474 ns late.
+- On the derivative ``core_clk`` reaches the four flops of the core OCC
+  ahead of the OCC's mode mux, 0.19 ns before any register. ``make
+  check-clocks`` leaves the controller's flops out and counts the SRAM clock
+  pins. Without the OCC flops the registers spread 0.380 ns midway.
+- Sign-off extracts its own parasitics with the via resistances of the
+  technology LEF, while our checks read the router's SPEF. This moves every
+  figure by up to 14 ps.
+
+We reproduced all four figures within 2 ps with OpenSTA on the routed
+layouts and sign-off's slow extraction. A top that balances its own tree
+against the block should take the latest and earliest arrivals of the
+tables above, or the mean and reference arrivals of the clock file of the
+hand-off. Sign-off's ``clock_latency_ns`` is no core insertion, and the
+derivative's ``clock_skew_ns`` is set by the OCC flops and not by the tree.
+
 The neighbours match the mean arrival, which is what the port budgets count
 from. ``dinard_mps_clocks.txt`` gives it for every mode and corner with a
 reference register and that register's early and late arrival

@@ -132,7 +132,8 @@ module dinard_mps #(
   logic [3:0]  buf_wr_en;
   logic [8:0]  buf_wr_addr;
   logic [31:0] buf_wr_data;
-  logic [3:0]  buf_rd_en;
+  logic [3:0]  buf_rd_clk;
+  logic [1:0]  buf_rd_en;
   logic [8:0]  buf_rd_addr;
   logic [31:0] buf_rd_data [4];
 
@@ -159,7 +160,7 @@ module dinard_mps #(
     .a_en   (buf_wr_en[0]),
     .a_addr (buf_wr_addr),
     .a_din  (buf_wr_data),
-    .b_clk  (core_gclk),
+    .b_clk  (buf_rd_clk[0]),
     .b_en   (buf_rd_en[0]),
     .b_addr (buf_rd_addr),
     .b_dout (buf_rd_data[0])
@@ -170,8 +171,8 @@ module dinard_mps #(
     .a_en   (buf_wr_en[1]),
     .a_addr (buf_wr_addr),
     .a_din  (buf_wr_data),
-    .b_clk  (core_gclk),
-    .b_en   (buf_rd_en[1]),
+    .b_clk  (buf_rd_clk[1]),
+    .b_en   (buf_rd_en[0]),
     .b_addr (buf_rd_addr),
     .b_dout (buf_rd_data[1])
   );
@@ -181,8 +182,8 @@ module dinard_mps #(
     .a_en   (buf_wr_en[2]),
     .a_addr (buf_wr_addr),
     .a_din  (buf_wr_data),
-    .b_clk  (core_gclk),
-    .b_en   (buf_rd_en[2]),
+    .b_clk  (buf_rd_clk[2]),
+    .b_en   (buf_rd_en[1]),
     .b_addr (buf_rd_addr),
     .b_dout (buf_rd_data[2])
   );
@@ -192,8 +193,8 @@ module dinard_mps #(
     .a_en   (buf_wr_en[3]),
     .a_addr (buf_wr_addr),
     .a_din  (buf_wr_data),
-    .b_clk  (core_gclk),
-    .b_en   (buf_rd_en[3]),
+    .b_clk  (buf_rd_clk[3]),
+    .b_en   (buf_rd_en[1]),
     .b_addr (buf_rd_addr),
     .b_dout (buf_rd_data[3])
   );
@@ -268,6 +269,7 @@ module dinard_mps #(
     .fill_start     (fill_start),
     .fill_bank      (fill_bank),
     .freq_out_done  (freq_out_done),
+    .buf_rd_clk     (buf_rd_clk),
     .buf_rd_en      (buf_rd_en),
     .buf_rd_addr    (buf_rd_addr),
     .buf_rd_data0   (buf_rd_data[0]),

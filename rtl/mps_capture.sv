@@ -140,7 +140,7 @@ module mps_capture (
     end else begin
       buf_wr_en <= '0;
       if (odd_take && use_keep) begin
-        buf_wr_en[{use_side, index[4]}] <= 1'b1;
+        buf_wr_en[{use_side, index[6]}] <= 1'b1;
       end
     end
   end
@@ -155,7 +155,7 @@ module mps_capture (
   );
 
   always_ff @(posedge word_clk) begin
-    buf_wr_addr <= {index[3:0], index[10:6]};
+    buf_wr_addr <= {index[4:0], index[10:7]};
     word <= {in_data, even_sample[index[4:0]]};
   end
 

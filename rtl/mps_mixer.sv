@@ -22,7 +22,8 @@ module mps_mixer #(
   input  logic                  freq_out_done,
 
   // BUFFER AND TABLE READS
-  output logic [3:0]            buf_rd_en,
+  output logic [3:0]            buf_rd_clk,
+  output logic [1:0]            buf_rd_en,      // one per side
   output logic [8:0]            buf_rd_addr,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]           buf_rd_data0,   // bits 31:24 are always zero
@@ -84,12 +85,17 @@ module mps_mixer #(
   logic       start;
   logic       read_end;
   logic       fill_issue;
+  logic       read_phase;
+  logic [7:1] valid;
 
   assign start_side = (side_free == 2'b11) ? next_side : side_free[1];
+
+  // A burst starts only in a cycle of phase 0, so that every word meets its
+  // own buffer's gate open when its address reaches the pins
   assign start = !returning && (side_free != 2'b00) && !reading && bank_filled[next_bank]
-                 && !fill_pending && !fill_start && !fill_busy;
+                 && !fill_pending && !fill_start && !fill_busy && !read_phase;
   assign read_end = reading && (word == 10'd1023);
-  assign fill_issue = fill_pending && !reading && !fill_busy;
+  assign fill_issue = fill_pending && !reading && !valid[1] && !fill_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,35 +193,85 @@ module mps_mixer #(
     end
   end
 
-  // The table pins are registered in mps_refgen, so the table read is issued
-  // here and the buffer read one cycle later, from the same word.
-  assign ref_rd_en = reading;
-  assign ref_rd_addr = {burst_bank, word[4:0]};
+  // M1 READ PINS
+  // Word bit 0 picks the buffer of a side and bits 9:1 its row. Both buffers
+  // of the side see the enable, and only the one whose gate opens reads.
+  logic [9:0] read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_rd_en <= '0;
     end else begin
-      buf_rd_en <= reading ? (4'b0001 << {read_side, word[9]}) : 4'b0000;
+      buf_rd_en <= reading ? {read_side, !read_side} : 2'b00;
     end
   end
 
   always_ff @(posedge word_clk) begin
-    buf_rd_addr <= word[8:0];
+    read_word <= word;
   end
 
+  assign buf_rd_addr = read_word[9:1];
+
+  // The table pins are registered again in mps_refgen, which matches the
+  // buffers' second read cycle, so both edge banks load at the same edge.
+  assign ref_rd_en = valid[1];
+  assign ref_rd_addr = {burst_bank, read_word[4:0]};
+
+  // READ GATES
+  // A buffer read takes two cycles. Each buffer's B_CLK and its edge
+  // registers share one gate that opens on every other edge, which the
+  // two-cycle path from B_CLK to buf_edge in the constraints relies on.
+  logic [3:0] read_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_phase <= 1'b0;
+    end else begin
+      read_phase <= !read_phase;
+    end
+  end
+
+  assign read_enable = {read_phase, !read_phase, read_phase, !read_phase};
+
+  mps_clock_gate u_gate_read0 (
+    .clk         (clk),
+    .enable      (read_enable[0]),
+    .test_enable (scan_en),
+    .gclk        (buf_rd_clk[0])
+  );
+
+  mps_clock_gate u_gate_read1 (
+    .clk         (clk),
+    .enable      (read_enable[1]),
+    .test_enable (scan_en),
+    .gclk        (buf_rd_clk[1])
+  );
+
+  mps_clock_gate u_gate_read2 (
+    .clk         (clk),
+    .enable      (read_enable[2]),
+    .test_enable (scan_en),
+    .gclk        (buf_rd_clk[2])
+  );
+
+  mps_clock_gate u_gate_read3 (
+    .clk         (clk),
+    .enable      (read_enable[3]),
+    .test_enable (scan_en),
+    .gclk        (buf_rd_clk[3])
+  );
+
   // WORD FLAGS
-  logic [6:1] valid;
-  logic [3:1] first;
-  logic [6:1] last;
-  logic [1:0] select [1:3];
+  logic [4:1] first;
+  logic [7:1] last;
+  logic [1:0] select [1:4];
   logic       restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[5:1], reading};
+      valid <= {valid[6:1], reading};
     end
   end
 
@@ -230,21 +286,35 @@ module mps_mixer #(
   );
 
   always_ff @(posedge flags_clk) begin
-    first <= {first[2:1], word[2:0] == 3'd0};
-    last <= {last[5:1], word[2:0] == 3'd7};
-    select[1] <= {read_side, word[9]};
+    first <= {first[3:1], word[2:0] == 3'd0};
+    last <= {last[6:1], word[2:0] == 3'd7};
+    select[1] <= {read_side, word[0]};
     select[2] <= select[1];
     select[3] <= select[2];
-    restart <= !valid[3] || first[3];
+    select[4] <= select[3];
+    restart <= !valid[4] || first[4];
   end
 
-  // M1 EDGE REGISTERS
+  // M2 EDGE REGISTERS
+  // Every element has its own read gate, which Verilator reports as one
+  // array on several clocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic [23:0] buf_edge [4];
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buf_rd_clk[0]) begin
     buf_edge[0] <= buf_rd_data0[23:0];
+  end
+
+  always_ff @(posedge buf_rd_clk[1]) begin
     buf_edge[1] <= buf_rd_data1[23:0];
+  end
+
+  always_ff @(posedge buf_rd_clk[2]) begin
     buf_edge[2] <= buf_rd_data2[23:0];
+  end
+
+  always_ff @(posedge buf_rd_clk[3]) begin
     buf_edge[3] <= buf_rd_data3[23:0];
   end
 
@@ -258,7 +328,7 @@ module mps_mixer #(
     end
   end
 
-  // M2 SAMPLE REGISTERS
+  // M3 SAMPLE REGISTERS
   // Each half of the lanes has its own copy to keep the broadcast short, so
   // synthesis must not merge the two.
   logic [23:0] sample_west;
@@ -268,24 +338,24 @@ module mps_mixer #(
 
   mps_clock_gate u_gate_sample_west (
     .clk         (clk),
-    .enable      (valid[3]),
+    .enable      (valid[4]),
     .test_enable (scan_en),
     .gclk        (sample_west_clk)
   );
 
   mps_clock_gate u_gate_sample_east (
     .clk         (clk),
-    .enable      (valid[3]),
+    .enable      (valid[4]),
     .test_enable (scan_en),
     .gclk        (sample_east_clk)
   );
 
   always_ff @(posedge sample_west_clk) begin
-    sample_west <= buf_edge[select[3]];
+    sample_west <= buf_edge[select[4]];
   end
 
   always_ff @(posedge sample_east_clk) begin
-    sample_east <= buf_edge[select[3]];
+    sample_east <= buf_edge[select[4]];
   end
 
   // LANES
@@ -298,9 +368,9 @@ module mps_mixer #(
       .sample           ((p < HALF_PENS) ? sample_west : sample_east),
       .ref_row          (ref_edge[p]),
       .restart          (restart),
-      .load_reference   (valid[3]),
-      .load_tree        (valid[4]),
-      .load_accumulator (valid[5]),
+      .load_reference   (valid[4]),
+      .load_tree        (valid[5]),
+      .load_accumulator (valid[6]),
       .acc_i            (acc_i[p]),
       .acc_q            (acc_q[p]),
       .scan_en          (scan_en)
@@ -310,7 +380,7 @@ module mps_mixer #(
   // HOLDING BANK
   logic copy;
 
-  assign copy = valid[6] && last[6];
+  assign copy = valid[7] && last[7];
 
   // The index resets to all ones, so that the first copy after reset reads 0
   always_ff @(posedge clk or negedge rst_n) begin
@@ -358,6 +428,11 @@ module mps_mixer #(
 
   table_ports : assert property (@(posedge clk) disable iff (!rst_n) ref_rd_en |-> !fill_busy);
   word_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> word == '0);
+  read_in_phase : assert property (@(posedge clk) disable iff (!rst_n) (buf_rd_en != '0) |-> read_word[0] == read_phase);
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_alternates
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> read_enable[k] != $past(read_enable[k]));
+  end
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,9 +1,9 @@
 // Mixer lane: one pen's four 12x12 products and its I and Q accumulators.
 module mps_mixer_lane (
   input  logic        clk,
-  input  logic [23:0] sample,     // M2 sample register, {odd, even}
+  input  logic [23:0] sample,     // M3 sample register, {odd, even}
   input  logic [47:0] ref_row,    // table edge registers, pen row
-  input  logic        restart,    // M2: the word starts a sub-window or is empty
+  input  logic        restart,    // M3: the word starts a sub-window or is empty
   input  logic        load_reference,
   input  logic        load_tree,
   input  logic        load_accumulator,
@@ -48,7 +48,7 @@ module mps_mixer_lane (
     .gclk        (accumulator_clk)
   );
 
-  // M2 LANE REFERENCE REGISTER
+  // M3 LANE REFERENCE REGISTER
   logic [47:0] ref_q;
 
   always_ff @(posedge reference_clk) begin
@@ -95,7 +95,7 @@ module mps_mixer_lane (
     end
   end
 
-  // M3 CARRY-SAVE TREES
+  // M4 CARRY-SAVE TREES
   logic [TREE_BITS-1:0] tree_sum_i;
   logic [TREE_BITS-1:2] tree_carry_i;
   logic [TREE_BITS-1:0] tree_sum_q;
@@ -127,7 +127,7 @@ module mps_mixer_lane (
     restart_q <= restart;
   end
 
-  // M4 ACCUMULATE
+  // M5 ACCUMULATE
   function automatic logic [27:0] carry_row(
     input logic [26:0] a,
     input logic [26:0] b,

@@ -23,7 +23,8 @@ module mixer_gate_tb;
   logic                  fill_start;
   logic                  fill_bank;
   logic                  freq_out_done = 1'b0;
-  logic [3:0]            buf_rd_en;
+  logic [3:0]            buf_rd_clk;
+  logic [1:0]            buf_rd_en;
   logic [8:0]            buf_rd_addr;
   logic [31:0]           buf_rd_data [4];
   logic [REF_BITS-1:0]   ref_rd_data;
@@ -51,6 +52,7 @@ module mixer_gate_tb;
     .fill_start     (fill_start),
     .fill_bank      (fill_bank),
     .freq_out_done  (freq_out_done),
+    .buf_rd_clk     (buf_rd_clk),
     .buf_rd_en      (buf_rd_en),
     .buf_rd_addr    (buf_rd_addr),
     .buf_rd_data0   (buf_rd_data[0]),

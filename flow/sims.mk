@@ -172,3 +172,32 @@ sim-case-xprop: $(SYNTH_NETLIST) $(XPROP_BENCH)
 	mkdir -p $(CASES_DIR)
 	python3 tests/cases/reset_tie.py $< $(CASES_DIR)/reset_tie.v --port freq_valid
 	$(call sim_case,case_reset_tie,xprop_tb,$(CASES_DIR)/reset_tie.v $(XPROP_BENCH),,freq_valid is x)
+
+# BUFFER READ PROOF
+# The mixer alone from any register state: each read gate opens on every other edge, and the edge registers of a
+# buffer take exactly the word that it launched two edges before. The cover task shows that a launch and its capture
+# are reached. The case runs the proof on a copy whose gates take their phase from the word counter, and must fail.
+FORMAL_DIR := $(BUILD)/formal
+READS_PROOF := tests/formal/mixer_reads.sby
+READS_FILES := $(READS_PROOF) tests/formal/mixer_reads.sv tests/formal/sg13g2_slgcp_1.sv rtl/mps_sync.sv \
+               rtl/mps_clock_gate.sv rtl/mps_csa_tree.sv rtl/mps_mixer_lane.sv rtl/mps_mixer.sv
+READS_CASE := $(FORMAL_DIR)/case
+
+.PHONY: prove-reads prove-reads-case
+
+prove-reads: $(READS_FILES)
+	mkdir -p $(FORMAL_DIR)
+	taskset -c $(SIM_CPUS) sby -f --prefix $(FORMAL_DIR)/mixer_reads $(READS_PROOF) >$(FORMAL_DIR)/mixer_reads.log 2>&1 || true
+	grep -h -E 'summary: engine|DONE' $(FORMAL_DIR)/mixer_reads.log
+	grep -q '^PASS' $(FORMAL_DIR)/mixer_reads_prove/status
+	grep -q '^PASS' $(FORMAL_DIR)/mixer_reads_cover/status
+
+prove-reads-case: $(READS_FILES) tests/cases/read_phase_word.patch
+	rm -rf $(READS_CASE)
+	mkdir -p $(READS_CASE)
+	cp --parents $(READS_FILES) $(READS_CASE)
+	patch -d $(READS_CASE) -p1 --quiet <tests/cases/read_phase_word.patch
+	cd $(READS_CASE) && taskset -c $(SIM_CPUS) sby -f -d proof $(READS_PROOF) prove >proof.log 2>&1 || true
+	grep -h -E 'Assert failed|DONE' $(READS_CASE)/proof.log | head -n 4
+	if grep -q '^FAIL' $(READS_CASE)/proof/status; then echo "prove-reads-case: failed as expected"; \
+	else echo "prove-reads-case: the proof did not fail"; exit 1; fi

@@ -60,13 +60,17 @@ channel in a 32 x 12 register and writes one 32-bit word in the odd frame:
 
 * word ``{8'h00, odd[11:0], even[11:0]}``,
 * side ``s`` chosen at the burst's first sample (see the handshake below),
-* buffer ``u_buf{2s}`` for channels 0 to 15 and ``u_buf{2s+1}`` for channels
-  16 to 31,
-* address ``(c mod 16) * 32 + f / 2``.
+* word address ``c * 32 + f / 2`` within the side (channel-major),
+* buffer ``u_buf{2s}`` for an even word address and ``u_buf{2s+1}`` for an
+  odd one (frame pair ``f / 2`` even or odd),
+* address ``c * 16 + f / 4`` in that buffer, the word address without its
+  bit 0.
 
 Mixer word ``w`` (0 to 1,023) therefore reads channel ``c = w / 32`` and frame
-pair ``r = w mod 32`` at address ``w mod 512`` of the first (``w < 512``) or
-second buffer of the side.
+pair ``r = w mod 32`` at address ``w / 2`` of buffer ``w mod 2`` of the side.
+Consecutive words alternate between the two buffers, so each buffer reads at
+most every other cycle (see Speed grade). Up to release 1.4 the first buffer
+held channels 0 to 15 and the second channels 16 to 31.
 
 Buffer handshake
 ~~~~~~~~~~~~~~~~
@@ -147,23 +151,141 @@ buffer word and ``(ce, sE, co, sO)`` from the pen's row:
   sub-window (eight words, 16 samples),
 * accumulators are 28-bit signed and never overflow.
 
-============ =====================================================================
-stage        work
-============ =====================================================================
-M0           word counter ``w`` drives the table row through the reference
-             generator's pin registers, and the buffer address one cycle later
-M1           SRAM read, captured by edge registers at the macro pins
-M2           buffer select into the sample register (one copy per mixer half),
-             table bits into the lane reference registers
-M3           per pen and I/Q, ``se*re + so*ro`` in one carry-save tree,
-             registered as sum and carry (2 x 25 bits)
-M4           ``acc = (first word ? 0 : acc) + sum + carry`` (one 3:2 row and a
-             28-bit adder, the one-cycle loop), then the holding bank
-============ =====================================================================
+============ ======= ==============================================================
+stage        cycles  work
+============ ======= ==============================================================
+M0           1       word counter ``w``, registered into the buffer pins
+                     (``read_word``, ``buf_rd_en``)
+M1           1       buffer address at the pins, launched by the gated ``B_CLK``
+                     of buffer ``w mod 2`` at the end of the cycle; the table row
+                     enters the reference generator's pin registers
+M2           2       buffer read, taken by ``buf_edge`` at the next opening of the
+                     same gate; the table read is taken by ``ref_edge`` at the
+                     same edge
+M3           1       buffer select into the sample register (one copy per mixer
+                     half), table bits into the lane reference registers
+M4           1       per pen and I/Q, ``se*re + so*ro`` in one carry-save tree,
+                     registered as sum and carry (2 x 25 bits)
+M5           1       ``acc = (first word ? 0 : acc) + sum + carry`` (one 3:2 row
+                     and a 28-bit adder, the one-cycle loop), then the holding
+                     bank
+============ ======= ==============================================================
+
+A burst starts only in a cycle where ``read_phase`` is 0, which can delay the
+start by one cycle. A reference fill is issued only when neither the word
+counter nor a table read is active, so a fill never meets a table read in
+flight (``table_ports``).
 
 At each sub-window end the ``2 N_PENS`` accumulators move to a holding bank,
 with the channel and sub-window index. The bank is stable for at least 8 cycles
 and the estimator drains it at ``ceil(N_PENS/8)`` (I, Q) pairs per cycle.
+
+Speed grade
+-----------
+
+From release 1.5 the base macro runs ``core_clk`` at 6.9444 ns (144 MHz),
+while the tall derivative stays at 7.8125 ns. The RTL is the same for both.
+
+Buffer reads
+~~~~~~~~~~~~
+
+Port B of RM_IHPSG13_2P_512x32 takes 6.56 to 6.86 ns from ``B_CLK`` to
+``B_DOUT`` at the slow corner, which leaves no room for the setup time of the
+edge registers within one 6.9444 ns period. Every buffer read therefore takes
+two cycles, at both speed grades. We build this from the buffer map, one
+toggle flop and four clock gates in mps_mixer:
+
+* The two buffers of a side are interleaved by word address (see Capture and
+  buffers). Word bit 0 selects the buffer and bits 9:1 are its address, so the
+  words of a burst alternate between the two.
+* ``read_phase`` inverts itself on every core edge and has no other input. The
+  core reset clears it, so that four-state simulation starts without X.
+* ``u_gate_read0`` to ``u_gate_read3`` each clock ``B_CLK`` of one buffer
+  ``u_buf{k}`` and that buffer's 24 edge registers ``buf_edge[k]``, and
+  nothing else. The gates of ``u_buf0`` and ``u_buf2`` open in cycles where
+  ``read_phase`` is 0, those of ``u_buf1`` and ``u_buf3`` where it is 1. The
+  enables come straight from the flop (through an inverter for buffers 0 and
+  2), so every gate opens on every other edge from any register state that
+  scan can load.
+* ``B_MEN`` comes from one registered read valid per side (``buf_rd_en``),
+  which drives both buffers of the side. Only the buffer whose gate opens at
+  the end of the cycle reads.
+* A burst starts only in a cycle where ``read_phase`` is 0. Word ``w`` then
+  reaches the buffer pins in a cycle whose phase equals bit 0 of ``w``, so
+  each word meets its own buffer's gate open.
+
+A word that buffer ``k`` launches at edge E is taken by ``buf_edge[k]`` at
+E+2, the next edge where gate k opens. The constraints carry this as a
+multicycle path from each ``B_CLK`` pin to its own edge registers, with
+``-setup 2 -hold 1``, in the func and capture modes. The hold multiplier
+moves the hold check back to E+2 itself, where the buffer can launch its next
+read while the edge registers take the previous word, so the fast-corner
+delay to ``B_DOUT`` (2.35 ns or more) covers it. Capture mode needs the same
+exception because its two pulses never open one gate twice, so no read
+launched by the first pulse is taken by the second. No other path starts at
+``B_CLK`` or ends at ``buf_edge``, because ``B_DOUT`` drives only the edge
+registers and they take nothing else. The table reads keep one cycle.
+
+The exception relies on ``B_DOUT`` holding its value until the next ``B_CLK``
+edge of the same buffer. The kit states this in its behavioural model and its
+timing views:
+
+* ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` updates the output
+  register only at a clock edge with a read enabled, lines 181 and 189 to 190
+  (``always @(posedge B_CLK_MUX) begin``, ``else if(B_MEN_MUX==1'b1 &&
+  B_REN_MUX==1'b1) begin``, ``dr_b_r<=mem_arr[B_ADDR_MUX];``), and drives the
+  pin from it, line 195 (``assign B_DOUT=  dr_b_r;``).
+* ``RM_IHPSG13_2P_512x32_c2_bm_bist.v`` has one port-B path to ``B_DOUT``,
+  line 255 (``(posedge B_CLK *> (B_DOUT : B_DIN)) = (1.0, 1.0);``), apart
+  from the BIST clock, which is tied off.
+* ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib`` has one timing
+  group on ``B_DOUT``, lines 2847 and 2848 (``related_pin : "B_CLK";``,
+  ``timing_type : rising_edge ;``), with no arc from ``B_MEN`` or ``B_ADDR``.
+
+Neither view lets ``B_DOUT`` move without a ``B_CLK`` edge, whether ``B_MEN``
+is low or the gate is closed.
+
+The mixer pipeline grows by the second read cycle. The table read is issued
+one cycle later, from ``read_word``, so that the table row and the buffer
+word still reach the lane in the same cycle. The flags, lane loads and
+holding-bank copy move by one stage. The sums, the holding bank and every
+port carry the same values as before, later by the cycles below.
+
+============================================ =======
+cause                                        cycles
+============================================ =======
+second buffer read cycle                     1
+start waits for a cycle of phase 0           0 or 1
+============================================ =======
+
+Note that the wait depends on the free-running phase, so the latency from a
+window to its frequency words is no longer the same for every burst.
+
+Assertions in mps_mixer check the two rules in simulation:
+``read_in_phase`` (while ``buf_rd_en`` is set, bit 0 of ``read_word`` equals
+``read_phase``) and ``g_read_alternates`` (each gate enable differs from its
+value one cycle before, outside reset).
+
+We also prove the read timing on mps_mixer alone (``make prove-reads``, with
+SymbiYosys and the ``abc pdr`` engine). The proof starts from an unconstrained
+register state, holds ``scan_en`` low and models the gate cell as a latch
+that is open while the clock is low (``tests/formal/sg13g2_slgcp_1.sv``).
+The mixer's own assertions are left out, because the proof's reader does not
+take their form.
+A buffer model returns a free value until one edge after a launch and the
+launched word after that. From three edges after the last reset, it shows
+that for every gate k:
+
+* its enable is never 1 in two consecutive cycles,
+* it opens on exactly every other edge,
+* it never opens one edge after its buffer launched a read,
+* ``buf_edge[k]`` changes only when the gate opens, and then takes the word
+  that the buffer launched two edges before.
+
+A cover run shows a launch and its capture being reached.
+``make prove-reads-case`` applies ``tests/cases/read_phase_word.patch``
+(phase taken from bit 0 of the word counter) to a copy in the build folder,
+and the proof must fail on it.
 
 Estimator
 ---------
@@ -287,14 +409,19 @@ of that burst, at most 1,200 core cycles.
 step                                        cycles
 =========================================== =======
 capture, full synchronizer, start           10
+start in a cycle of phase 0                 0 or 1
 mixer reads                                 1,024
-mixer pipeline and holding bank             7
+mixer pipeline and holding bank             8
 holding-bank drain                          8
 estimator tail (CORDIC, log2, slopes)       24
 tracker frequency path                      40
 frequency words out                         N_PENS
-total at 8 pens                             1,121
+total at 8 pens                             1,123
 =========================================== =======
+
+Release 1.5 adds the second buffer read cycle and the wait for phase 0. The
+testbench's workload run measures 1,088 cycles at both speed grades, against
+1,087 (6.9444 ns) and 1,086 (7.8125 ns) before.
 
 Clocks, resets and modes
 ------------------------
@@ -464,8 +591,8 @@ Clock gating
 ------------
 
 Most registers of the core and AFE domains sit behind functional clock gates,
-which stop their clock in the cycles where they would hold. The block has 186
-of them, which clock 9,824 of its 10,966 registers. Every functional gate is an mps_clock_gate, the kit's latch-based gate ``sg13g2_slgcp_1``,
+which stop their clock in the cycles where they would hold. The block has 190
+of them, which clock 9,925 of its 10,971 registers. Every functional gate is an mps_clock_gate, the kit's latch-based gate ``sg13g2_slgcp_1``,
 with ``scan_en`` on its test enable. Each gate drives one bank, and every
 register behind it must hold, in every cycle that matters, exactly what the
 same register held in the ungated design of release 1.0:
@@ -531,7 +658,7 @@ Rules
   costs more than the bank saves. The smallest banks gated have 9 registers
   (``u_tracker.u_gate_burst`` and ``u_tracker.u_gate_coef_port``).
 
-Left on the plain clock are the SRAM edge registers, the coil-drive pipeline
+Left on the plain clock are the table edge registers, the coil-drive pipeline
 (no enable, and it changes in about half the cycles), the ring node on
 ``ring_clk``, the stage valids and state registers that form the enables,
 banks that load in most cycles (capture's ``in_data`` and window counter, the
@@ -542,7 +669,7 @@ registers. The OCCs keep their own gates, described under Test control below.
 unit                            registers behind gates gates
 =============================== ========= ============ =======
 tracker and report FIFO         3,440     3,419        73
-mixer                           2,662     2,139        36
+mixer                           2,667     2,240        40
 estimator                       1,982     1,954        21
 reference generator             1,586     1,562        13
 capture                         466       417          33
@@ -550,7 +677,7 @@ register file                   449       333          10
 coil-drive pipeline             258       0            0
 ring node                       107       0            0
 OCCs and reset synchronizers    16        0            0
-total                           10,966    9,824        186
+total                           10,971    9,925        190
 =============================== ========= ============ =======
 
 The counts are taken from the synthesized netlist, where a register is behind
@@ -645,21 +772,25 @@ a start finds ``word`` at 0.
 ================================= ============================ ==== ============================== ========================================
 gate                              bank                         bits enable                         holds
 ================================= ============================ ==== ============================== ========================================
-``u_gate_word``                   ``word``, ``buf_rd_addr``    19   ``reading``                    ``word`` exact, because it wraps to 0 at
+``u_gate_word``                   ``word``, ``read_word``      20   ``reading``                    ``word`` exact, because it wraps to 0 at
                                                                                                    the last read and a start finds it at 0.
-                                                                                                   ``buf_rd_addr`` stale, the buffers read
-                                                                                                   it only with ``buf_rd_en``
-``u_gate_flags``                  ``first``, ``last``,         16   ``busy``                       stale, a flag of a valid word moves only
+                                                                                                   ``read_word`` stale, the buffers read
+                                                                                                   it only with ``buf_rd_en`` and the tables
+                                                                                                   with ``valid[1]``
+``u_gate_read0`` to ``_read3``    ``buf_edge[k]``, with        24   ``read_phase`` 0 (buffers 0,   two-cycle reads, see Speed grade; read by
+                                  ``B_CLK`` of ``u_buf{k}``         2) or 1 (buffers 1, 3)         the sample registers in the cycle after
+                                                                                                   a load
+``u_gate_flags``                  ``first``, ``last``,         20   ``busy``                       stale, a flag of a valid word moves only
                                   ``select``, ``restart``                                          while ``busy``, and flags are read with
                                                                                                    ``valid`` or by closed banks
-``u_gate_sample_west``, ``_east`` ``sample_west``,             24   ``valid[3]``                   stale, read only by the tree banks on
-                                  ``sample_east``                                                  ``valid[4]``
-``u_lane.u_gate_reference`` (8)   ``ref_q``                    48   ``valid[3]``                   stale, read only by the tree bank on
-                                                                                                   ``valid[4]``
-``u_lane.u_gate_tree`` (8)        ``sum_i``, ``carry_i``,      97   ``valid[4]``                   stale, read only by the accumulator on
-                                  ``sum_q``, ``carry_q``,                                          ``valid[5]``
+``u_gate_sample_west``, ``_east`` ``sample_west``,             24   ``valid[4]``                   stale, read only by the tree banks on
+                                  ``sample_east``                                                  ``valid[5]``
+``u_lane.u_gate_reference`` (8)   ``ref_q``                    48   ``valid[4]``                   stale, read only by the tree bank on
+                                                                                                   ``valid[5]``
+``u_lane.u_gate_tree`` (8)        ``sum_i``, ``carry_i``,      97   ``valid[5]``                   stale, read only by the accumulator on
+                                  ``sum_q``, ``carry_q``,                                          ``valid[6]``
                                   ``restart_q``
-``u_lane.u_gate_accumulator`` (8) ``acc_i``, ``acc_q``         56   ``valid[5]``                   stale, read only on ``copy``, and each
+``u_lane.u_gate_accumulator`` (8) ``acc_i``, ``acc_q``         56   ``valid[6]``                   stale, read only on ``copy``, and each
                                                                                                    sub-window starts from the restart value
 ``g_hold[p].u_gate_hold`` (8)     ``hold_i``, ``hold_q`` of    56   ``copy``                       exact
                                   pen p
@@ -988,6 +1119,10 @@ u_coef and u_store      5.46 ns    0.33 ns    none           0.12-0.22 ns   +1.8
 
 The lead needed is the goal less the slack at zero skew, with 0.03 ns for the
 derate on the unshared buffers, rounded up.
+
+These budgets are those of release 1.3. From release 1.5 the buffer reads
+have two periods (see Speed grade), and their edge registers share the read
+gate with the clock pin.
 
 The grid has Metal1 rails, TopMetal1 straps 4 um wide in pairs every 100 um
 (the block's supply pins) and Metal5 straps over every SRAM to its Metal4

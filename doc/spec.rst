@@ -171,8 +171,8 @@ M5           1       ``acc = (first word ? 0 : acc) + sum + carry`` (one 3:2 row
                      bank
 ============ ======= ==============================================================
 
-A burst starts only in a cycle where ``read_phase`` is 0, which can delay the
-start by one cycle. A reference fill is issued only when neither the word
+A burst started in a cycle where ``read_phase`` is 1 reads each pair of words
+in swapped order (1, 0, 3, 2, ...), see Speed grade. A reference fill is issued only when neither the word
 counter nor a table read is active, so a fill never meets a table read in
 flight (``table_ports``).
 
@@ -210,9 +210,12 @@ toggle flop and four clock gates in mps_mixer:
 * ``B_MEN`` comes from one registered read valid per side (``buf_rd_en``),
   which drives both buffers of the side. Only the buffer whose gate opens at
   the end of the cycle reads.
-* A burst starts only in a cycle where ``read_phase`` is 0. Word ``w`` then
-  reaches the buffer pins in a cycle whose phase equals bit 0 of ``w``, so
-  each word meets its own buffer's gate open.
+* A burst starts in any cycle, and ``read_swap`` keeps the phase of its start.
+  Slot ``t`` of the burst (0 to 1,023) reads word ``t XOR read_swap``, so the
+  word that reaches the buffer pins always has bit 0 equal to ``read_phase``
+  and meets its own buffer's gate open. The table row follows the word, and
+  the two words of a pair lie in one sub-window, so each sub-window adds the
+  same eight products in another order and its sums do not change.
 
 A word that buffer ``k`` launches at edge E is taken by ``buf_edge[k]`` at
 E+2, the next edge where gate k opens. The constraints carry this as a
@@ -255,11 +258,14 @@ port carry the same values as before, later by the cycles below.
 cause                                        cycles
 ============================================ =======
 second buffer read cycle                     1
-start waits for a cycle of phase 0           0 or 1
 ============================================ =======
 
-Note that the wait depends on the free-running phase, so the latency from a
-window to its frequency words is no longer the same for every burst.
+The plan started every burst in a cycle of phase 0. That wait of 0 or 1
+cycle followed the free-running phase, so the latency from a window to its
+frequency words changed from burst to burst, and the testbench's
+``lost_race`` run, which places a ring access on the exact cycle of a report
+drop over several bursts, failed at 6.9444 ns. The swapped pair order needs
+no wait and keeps the latency fixed.
 
 Assertions in mps_mixer check the two rules in simulation:
 ``read_in_phase`` (while ``buf_rd_en`` is set, bit 0 of ``read_word`` equals
@@ -409,19 +415,18 @@ of that burst, at most 1,200 core cycles.
 step                                        cycles
 =========================================== =======
 capture, full synchronizer, start           10
-start in a cycle of phase 0                 0 or 1
 mixer reads                                 1,024
 mixer pipeline and holding bank             8
 holding-bank drain                          8
 estimator tail (CORDIC, log2, slopes)       24
 tracker frequency path                      40
 frequency words out                         N_PENS
-total at 8 pens                             1,123
+total at 8 pens                             1,122
 =========================================== =======
 
-Release 1.5 adds the second buffer read cycle and the wait for phase 0. The
-testbench's workload run measures 1,088 cycles at both speed grades, against
-1,087 (6.9444 ns) and 1,086 (7.8125 ns) before.
+Release 1.5 adds the second buffer read cycle. The testbench's workload run
+measures at most 1,088 cycles at 6.9444 ns and 1,087 at 7.8125 ns, against
+1,087 and 1,086 before.
 
 Clocks, resets and modes
 ------------------------

@@ -80,6 +80,7 @@ module mps_mixer #(
   logic       fill_pending;
   logic       reading;
   logic       read_side;
+  logic       read_swap;
   logic [9:0] word;
   logic       start_side;
   logic       start;
@@ -90,10 +91,8 @@ module mps_mixer #(
 
   assign start_side = (side_free == 2'b11) ? next_side : side_free[1];
 
-  // A burst starts only in a cycle of phase 0, so that every word meets its
-  // own buffer's gate open when its address reaches the pins
   assign start = !returning && (side_free != 2'b00) && !reading && bank_filled[next_bank]
-                 && !fill_pending && !fill_start && !fill_busy && !read_phase;
+                 && !fill_pending && !fill_start && !fill_busy;
   assign read_end = reading && (word == 10'd1023);
   assign fill_issue = fill_pending && !reading && !valid[1] && !fill_busy;
 
@@ -160,13 +159,20 @@ module mps_mixer #(
   end
 
   // M0 WORD COUNTER
+  // A burst may start in either phase. Started in phase 1, it reads each pair
+  // of words in swapped order (1, 0, 3, 2, ...), so that every word still
+  // reaches the pins in the phase of its own buffer. The pair stays in one
+  // sub-window and takes its own table row, so the sums do not change, and no
+  // start waits for the phase, which keeps the update latency fixed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_side <= 1'b0;
+      read_swap <= 1'b0;
     end else if (start) begin
       reading <= 1'b1;
       read_side <= start_side;
+      read_swap <= read_phase;
     end else if (reading) begin
       reading <= !read_end;
     end
@@ -207,7 +213,7 @@ module mps_mixer #(
   end
 
   always_ff @(posedge word_clk) begin
-    read_word <= word;
+    read_word <= {word[9:1], word[0] ^ read_swap};
   end
 
   assign buf_rd_addr = read_word[9:1];
@@ -288,7 +294,7 @@ module mps_mixer #(
   always_ff @(posedge flags_clk) begin
     first <= {first[3:1], word[2:0] == 3'd0};
     last <= {last[6:1], word[2:0] == 3'd7};
-    select[1] <= {read_side, word[0]};
+    select[1] <= {read_side, word[0] ^ read_swap};
     select[2] <= select[1];
     select[3] <= select[2];
     select[4] <= select[3];

@@ -18,6 +18,7 @@ set_case_analysis 1 [get_ports test_occ_afe]
 source constraints/ports.sdc
 source constraints/interfaces.sdc
 source constraints/scan.sdc
+source constraints/buffer_reads.sdc
 
 # Both selects are set above only so that both gates are timed. The tester sets one select per pattern,
 # so only one of core_clk and afe_clk pulses in a pattern, and the two are not timed against each other.

@@ -18,4 +18,5 @@ set_case_analysis 0 [get_ports test_occ_afe]
 source constraints/ports.sdc
 source constraints/interfaces.sdc
 source constraints/scan.sdc
+source constraints/buffer_reads.sdc
 source constraints/crossings.sdc

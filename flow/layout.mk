@@ -20,22 +20,37 @@ LAYOUT_ENV = TOP=$(TOP) CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_DIR=$(LAYOUT_DIR
              SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
              PLACE_DENSITY=$(PLACE_DENSITY) LAYOUT_TOOL_OPTIONS=$(LAYOUT_TOOL_OPTIONS)
 
-# The derivative moves a spare group that lands farther than SPARE_REACH um from every register of its
-# domain towards the nearest of them, so that the group's flops share a tree branch with registers
-# its tree splits leaves whose registers span more than LEAF_SPAN_UM, and its repair after routing holds
-# every tree pin, not only the register clock pins, below TREE_SLEW_AIM. The repair reads late leaves in
-# the func scene at slow. The derivative's capture path through the core OCC is 0.33 ns longer than its
-# func path (0.06 ns on the afe), so the func aims are the capture aims of 2.85 and 2.55 ns less that.
-# With REPAIR_CASE_NETS the repair after routing also repairs the nets under case analysis.
-ifeq ($(LAYOUT),tall)
+# TREE AND REPAIR SETTINGS
+# A spare group farther than SPARE_REACH um from every register of its domain moves towards the nearest
+# of them, because a lone group gets a tree branch of its own that is longer than its neighbours'.
 SPARE_REACH ?= 40
+
+# The builder left gated banks on leaves with up to 600 um of wire (733 um core and 959 um afe in the base),
+# so a leaf whose registers span more than LEAF_SPAN_UM (width plus height) is split in two
 LEAF_SPAN_UM ?= 300
+
+# The repair after routing holds every tree pin below TREE_SLEW_AIM, since resized late leaves loaded
+# their branch drivers until the leaf inputs read 0.397 ns at slow
 TREE_SLEW_AIM ?= 0.26
+
+# The latest arrival over every scene is shift mode's wherever scan_clk reaches the core later than
+# core_clk does in func, so late leaves are read in the func scene at slow
 LATE_LEAF_SCENE ?= slow
+
+# A far sink of a control tree drove 2.5 mm of wire, and the nets under case analysis were never repaired
+REPAIR_CASE_NETS ?= 1
+
+# Late leaves are judged in func against the capture aims less each layout's capture path through the
+# OCC. That path is 0.05 ns (core) and 0.02 ns (afe) longer than func in the base, on aims of 2.88 and
+# 2.58 ns, and 0.33 and 0.06 ns longer in the derivative, on aims of 2.85 and 2.55 ns.
+ifeq ($(LAYOUT),tall)
 INSERTION_AIMS ?= core_clk 2.52 afe_clk 2.49
-LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM) \
-              LATE_LEAF_SCENE=$(LATE_LEAF_SCENE) INSERTION_AIMS="$(INSERTION_AIMS)" REPAIR_CASE_NETS=1
+else
+INSERTION_AIMS ?= core_clk 2.83 afe_clk 2.56
 endif
+
+LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM) \
+              LATE_LEAF_SCENE=$(LATE_LEAF_SCENE) INSERTION_AIMS="$(INSERTION_AIMS)" REPAIR_CASE_NETS=$(REPAIR_CASE_NETS)
 
 .PHONY: floorplan pdn place cts route repair finish gds
 

@@ -12,7 +12,7 @@ read_constraints
 set_routing_layers -signal Metal1-Metal5
 
 # CONTROL NETS
-# In the derivative a leaf of the scan_en tree in the buffer channel also drove the scan enables of two
+# A leaf of the scan_en tree in the buffer channel of the derivative also drove the scan enables of two
 # register-file clock gates 2.5 mm away in the north, over 0.42 pF of wire, which sign-off read at
 # 1.234 ns. With REPAIR_CASE_NETS the repair passes the layout tool's own repair options to
 # repair_design, as the tree stage does, so that the nets under case analysis are repaired too, and a
@@ -23,7 +23,8 @@ set_routing_layers -signal Metal1-Metal5
 # that hold for the moment.
 set ::layout_repair_design_options {}
 set control_reach 600.0
-if {[info exists ::env(REPAIR_CASE_NETS)] && [info exists ::env(LAYOUT_TOOL_OPTIONS)] && $::env(LAYOUT_TOOL_OPTIONS) ne ""} {
+set repair_case_nets $::env(REPAIR_CASE_NETS)
+if {$repair_case_nets && [info exists ::env(LAYOUT_TOOL_OPTIONS)] && $::env(LAYOUT_TOOL_OPTIONS) ne ""} {
   source $::env(LAYOUT_TOOL_OPTIONS)
 }
 
@@ -121,9 +122,9 @@ proc count_markers {report} {
 set clock_pin_aim 0.175
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 
-# The derivative also holds every other pin of the trees to TREE_SLEW_AIM. Its late leaves, resized
-# below, loaded a small branch driver until the leaves' inputs read 0.397 ns at slow.
-set ::tree_slew_aim [expr {[info exists ::env(TREE_SLEW_AIM)] ? $::env(TREE_SLEW_AIM) : ""}]
+# Every other pin of the trees is held to TREE_SLEW_AIM. Late leaves, resized below, loaded a small
+# branch driver of the derivative until the leaves' inputs read 0.397 ns at slow.
+set ::tree_slew_aim $::env(TREE_SLEW_AIM)
 
 # Each tree driver with register clock pins over the aim, or other tree pins over the tree aim, with those pins
 proc slow_clock_drivers {aim stronger} {
@@ -144,14 +145,14 @@ proc slow_clock_drivers {aim stronger} {
       }
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        if {$::tree_slew_aim ne "" && [get_property $pin slew_max] > $::tree_slew_aim} {
+        if {[get_property $pin slew_max] > $::tree_slew_aim} {
           lappend pins $iterm
         }
         continue
       }
       if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $aim} {
         lappend pins $iterm
-      } elseif {$::tree_slew_aim ne "" && [get_property $pin slew_max] > $::tree_slew_aim} {
+      } elseif {[get_property $pin slew_max] > $::tree_slew_aim} {
         lappend pins $iterm
       }
     }
@@ -188,24 +189,15 @@ proc strengthen_clock_driver {inst pins stronger} {
 
 # CLOCK INSERTION
 # The specification allows 3.0 ns of insertion on core_clk and 2.7 ns on afe_clk. The extraction with
-# the LEF's vias reads the trees about 0.3 ns later than the estimate that the builder balanced, and
-# capture mode adds about 0.05 ns at the OCC. The leaf driver of every register clock pin later than
-# 0.12 ns inside its target at slow in func therefore takes the next drive strength, or its own driver
-# does where the leaf is already the strongest buffer.
-set insertion_aims {core_clk 2.88 afe_clk 2.58}
-
-# The arrival property is the latest over every scene, which in the derivative is that of shift mode, where
-# scan_clk reaches the core 0.7 ns later than core_clk does in func. The derivative therefore reads each
-# pin's arrival in the func scene of LATE_LEAF_SCENE, against aims of its own (INSERTION_AIMS).
-if {[info exists ::env(INSERTION_AIMS)]} {
-  set insertion_aims $::env(INSERTION_AIMS)
-}
-set ::late_leaf_scene [expr {[info exists ::env(LATE_LEAF_SCENE)] ? $::env(LATE_LEAF_SCENE) : ""}]
+# the LEF's vias reads the trees about 0.3 ns later than the estimate that the builder balanced. The
+# leaf driver of every register clock pin later than its aim (INSERTION_AIMS) at slow in func therefore
+# takes the next drive strength, or its own driver does where the leaf is already the strongest buffer.
+# The arrival property is the latest over every scene, which can be shift mode's, so each pin's arrival
+# is read in the func scene of LATE_LEAF_SCENE instead.
+set insertion_aims $::env(INSERTION_AIMS)
+set ::late_leaf_scene $::env(LATE_LEAF_SCENE)
 
 proc pin_arrival {pin} {
-  if {$::late_leaf_scene eq ""} {
-    return [get_property $pin arrival_max_rise]
-  }
   with_output_to_variable text [list report_arrival -scene $::late_leaf_scene -digits 4 $pin]
   set late ""
   foreach {-> clock value} [regexp -all -inline {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text] {
@@ -267,7 +259,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
 
   global_route -start_incremental
-  if {$round == 0 && [info exists ::env(REPAIR_CASE_NETS)]} {
+  if {$round == 0 && $repair_case_nets} {
     puts "repair: [move_far_control_loads $control_reach] control nets changed"
   }
   foreach entry $clock_drivers {

@@ -192,10 +192,7 @@ proc grid_points {domain points count} {
   }
   puts [format "spare cells: %s area x %.0f to %.0f um, y %.0f to %.0f um, %d groups in %d rows, worst flop %.0f um" \
     $domain $x_min [expr {$x_min + $width}] $y_min [expr {$y_min + $height}] $count $best_rows $best]
-  if {[info exists ::env(SPARE_REACH)]} {
-    set best_grid [pull_to_registers $domain $points $best_grid $::env(SPARE_REACH)]
-  }
-  return $best_grid
+  return [pull_to_registers $domain $points $best_grid $::env(SPARE_REACH)]
 }
 
 # A group far from every register of its domain gets a tree branch of its own, which is longer than

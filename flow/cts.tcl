@@ -69,10 +69,12 @@ detailed_placement
 # EDGE REGISTER LEAVES
 # The read of each SRAM port with edge registers launches at the macro's clock pin and captures at
 # those registers. The pin and the register leaves (8 registers a leaf at most) hang on one parent
-# buffer beside the macro, so that the two clocks share the whole tree but the last stage. The pin
-# takes no leaf buffer of its own, so it leads the registers by one leaf delay, which the read's
-# budget counts. A port with more than 7 leaves exceeds the fanout limit of 8 under one parent, so its
-# leaves go under middle buffers of up to 4 and the pin gets one leaf buffer, which keeps the same lead.
+# buffer beside the macro, so that the two clocks share the whole tree but the last stage. A table,
+# u_store or u_coef pin takes no leaf buffer of its own, so it leads the registers by one leaf delay,
+# which the read's budget counts. A port with more than 7 leaves exceeds the fanout limit of 8 under one
+# parent, so its leaves go under middle buffers of up to 4 and the pin gets one leaf buffer, which keeps
+# the same lead. The buffers' B port reads over two cycles and needs no lead, so its pin gets a leaf
+# of the register leaves' cell and arrives with them.
 # A leaf of sg13g2_buf_2 on 8 registers was too weak for the builder, which put an sg13g2_buf_16 under
 # it and made those registers the latest of the core.
 proc pin_names {iterms} {
@@ -91,6 +93,7 @@ proc add_buffer {cell pins name location} {
 }
 
 set edge_leaf_limit 7
+set balanced_reads {RM_IHPSG13_2P_* B}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -113,6 +116,21 @@ foreach macro [$block getInsts] {
       continue
     }
 
+    # The pin and its registers must share one clock net, which behind a read gate is the gate's output
+    set clock_net [$clock_pin getNet]
+    foreach iterm $registers {
+      if {[$iterm getNet] ne $clock_net} {
+        error "edge leaves: [[$iterm getInst] getName] is not clocked with [$macro getName] ${port}_CLK"
+      }
+    }
+
+    set balanced 0
+    foreach {pattern balanced_port} $balanced_reads {
+      if {[string match $pattern [[$macro getMaster] getName]] && $port eq $balanced_port} {
+        set balanced 1
+      }
+    }
+
     set name edge_${macro_name}_$port
     set ordered [lsort -real -index 0 [lmap iterm $registers {list [lindex [pin_location $iterm] 0] $iterm}]]
     set groups {}
@@ -125,15 +143,21 @@ foreach macro [$block getInsts] {
     foreach members $groups {
       lappend leaves [add_buffer sg13g2_buf_4 $members ${name}_leaf[llength $leaves] [centroid $members]]
     }
+    if {$balanced} {
+      lappend leaves [add_buffer sg13g2_buf_4 [list $clock_pin] ${name}_macro [pin_location $clock_pin]]
+    }
     if {[llength $leaves] > $edge_leaf_limit} {
       set inputs [lmap leaf $leaves {$leaf findITerm A}]
       for {set first 0; set group 0} {$first < [llength $inputs]} {incr first 4; incr group} {
         set members [lrange $inputs $first [expr {$first + 3}]]
         add_buffer sg13g2_buf_4 $members ${name}_middle$group [centroid $members]
       }
-      add_buffer sg13g2_buf_2 [list $clock_pin] ${name}_macro [pin_location $clock_pin]
+      if {!$balanced} {
+        add_buffer sg13g2_buf_2 [list $clock_pin] ${name}_macro [pin_location $clock_pin]
+      }
     }
-    puts "edge leaves: [$macro getName] ${port}_CLK with [llength $registers] registers on [llength $leaves] leaves"
+    puts "edge leaves: [$macro getName] ${port}_CLK with [llength $registers] registers on [llength $leaves] leaves,\
+      [expr {$balanced ? "pin on its own leaf" : "pin leading"}]"
   }
 }
 detailed_placement

@@ -28,8 +28,8 @@ check-gds: $(FINAL_GDS)
 # One session for each mode and corner. The SPEF of a corner is read where the router left one
 # (FINAL_SPEF with _slow.spef or _fast.spef), and parasitics are estimated from placement otherwise.
 # Targets can be tightened for a trial, for example make check-clocks CORE_SKEW_NS=0.4. The longest routed
-# leaf net of each domain is reported against LEAF_WIRE_AIM_UM and fails nothing, but a leaf net without a
-# routed wire fails the session.
+# leaf net of each domain is held to LEAF_WIRE_AIM_UM (400 um), and a miss fails the session unless
+# tb/pending lists it. A leaf net without a routed wire fails the session too.
 check-clocks: $(FINAL_DEF)
 	mkdir -p $(CHECK_DIR)
 	failed=0; \
@@ -37,8 +37,8 @@ check-clocks: $(FINAL_DEF)
 	  for corner in $(CLOCK_CORNERS); do \
 	    run=$(CHECK_DIR)/clocks_$${mode}_$$corner; \
 	    rm -f $$run.rpt; \
-	    $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_$$corner.spef CHECK_MODE=$$mode \
-	        CHECK_CORNER=$$corner CHECK_REPORT=$$run.rpt $(PNR) scripts/check_clocks.tcl >$$run.log 2>&1 || failed=1; \
+	    $(CHECK_ENV) CHECK_LAYOUT=$(LAYOUT) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_$$corner.spef \
+	        CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$$run.rpt $(PNR) scripts/check_clocks.tcl >$$run.log 2>&1 || failed=1; \
 	    if [ -s $$run.rpt ]; then cat $$run.rpt; else tail -5 $$run.log; fi; \
 	  done; \
 	done; \
@@ -119,16 +119,17 @@ check-cases: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	$(PYTHON_EXE) tests/cases/make_gds_cases.py $(CASE_DIR)
 	$(PYTHON_EXE) scripts/check_gds.py $(CASE_DIR)/clean.gds
 	! $(PYTHON_EXE) scripts/check_gds.py $(CASE_DIR)/topmetal2.gds
-	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
-	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_loose.log 2>&1
-	! $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=0.001 \
+	$(CHECK_ENV) CHECK_LAYOUT=$(LAYOUT) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
+	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 LEAF_WIRE_AIM_UM=100000 $(PNR) scripts/check_clocks.tcl \
+	    >$(CASE_DIR)/clocks_loose.log 2>&1
+	! $(CHECK_ENV) CHECK_LAYOUT=$(LAYOUT) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=0.001 \
 	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_tight.log 2>&1
 	grep -E '^func +slow +afe .* FAIL$$' $(CASE_DIR)/clocks_tight.log
-	! $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
+	! $(CHECK_ENV) CHECK_LAYOUT=$(LAYOUT) CHECK_DEF=$(FINAL_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
 	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
 	    $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_slew.log 2>&1
 	grep -E 'clock-path slew: .* FAIL$$' $(CASE_DIR)/clocks_slew.log
-	! $(CHECK_ENV) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
+	! $(CHECK_ENV) CHECK_LAYOUT=$(LAYOUT) CHECK_DEF=$(FLOORPLAN_DEF) CHECK_MODE=func CHECK_CORNER=slow CORE_SKEW_NS=100 AFE_SKEW_NS=100 \
 	    CORE_INSERTION_NS=100 AFE_INSERTION_NS=100 $(PNR) scripts/check_clocks.tcl >$(CASE_DIR)/clocks_placed.log 2>&1
 	grep -E '^func +slow +core .* unrouted +FAIL$$' $(CASE_DIR)/clocks_placed.log
 	! $(SCAN_EN_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF)_slow.spef CHECK_CORNER=slow \

@@ -1,6 +1,7 @@
 set kit $::env(KIT_REF)
 set def_file $::env(CHECK_DEF)
 set mode $::env(CHECK_MODE)
+set layout $::env(CHECK_LAYOUT)
 set corner $::env(CHECK_CORNER)
 set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set extra_sdc [expr {[info exists ::env(CHECK_EXTRA_SDC)] ? $::env(CHECK_EXTRA_SDC) : ""}]
@@ -260,8 +261,21 @@ if {[llength $unrooted]} {
 
 # LEAF WIRES
 # A leaf net drives register or SRAM clock pins. Its length is that of the routed wire in the DEF, and a
-# leaf net without one fails the domain, because a placed DEF would otherwise report 0 um.
+# leaf net without one fails the domain, because a placed DEF would otherwise report 0 um. A domain whose
+# longest leaf is over the aim fails unless tb/pending lists the miss under leaf_wire_DOMAIN (with
+# _tall for the derivative).
 set leaf_aim [target LEAF_WIRE_AIM_UM 400]
+set pending {}
+if {[file exists tb/pending]} {
+  set channel [open tb/pending]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+      dict set pending [lindex $line 0] 1
+    }
+  }
+  close $channel
+}
+set layout_suffix [expr {$layout eq "base" ? "" : "_$layout"}]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_nets {}
 set leaf_sinks {}
@@ -277,6 +291,7 @@ dict for {name entry} $sinks {
 say [format "%-7s %-6s leaf wires: longest routed leaf net of each domain, aim %.1f um" $mode $corner $leaf_aim]
 say [format "%-7s %-6s %-5s %9s %8s %8s %10s %6s  %-40s %s" \
   mode corner domain "leaf nets" unrouted "over aim" "longest um" sinks net result]
+set misses {}
 foreach domain {core afe ring} {
   set nets [expr {[dict exists $leaf_nets $domain] ? [dict get $leaf_nets $domain] : {}}]
   set unrouted {}
@@ -306,6 +321,21 @@ foreach domain {core afe ring} {
   }
   say [format "%-7s %-6s %-5s %9d %8d %8d %10.1f %6d  %-40s %s" $mode $corner $domain [dict size $nets] 0 $over \
     $longest [dict get $leaf_sinks $longest_net] $longest_net [expr {$longest > $leaf_aim ? "OVER AIM" : "within aim"}]]
+  if {$longest > $leaf_aim} {
+    lappend misses [list $domain $longest $over]
+  }
+}
+foreach miss $misses {
+  lassign $miss domain longest over
+  set key leaf_wire_$domain$layout_suffix
+  if {[dict exists $pending $key]} {
+    set verdict "listed in tb/pending as $key"
+  } else {
+    set verdict "not listed in tb/pending as $key  FAIL"
+    incr failures
+  }
+  say [format "%-7s %-6s %-5s leaf wire miss: %.1f um against the aim of %.1f um (%d over), %s" \
+    $mode $corner $domain $longest $leaf_aim $over $verdict]
 }
 
 # CLOCK-PATH SLEW

@@ -155,7 +155,8 @@ own-checks: gds
 .PHONY: own-checks-layout
 own-checks-layout: gds
 	$(MAKE) equivalence check-floorplan check-gds check-clocks check-scan-enable check-sram-pins check-sram-pins-cases \
-	    sims sim-resets sim-gates sim-gates-cases report-slews report-slews-case report-reads spare-distance
+	    sims sim-resets sim-gates sim-gates-cases report-slews report-slews-case report-reads report-reads-cases \
+	    spare-distance
 	$(MAKE) handoff check-handoff
 	@echo "passed"
 

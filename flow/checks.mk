@@ -227,18 +227,43 @@ spare-distance: $(DEF) $(SPARES_USED)
 	    $(if $(SPARES_USED),--used $(SPARES_USED)) | tee $(CHECK_DIR)/spare_distance.log
 
 # The SRAM reads of each mode: the clock pin's lead over its edge registers at slow and fast, its slew,
-# the read's setup at slow and hold at fast, and the clock cells that launch and capture do not share
+# the read's setup at slow over its periods and hold at fast, and the clock cells that launch and capture
+# do not share. A read under READS_MIN_SLACK_NS of setup fails, and so does a read of READS_EXPECTED that
+# the layout lacks.
 READS_MODES ?= func capture
-.PHONY: report-reads
+READS_MIN_SLACK_NS ?= 0.30
+READS_EXPECTED ?= g_ref[0].u_ref.u_mem/A g_ref[1].u_ref.u_mem/A g_ref[2].u_ref.u_mem/A g_ref[3].u_ref.u_mem/A \
+                  g_ref[4].u_ref.u_mem/A g_ref[5].u_ref.u_mem/A u_buf0.u_mem/B u_buf1.u_mem/B u_buf2.u_mem/B \
+                  u_buf3.u_mem/B u_store.u_mem/A u_coef.u_mem/A
+READS_EXTRA_SDC ?=
+READS_ENV = $(CHECK_ENV) READS_LAYOUT=$(LAYOUT_DIR)/final.odb READS_SPEF_DIR=$(dir $(FINAL_SPEF)) \
+            READS_SPEF_NAME=$(notdir $(FINAL_SPEF)) READS_MIN_SLACK_NS=$(READS_MIN_SLACK_NS)
+.PHONY: report-reads report-reads-cases
 
 report-reads: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF)_slow.spef $(FINAL_SPEF)_fast.spef
 	mkdir -p $(CHECK_DIR)
+	failed=0; \
 	for mode in $(READS_MODES); do \
-	  $(CHECK_ENV) READS_LAYOUT=$(LAYOUT_DIR)/final.odb READS_SPEF_DIR=$(dir $(FINAL_SPEF)) \
-	      READS_SPEF_NAME=$(notdir $(FINAL_SPEF)) READS_MODE=$$mode $(PNR) scripts/sram_reads.tcl \
-	      >$(CHECK_DIR)/reads_$$mode.log 2>&1 || { tail -5 $(CHECK_DIR)/reads_$$mode.log; exit 1; }; \
-	  sed -n '/^reads:/,$$p' $(CHECK_DIR)/reads_$$mode.log; \
-	done
+	  log=$(CHECK_DIR)/reads_$$mode.log; \
+	  $(READS_ENV) READS_MODE=$$mode READS_EXPECTED='$(READS_EXPECTED)' READS_EXTRA_SDC=$(READS_EXTRA_SDC) \
+	      $(PNR) scripts/sram_reads.tcl >$$log 2>&1 || failed=1; \
+	  if grep -q '^reads:' $$log; then sed -n '/^reads:/,$$p' $$log; else tail -5 $$log; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# The report must fail on a read that the layout lacks and on reads held to a late capture
+READS_CASE_DIR := $(CHECK_DIR)/reads_cases
+
+report-reads-cases: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF)_slow.spef $(FINAL_SPEF)_fast.spef
+	mkdir -p $(READS_CASE_DIR)
+	! $(READS_ENV) READS_MODE=func READS_EXPECTED='$(READS_EXPECTED) u_buf4.u_mem/B' \
+	    $(PNR) scripts/sram_reads.tcl >$(READS_CASE_DIR)/missing.log 2>&1
+	grep -E '^u_buf4\.u_mem/B: .* FAIL$$' $(READS_CASE_DIR)/missing.log
+	! $(READS_ENV) READS_MODE=func READS_EXPECTED='$(READS_EXPECTED)' READS_EXTRA_SDC=tests/cases/reads_late.sdc \
+	    $(PNR) scripts/sram_reads.tcl >$(READS_CASE_DIR)/late.log 2>&1
+	grep -E '^u_buf0\.u_mem +B .* FAIL ' $(READS_CASE_DIR)/late.log
+	grep -E '^reads: .* FAIL$$' $(READS_CASE_DIR)/late.log
+	@echo "read report cases: the missing read and the late reads failed"
 
 # SUPPLY STRAP DROP
 # The worst drop along the TopMetal1 supply straps when the top crosses them with TopMetal2 at each pitch of

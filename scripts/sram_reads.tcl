@@ -29,6 +29,9 @@ foreach corner {slow fast} {
 read_db $layout
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+if {[info exists ::env(READS_EXTRA_SDC)] && $::env(READS_EXTRA_SDC) ne ""} {
+  read_sdc $::env(READS_EXTRA_SDC)
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef_dir/${spef_name}_$corner.spef
 }
@@ -85,12 +88,26 @@ proc arrival {pin corner} {
 # READS
 # For each SRAM port whose data outputs drive registers: the clock pin's lead over the earliest of
 # those registers' clock pins (late arrivals), the cells from the last common driver down to each, the clock pin's
-# slew, and the worst setup at slow and hold at fast of the read.
+# slew, and the worst setup at slow and hold at fast of the read. The periods are those between the
+# launch and capture edges of the worst setup path, so a multicycle read shows two.
+set min_slack $::env(READS_MIN_SLACK_NS)
+set expected {}
+foreach read $::env(READS_EXPECTED) {
+  dict set expected $read 1
+}
+
+proc edge_times {text} {
+  return [lmap {-> time} [regexp -all -inline {\n\s*[-0-9.]+\s+([-0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)} $text] {
+    set time
+  }]
+}
+
 set block [ord::get_db_block]
-puts [format "reads: %s mode, %s" $mode $layout]
-puts [format "%-24s %-4s %4s %8s %8s %8s %8s %8s %8s %8s  %s" macro port regs "lead s" "lead f" "slew s" access \
-  "t setup" setup hold "unshared clock path (pin side | register side)"]
+puts [format "reads: %s mode, %s, setup goal %+.2f ns" $mode $layout $min_slack]
+puts [format "%-24s %-4s %4s %8s %8s %8s %8s %8s %7s %8s %8s %-6s  %s" macro port regs "lead s" "lead f" "slew s" access \
+  "t setup" periods setup hold result "unshared clock path (pin side | register side)"]
 set count 0
+set failures 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -114,6 +131,8 @@ foreach macro [$block getInsts] {
     if {$clock eq "NULL" || [llength $registers] == 0} {
       continue
     }
+    set read [string map {\\ {}} [$macro getName]]/$port
+    dict unset expected $read
     incr count
     set clock_pin [pin_name $clock]
     set leads {}
@@ -156,21 +175,39 @@ foreach macro [$block getInsts] {
     set setup_paths [find_timing_paths -path_delay max -corner slow -through $pins]
     set hold_paths [find_timing_paths -path_delay min -corner fast -through $pins]
     if {[llength $setup_paths] == 0 || [llength $hold_paths] == 0} {
-      error "no timed read through [$macro getName] ${port}_DOUT"
+      incr failures
+      puts [format "%-24s %-4s %4d  no timed read through the data outputs  FAIL" [string map {\\ {}} [$macro getName]] \
+        $port [llength $registers]]
+      continue
     }
-    # Access time and the register's setup time of the worst read, from its report
-    with_output_to_variable text [list report_checks -path_delay max -corner slow -through $pins -digits 3]
+
+    # Access time, the register's setup time and the clock edges of the worst read, from its report
+    with_output_to_variable text [list report_checks -path_delay max -corner slow -through $pins -digits 4]
+    set edges [edge_times $text]
+    set period [get_property [get_property [lindex $setup_paths 0] endpoint_clock] period]
     if {![regexp {([-0-9.]+)\s+[-0-9.]+ [v^] \S+/[AB]_DOUT} $text -> access] ||
-        ![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> setup_time]} {
-      error "no access or setup time in the read report of [$macro getName] $port"
+        ![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> setup_time] || [llength $edges] != 2} {
+      incr failures
+      puts [format "%-24s %-4s %4d  no access time, setup time or clock edges in the read's report  FAIL" \
+        [string map {\\ {}} [$macro getName]] $port [llength $registers]]
+      continue
     }
-    puts [format "%-24s %-4s %4d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s | %s (below %s)" \
+    set periods [expr {([lindex $edges 1] - [lindex $edges 0]) / $period}]
+    set setup [get_property [lindex $setup_paths 0] slack]
+    set passed [expr {$setup >= $min_slack}]
+    if {!$passed} {
+      incr failures
+    }
+    puts [format "%-24s %-4s %4d %8.3f %8.3f %8.3f %8.3f %8.3f %7.2f %8.3f %8.3f %-6s  %s | %s (below %s)" \
       [string map {\\ {}} [$macro getName]] $port [llength $registers] {*}$leads $slew $access [expr {-$setup_time}] \
-      [get_property [lindex $setup_paths 0] slack] [get_property [lindex $hold_paths 0] slack] \
+      $periods $setup [get_property [lindex $hold_paths 0] slack] [expr {$passed ? "PASS" : "FAIL"}] \
       [join [lreverse $pin_side] " > "] [join [lreverse $register_side] " > "] $common]
   }
 }
-if {$count == 0} {
-  error "no SRAM read port with edge registers found"
+foreach read [dict keys $expected] {
+  incr failures
+  puts "$read: no read port with edge registers found  FAIL"
 }
-puts "reads: $count ports"
+puts [format "reads: %d ports, %d expected, %d failures  %s" $count [llength $::env(READS_EXPECTED)] $failures \
+  [expr {$failures ? "FAIL" : "PASS"}]]
+exit [expr {$failures > 0}]

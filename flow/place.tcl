@@ -73,8 +73,8 @@ puts "place: [llength $edge_registers] edge registers set at their macro pins"
 # REPORT HEAD BANK
 # The report FIFO's head registers drive report_valid and report_data, and report_ready selects their
 # next value. Left to the placer they spread up to 570 um from the pins, so they are set in a block
-# under the pins, in the order of their pins, and held there through global placement. Register rows
-# alternate with free rows, which take the registers' multiplexers.
+# under the pins, column by column in the order of their pins, and held there through global
+# placement. Register rows alternate with free rows, which take the registers' multiplexers.
 set head_registers {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -117,18 +117,19 @@ foreach row [$block getRows] {
 if {$head_top eq ""} {
   error "place: no free row under the report pins"
 }
+set head_rows [expr {([llength $head_registers] + $head_columns - 1) / $head_columns}]
 set index 0
 foreach entry $head_registers {
   set register [lindex $entry 1]
-  set x [expr {$head_left + ($index % $head_columns) * $head_pitch}]
-  set y [expr {$head_top - 2 * ($index / $head_columns) * $row_height}]
+  set x [expr {$head_left + ($index / $head_rows) * $head_pitch}]
+  set y [expr {$head_top - 2 * ($index % $head_rows) * $row_height}]
   $register setLocation $x $y
   $register setPlacementStatus FIRM
   incr index
 }
 puts [format "place: %d report head registers set in %d columns from %.1f to %.1f um, %d rows down from %.1f um" \
   [llength $head_registers] $head_columns [expr {double($head_left) / $dbu}] [expr {double($head_right) / $dbu}] \
-  [expr {($index + $head_columns - 1) / $head_columns}] [expr {double($head_top) / $dbu}]]
+  $head_rows [expr {double($head_top) / $dbu}]]
 
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.6}]

@@ -69,10 +69,12 @@ detailed_placement
 # EDGE REGISTER LEAVES
 # The read of each SRAM port with edge registers launches at the macro's clock pin and captures at
 # those registers. The pin and the register leaves (8 registers a leaf at most) hang on one parent
-# buffer beside the macro, so that the two clocks share the whole tree but the last stage. The pin
-# takes no leaf buffer of its own, so it leads the registers by one leaf delay, which the read's
-# budget counts. A port with more than 7 leaves exceeds the fanout limit of 8 under one parent, so its
-# leaves go under middle buffers of up to 4 and the pin gets one leaf buffer, which keeps the same lead.
+# buffer beside the macro, so that the two clocks share the whole tree but the last stage. A table,
+# u_store or u_coef pin takes no leaf buffer of its own, so it leads the registers by one leaf delay,
+# which the read's budget counts. A port with more than 7 leaves exceeds the fanout limit of 8 under one
+# parent, so its leaves go under middle buffers of up to 4 and the pin gets one leaf buffer, which keeps
+# the same lead. The buffers' B port reads over two cycles and needs no lead, so its pin gets a leaf
+# of the register leaves' cell and arrives with them.
 # A leaf of sg13g2_buf_2 on 8 registers was too weak for the builder, which put an sg13g2_buf_16 under
 # it and made those registers the latest of the core.
 proc pin_names {iterms} {
@@ -91,6 +93,7 @@ proc add_buffer {cell pins name location} {
 }
 
 set edge_leaf_limit 7
+set balanced_reads {RM_IHPSG13_2P_* B}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -113,6 +116,21 @@ foreach macro [$block getInsts] {
       continue
     }
 
+    # The pin and its registers must share one clock net, which behind a read gate is the gate's output
+    set clock_net [$clock_pin getNet]
+    foreach iterm $registers {
+      if {[$iterm getNet] ne $clock_net} {
+        error "edge leaves: [[$iterm getInst] getName] is not clocked with [$macro getName] ${port}_CLK"
+      }
+    }
+
+    set balanced 0
+    foreach {pattern balanced_port} $balanced_reads {
+      if {[string match $pattern [[$macro getMaster] getName]] && $port eq $balanced_port} {
+        set balanced 1
+      }
+    }
+
     set name edge_${macro_name}_$port
     set ordered [lsort -real -index 0 [lmap iterm $registers {list [lindex [pin_location $iterm] 0] $iterm}]]
     set groups {}
@@ -125,15 +143,21 @@ foreach macro [$block getInsts] {
     foreach members $groups {
       lappend leaves [add_buffer sg13g2_buf_4 $members ${name}_leaf[llength $leaves] [centroid $members]]
     }
+    if {$balanced} {
+      lappend leaves [add_buffer sg13g2_buf_4 [list $clock_pin] ${name}_macro [pin_location $clock_pin]]
+    }
     if {[llength $leaves] > $edge_leaf_limit} {
       set inputs [lmap leaf $leaves {$leaf findITerm A}]
       for {set first 0; set group 0} {$first < [llength $inputs]} {incr first 4; incr group} {
         set members [lrange $inputs $first [expr {$first + 3}]]
         add_buffer sg13g2_buf_4 $members ${name}_middle$group [centroid $members]
       }
-      add_buffer sg13g2_buf_2 [list $clock_pin] ${name}_macro [pin_location $clock_pin]
+      if {!$balanced} {
+        add_buffer sg13g2_buf_2 [list $clock_pin] ${name}_macro [pin_location $clock_pin]
+      }
     }
-    puts "edge leaves: [$macro getName] ${port}_CLK with [llength $registers] registers on [llength $leaves] leaves"
+    puts "edge leaves: [$macro getName] ${port}_CLK with [llength $registers] registers on [llength $leaves] leaves,\
+      [expr {$balanced ? "pin on its own leaf" : "pin leading"}]"
   }
 }
 detailed_placement
@@ -154,13 +178,17 @@ clock_tree_synthesis \
 detailed_placement
 
 # LONG LEAVES
-# In the derivative the builder left leaves of gated banks with eight registers over up to 200 x 350 um,
-# and 600 um of wire. Where a leaf's registers span more than LEAF_SPAN_UM (width plus height), the far
-# half of them moves to a copy of the leaf driver beside them, on the same parent net, so that both
-# halves keep the depth of the tree. A parent that already drives eight pins keeps its leaf whole.
-if {[info exists ::env(LEAF_SPAN_UM)]} {
-  set split 0
-  set kept 0
+# The builder left leaves of gated banks with up to eight registers over up to 200 x 350 um, and a
+# leaf of two output registers 1,000 um apart. Where a leaf's registers span more than LEAF_SPAN_UM
+# (width plus height), the far half of them moves to a copy of the leaf driver beside them, on the
+# same parent net, so that both halves keep the depth of the tree, and the driver moves to the near
+# half. Halves that still span too far are split again, up to three times. A parent that already
+# drives eight pins keeps its leaf whole.
+set leaf_span $::env(LEAF_SPAN_UM)
+set split 0
+set kept {}
+for {set round 0} {$round < 3} {incr round} {
+  set round_split 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sg13g2_buf_* [$master getName]]} {
@@ -182,14 +210,14 @@ if {[info exists ::env(LEAF_SPAN_UM)]} {
         }
       }
     }
-    if {[llength $registers] < 4} {
+    if {[llength $registers] < 2} {
       continue
     }
     set xs [lmap entry $registers {lindex $entry 0}]
     set ys [lmap entry $registers {lindex $entry 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $::env(LEAF_SPAN_UM)} {
+    if {$width + $height <= $leaf_span} {
       continue
     }
     set parent_loads 0
@@ -199,13 +227,16 @@ if {[info exists ::env(LEAF_SPAN_UM)]} {
       }
     }
     if {$parent_loads >= 8} {
-      incr kept
+      dict set kept [$inst getName] 1
       continue
     }
     set ordered [lsort -real -index [expr {$width > $height ? 0 : 1}] $registers]
-    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
-    set copy [odb::dbInst_create $block $master [$inst getName]_far]
-    set net [odb::dbNet_create $block [$inst getName]_far_net]
+    set middle [expr {[llength $ordered] / 2}]
+    set near [lrange $ordered 0 [expr {$middle - 1}]]
+    set far [lrange $ordered $middle end]
+    set copy_name [$inst getName]_far[expr {$round ? $round : ""}]
+    set copy [odb::dbInst_create $block $master $copy_name]
+    set net [odb::dbNet_create $block ${copy_name}_net]
     $net setSigType CLOCK
     [$copy findITerm A] connect $parent
     [$copy findITerm X] connect $net
@@ -216,11 +247,17 @@ if {[info exists ::env(LEAF_SPAN_UM)]} {
     lassign [centroid [lmap entry $far {lindex $entry 2}]] x y
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $copy setPlacementStatus PLACED
-    incr split
+    lassign [centroid [lmap entry $near {lindex $entry 2}]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr round_split
   }
-  puts "long leaves: $split split, $kept kept whole under a full parent"
-  detailed_placement
+  incr split $round_split
+  if {$round_split == 0} {
+    break
+  }
 }
+puts "long leaves: $split split, [dict size $kept] kept whole under a full parent"
+detailed_placement
 
 # SHIFT CLOCK BALANCE
 # In shift mode scan_clk clocks every domain, so the crossing paths and the

@@ -57,12 +57,14 @@ sim-scan: $(SIMS_DIR)/scan/lengths.txt $(SCAN_NETLIST) $(SCAN_BENCH)
 
 # CAPTURE PULSES
 # The final netlist is taken as well once the layout has written it
+# Capture pulses come at the speed grade's core period
+CAPTURE_PERIOD := +core_period_ns=$(CORE_PERIOD_NS)
 CAPTURE_RUNS := sim-capture-synth $(if $(wildcard $(FINAL_NETLIST)),sim-capture-final)
 
 sim-capture: $(CAPTURE_RUNS)
 
 sim-capture-synth: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
-	$(call sim_bench,capture_synth,capture_tb,$< $(CAPTURE_BENCH))
+	$(call sim_bench,capture_synth,capture_tb,$< $(CAPTURE_BENCH),$(CAPTURE_PERIOD))
 
 # The final netlist also shows a gated bank per domain taking two pulses with its enable set and none with it
 # cleared. Its patterns load the enable registers by shift, at the positions that the chain listing gives.
@@ -75,7 +77,7 @@ $(CAPTURE_PATTERN) $(CAPTURE_LENGTHS) &: $(SCAN_CHAINS) $(FINAL_NETLIST) tests/c
 	python3 tests/capture/gate_pattern.py $(SCAN_CHAINS) $(FINAL_NETLIST) $(CAPTURE_PATTERN) $(CAPTURE_LENGTHS)
 
 sim-capture-final: $(FINAL_NETLIST) $(CAPTURE_BENCH) $(CAPTURE_PATTERN)
-	$(call sim_bench,capture_final,capture_tb,$< $(CAPTURE_BENCH),-DGATED_BANKS $(CAPTURE_LOADS))
+	$(call sim_bench,capture_final,capture_tb,$< $(CAPTURE_BENCH),-DGATED_BANKS $(CAPTURE_PERIOD) $(CAPTURE_LOADS))
 
 # RESET FROM AN UNKNOWN START
 XPROP_RUNS := sim-xprop-rtl sim-xprop-synth $(if $(wildcard $(FINAL_NETLIST)),sim-xprop-final)
@@ -153,20 +155,22 @@ sim-case-scan: $(SIMS_DIR)/scan/lengths.txt $(SCAN_NETLIST) $(SCAN_BENCH)
 sim-case-capture: $(SYNTH_NETLIST) $(CAPTURE_BENCH)
 	mkdir -p $(CASES_DIR)
 	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_pulses.v --domain afe --fault pulses
-	$(call sim_case,case_occ_pulses,capture_tb,$(CASES_DIR)/occ_pulses.v $(CAPTURE_BENCH),,afe root: 3 pulses in capture)
+	$(call sim_case,case_occ_pulses,capture_tb,$(CASES_DIR)/occ_pulses.v $(CAPTURE_BENCH),$(CAPTURE_PERIOD),afe root: 3 pulses in capture)
 	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_select.v --domain afe --fault select
-	$(call sim_case,case_occ_select,capture_tb,$(CASES_DIR)/occ_select.v $(CAPTURE_BENCH),,afe root: 2 pulses in capture)
+	$(call sim_case,case_occ_select,capture_tb,$(CASES_DIR)/occ_select.v $(CAPTURE_BENCH),$(CAPTURE_PERIOD),afe root: 2 pulses in capture)
 	python3 tests/cases/occ_fault.py $< $(CASES_DIR)/occ_latch.v --domain core --fault latch
-	$(call sim_case,case_occ_latch,capture_tb,$(CASES_DIR)/occ_latch.v $(CAPTURE_BENCH),,core root: pulse of)
+	$(call sim_case,case_occ_latch,capture_tb,$(CASES_DIR)/occ_latch.v $(CAPTURE_BENCH),$(CAPTURE_PERIOD),core root: pulse of)
+	python3 tests/cases/gate_bypass.py $< $(CASES_DIR)/read_gate_bypass.v --gate u_mixer.u_gate_read0.u_gate
+	$(call sim_case,case_read_gate_bypass,capture_tb,$(CASES_DIR)/read_gate_bypass.v $(CAPTURE_BENCH),$(CAPTURE_PERIOD),u_buf0: 2 B_CLK and 2 edge-register pulses)
 
 # The gated banks need the final netlist, whose chains load their enables: a bypassed gate, and a pattern whose
 # enable registers are loaded inverted
 sim-case-capture-gates: $(FINAL_NETLIST) $(CAPTURE_BENCH) $(CAPTURE_PATTERN)
 	mkdir -p $(CASES_DIR)
 	python3 tests/cases/gate_bypass.py $< $(CASES_DIR)/gate_bypass.v --gate u_mixer.u_gate_word.u_gate
-	$(call sim_case,case_gate_bypass,capture_tb,$(CASES_DIR)/gate_bypass.v $(CAPTURE_BENCH),-DGATED_BANKS $(CAPTURE_LOADS),core bank root: 2 pulses in capture, expected 0)
+	$(call sim_case,case_gate_bypass,capture_tb,$(CASES_DIR)/gate_bypass.v $(CAPTURE_BENCH),-DGATED_BANKS $(CAPTURE_PERIOD) $(CAPTURE_LOADS),core bank root: 2 pulses in capture, expected 0)
 	python3 tests/capture/gate_pattern.py $(SCAN_CHAINS) $< $(CASES_DIR)/gate_pattern_inverted.txt $(CASES_DIR)/gate_pattern_lengths.txt --invert
-	$(call sim_case,case_gate_pattern,capture_tb,$< $(CAPTURE_BENCH),-DGATED_BANKS +lengths=$(CASES_DIR)/gate_pattern_lengths.txt +gate_pattern=$(CASES_DIR)/gate_pattern_inverted.txt,core bank root: 0 pulses in capture, expected 2)
+	$(call sim_case,case_gate_pattern,capture_tb,$< $(CAPTURE_BENCH),-DGATED_BANKS $(CAPTURE_PERIOD) +lengths=$(CASES_DIR)/gate_pattern_lengths.txt +gate_pattern=$(CASES_DIR)/gate_pattern_inverted.txt,core bank root: 0 pulses in capture, expected 2)
 
 sim-case-xprop: $(SYNTH_NETLIST) $(XPROP_BENCH)
 	mkdir -p $(CASES_DIR)

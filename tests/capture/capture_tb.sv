@@ -1,7 +1,6 @@
 `timescale 1ns/1fs
 // Capture pulses of both on-chip clock controllers, measured at their clock roots.
 module capture_tb;
-  localparam realtime CORE_PERIOD = 7.8125;
   localparam realtime AFE_PERIOD = 8.333;
   localparam realtime SCAN_PERIOD = 40.0;
   localparam realtime CAPTURE_TIME = 160.0;   // scan_en low, about 20 functional cycles
@@ -11,11 +10,16 @@ module capture_tb;
   localparam int CHAINS = 19;
 
   // CLOCKS
+  // The core period is the speed grade's, given as +core_period_ns
+  realtime core_period;
   logic core_clk = 1'b0;
   logic afe_clk = 1'b0;
   logic scan_clk = 1'b0;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period)) $fatal(1, "CAPTURE FAIL: no +core_period_ns=PERIOD given");
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
 
   initial begin
     #1.7;
@@ -77,8 +81,66 @@ module capture_tb;
   wire core_root = `CORE_ROOT;
   wire afe_root = `AFE_ROOT;
 
-  root_monitor #(.NAME("core"), .PERIOD(CORE_PERIOD)) core_monitor (.root(core_root));
-  root_monitor #(.NAME("afe"), .PERIOD(AFE_PERIOD)) afe_monitor (.root(afe_root));
+  root_monitor #(.NAME("core")) core_monitor (.root(core_root));
+  root_monitor #(.NAME("afe")) afe_monitor (.root(afe_root));
+
+  // BUFFER READS
+  // Each buffer's B_CLK and its edge registers hang under one gate that the read phase opens on every other
+  // edge. Whatever state the chains load, a capture pulse pair clocks each buffer and its registers once,
+  // the macro of the loaded phase first, so no read is launched and loaded in one capture.
+`ifndef READ_PHASE
+  `define READ_PHASE dut.\u_mixer.read_phase$_DFF_PP0_ .Q
+`endif
+  wire read_phase = `READ_PHASE;
+  wire [3:0] read_clock = {dut.\u_buf3.u_mem .B_CLK, dut.\u_buf2.u_mem .B_CLK,
+                           dut.\u_buf1.u_mem .B_CLK, dut.\u_buf0.u_mem .B_CLK};
+  wire [3:0] edge_clock = {dut.\u_mixer.buf_edge[3][0]$_DFF_P_ .CLK, dut.\u_mixer.buf_edge[2][0]$_DFF_P_ .CLK,
+                           dut.\u_mixer.buf_edge[1][0]$_DFF_P_ .CLK, dut.\u_mixer.buf_edge[0][0]$_DFF_P_ .CLK};
+
+  int failures = 0;
+  bit read_armed = 1'b0;
+  int read_pulses [4];
+  int edge_pulses [4];
+  int first_buffer;
+
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_read
+    always @(posedge read_clock[buffer]) begin
+      if (read_armed) begin
+        if (read_pulses[buffer] == 0 && edge_pulses[buffer] == 0 && first_buffer < 0) first_buffer = buffer;
+        read_pulses[buffer]++;
+      end
+    end
+
+    always @(posedge edge_clock[buffer]) begin
+      if (read_armed) edge_pulses[buffer]++;
+    end
+  end
+
+  int phase_patterns [2];
+
+  // Called at the end of each capture, with the phase loaded when scan_en fell
+  task automatic check_reads(bit core_selected, logic loaded_phase);
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      automatic int expected = core_selected ? 1 : 0;
+      if (read_pulses[buffer] != expected || edge_pulses[buffer] != expected) begin
+        $error("u_buf%0d: %0d B_CLK and %0d edge-register pulses in capture, expected %0d", buffer,
+               read_pulses[buffer], edge_pulses[buffer], expected);
+        failures++;
+      end
+    end
+    if (core_selected) begin
+      if ($isunknown(loaded_phase)) begin
+        $error("read phase %b when scan_en fell", loaded_phase);
+        failures++;
+      end else begin
+        phase_patterns[loaded_phase]++;
+        if (first_buffer % 2 != loaded_phase) begin
+          $error("u_buf%0d pulsed first with the read phase loaded at %0d", first_buffer, loaded_phase);
+          failures++;
+        end
+      end
+    end
+  endtask
 
 `ifdef GATED_BANKS
   // GATED BANKS
@@ -87,8 +149,14 @@ module capture_tb;
   wire core_bank = dut.\u_mixer.word[0]$_DFF_PP0_ .CLK;
   wire afe_bank = dut.\u_capture.word[0]$_DFF_P_ .CLK;
 
-  root_monitor #(.NAME("core bank"), .PERIOD(CORE_PERIOD)) core_bank_monitor (.root(core_bank));
-  root_monitor #(.NAME("afe bank"), .PERIOD(AFE_PERIOD)) afe_bank_monitor (.root(afe_bank));
+  root_monitor #(.NAME("core bank")) core_bank_monitor (.root(core_bank));
+  root_monitor #(.NAME("afe bank")) afe_bank_monitor (.root(afe_bank));
+
+  initial begin
+    #0;
+    core_bank_monitor.period = core_period;
+    afe_bank_monitor.period = AFE_PERIOD;
+  end
 
   // CHAIN LENGTHS AND LOADED REGISTERS
   int length [CHAINS];
@@ -172,7 +240,7 @@ module capture_tb;
 `endif
 
   // PATTERNS
-  int failures = 0;
+  logic loaded_phase;
   realtime fall_time;
   realtime first_pulse [string][$];     // delay from the fall of scan_en to the first pulse, per root
 
@@ -201,6 +269,10 @@ module capture_tb;
   endtask
 
   initial begin
+    #0;
+    core_monitor.period = core_period;
+    afe_monitor.period = AFE_PERIOD;
+
     // The controllers are held in reset by test_mode low
     #50 rst_n = 1'b1;
     #50 test_mode = 1'b1;
@@ -215,19 +287,28 @@ module capture_tb;
 
       test_occ_core = core_selected;
       test_occ_afe = !core_selected;
-      shift(SHIFT_CYCLES);
+      // Without chains the read phase toggles on every shift edge, so an odd count in every other core
+      // pattern gives both phases there too
+      shift(SHIFT_CYCLES + (pattern / 2) % 2);
 
       // scan_clk rests low through capture, and scan_en falls at a new phase each pattern
       #(offset);
       core_monitor.rises.delete();
       afe_monitor.rises.delete();
+      read_pulses = '{default: 0};
+      edge_pulses = '{default: 0};
+      first_buffer = -1;
+      loaded_phase = read_phase;
+      read_armed = 1'b1;
       scan_en = 1'b0;
       fall_time = $realtime;
       #(CAPTURE_TIME);
+      read_armed = 1'b0;
       scan_en = 1'b1;
       #(SCAN_PERIOD / 2);
 
-      check_pulses("core", core_monitor.rises, core_selected ? 2 : 0, CORE_PERIOD);
+      check_reads(core_selected, loaded_phase);
+      check_pulses("core", core_monitor.rises, core_selected ? 2 : 0, core_period);
       check_pulses("afe", afe_monitor.rises, core_selected ? 0 : 2, AFE_PERIOD);
       if (core_selected && core_monitor.rises.size() > 0) first_pulse["core"].push_back(core_monitor.rises[0] - fall_time);
       if (!core_selected && afe_monitor.rises.size() > 0) first_pulse["afe"].push_back(afe_monitor.rises[0] - fall_time);
@@ -252,7 +333,7 @@ module capture_tb;
       afe_bank_monitor.rises.delete();
       scan_en = 1'b0;
       #(CAPTURE_TIME);
-      check_pulses("core bank", core_bank_monitor.rises, core_selected && enabled ? 2 : 0, CORE_PERIOD);
+      check_pulses("core bank", core_bank_monitor.rises, core_selected && enabled ? 2 : 0, core_period);
       check_pulses("afe bank", afe_bank_monitor.rises, !core_selected && enabled ? 2 : 0, AFE_PERIOD);
       scan_en = 1'b1;
       #(SCAN_PERIOD / 2);
@@ -265,12 +346,21 @@ module capture_tb;
 `endif
 
     foreach (first_pulse[name]) begin
-      automatic realtime period = (name == "core") ? CORE_PERIOD : AFE_PERIOD;
+      automatic realtime period = (name == "core") ? core_period : AFE_PERIOD;
       automatic realtime earliest = first_pulse[name].min()[0];
       automatic realtime latest = first_pulse[name].max()[0];
       $display("CAPTURE %s root: first pulse %0.3f to %0.3f ns after scan_en fell (%0.2f to %0.2f periods)", name,
                earliest, latest, earliest / period, latest / period);
     end
+
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase_patterns[phase] == 0) begin
+        $error("no core pattern loaded read phase %0d", phase);
+        failures++;
+      end
+    end
+    $display("CAPTURE buffer reads: core patterns with read phase 0 and 1 loaded: %0d and %0d, one B_CLK and edge-register pulse per buffer each",
+             phase_patterns[0], phase_patterns[1]);
 
     failures += core_monitor.faults + afe_monitor.faults;
     if (failures == 0) begin
@@ -291,12 +381,11 @@ endmodule
 
 // Width of every high and low phase of a clock root, and the rising edges since the last clear.
 module root_monitor #(
-  parameter string NAME = "core",
-  parameter realtime PERIOD = 10.0
+  parameter string NAME = "core"
 ) (
   input wire root
 );
-  localparam realtime SHORTEST = 0.4 * PERIOD;
+  realtime period = 0.0;                // set by the bench before it arms the monitor
 
   realtime last_rise = -1.0;
   realtime last_fall = -1.0;
@@ -311,7 +400,7 @@ module root_monitor #(
         $error("%s root is %b at %0.3f ns", NAME, root, $realtime);
         faults++;
       end else if (root) begin
-        if (last_fall >= 0.0 && $realtime - last_fall < SHORTEST) begin
+        if (last_fall >= 0.0 && $realtime - last_fall < 0.4 * period) begin
           $error("%s root: low for %0.3f ns before %0.3f ns", NAME, $realtime - last_fall, $realtime);
           faults++;
         end
@@ -319,7 +408,7 @@ module root_monitor #(
         rises.push_back($realtime);
         pulses++;
       end else begin
-        if (last_rise >= 0.0 && $realtime - last_rise < SHORTEST) begin
+        if (last_rise >= 0.0 && $realtime - last_rise < 0.4 * period) begin
           $error("%s root: pulse of %0.3f ns at %0.3f ns", NAME, $realtime - last_rise, last_rise);
           faults++;
         end

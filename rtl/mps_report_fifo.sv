@@ -25,21 +25,17 @@ module mps_report_fifo #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   store_count;
   logic [COUNT_BITS-1:0]   count;
-  logic                    pop;
   logic                    store_empty;
   logic                    push_to_head;
   logic                    push_to_store;
-  logic                    refill_head;
   logic [POINTER_BITS-1:0] write_entry;
   logic [WIDTH-1:0]        store_head;
 
   // Where a push goes never depends on out_ready, which arrives late from the port.
   // A push into an empty store beside a popped head therefore costs one empty cycle.
-  assign pop = out_valid && out_ready;
   assign store_empty = (store_count == '0);
   assign push_to_head = push && store_empty && !out_valid;
   assign push_to_store = push && !push_to_head;
-  assign refill_head = !store_empty && (!out_valid || pop);
   assign free = COUNT_BITS'(DEPTH) - count;
 
   // STORE ENTRIES
@@ -56,9 +52,41 @@ module mps_report_fifo #(
     end
   end
 
+  // NEXT STATE FOR EITHER READY
+  // out_ready arrives late from the port. Every register that it affects therefore has its next value formed
+  // twice, for a ready and for a stalled port, and out_ready only selects between them in front of D.
+  logic                    refill_if_ready;
+  logic                    refill_if_stalled;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [WIDTH-1:0]        data_if_ready;
+  logic [WIDTH-1:0]        data_if_stalled;
+  logic                    valid_if_ready;
+  logic                    valid_if_stalled;
+  logic [POINTER_BITS-1:0] read_pointer_if_ready;
+  logic [POINTER_BITS-1:0] read_pointer_if_stalled;
+  logic [COUNT_BITS-1:0]   store_count_if_ready;
+  logic [COUNT_BITS-1:0]   store_count_if_stalled;
+  logic [COUNT_BITS-1:0]   count_if_ready;
+  logic [COUNT_BITS-1:0]   count_if_stalled;
+
+  // A ready port pops a valid head, and an empty head takes the next entry whatever the port does
+  assign refill_if_ready = !store_empty;
+  assign refill_if_stalled = !store_empty && !out_valid;
+  assign read_pointer_next = (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+
+  assign data_if_ready = refill_if_ready ? store_head : (push_to_head ? push_data : out_data);
+  assign data_if_stalled = refill_if_stalled ? store_head : (push_to_head ? push_data : out_data);
+  assign valid_if_ready = refill_if_ready || push_to_head;
+  assign valid_if_stalled = refill_if_stalled || push_to_head || out_valid;
+  assign read_pointer_if_ready = refill_if_ready ? read_pointer_next : read_pointer;
+  assign read_pointer_if_stalled = refill_if_stalled ? read_pointer_next : read_pointer;
+  assign store_count_if_ready = store_count + COUNT_BITS'(push_to_store) - COUNT_BITS'(refill_if_ready);
+  assign store_count_if_stalled = store_count + COUNT_BITS'(push_to_store) - COUNT_BITS'(refill_if_stalled);
+  assign count_if_ready = count + COUNT_BITS'(push) - COUNT_BITS'(out_valid);
+  assign count_if_stalled = count + COUNT_BITS'(push);
+
   // HEAD REGISTER
-  // The gates open on supersets of the loads formed from registers only. out_ready arrives late from the
-  // port, so it stays in the data multiplexers below and never reaches a gate.
+  // The gates open on supersets of the loads formed from registers only, and out_ready never reaches a gate.
   // Both gates also open during the reset, which a simulator that starts with
   // the reset already low applies only at a clock edge.
   logic head_clk;
@@ -81,20 +109,16 @@ module mps_report_fifo #(
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
-    end else if (refill_head) begin
-      out_data <= store_head;
-    end else if (push_to_head) begin
-      out_data <= push_data;
+    end else begin
+      out_data <= out_ready ? data_if_ready : data_if_stalled;
     end
   end
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (refill_head || push_to_head) begin
-      out_valid <= 1'b1;
-    end else if (pop) begin
-      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_ready ? valid_if_ready : valid_if_stalled;
     end
   end
 
@@ -130,17 +154,15 @@ module mps_report_fifo #(
       if (push_to_store) begin
         write_pointer <= (write_pointer == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (refill_head) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      store_count <= store_count + COUNT_BITS'(push_to_store) - COUNT_BITS'(refill_head);
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      read_pointer <= out_ready ? read_pointer_if_ready : read_pointer_if_stalled;
+      store_count <= out_ready ? store_count_if_ready : store_count_if_stalled;
+      count <= out_ready ? count_if_ready : count_if_stalled;
     end
   end
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) push |-> push_window);
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != COUNT_BITS'(DEPTH)) || (out_valid && out_ready));
   assert property (@(posedge clk) disable iff (!rst_n) !out_valid |-> store_count <= COUNT_BITS'(1));
   assert property (@(posedge clk) disable iff (!rst_n) write_pointer <= LAST_ENTRY && read_pointer <= LAST_ENTRY);
 

@@ -128,6 +128,9 @@ module mps_mixer_lane (
   end
 
   // M4 ACCUMULATE
+  // The accumulators are kept in carry-save form, so the loop holds two 3:2
+  // rows and no carry chain. Their one adder sits on the lane outputs, which
+  // the holding bank reads only at a sub-window end.
   function automatic logic [27:0] carry_row(
     input logic [26:0] a,
     input logic [26:0] b,
@@ -136,23 +139,47 @@ module mps_mixer_lane (
     return {(a & b) | (a & c) | (b & c), 1'b0};
   endfunction
 
-  logic [27:0] base_i;
-  logic [27:0] base_q;
+  logic [27:0] acc_sum_i;
+  logic [27:0] acc_carry_i;
+  logic [27:0] acc_sum_q;
+  logic [27:0] acc_carry_q;
+  logic [27:0] base_sum_i;
+  logic [27:0] base_carry_i;
+  logic [27:0] base_sum_q;
+  logic [27:0] base_carry_q;
   logic [27:0] wide_sum_i;
   logic [27:0] wide_carry_i;
   logic [27:0] wide_sum_q;
   logic [27:0] wide_carry_q;
+  logic [27:0] half_sum_i;
+  logic [27:0] half_carry_i;
+  logic [27:0] half_sum_q;
+  logic [27:0] half_carry_q;
 
-  assign base_i = restart_q ? RESTART_VALUE : acc_i;
-  assign base_q = restart_q ? RESTART_VALUE : acc_q;
+  assign base_sum_i = restart_q ? RESTART_VALUE : acc_sum_i;
+  assign base_carry_i = restart_q ? '0 : acc_carry_i;
+  assign base_sum_q = restart_q ? RESTART_VALUE : acc_sum_q;
+  assign base_carry_q = restart_q ? '0 : acc_carry_q;
   assign wide_sum_i = {3'b000, sum_i};
   assign wide_carry_i = {3'b000, carry_i, 2'b00};
   assign wide_sum_q = {3'b000, sum_q};
   assign wide_carry_q = {3'b000, carry_q, 2'b00};
 
+  // 4:2 compression
+  assign half_sum_i = wide_sum_i ^ wide_carry_i ^ base_sum_i;
+  assign half_carry_i = carry_row(wide_sum_i[26:0], wide_carry_i[26:0], base_sum_i[26:0]);
+  assign half_sum_q = wide_sum_q ^ wide_carry_q ^ base_sum_q;
+  assign half_carry_q = carry_row(wide_sum_q[26:0], wide_carry_q[26:0], base_sum_q[26:0]);
+
   always_ff @(posedge accumulator_clk) begin
-    acc_i <= (base_i ^ wide_sum_i ^ wide_carry_i) + carry_row(base_i[26:0], wide_sum_i[26:0], wide_carry_i[26:0]);
-    acc_q <= (base_q ^ wide_sum_q ^ wide_carry_q) + carry_row(base_q[26:0], wide_sum_q[26:0], wide_carry_q[26:0]);
+    acc_sum_i <= half_sum_i ^ half_carry_i ^ base_carry_i;
+    acc_carry_i <= carry_row(half_sum_i[26:0], half_carry_i[26:0], base_carry_i[26:0]);
+    acc_sum_q <= half_sum_q ^ half_carry_q ^ base_carry_q;
+    acc_carry_q <= carry_row(half_sum_q[26:0], half_carry_q[26:0], base_carry_q[26:0]);
   end
+
+  // OUTPUT ADD
+  assign acc_i = acc_sum_i + acc_carry_i;
+  assign acc_q = acc_sum_q + acc_carry_q;
 
 endmodule

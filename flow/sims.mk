@@ -172,3 +172,32 @@ sim-case-xprop: $(SYNTH_NETLIST) $(XPROP_BENCH)
 	mkdir -p $(CASES_DIR)
 	python3 tests/cases/reset_tie.py $< $(CASES_DIR)/reset_tie.v --port freq_valid
 	$(call sim_case,case_reset_tie,xprop_tb,$(CASES_DIR)/reset_tie.v $(XPROP_BENCH),,freq_valid is x)
+
+# MIXER LANE PROOF
+# The lane against its reference, which resolves the accumulators in the loop, by induction over registers
+# and nets paired by name. The case must fail with the accumulator's carry vector unshifted.
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_CPUS ?= $(SIM_CPUS)
+LANE_PROOF := tests/formal/lane.ys
+LANE_PROOF_FILES := $(LANE_PROOF) $(wildcard tests/formal/*.sv) rtl/mps_clock_gate.sv rtl/mps_csa_tree.sv \
+                    rtl/mps_mixer_lane.sv
+
+.PHONY: prove-lane prove-lane-case
+
+prove-lane: $(LANE_PROOF_FILES)
+	mkdir -p $(FORMAL_DIR)
+	status=0; taskset -c $(FORMAL_CPUS) yosys -q -l $(FORMAL_DIR)/lane.log $(LANE_PROOF) >/dev/null 2>&1 || status=$$?; \
+	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' $(FORMAL_DIR)/lane.log || true; \
+	echo "prove-lane: exit $$status, log in $(FORMAL_DIR)/lane.log"; \
+	test $$status -eq 0 && grep -q 'Equivalence successfully proven' $(FORMAL_DIR)/lane.log
+
+prove-lane-case: $(LANE_PROOF_FILES) tests/cases/lane_carry_unshifted.patch
+	rm -rf $(FORMAL_DIR)/lane_case
+	mkdir -p $(FORMAL_DIR)/lane_case
+	cp --parents $(LANE_PROOF_FILES) $(FORMAL_DIR)/lane_case
+	patch -d $(FORMAL_DIR)/lane_case -p1 --quiet <tests/cases/lane_carry_unshifted.patch
+	cd $(FORMAL_DIR)/lane_case; status=0; \
+	taskset -c $(FORMAL_CPUS) yosys -q -l lane.log $(LANE_PROOF) >/dev/null 2>&1 || status=$$?; \
+	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' lane.log || true; \
+	if test $$status -ne 0 && grep -q 'unproven .equiv cells' lane.log; then echo "prove-lane-case: failed as expected"; \
+	else echo "prove-lane-case: exit $$status, expected unproven cells"; exit 1; fi

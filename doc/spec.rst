@@ -157,8 +157,9 @@ M2           buffer select into the sample register (one copy per mixer half),
              table bits into the lane reference registers
 M3           per pen and I/Q, ``se*re + so*ro`` in one carry-save tree,
              registered as sum and carry (2 x 25 bits)
-M4           ``acc = (first word ? 0 : acc) + sum + carry`` (one 3:2 row and a
-             28-bit adder, the one-cycle loop), then the holding bank
+M4           ``acc = (first word ? 0 : acc) + sum + carry``, with ``acc`` held
+             as a sum and a carry vector (a 4:2 compressor, the one-cycle loop)
+             and resolved by a 28-bit adder on the way to the holding bank
 ============ =====================================================================
 
 At each sub-window end the ``2 N_PENS`` accumulators move to a holding bank,
@@ -484,7 +485,7 @@ Rules
 * Every enable is formed from registers: stage valids, state registers and
   registered events of the unit or of the units that feed it. No input port
   of the block reaches an enable in the functional mode. ``report_ready``
-  stays in the report FIFO's head multiplexer (review T1), and capture's
+  only selects the report FIFO's next state (review T1), and capture's
   enables start at its input registers (``in_valid``, ``in_first``) and
   window registers, so ``sample_valid`` arrives only through its register.
 * In ``test_mode`` the reset synchronizers are bypassed, and ``rst_n`` and
@@ -542,7 +543,7 @@ registers. The OCCs keep their own gates, described under Test control below.
 unit                            registers behind gates gates
 =============================== ========= ============ =======
 tracker and report FIFO         3,440     3,419        73
-mixer                           2,662     2,139        36
+mixer                           3,110     2,587        36
 estimator                       1,982     1,954        21
 reference generator             1,586     1,562        13
 capture                         466       417          33
@@ -550,7 +551,7 @@ register file                   449       333          10
 coil-drive pipeline             258       0            0
 ring node                       107       0            0
 OCCs and reset synchronizers    16        0            0
-total                           10,966    9,824        186
+total                           11,414    10,272       186
 =============================== ========= ============ =======
 
 The counts are taken from the synthesized netlist, where a register is behind
@@ -631,8 +632,9 @@ block. The head loads on a refill (an entry stored, and the head empty or
 popped) or on a push into an empty FIFO, so its gate opens when an entry is
 stored or a report is formed. ``report_formed`` is register-formed and
 enters the FIFO as ``push_window``, which the FIFO asserts to cover every
-push. ``report_ready`` stays in the head's data multiplexer. ``out_valid``
-also clears on a pop, so it sits in the count bank, whose enable adds
+push. ``report_ready`` only picks between two next values of each FIFO
+register, formed for a ready and for a stalled port. ``out_valid`` also
+clears on a pop, so it sits in the count bank, whose enable adds
 ``out_valid``.
 
 Mixer
@@ -659,8 +661,8 @@ gate                              bank                         bits enable      
 ``u_lane.u_gate_tree`` (8)        ``sum_i``, ``carry_i``,      97   ``valid[4]``                   stale, read only by the accumulator on
                                   ``sum_q``, ``carry_q``,                                          ``valid[5]``
                                   ``restart_q``
-``u_lane.u_gate_accumulator`` (8) ``acc_i``, ``acc_q``         56   ``valid[5]``                   stale, read only on ``copy``, and each
-                                                                                                   sub-window starts from the restart value
+``u_lane.u_gate_accumulator`` (8) sum and carry of ``acc_i``   112  ``valid[5]``                   stale, read only on ``copy``, and each
+                                  and ``acc_q``                                                    sub-window starts from the restart value
 ``g_hold[p].u_gate_hold`` (8)     ``hold_i``, ``hold_q`` of    56   ``copy``                       exact
                                   pen p
 ================================= ============================ ==== ============================== ========================================
@@ -1010,3 +1012,47 @@ every other register of the file.
 Release 1.2 added the register and the revision bit of ``ID`` as a
 metal-only change of the 1.1 layout, built from its spare cells, and release
 1.3 carries the same function in the sources.
+
+Speed grade
+-----------
+
+Report FIFO and accumulators at 144 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a core period of 6.9444 ns, a placed run of the release RTL with clock
+trees failed setup on two classes of paths, after the flow's own sizing and
+repair. We changed the RTL for both and left every port and the register map
+as they were.
+
+============================================ =========== ======================================
+class                                        slack       endpoints
+============================================ =========== ======================================
+``report_ready`` to ``u_report_fifo``        -0.334 ns   ``out_data`` (64), ``count``,
+                                                         ``store_count``, ``read_pointer``
+``restart_q`` to ``acc_i``, ``acc_q``        -0.098 ns   the M4 loop of every lane
+============================================ =========== ======================================
+
+``report_ready`` has 4.3 ns of external budget, which leaves about 2.39 ns
+inside the block. It used to form the pop, and through it the refill of the
+head and the pointer and count updates. Every FIFO register that depends on
+the port now has its next value formed twice from registers, once for a
+ready and once for a stalled port, and ``report_ready`` is only the select
+of the last 2:1 multiplexer in front of D. The FIFO behaves as before in
+every cycle, and the clock-gate enables are unchanged.
+
+In the mixer lane, ``restart_q`` selected the restart value against ``acc``
+ahead of a 3:2 row and the 28-bit adder, with 56 select inputs. Each
+accumulator is now held as a 28-bit sum and a 28-bit carry vector. The loop
+compresses the pair and the tree's sum and carry in a 4:2 compressor, and a
+restart puts ``(RESTART_VALUE, 0)`` in place of the pair. One 28-bit adder
+per accumulator resolves the pair on the lane's outputs, which the holding
+bank loads only at a sub-window end, so ``acc_i`` and ``acc_q`` are the
+same numbers modulo 2^28 as before. The cost is 56 registers per lane, 448
+in all, and the restart select now has 112 inputs, each a single gate ahead
+of two 3:2 rows.
+
+``make prove-lane`` proves the new lane equal to the old one at its outputs
+for any input sequence from an equal start, and ``make prove-lane-case``
+shows the proof failing with the carry vector unshifted. The layout has not
+been rebuilt with these changes, so their slack after placement is still to
+be measured.

@@ -346,6 +346,10 @@ bench                               make target          what it checks
                                                          while its enable is low, loads on the first
                                                          enabled cycle, and its gated clock gives no
                                                          pulse, full or partial, in a disabled cycle
+``tests/formal/lane.ys``            ``make prove-lane``  the mixer lane against its earlier form, which
+                                                         resolves the accumulators in the loop: equal
+                                                         outputs, stage registers and gated clocks in
+                                                         every cycle from an equal start, by induction
 =================================== ==================== ================================================
 
 Before the scan bench runs, ``tests/scan/chain_lengths.py`` checks the chain
@@ -357,7 +361,9 @@ shows that both benches fail on netlists with a known fault (a swapped or cut
 chain, a third pulse, a pulse on the wrong select, a short pulse, a bypassed
 functional gate) and that the capture bench fails on a gated-bank pattern
 whose enable registers are loaded inverted. ``make sim-gates-cases`` shows
-each gate bench failing with its gate's enable forced on and forced off.
+each gate bench failing with its gate's enable forced on and forced off, and
+``make prove-lane-case`` shows the lane proof failing with the accumulator's
+carry vector unshifted.
 
 .. begin benches (generated)
 

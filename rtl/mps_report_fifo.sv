@@ -58,16 +58,16 @@ module mps_report_fifo #(
   logic                    refill_if_ready;
   logic                    refill_if_stalled;
   logic [POINTER_BITS-1:0] read_pointer_next;
-  logic [WIDTH-1:0]        data_if_ready;
-  logic [WIDTH-1:0]        data_if_stalled;
-  logic                    valid_if_ready;
-  logic                    valid_if_stalled;
-  logic [POINTER_BITS-1:0] read_pointer_if_ready;
-  logic [POINTER_BITS-1:0] read_pointer_if_stalled;
-  logic [COUNT_BITS-1:0]   store_count_if_ready;
-  logic [COUNT_BITS-1:0]   store_count_if_stalled;
-  logic [COUNT_BITS-1:0]   count_if_ready;
-  logic [COUNT_BITS-1:0]   count_if_stalled;
+  (* keep *) logic [WIDTH-1:0]        data_if_ready;
+  (* keep *) logic [WIDTH-1:0]        data_if_stalled;
+  (* keep *) logic                    valid_if_ready;
+  (* keep *) logic                    valid_if_stalled;
+  (* keep *) logic [POINTER_BITS-1:0] read_pointer_if_ready;
+  (* keep *) logic [POINTER_BITS-1:0] read_pointer_if_stalled;
+  (* keep *) logic [COUNT_BITS-1:0]   store_count_if_ready;
+  (* keep *) logic [COUNT_BITS-1:0]   store_count_if_stalled;
+  (* keep *) logic [COUNT_BITS-1:0]   count_if_ready;
+  (* keep *) logic [COUNT_BITS-1:0]   count_if_stalled;
 
   // A ready port pops a valid head, and an empty head takes the next entry whatever the port does
   assign refill_if_ready = !store_empty;

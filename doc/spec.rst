@@ -1053,6 +1053,20 @@ of two 3:2 rows.
 
 ``make prove-lane`` proves the new lane equal to the old one at its outputs
 for any input sequence from an equal start, and ``make prove-lane-case``
-shows the proof failing with the carry vector unshifted. The layout has not
-been rebuilt with these changes, so their slack after placement is still to
-be measured.
+shows the proof failing with the carry vector unshifted.
+
+We timed the synthesized netlists of the old and new RTL at 6.9444 ns with
+the functional constraints, at slow, with ideal clocks and without wires.
+These figures only compare the two netlists. The layout has not been rebuilt
+with these changes, so their slack after placement is still to be measured.
+
+=========================================== ============ ============
+worst setup slack                           old RTL      new RTL
+=========================================== ============ ============
+``report_ready`` to ``u_report_fifo``       +0.63 ns     +1.23 ns
+``restart_q`` to the accumulators           +1.26 ns     +4.34 ns
+accumulators to the holding bank            none         +1.18 ns
+=========================================== ============ ============
+
+The new adder path into the holding bank is about as long as the old loop,
+but it no longer carries the restart select and its fanout.

@@ -178,85 +178,71 @@ clock_tree_synthesis \
 detailed_placement
 
 # LONG LEAVES
-# The builder left leaves of gated banks with up to eight registers over up to 200 x 350 um, and a
-# leaf of two output registers 1,000 um apart. Where a leaf's registers span more than LEAF_SPAN_UM
-# (width plus height), the far half of them moves to a copy of the leaf driver beside them, on the
-# same parent net, so that both halves keep the depth of the tree, and the driver moves to the near
-# half. Halves that still span too far are split again, up to three times. A parent that already
-# drives eight pins keeps its leaf whole.
+# The builder left leaves of gated banks with eight registers over up to 200 x 350 um, and up to 960 um
+# of wire. Where a leaf's registers span more than LEAF_SPAN_UM (width plus height), the far half of
+# them moves to a copy of the leaf driver beside them, on the same parent net, so that both halves keep
+# the depth of the tree. A parent that already drives eight pins keeps its leaf whole.
 set leaf_span $::env(LEAF_SPAN_UM)
 set split 0
-set kept {}
-for {set round 0} {$round < 3} {incr round} {
-  set round_split 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-      continue
-    }
-    set output [[$inst findITerm X] getNet]
-    set parent [[$inst findITerm A] getNet]
-    if {$output eq "NULL" || $parent eq "NULL" || [$output getSigType] ne "CLOCK"} {
-      continue
-    }
-    set registers {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-          lappend registers [list {*}[pin_location $iterm] $iterm]
-        } else {
-          set registers {}
-          break
-        }
+set kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set parent [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $parent eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers [list {*}[pin_location $iterm] $iterm]
+      } else {
+        set registers {}
+        break
       }
     }
-    if {[llength $registers] < 2} {
-      continue
-    }
-    set xs [lmap entry $registers {lindex $entry 0}]
-    set ys [lmap entry $registers {lindex $entry 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $leaf_span} {
-      continue
-    }
-    set parent_loads 0
-    foreach iterm [$parent getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr parent_loads
-      }
-    }
-    if {$parent_loads >= 8} {
-      dict set kept [$inst getName] 1
-      continue
-    }
-    set ordered [lsort -real -index [expr {$width > $height ? 0 : 1}] $registers]
-    set middle [expr {[llength $ordered] / 2}]
-    set near [lrange $ordered 0 [expr {$middle - 1}]]
-    set far [lrange $ordered $middle end]
-    set copy_name [$inst getName]_far[expr {$round ? $round : ""}]
-    set copy [odb::dbInst_create $block $master $copy_name]
-    set net [odb::dbNet_create $block ${copy_name}_net]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect $parent
-    [$copy findITerm X] connect $net
-    foreach entry $far {
-      [lindex $entry 2] disconnect
-      [lindex $entry 2] connect $net
-    }
-    lassign [centroid [lmap entry $far {lindex $entry 2}]] x y
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
-    lassign [centroid [lmap entry $near {lindex $entry 2}]] x y
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    incr round_split
   }
-  incr split $round_split
-  if {$round_split == 0} {
-    break
+  if {[llength $registers] < 4} {
+    continue
   }
+  set xs [lmap entry $registers {lindex $entry 0}]
+  set ys [lmap entry $registers {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span} {
+    continue
+  }
+  set parent_loads 0
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr parent_loads
+    }
+  }
+  if {$parent_loads >= 8} {
+    incr kept
+    continue
+  }
+  set ordered [lsort -real -index [expr {$width > $height ? 0 : 1}] $registers]
+  set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set copy [odb::dbInst_create $block $master [$inst getName]_far]
+  set net [odb::dbNet_create $block [$inst getName]_far_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm X] connect $net
+  foreach entry $far {
+    [lindex $entry 2] disconnect
+    [lindex $entry 2] connect $net
+  }
+  lassign [centroid [lmap entry $far {lindex $entry 2}]] x y
+  $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $copy setPlacementStatus PLACED
+  incr split
 }
-puts "long leaves: $split split, [dict size $kept] kept whole under a full parent"
+puts "long leaves: $split split, $kept kept whole under a full parent"
 detailed_placement
 
 # SHIFT CLOCK BALANCE

@@ -41,12 +41,12 @@ LATE_LEAF_SCENE ?= slow
 REPAIR_CASE_NETS ?= 1
 
 # Late leaves are judged in func against the capture aims less each layout's capture path through the
-# OCC. That path is 0.05 ns (core) and 0.02 ns (afe) longer than func in the base, on aims of 2.88 and
-# 2.58 ns, and 0.33 and 0.06 ns longer in the derivative, on aims of 2.85 and 2.55 ns.
+# OCC. At 144 MHz that path is 0.08 ns (core) and 0.05 ns (afe) longer than func in the base, on aims
+# of 2.88 and 2.58 ns, and 0.33 and 0.06 ns longer in the derivative, on aims of 2.85 and 2.55 ns.
 ifeq ($(LAYOUT),tall)
 INSERTION_AIMS ?= core_clk 2.52 afe_clk 2.49
 else
-INSERTION_AIMS ?= core_clk 2.83 afe_clk 2.56
+INSERTION_AIMS ?= core_clk 2.80 afe_clk 2.53
 endif
 
 LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM) \

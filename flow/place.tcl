@@ -70,67 +70,6 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $edge_registers] edge registers set at their macro pins"
 
-# REPORT HEAD BANK
-# The report FIFO's head registers drive report_valid and report_data, and report_ready selects their
-# next value. Left to the placer they spread up to 570 um from the pins, so they are set in a block
-# under the pins, column by column in the order of their pins, and held there through global
-# placement. Register rows alternate with free rows, which take the registers' multiplexers.
-set head_registers {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[regexp {^u_tracker\.u_report_fifo\.out_data\[([0-9]+)\]} $name -> bit]} {
-    set port "report_data\[$bit\]"
-  } elseif {[string match u_tracker.u_report_fifo.out_valid* $name]} {
-    set port report_valid
-  } else {
-    continue
-  }
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "place: no port $port for the head register $name"
-  }
-  set box [$bterm getBBox]
-  lappend head_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
-}
-if {[llength $head_registers] == 0} {
-  error "place: no report head registers found"
-}
-
-set head_registers [lsort -integer -index 0 $head_registers]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set head_pitch [expr {42 * $site_width}]
-set pin_xs [lmap entry $head_registers {lindex $entry 0}]
-set head_columns [expr {int(ceil(double([lindex $pin_xs end] - [lindex $pin_xs 0]) / $head_pitch)) + 2}]
-set head_left [expr {([lindex $pin_xs 0] + [lindex $pin_xs end] - $head_columns * $head_pitch) / 2}]
-set head_left [expr {$head_left - $head_left % $site_width}]
-set head_right [expr {$head_left + $head_columns * $head_pitch}]
-set head_top ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] <= $head_left && [$box xMax] >= $head_right && ($head_top eq "" || [$box yMin] > $head_top)} {
-    set head_top [$box yMin]
-  }
-}
-if {$head_top eq ""} {
-  error "place: no free row under the report pins"
-}
-set head_rows [expr {([llength $head_registers] + $head_columns - 1) / $head_columns}]
-set index 0
-foreach entry $head_registers {
-  set register [lindex $entry 1]
-  set x [expr {$head_left + ($index / $head_rows) * $head_pitch}]
-  set y [expr {$head_top - 2 * ($index % $head_rows) * $row_height}]
-  $register setLocation $x $y
-  $register setPlacementStatus FIRM
-  incr index
-}
-puts [format "place: %d report head registers set in %d columns from %.1f to %.1f um, %d rows down from %.1f um" \
-  [llength $head_registers] $head_columns [expr {double($head_left) / $dbu}] [expr {double($head_right) / $dbu}] \
-  $head_rows [expr {double($head_top) / $dbu}]]
-
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.6}]
 # The placer judges routability with the router's own capacities, which the
@@ -141,7 +80,7 @@ set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0
 set_global_routing_layer_adjustment Metal5 0.1
 global_placement -timing_driven -routability_driven -density $density
-foreach register [concat $edge_registers [lmap entry $head_registers {lindex $entry 1}]] {
+foreach register $edge_registers {
   $register setPlacementStatus PLACED
 }
 

@@ -156,119 +156,6 @@ At each sub-window end the ``2 N_PENS`` accumulators move to a holding bank,
 with the channel and sub-window index. The bank is stable for at least 8 cycles
 and the estimator drains it at ``ceil(N_PENS/8)`` (I, Q) pairs per cycle.
 
-Speed grade
------------
-
-From release 1.5 the base macro runs ``core_clk`` at 6.9444 ns (144 MHz),
-while the tall derivative stays at 7.8125 ns. The RTL is the same for both.
-
-Buffer reads
-~~~~~~~~~~~~
-
-Port B of RM_IHPSG13_2P_512x32 takes 6.56 to 6.86 ns from ``B_CLK`` to
-``B_DOUT`` at the slow corner, which leaves no room for the setup time of the
-edge registers within one 6.9444 ns period. Every buffer read therefore takes
-two cycles, at both speed grades. We build this from the buffer map, one
-toggle flop and four clock gates in mps_mixer:
-
-* The two buffers of a side are interleaved by word address (see Capture and
-  buffers). Word bit 0 selects the buffer and bits 9:1 are its address, so the
-  words of a burst alternate between the two.
-* ``read_phase`` inverts itself on every core edge and has no other input. The
-  core reset clears it, so that four-state simulation starts without X.
-* ``u_gate_read0`` to ``u_gate_read3`` each clock ``B_CLK`` of one buffer
-  ``u_buf{k}`` and that buffer's 24 edge registers ``buf_edge[k]``, and
-  nothing else. The gates of ``u_buf0`` and ``u_buf2`` open in cycles where
-  ``read_phase`` is 0, those of ``u_buf1`` and ``u_buf3`` where it is 1. The
-  enables come straight from the flop (through an inverter for buffers 0 and
-  2), so every gate opens on every other edge from any register state that
-  scan can load.
-* ``B_MEN`` comes from one registered read valid per side (``buf_rd_en``),
-  which drives both buffers of the side. Only the buffer whose gate opens at
-  the end of the cycle reads.
-* A burst starts in any cycle, and ``read_swap`` keeps the phase of its start.
-  Slot ``t`` of the burst (0 to 1,023) reads word ``t XOR read_swap``, so the
-  word that reaches the buffer pins always has bit 0 equal to ``read_phase``
-  and meets its own buffer's gate open. The table row follows the word, and
-  the two words of a pair lie in one sub-window, so each sub-window adds the
-  same eight products in another order and its sums do not change.
-
-A word that buffer ``k`` launches at edge E is taken by ``buf_edge[k]`` at
-E+2, the next edge where gate k opens. The constraints carry this as a
-multicycle path from each ``B_CLK`` pin to its own edge registers, with
-``-setup 2 -hold 1``, in the func and capture modes. The hold multiplier
-moves the hold check back to E+2 itself, where the buffer can launch its next
-read while the edge registers take the previous word, so the fast-corner
-delay to ``B_DOUT`` (2.35 ns or more) covers it. Capture mode needs the same
-exception because its two pulses never open one gate twice, so no read
-launched by the first pulse is taken by the second. No other path starts at
-``B_CLK`` or ends at ``buf_edge``, because ``B_DOUT`` drives only the edge
-registers and they take nothing else. The table reads keep one cycle.
-
-The exception relies on ``B_DOUT`` holding its value until the next ``B_CLK``
-edge of the same buffer. The kit states this in its behavioural model and its
-timing views:
-
-* ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` updates the output
-  register only at a clock edge with a read enabled, lines 181 and 189 to 190
-  (``always @(posedge B_CLK_MUX) begin``, ``else if(B_MEN_MUX==1'b1 &&
-  B_REN_MUX==1'b1) begin``, ``dr_b_r<=mem_arr[B_ADDR_MUX];``), and drives the
-  pin from it, line 195 (``assign B_DOUT=  dr_b_r;``).
-* ``RM_IHPSG13_2P_512x32_c2_bm_bist.v`` has one port-B path to ``B_DOUT``,
-  line 255 (``(posedge B_CLK *> (B_DOUT : B_DIN)) = (1.0, 1.0);``), apart
-  from the BIST clock, which is tied off.
-* ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib`` has one timing
-  group on ``B_DOUT``, lines 2847 and 2848 (``related_pin : "B_CLK";``,
-  ``timing_type : rising_edge ;``), with no arc from ``B_MEN`` or ``B_ADDR``.
-
-Neither view lets ``B_DOUT`` move without a ``B_CLK`` edge, whether ``B_MEN``
-is low or the gate is closed.
-
-The mixer pipeline grows by the second read cycle. The table read is issued
-one cycle later, from ``read_word``, so that the table row and the buffer
-word still reach the lane in the same cycle. The flags, lane loads and
-holding-bank copy move by one stage. The sums, the holding bank and every
-port carry the same values as before, later by the cycles below.
-
-============================================ =======
-cause                                        cycles
-============================================ =======
-second buffer read cycle                     1
-============================================ =======
-
-The plan started every burst in a cycle of phase 0. That wait of 0 or 1
-cycle followed the free-running phase, so the latency from a window to its
-frequency words changed from burst to burst, and the testbench's
-``lost_race`` run, which places a ring access on the exact cycle of a report
-drop over several bursts, failed at 6.9444 ns. The swapped pair order needs
-no wait and keeps the latency fixed.
-
-Assertions in mps_mixer check the two rules in simulation:
-``read_in_phase`` (while ``buf_rd_en`` is set, bit 0 of ``read_word`` equals
-``read_phase``) and ``g_read_alternates`` (each gate enable differs from its
-value one cycle before, outside reset).
-
-We also prove the read timing on mps_mixer alone (``make prove-reads``, with
-SymbiYosys and the ``abc pdr`` engine). The proof starts from an unconstrained
-register state, holds ``scan_en`` low and models the gate cell as a latch
-that is open while the clock is low (``tests/formal/sg13g2_slgcp_1.sv``).
-The mixer's own assertions are left out, because the proof's reader does not
-take their form.
-A buffer model returns a free value until one edge after a launch and the
-launched word after that. From three edges after the last reset, it shows
-that for every gate k:
-
-* its enable is never 1 in two consecutive cycles,
-* it opens on exactly every other edge,
-* it never opens one edge after its buffer launched a read,
-* ``buf_edge[k]`` changes only when the gate opens, and then takes the word
-  that the buffer launched two edges before.
-
-A cover run shows a launch and its capture being reached.
-``make prove-reads-case`` applies ``tests/cases/read_phase_word.patch``
-(phase taken from bit 0 of the word counter) to a copy in the build folder,
-and the proof must fail on it.
-
 Estimator
 ---------
 
@@ -1131,6 +1018,144 @@ metal-only change of the 1.1 layout, built from its spare cells, and release
 Speed grade
 -----------
 
+From release 1.5 the base macro ``dinard_mps`` runs ``core_clk`` at 6.9444 ns
+(144 MHz) in func and capture, and the tall derivative ``dinard_mps_tall``
+stays at 7.8125 ns. The RTL is the same for both. The constraints take the
+period from ``CORE_PERIOD_NS``, which the Makefile sets for each layout, and
+``afe_clk``, ``ring_clk`` and ``scan_clk`` keep their periods.
+
+Budgets at 6.9444 ns
+~~~~~~~~~~~~~~~~~~~~
+
+Setup at slow has 6.9444 - 0.25 = 6.694 ns between launch and capture edges,
+less 5% derate on every path. The port budgets of the specification are in
+nanoseconds and do not move, so the share inside the block shrinks by the
+0.868 ns that the period loses.
+
+====================== ========== ============ ===================
+core port              outside    inside 1.3   inside at 144 MHz
+====================== ========== ============ ===================
+``freq_*`` out         3.5 ns     4.06 ns      3.19 ns
+``coil_in_*`` in       3.9 ns     3.66 ns      2.79 ns
+``coil_out_*`` out     3.9 ns     3.66 ns      2.79 ns
+``report_*``           4.3 ns     3.26 ns      2.39 ns
+====================== ========== ============ ===================
+
+The scan ports take 40% of their chain's clock period each way, which is
+2.78 ns for the core chains in func and capture at 6.9444 ns (3.13 ns at
+7.8125 ns, where the derivative's sign-off keeps its bound of 3.1 ns). Crossings keep a bound of one period of the faster clock, now
+6.944 ns. The table, ``u_store`` and ``u_coef`` reads (5.49 ns access, 0.33
+ns setup) keep one cycle with about 0.87 ns at zero skew. The buffer reads
+(about 6.93 ns access) cannot, and take two cycles.
+
+
+Buffer reads
+~~~~~~~~~~~~
+
+Port B of RM_IHPSG13_2P_512x32 takes 6.56 to 6.86 ns from ``B_CLK`` to
+``B_DOUT`` at the slow corner, which leaves no room for the setup time of the
+edge registers within one 6.9444 ns period. Every buffer read therefore takes
+two cycles, at both speed grades. We build this from the buffer map, one
+toggle flop and four clock gates in mps_mixer:
+
+* The two buffers of a side are interleaved by word address (see Capture and
+  buffers). Word bit 0 selects the buffer and bits 9:1 are its address, so the
+  words of a burst alternate between the two.
+* ``read_phase`` inverts itself on every core edge and has no other input. The
+  core reset clears it, so that four-state simulation starts without X.
+* ``u_gate_read0`` to ``u_gate_read3`` each clock ``B_CLK`` of one buffer
+  ``u_buf{k}`` and that buffer's 24 edge registers ``buf_edge[k]``, and
+  nothing else. The gates of ``u_buf0`` and ``u_buf2`` open in cycles where
+  ``read_phase`` is 0, those of ``u_buf1`` and ``u_buf3`` where it is 1. The
+  enables come straight from the flop (through an inverter for buffers 0 and
+  2), so every gate opens on every other edge from any register state that
+  scan can load.
+* ``B_MEN`` comes from one registered read valid per side (``buf_rd_en``),
+  which drives both buffers of the side. Only the buffer whose gate opens at
+  the end of the cycle reads.
+* A burst starts in any cycle, and ``read_swap`` keeps the phase of its start.
+  Slot ``t`` of the burst (0 to 1,023) reads word ``t XOR read_swap``, so the
+  word that reaches the buffer pins always has bit 0 equal to ``read_phase``
+  and meets its own buffer's gate open. The table row follows the word, and
+  the two words of a pair lie in one sub-window, so each sub-window adds the
+  same eight products in another order and its sums do not change.
+
+A word that buffer ``k`` launches at edge E is taken by ``buf_edge[k]`` at
+E+2, the next edge where gate k opens. The constraints carry this as a
+multicycle path from each ``B_CLK`` pin to its own edge registers, with
+``-setup 2 -hold 1``, in the func and capture modes. The hold multiplier
+moves the hold check back to E+2 itself, where the buffer can launch its next
+read while the edge registers take the previous word, so the fast-corner
+delay to ``B_DOUT`` (2.35 ns or more) covers it. Capture mode needs the same
+exception because its two pulses never open one gate twice, so no read
+launched by the first pulse is taken by the second. No other path starts at
+``B_CLK`` or ends at ``buf_edge``, because ``B_DOUT`` drives only the edge
+registers and they take nothing else. The table reads keep one cycle.
+
+The exception relies on ``B_DOUT`` holding its value until the next ``B_CLK``
+edge of the same buffer. The kit states this in its behavioural model and its
+timing views:
+
+* ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` updates the output
+  register only at a clock edge with a read enabled, lines 181 and 189 to 190
+  (``always @(posedge B_CLK_MUX) begin``, ``else if(B_MEN_MUX==1'b1 &&
+  B_REN_MUX==1'b1) begin``, ``dr_b_r<=mem_arr[B_ADDR_MUX];``), and drives the
+  pin from it, line 195 (``assign B_DOUT=  dr_b_r;``).
+* ``RM_IHPSG13_2P_512x32_c2_bm_bist.v`` has one port-B path to ``B_DOUT``,
+  line 255 (``(posedge B_CLK *> (B_DOUT : B_DIN)) = (1.0, 1.0);``), apart
+  from the BIST clock, which is tied off.
+* ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib`` has one timing
+  group on ``B_DOUT``, lines 2847 and 2848 (``related_pin : "B_CLK";``,
+  ``timing_type : rising_edge ;``), with no arc from ``B_MEN`` or ``B_ADDR``.
+
+Neither view lets ``B_DOUT`` move without a ``B_CLK`` edge, whether ``B_MEN``
+is low or the gate is closed.
+
+The mixer pipeline grows by the second read cycle. The table read is issued
+one cycle later, from ``read_word``, so that the table row and the buffer
+word still reach the lane in the same cycle. The flags, lane loads and
+holding-bank copy move by one stage. The sums, the holding bank and every
+port carry the same values as before, later by the cycles below.
+
+============================================ =======
+cause                                        cycles
+============================================ =======
+second buffer read cycle                     1
+============================================ =======
+
+The plan started every burst in a cycle of phase 0. That wait of 0 or 1
+cycle followed the free-running phase, so the latency from a window to its
+frequency words changed from burst to burst, and the testbench's
+``lost_race`` run, which places a ring access on the exact cycle of a report
+drop over several bursts, failed at 6.9444 ns. The swapped pair order needs
+no wait and keeps the latency fixed.
+
+Assertions in mps_mixer check the two rules in simulation:
+``read_in_phase`` (while ``buf_rd_en`` is set, bit 0 of ``read_word`` equals
+``read_phase``) and ``g_read_alternates`` (each gate enable differs from its
+value one cycle before, outside reset).
+
+We also prove the read timing on mps_mixer alone (``make prove-reads``, with
+SymbiYosys and the ``abc pdr`` engine). The proof starts from an unconstrained
+register state, holds ``scan_en`` low and models the gate cell as a latch
+that is open while the clock is low (``tests/formal/sg13g2_slgcp_1.sv``).
+The mixer's own assertions are left out, because the proof's reader does not
+take their form.
+A buffer model returns a free value until one edge after a launch and the
+launched word after that. From three edges after the last reset, it shows
+that for every gate k:
+
+* its enable is never 1 in two consecutive cycles,
+* it opens on exactly every other edge,
+* it never opens one edge after its buffer launched a read,
+* ``buf_edge[k]`` changes only when the gate opens, and then takes the word
+  that the buffer launched two edges before.
+
+A cover run shows a launch and its capture being reached.
+``make prove-reads-case`` applies ``tests/cases/read_phase_word.patch``
+(phase taken from bit 0 of the word counter) to a copy in the build folder,
+and the proof must fail on it.
+
 Report FIFO and accumulators at 144 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1144,7 +1169,7 @@ class                                        slack       endpoints
 ============================================ =========== ======================================
 ``report_ready`` to ``u_report_fifo``        -0.334 ns   ``out_data`` (64), ``count``,
                                                          ``store_count``, ``read_pointer``
-``restart_q`` to ``acc_i``, ``acc_q``        -0.098 ns   the M4 loop of every lane
+``restart_q`` to ``acc_i``, ``acc_q``        -0.098 ns   the M5 loop of every lane
 ============================================ =========== ======================================
 
 ``report_ready`` has 4.3 ns of external budget, which leaves about 2.39 ns
@@ -1185,3 +1210,20 @@ accumulators to the holding bank            none         +1.18 ns
 
 The new adder path into the holding bank is about as long as the old loop,
 but it no longer carries the restart select and its fanout.
+
+CORDIC adders
+~~~~~~~~~~~~~
+
+The same placed run, routed and extracted, left the CORDIC's iteration from
+``g_iter[9].stage_x`` to ``g_iter[10].stage_y`` at -0.047 ns after sizing,
+which aims at +0.35 ns. Each iteration adds or subtracts the shifted other
+coordinate in one cycle, and synthesis built the 30-bit adders as ripple
+chains of about 6.2 ns at slow. Every x and y adder, and the magnitude adder
+of the last iteration, is now a carry-select adder: each 15-bit half ripples
+on its own, and the low half's carry picks one of two upper sums. A
+subtraction adds the inverted operand with a carry in. The iterations keep
+one cycle each, so the latency does not change. ``make prove-cordic`` proves
+the unit equal to the ripple-carry unit register by register, and
+``make prove-cordic-case`` shows the proof failing with the upper sum's carry
+in dropped.
+

@@ -234,3 +234,30 @@ prove-lane-case: $(LANE_PROOF_FILES) tests/cases/lane_carry_unshifted.patch
 	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' lane.log || true; \
 	if test $$status -ne 0 && grep -q 'unproven .equiv cells' lane.log; then echo "prove-lane-case: failed as expected"; \
 	else echo "prove-lane-case: exit $$status, expected unproven cells"; exit 1; fi
+
+# CORDIC PROOF
+# The carry-select CORDIC against its ripple-carry reference, register by register. The case must fail with the
+# upper sum's carry in dropped.
+CORDIC_PROOF := tests/formal/cordic.ys
+CORDIC_PROOF_FILES := $(CORDIC_PROOF) tests/formal/lane_clock_gate.sv tests/formal/mps_cordic_vec_reference.sv \
+                      tests/formal/cordic_pair.sv rtl/mps_clock_gate.sv rtl/mps_cordic_vec.sv
+
+.PHONY: prove-cordic prove-cordic-case
+
+prove-cordic: $(CORDIC_PROOF_FILES)
+	mkdir -p $(FORMAL_DIR)
+	status=0; taskset -c $(FORMAL_CPUS) yosys -q -l $(FORMAL_DIR)/cordic.log $(CORDIC_PROOF) >/dev/null 2>&1 || status=$$?; \
+	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' $(FORMAL_DIR)/cordic.log || true; \
+	echo "prove-cordic: exit $$status, log in $(FORMAL_DIR)/cordic.log"; \
+	test $$status -eq 0 && grep -q 'Equivalence successfully proven' $(FORMAL_DIR)/cordic.log
+
+prove-cordic-case: $(CORDIC_PROOF_FILES) tests/cases/cordic_carry_dropped.patch
+	rm -rf $(FORMAL_DIR)/cordic_case
+	mkdir -p $(FORMAL_DIR)/cordic_case
+	cp --parents $(CORDIC_PROOF_FILES) $(FORMAL_DIR)/cordic_case
+	patch -d $(FORMAL_DIR)/cordic_case -p1 --quiet <tests/cases/cordic_carry_dropped.patch
+	cd $(FORMAL_DIR)/cordic_case; status=0; \
+	taskset -c $(FORMAL_CPUS) yosys -q -l cordic.log $(CORDIC_PROOF) >/dev/null 2>&1 || status=$$?; \
+	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' cordic.log || true; \
+	if test $$status -ne 0 && grep -q 'unproven .equiv cells' cordic.log; then echo "prove-cordic-case: failed as expected"; \
+	else echo "prove-cordic-case: exit $$status, expected unproven cells"; exit 1; fi

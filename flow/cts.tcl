@@ -182,9 +182,44 @@ detailed_placement
 # of wire. Where a leaf's registers span more than LEAF_SPAN_UM (width plus height), the far half of
 # them moves to a copy of the leaf driver beside them, on the same parent net, so that both halves keep
 # the depth of the tree. A parent that already drives eight pins keeps its leaf whole.
+# A leaf whose registers lie across a macro from its driver is split the same way, however small, with
+# the registers beyond the macro on the copy. One reference generator leaf at 144 MHz had four registers
+# below u_ref0 and one above it, 234 um apart, and its wire went round the 784 um table for 1,589 um.
 set leaf_span $::env(LEAF_SPAN_UM)
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+
+# The registers that a macro separates from the driver at x, y, or none
+proc beyond_macro {registers x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set beyond {}
+    foreach entry $registers {
+      lassign $entry register_x register_y
+      set across_y [expr {($y < $bottom && $register_y > $top) || ($y > $top && $register_y < $bottom)}]
+      set across_x [expr {($x < $left && $register_x > $right) || ($x > $right && $register_x < $left)}]
+      set within_x [expr {$x > $left && $x < $right && $register_x > $left && $register_x < $right}]
+      set within_y [expr {$y > $bottom && $y < $top && $register_y > $bottom && $register_y < $top}]
+      if {($within_x && $across_y) || ($within_y && $across_x)} {
+        lappend beyond $entry
+      }
+    }
+    if {[llength $beyond]} {
+      return $beyond
+    }
+  }
+  return {}
+}
+
 set split 0
 set kept 0
+set moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match sg13g2_buf_* [$master getName]]} {
@@ -206,14 +241,32 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {[llength $registers] < 4} {
+  if {[llength $registers] == 0} {
     continue
   }
-  set xs [lmap entry $registers {lindex $entry 0}]
-  set ys [lmap entry $registers {lindex $entry 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $leaf_span} {
+  lassign [pin_location [$inst findITerm X]] driver_x driver_y
+  set far [beyond_macro $registers $driver_x $driver_y]
+  if {[llength $far] == 0} {
+    if {[llength $registers] < 4} {
+      continue
+    }
+    set xs [lmap entry $registers {lindex $entry 0}]
+    set ys [lmap entry $registers {lindex $entry 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span} {
+      continue
+    }
+    set ordered [lsort -real -index [expr {$width > $height ? 0 : 1}] $registers]
+    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  }
+
+  # A driver with every register beyond the macro moves to them
+  if {[llength $far] == [llength $registers]} {
+    lassign [centroid [lmap entry $far {lindex $entry 2}]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr moved
     continue
   }
   set parent_loads 0
@@ -226,8 +279,6 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
-  set ordered [lsort -real -index [expr {$width > $height ? 0 : 1}] $registers]
-  set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
   set copy [odb::dbInst_create $block $master [$inst getName]_far]
   set net [odb::dbNet_create $block [$inst getName]_far_net]
   $net setSigType CLOCK
@@ -242,7 +293,7 @@ foreach inst [$block getInsts] {
   $copy setPlacementStatus PLACED
   incr split
 }
-puts "long leaves: $split split, $kept kept whole under a full parent"
+puts "long leaves: $split split, $moved drivers moved beyond a macro, $kept kept whole under a full parent"
 detailed_placement
 
 # SHIFT CLOCK BALANCE

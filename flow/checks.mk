@@ -261,7 +261,7 @@ report-reads-cases: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF)_slow.spef $(FINAL_SPEF
 	grep -E '^u_buf4\.u_mem/B: .* FAIL$$' $(READS_CASE_DIR)/missing.log
 	! $(READS_ENV) READS_MODE=func READS_EXPECTED='$(READS_EXPECTED)' READS_EXTRA_SDC=tests/cases/reads_late.sdc \
 	    $(PNR) scripts/sram_reads.tcl >$(READS_CASE_DIR)/late.log 2>&1
-	grep -E '^u_buf0\.u_mem +B .* FAIL ' $(READS_CASE_DIR)/late.log
+	grep -E '^u_coef\.u_mem +A .* FAIL ' $(READS_CASE_DIR)/late.log
 	grep -E '^reads: .* FAIL$$' $(READS_CASE_DIR)/late.log
 	@echo "read report cases: the missing read and the late reads failed"
 

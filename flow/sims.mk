@@ -205,3 +205,59 @@ prove-reads-case: $(READS_FILES) tests/cases/read_phase_word.patch
 	grep -h -E 'Assert failed|DONE' $(READS_CASE)/proof.log | head -n 4
 	if grep -q '^FAIL' $(READS_CASE)/proof/status; then echo "prove-reads-case: failed as expected"; \
 	else echo "prove-reads-case: the proof did not fail"; exit 1; fi
+
+# MIXER LANE PROOF
+# The lane against its reference, which resolves the accumulators in the loop, by induction over registers
+# and nets paired by name. The case must fail with the accumulator's carry vector unshifted.
+FORMAL_CPUS ?= $(SIM_CPUS)
+LANE_PROOF := tests/formal/lane.ys
+LANE_PROOF_FILES := $(LANE_PROOF) tests/formal/lane_clock_gate.sv tests/formal/mps_mixer_lane_reference.sv \
+                    tests/formal/lane_pair.sv rtl/mps_clock_gate.sv rtl/mps_csa_tree.sv \
+                    rtl/mps_mixer_lane.sv
+
+.PHONY: prove-lane prove-lane-case
+
+prove-lane: $(LANE_PROOF_FILES)
+	mkdir -p $(FORMAL_DIR)
+	status=0; taskset -c $(FORMAL_CPUS) yosys -q -l $(FORMAL_DIR)/lane.log $(LANE_PROOF) >/dev/null 2>&1 || status=$$?; \
+	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' $(FORMAL_DIR)/lane.log || true; \
+	echo "prove-lane: exit $$status, log in $(FORMAL_DIR)/lane.log"; \
+	test $$status -eq 0 && grep -q 'Equivalence successfully proven' $(FORMAL_DIR)/lane.log
+
+prove-lane-case: $(LANE_PROOF_FILES) tests/cases/lane_carry_unshifted.patch
+	rm -rf $(FORMAL_DIR)/lane_case
+	mkdir -p $(FORMAL_DIR)/lane_case
+	cp --parents $(LANE_PROOF_FILES) $(FORMAL_DIR)/lane_case
+	patch -d $(FORMAL_DIR)/lane_case -p1 --quiet <tests/cases/lane_carry_unshifted.patch
+	cd $(FORMAL_DIR)/lane_case; status=0; \
+	taskset -c $(FORMAL_CPUS) yosys -q -l lane.log $(LANE_PROOF) >/dev/null 2>&1 || status=$$?; \
+	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' lane.log || true; \
+	if test $$status -ne 0 && grep -q 'unproven .equiv cells' lane.log; then echo "prove-lane-case: failed as expected"; \
+	else echo "prove-lane-case: exit $$status, expected unproven cells"; exit 1; fi
+
+# CORDIC PROOF
+# The carry-select CORDIC against its ripple-carry reference, register by register. The case must fail with the
+# upper sum's carry in dropped.
+CORDIC_PROOF := tests/formal/cordic.ys
+CORDIC_PROOF_FILES := $(CORDIC_PROOF) tests/formal/lane_clock_gate.sv tests/formal/mps_cordic_vec_reference.sv \
+                      tests/formal/cordic_pair.sv rtl/mps_clock_gate.sv rtl/mps_cordic_vec.sv
+
+.PHONY: prove-cordic prove-cordic-case
+
+prove-cordic: $(CORDIC_PROOF_FILES)
+	mkdir -p $(FORMAL_DIR)
+	status=0; taskset -c $(FORMAL_CPUS) yosys -q -l $(FORMAL_DIR)/cordic.log $(CORDIC_PROOF) >/dev/null 2>&1 || status=$$?; \
+	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' $(FORMAL_DIR)/cordic.log || true; \
+	echo "prove-cordic: exit $$status, log in $(FORMAL_DIR)/cordic.log"; \
+	test $$status -eq 0 && grep -q 'Equivalence successfully proven' $(FORMAL_DIR)/cordic.log
+
+prove-cordic-case: $(CORDIC_PROOF_FILES) tests/cases/cordic_carry_dropped.patch
+	rm -rf $(FORMAL_DIR)/cordic_case
+	mkdir -p $(FORMAL_DIR)/cordic_case
+	cp --parents $(CORDIC_PROOF_FILES) $(FORMAL_DIR)/cordic_case
+	patch -d $(FORMAL_DIR)/cordic_case -p1 --quiet <tests/cases/cordic_carry_dropped.patch
+	cd $(FORMAL_DIR)/cordic_case; status=0; \
+	taskset -c $(FORMAL_CPUS) yosys -q -l cordic.log $(CORDIC_PROOF) >/dev/null 2>&1 || status=$$?; \
+	grep -E -A2 '^Found [0-9]+ .equiv cells|ERROR' cordic.log || true; \
+	if test $$status -ne 0 && grep -q 'unproven .equiv cells' cordic.log; then echo "prove-cordic-case: failed as expected"; \
+	else echo "prove-cordic-case: exit $$status, expected unproven cells"; exit 1; fi

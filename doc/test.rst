@@ -41,18 +41,20 @@ port              dir       use                                     input or out
 ``test_occ_afe``  in        selects the AFE domain for capture      static
 ``scan_clk``      in        shift clock, 40 ns; ring capture clock
 ``scan_en``       in        1 to shift, 0 to capture                16 ns against ``scan_clk``
-``scan_in[i]``    in        chain inputs                            16 ns in shift; in capture 3.125 ns against
-                                                                    ``core_clk`` (chains 0 to 15), 3.333 ns
-                                                                    against ``afe_clk`` (16, 17), 16 ns
-                                                                    against ``scan_clk`` (18)
+``scan_in[i]``    in        chain inputs                            16 ns in shift; in capture 2.778 ns against
+                                                                    ``core_clk`` (chains 0 to 15, 3.125 ns in
+                                                                    ``dinard_mps_tall``), 3.333 ns against
+                                                                    ``afe_clk`` (16, 17), 16 ns against
+                                                                    ``scan_clk`` (18)
 ``scan_out[i]``   out       chain outputs                           as ``scan_in[i]``
 ================= ========= ======================================= ===========================================
 
 What the tester holds
 ~~~~~~~~~~~~~~~~~~~~~
 
-- ``core_clk`` (7.8125 ns) and ``afe_clk`` (8.333 ns) run freely through both
-  test modes. In shift they reach only the OCCs, which must see ``scan_en``
+- ``core_clk`` (6.9444 ns in ``dinard_mps``, 7.8125 ns in ``dinard_mps_tall``)
+  and ``afe_clk`` (8.333 ns) run freely through both test modes. The core
+  capture pulses come at the macro's core period. In shift they reach only the OCCs, which must see ``scan_en``
   high before the next capture.
 - ``ring_clk`` is not used in the test modes and is held at 0.
 - ``core_rst_n``, ``afe_rst_n`` and ``ring_rst_n`` are held at 1 while
@@ -335,7 +337,12 @@ bench                               make target          what it checks
                                                          exactly two pulses on the selected root and
                                                          none on the other, spaced by the functional
                                                          period, no short pulse at either root, and the
-                                                         delay from the fall to the first pulse. On the
+                                                         delay from the fall to the first pulse, at the
+                                                         macro's core period (``+core_period_ns``).
+                                                         In every core pattern each buffer's ``B_CLK``
+                                                         and edge registers take exactly one pulse, the
+                                                         buffer of the loaded read phase first, and
+                                                         both phases must be loaded. On the
                                                          final netlist also 4 patterns at a gated bank
                                                          per domain (``u_mixer.word``,
                                                          ``u_capture.word``): two pulses at a register
@@ -350,6 +357,12 @@ bench                               make target          what it checks
                                                          resolves the accumulators in the loop: equal
                                                          outputs, stage registers and gated clocks in
                                                          every cycle from an equal start, by induction
+``tests/formal/mixer_reads.sby``    ``make prove-reads`` the mixer from any register state: every read
+                                                         gate opens on exactly every other edge, and a
+                                                         buffer's edge registers take only the word that
+                                                         it launched two edges before
+``tests/formal/cordic.ys``          ``make prove-cordic`` the CORDIC unit against its ripple-carry form,
+                                                         register by register
 =================================== ==================== ================================================
 
 Before the scan bench runs, ``tests/scan/chain_lengths.py`` checks the chain
@@ -359,11 +372,13 @@ lengths that the bench expects. The capture bench holds ``scan_en`` low for
 Its pulse count includes the shift pulses at both roots. ``make sim-cases``
 shows that both benches fail on netlists with a known fault (a swapped or cut
 chain, a third pulse, a pulse on the wrong select, a short pulse, a bypassed
-functional gate) and that the capture bench fails on a gated-bank pattern
+functional gate, a bypassed read gate) and that the capture bench fails on a gated-bank pattern
 whose enable registers are loaded inverted. ``make sim-gates-cases`` shows
 each gate bench failing with its gate's enable forced on and forced off, and
 ``make prove-lane-case`` shows the lane proof failing with the accumulator's
-carry vector unshifted.
+carry vector unshifted, ``make prove-reads-case`` the read proof with the
+phase taken from the word counter, and ``make prove-cordic-case`` the CORDIC
+proof with an upper sum's carry in dropped.
 
 .. begin benches (generated)
 

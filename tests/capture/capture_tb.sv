@@ -307,7 +307,10 @@ module capture_tb;
       scan_en = 1'b1;
       #(SCAN_PERIOD / 2);
 
+`ifndef GATED_BANKS
+      // The final netlist loads the read phase by shift only in the gated-bank patterns below
       check_reads(core_selected, loaded_phase);
+`endif
       check_pulses("core", core_monitor.rises, core_selected ? 2 : 0, core_period);
       check_pulses("afe", afe_monitor.rises, core_selected ? 0 : 2, AFE_PERIOD);
       if (core_selected && core_monitor.rises.size() > 0) first_pulse["core"].push_back(core_monitor.rises[0] - fall_time);
@@ -331,8 +334,15 @@ module capture_tb;
       #(3.0 + 2.3 * pattern);
       core_bank_monitor.rises.delete();
       afe_bank_monitor.rises.delete();
+      read_pulses = '{default: 0};
+      edge_pulses = '{default: 0};
+      first_buffer = -1;
+      loaded_phase = read_phase;
+      read_armed = 1'b1;
       scan_en = 1'b0;
       #(CAPTURE_TIME);
+      read_armed = 1'b0;
+      check_reads(core_selected, loaded_phase);
       check_pulses("core bank", core_bank_monitor.rises, core_selected && enabled ? 2 : 0, core_period);
       check_pulses("afe bank", afe_bank_monitor.rises, !core_selected && enabled ? 2 : 0, AFE_PERIOD);
       scan_en = 1'b1;

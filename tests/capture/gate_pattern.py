@@ -19,7 +19,8 @@ def bits(register, width, value):
 # reading alone. reading then reloads from !read_end, so word is loaded below 1023, and fill_pending holds
 # start low, which would otherwise set reading at the first edge of a cleared pattern. The capture word gate
 # opens on odd_take, which needs count[5] after the first edge as well, so count starts at 32, in_last is low
-# and in_valid reloads from sample_valid, which the bench holds at 1.
+# and in_valid reloads from sample_valid, which the bench holds at 1. The core patterns also load the read
+# phase, 0 with the enable set and 1 with it cleared, for the bench's buffer-read check.
 GATES = {
     "core": {
         "gate": "u_mixer.u_gate_word.u_gate",
@@ -29,6 +30,7 @@ GATES = {
             "u_mixer.reading": (1, 0),
             **{name: (value, value) for name, value in bits("u_mixer.word", 10, 0).items()},
             "u_mixer.fill_pending": (1, 1),
+            "u_mixer.read_phase": (0, 1),
         },
     },
     "afe": {

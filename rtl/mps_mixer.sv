@@ -226,7 +226,7 @@ module mps_mixer #(
   // READ GATES
   // A buffer read takes two cycles. Each buffer's B_CLK and its edge
   // registers share one gate that opens on every other edge, which the
-  // two-cycle path from B_CLK to buf_edge in the constraints relies on.
+  // two-cycle path from B_CLK to its buf_edge register in the constraints relies on.
   logic [3:0] read_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -302,26 +302,37 @@ module mps_mixer #(
   end
 
   // M2 EDGE REGISTERS
-  // Every element has its own read gate, which Verilator reports as one
-  // array on several clocks.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [23:0] buf_edge [4];
-  /* verilator lint_on MULTIDRIVEN */
+  // One register per buffer, each on its own read gate. An array on four
+  // clocks reads as a memory with four write clocks to a plain synthesis.
+  logic [23:0] buf_edge0;
+  logic [23:0] buf_edge1;
+  logic [23:0] buf_edge2;
+  logic [23:0] buf_edge3;
+  logic [23:0] buf_word;
 
   always_ff @(posedge buf_rd_clk[0]) begin
-    buf_edge[0] <= buf_rd_data0[23:0];
+    buf_edge0 <= buf_rd_data0[23:0];
   end
 
   always_ff @(posedge buf_rd_clk[1]) begin
-    buf_edge[1] <= buf_rd_data1[23:0];
+    buf_edge1 <= buf_rd_data1[23:0];
   end
 
   always_ff @(posedge buf_rd_clk[2]) begin
-    buf_edge[2] <= buf_rd_data2[23:0];
+    buf_edge2 <= buf_rd_data2[23:0];
   end
 
   always_ff @(posedge buf_rd_clk[3]) begin
-    buf_edge[3] <= buf_rd_data3[23:0];
+    buf_edge3 <= buf_rd_data3[23:0];
+  end
+
+  always_comb begin
+    case (select[4])
+      2'd0: buf_word = buf_edge0;
+      2'd1: buf_word = buf_edge1;
+      2'd2: buf_word = buf_edge2;
+      default: buf_word = buf_edge3;
+    endcase
   end
 
   logic [47:0] ref_edge [N_PENS];
@@ -357,11 +368,11 @@ module mps_mixer #(
   );
 
   always_ff @(posedge sample_west_clk) begin
-    sample_west <= buf_edge[select[4]];
+    sample_west <= buf_word;
   end
 
   always_ff @(posedge sample_east_clk) begin
-    sample_east <= buf_edge[select[4]];
+    sample_east <= buf_word;
   end
 
   // LANES

@@ -94,8 +94,8 @@ module capture_tb;
   wire read_phase = `READ_PHASE;
   wire [3:0] read_clock = {dut.\u_buf3.u_mem .B_CLK, dut.\u_buf2.u_mem .B_CLK,
                            dut.\u_buf1.u_mem .B_CLK, dut.\u_buf0.u_mem .B_CLK};
-  wire [3:0] edge_clock = {dut.\u_mixer.buf_edge[3][0]$_DFF_P_ .CLK, dut.\u_mixer.buf_edge[2][0]$_DFF_P_ .CLK,
-                           dut.\u_mixer.buf_edge[1][0]$_DFF_P_ .CLK, dut.\u_mixer.buf_edge[0][0]$_DFF_P_ .CLK};
+  wire [3:0] edge_clock = {dut.\u_mixer.buf_edge3[0]$_DFF_P_ .CLK, dut.\u_mixer.buf_edge2[0]$_DFF_P_ .CLK,
+                           dut.\u_mixer.buf_edge1[0]$_DFF_P_ .CLK, dut.\u_mixer.buf_edge0[0]$_DFF_P_ .CLK};
 
   int failures = 0;
   bit read_armed = 1'b0;

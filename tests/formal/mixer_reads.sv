@@ -22,7 +22,11 @@ module mixer_reads (
   logic [3:0]      buf_rd_clk;
   logic [1:0]      buf_rd_en;
   logic [4*24-1:0] dout;
-  logic [4*24-1:0] buf_edge;      // exposed edge registers, element 0 in the top bits
+  logic [23:0]     buf_edge0;     // exposed edge registers
+  logic [23:0]     buf_edge1;
+  logic [23:0]     buf_edge2;
+  logic [23:0]     buf_edge3;
+  logic [4*24-1:0] buf_edge;      // element 0 in the top bits
   logic [3:0]      read_enable;   // exposed gate enables
 
   mps_mixer dut (
@@ -57,7 +61,10 @@ module mixer_reads (
     .hold_i         (),
     .hold_q         (),
     .scan_en        (1'b0),
-    .buf_edge       (buf_edge),
+    .buf_edge0      (buf_edge0),
+    .buf_edge1      (buf_edge1),
+    .buf_edge2      (buf_edge2),
+    .buf_edge3      (buf_edge3),
     .read_enable    (read_enable)
   );
 
@@ -108,6 +115,8 @@ module mixer_reads (
       age[k] = 2'd3;
     end
   end
+
+  assign buf_edge = {buf_edge0, buf_edge1, buf_edge2, buf_edge3};
 
   for (genvar k = 0; k < 4; k++) begin : g_buffer
     logic [23:0] edge_register;

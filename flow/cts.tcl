@@ -69,12 +69,13 @@ detailed_placement
 # EDGE REGISTER LEAVES
 # The read of each SRAM port with edge registers launches at the macro's clock pin and captures at
 # those registers. The pin and the register leaves (8 registers a leaf at most) hang on one parent
-# buffer beside the macro, so that the two clocks share the whole tree but the last stage. A table,
-# u_store or u_coef pin takes no leaf buffer of its own, so it leads the registers by one leaf delay,
-# which the read's budget counts. A port with more than 7 leaves exceeds the fanout limit of 8 under one
-# parent, so its leaves go under middle buffers of up to 4 and the pin gets one leaf buffer, which keeps
-# the same lead. The buffers' B port reads over two cycles and needs no lead, so its pin gets a leaf
-# of the register leaves' cell and arrives with them.
+# buffer beside the macro, so that the two clocks share the whole tree but the last stage. A pin of the
+# reads in LEADING_READS takes no leaf buffer of its own, so it leads the registers by one leaf delay,
+# which the read's budget counts. Every other pin gets a leaf of the register leaves' cell and arrives with
+# them: the buffers' B port reads over two cycles, and the tables, u_store and u_coef keep about 0.9 ns at
+# 144 MHz without the lead. A port with more than 7 leaves exceeds the fanout limit of 8 under one parent,
+# so its leaves go under middle buffers of up to 4, and a leading pin then gets one leaf buffer, which
+# keeps the same lead.
 # A leaf of sg13g2_buf_2 on 8 registers was too weak for the builder, which put an sg13g2_buf_16 under
 # it and made those registers the latest of the core.
 proc pin_names {iterms} {
@@ -93,7 +94,7 @@ proc add_buffer {cell pins name location} {
 }
 
 set edge_leaf_limit 7
-set balanced_reads {RM_IHPSG13_2P_* B}
+set leading_reads $::env(LEADING_READS)
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -124,10 +125,10 @@ foreach macro [$block getInsts] {
       }
     }
 
-    set balanced 0
-    foreach {pattern balanced_port} $balanced_reads {
-      if {[string match $pattern [[$macro getMaster] getName]] && $port eq $balanced_port} {
-        set balanced 1
+    set balanced 1
+    foreach {pattern leading_port} $leading_reads {
+      if {[string match $pattern [[$macro getMaster] getName]] && $port eq $leading_port} {
+        set balanced 0
       }
     }
 
@@ -183,7 +184,10 @@ detailed_placement
 # them moves to a copy of the leaf driver beside them, on the same parent net, so that both halves keep
 # the depth of the tree. A parent that already drives eight pins keeps its leaf whole.
 # A leaf whose registers lie across a macro from its driver is split the same way, however small, with
-# the registers beyond the macro on the copy. One reference generator leaf at 144 MHz had four registers
+# the registers beyond the macro on the copy. SRAM clock pins count as registers here, and a leaf of two
+# or three registers over LEAF_SPAN_UM is split too, its driver staying where it is: the derivative had
+# the four write clocks of the buffers on one leaf of 972 um, and the base two freq_pen registers 940 um
+# apart. One reference generator leaf at 144 MHz had four registers
 # below u_ref0 and one above it, 234 um apart, and its wire went round the 784 um table for 1,589 um.
 set leaf_span $::env(LEAF_SPAN_UM)
 
@@ -233,7 +237,9 @@ foreach inst [$block getInsts] {
   set registers {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      set sink [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "CLK" && [string match sg13g2_*df* [$sink getName]]) || ([$sink isBlock] && [string match *_CLK $pin])} {
         lappend registers [list {*}[pin_location $iterm] $iterm]
       } else {
         set registers {}
@@ -247,7 +253,7 @@ foreach inst [$block getInsts] {
   lassign [pin_location [$inst findITerm X]] driver_x driver_y
   set far [beyond_macro $registers $driver_x $driver_y]
   if {[llength $far] == 0} {
-    if {[llength $registers] < 4} {
+    if {[llength $registers] < 2} {
       continue
     }
     set xs [lmap entry $registers {lindex $entry 0}]

@@ -49,8 +49,19 @@ else
 INSERTION_AIMS ?= core_clk 2.80 afe_clk 2.53
 endif
 
+# SRAM reads whose clock pin leads its edge registers by one leaf, as macro pattern and port. The base keeps
+# the lead of release 1.3 on the tables, u_store and u_coef: with those pins balanced, every core sink came
+# about 0.29 ns later and core insertion read 3.059 ns in capture at slow. In the derivative a leading table
+# pin was the earliest core sink, 0.69 ns ahead of the latest register, so every pin there is balanced.
+ifeq ($(LAYOUT),tall)
+LEADING_READS ?=
+else
+LEADING_READS ?= RM_IHPSG13_1P_* A
+endif
+
 LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM) \
-              LATE_LEAF_SCENE=$(LATE_LEAF_SCENE) INSERTION_AIMS="$(INSERTION_AIMS)" REPAIR_CASE_NETS=$(REPAIR_CASE_NETS)
+              LATE_LEAF_SCENE=$(LATE_LEAF_SCENE) INSERTION_AIMS="$(INSERTION_AIMS)" REPAIR_CASE_NETS=$(REPAIR_CASE_NETS) \
+              LEADING_READS="$(LEADING_READS)"
 
 .PHONY: floorplan pdn place cts route repair finish gds
 

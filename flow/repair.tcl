@@ -272,7 +272,8 @@ for {set round 0} {$round < 2} {incr round} {
   }
   repair_design -slew_margin 12 {*}$::layout_repair_design_options
   repair_timing -setup -setup_margin 0.35
-  repair_timing -hold -hold_margin 0.05
+  # A table's data pin in the derivative read 0.03 ns less hold once routed than on the global route
+  repair_timing -hold -hold_margin 0.08
   detailed_placement
   global_route -end_incremental
   repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -2,8 +2,9 @@ DINARD-MPS integration
 ======================
 
 DINARD-MPS is delivered as a flat hardened block for the chip top, in two
-layouts of one netlist: ``dinard_mps``, 1.3 wide by 1 tall, and the tall
-derivative ``dinard_mps_tall``, 1 wide by 1.3 tall, for a slot of that shape.
+layouts of one RTL: ``dinard_mps``, 1.3 wide by 1 tall, closed at a core
+clock of 144 MHz (6.9444 ns), and the tall derivative ``dinard_mps_tall``,
+1 wide by 1.3 tall, closed at 128 MHz (7.8125 ns), for a slot of that shape.
 A chip uses one of them. The top places it as a macro, routes to its pins on
 Metal3 and Metal4, feeds its TopMetal1 supply straps from TopMetal2 and times
 it through the Liberty models below. Behaviour at the ports is in the interface document,
@@ -216,11 +217,17 @@ and the 12 timing sessions took 36 s to 46 s on two threads.
 Two hard macros
 ---------------
 
-Both layouts hold the same netlist, built from the same RTL, constraints and
-scan insertion, and both are signed off from one commit. The pin names, port
-budgets, modes, clocks and resets, registers and ``ID`` (0x4D505318), the 19
-scan chains with their domains, and the test procedure are the same. They
-differ in:
+Both layouts are built from the same RTL, constraints and scan insertion,
+and both are signed off from one commit. The pin names, port budgets in
+nanoseconds, modes, clocks and resets, registers and ``ID`` (0x4D505318),
+the 19 scan chains with their domains, and the test procedure are the same.
+They differ in:
+
+- the speed grade. ``dinard_mps`` is synthesized, laid out and timed with
+  ``core_clk`` at 6.9444 ns, so its hand-off models and constraints carry
+  that period, and ``dinard_mps_tall`` at 7.8125 ns. ``afe_clk``,
+  ``ring_clk`` and ``scan_clk`` keep their periods in both. Each netlist is
+  synthesized at its own period, so the two differ in their cells;
 
 - the name, which every hand-off view of the derivative carries as
   ``dinard_mps_tall``: the file names, the LEF ``MACRO``, the Liberty library
@@ -537,7 +544,9 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the domain's registers inside
-the block, not from the clock pin. The delay given is the share of the top:
+the block, not from the clock pin. They are the same in nanoseconds for both
+grades, so at 144 MHz the block keeps 0.868 ns less of each core cycle than
+at 128 MHz (2.39 ns inside for ``report_*``). The delay given is the share of the top:
 how late an input may arrive after that edge, or how much of the cycle after
 an output the top takes. Every minimum delay is 0 ns. The side is the edge
 of the block where the pins lie (see "Outline and pins").
@@ -558,8 +567,8 @@ ports                               side    clock       input    output
 
 The scan ports get 40% of the period of their domain's clock each way, which
 depends on the mode (DINARD-MPS test, "Modes"): 16 ns against ``scan_clk`` for
-every chain in shift, and in capture 3.125 ns against ``core_clk`` for chains
-0 to 15, 3.333 ns against ``afe_clk`` for chains 16 and 17 and 16 ns against
+every chain in shift, and in func and capture 2.778 ns against ``core_clk``
+for chains 0 to 15 in ``dinard_mps`` (3.125 ns in ``dinard_mps_tall``), 3.333 ns against ``afe_clk`` for chains 16 and 17 and 16 ns against
 ``scan_clk`` for chain 18. In the functional mode the scan outputs of
 the final netlist are driven by the last flop of each chain and toggle with
 functional data. The RTL ties them low, so the top must not rely on their

@@ -151,7 +151,32 @@ buffer word and ``(ce, sE, co, sO)`` from the pen's row:
   sub-window (eight words, 16 samples),
 * accumulators are 28-bit signed and never overflow.
 
-============ ======= =======================================================
+============ ======= ==============================================================
+stage        cycles  work
+============ ======= ==============================================================
+M0           1       word counter ``w``, registered into the buffer pins
+                     (``read_word``, ``buf_rd_en``)
+M1           1       buffer address at the pins, launched by the gated ``B_CLK``
+                     of buffer ``w mod 2`` at the end of the cycle; the table row
+                     enters the reference generator's pin registers
+M2           2       buffer read, taken by ``buf_edge{k}`` at the next opening of
+                     the same gate; the table read is taken by ``ref_edge`` at
+                     the same edge
+M3           1       buffer select into the sample register (one copy per mixer
+                     half), table bits into the lane reference registers
+M4           1       per pen and I/Q, ``se*re + so*ro`` in one carry-save tree,
+                     registered as sum and carry (2 x 25 bits)
+M5           1       ``acc = (first word ? 0 : acc) + sum + carry``, with ``acc``
+                     held as a sum and a carry vector (a 4:2 compressor, the
+                     one-cycle loop) and resolved by a 28-bit adder on the way
+                     to the holding bank
+============ ======= ==============================================================
+
+A burst started in a cycle where ``read_phase`` is 1 reads each pair of words
+in swapped order (1, 0, 3, 2, ...), see Speed grade. A reference fill is
+issued only when neither the word counter nor a table read is active, so a
+fill never meets a table read in flight (``table_ports``).
+
 At each sub-window end the ``2 N_PENS`` accumulators move to a holding bank,
 with the channel and sub-window index. The bank is stable for at least 8 cycles
 and the estimator drains it at ``ceil(N_PENS/8)`` (I, Q) pairs per cycle.
@@ -646,7 +671,7 @@ gate                              bank                         bits enable      
                                                                                                    ``read_word`` stale, the buffers read
                                                                                                    it only with ``buf_rd_en`` and the tables
                                                                                                    with ``valid[1]``
-``u_gate_read0`` to ``_read3``    ``buf_edge[k]``, with        24   ``read_phase`` 0 (buffers 0,   two-cycle reads, see Speed grade; read by
+``u_gate_read0`` to ``_read3``    ``buf_edge{k}``, with        24   ``read_phase`` 0 (buffers 0,   two-cycle reads, see Speed grade; read by
                                   ``B_CLK`` of ``u_buf{k}``         2) or 1 (buffers 1, 3)         the sample registers in the cycle after
                                                                                                    a load
 ``u_gate_flags``                  ``first``, ``last``,         20   ``busy``                       stale, a flag of a valid word moves only
@@ -1064,7 +1089,7 @@ toggle flop and four clock gates in mps_mixer:
 * ``read_phase`` inverts itself on every core edge and has no other input. The
   core reset clears it, so that four-state simulation starts without X.
 * ``u_gate_read0`` to ``u_gate_read3`` each clock ``B_CLK`` of one buffer
-  ``u_buf{k}`` and that buffer's 24 edge registers ``buf_edge[k]``, and
+  ``u_buf{k}`` and that buffer's 24 edge registers ``buf_edge{k}``, and
   nothing else. The gates of ``u_buf0`` and ``u_buf2`` open in cycles where
   ``read_phase`` is 0, those of ``u_buf1`` and ``u_buf3`` where it is 1. The
   enables come straight from the flop (through an inverter for buffers 0 and
@@ -1080,7 +1105,7 @@ toggle flop and four clock gates in mps_mixer:
   the two words of a pair lie in one sub-window, so each sub-window adds the
   same eight products in another order and its sums do not change.
 
-A word that buffer ``k`` launches at edge E is taken by ``buf_edge[k]`` at
+A word that buffer ``k`` launches at edge E is taken by ``buf_edge{k}`` at
 E+2, the next edge where gate k opens. The constraints carry this as a
 multicycle path from each ``B_CLK`` pin to its own edge registers, with
 ``-setup 2 -hold 1``, in the func and capture modes. The hold multiplier
@@ -1089,7 +1114,7 @@ read while the edge registers take the previous word, so the fast-corner
 delay to ``B_DOUT`` (2.35 ns or more) covers it. Capture mode needs the same
 exception because its two pulses never open one gate twice, so no read
 launched by the first pulse is taken by the second. No other path starts at
-``B_CLK`` or ends at ``buf_edge``, because ``B_DOUT`` drives only the edge
+``B_CLK`` or ends at an edge register, because ``B_DOUT`` drives only the edge
 registers and they take nothing else. The table reads keep one cycle.
 
 The exception relies on ``B_DOUT`` holding its value until the next ``B_CLK``
@@ -1148,7 +1173,7 @@ that for every gate k:
 * its enable is never 1 in two consecutive cycles,
 * it opens on exactly every other edge,
 * it never opens one edge after its buffer launched a read,
-* ``buf_edge[k]`` changes only when the gate opens, and then takes the word
+* ``buf_edge{k}`` changes only when the gate opens, and then takes the word
   that the buffer launched two edges before.
 
 A cover run shows a launch and its capture being reached.

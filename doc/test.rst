@@ -324,46 +324,46 @@ netlist and stops if the order differs from ``scan_chains.txt``.
 Benches
 -------
 
-=================================== ==================== ================================================
-bench                               make target          what it checks
-=================================== ==================== ================================================
-``tests/scan/scan_tb.sv``           ``make sim-scan``    random bits through all 19 chains of the final
-                                                         netlist in shift, each arriving after its
-                                                         chain's length, over 256 cycles after the
-                                                         longest chain has filled
-``tests/capture/capture_tb.sv``     ``make sim-capture`` on the synthesized and final netlists, 8
-                                                         patterns with alternating selects and a new
-                                                         phase of the ``scan_en`` fall each time:
-                                                         exactly two pulses on the selected root and
-                                                         none on the other, spaced by the functional
-                                                         period, no short pulse at either root, and the
-                                                         delay from the fall to the first pulse, at the
-                                                         macro's core period (``+core_period_ns``).
-                                                         In every core pattern each buffer's ``B_CLK``
-                                                         and edge registers take exactly one pulse, the
-                                                         buffer of the loaded read phase first, and
-                                                         both phases must be loaded. On the
-                                                         final netlist also 4 patterns at a gated bank
-                                                         per domain (``u_mixer.word``,
-                                                         ``u_capture.word``): two pulses at a register
-                                                         clock pin with the gate's enable registers
-                                                         loaded by shift to set the enable, none with
-                                                         them loaded to clear it
-``tests/gating/*_gate_tb.sv``       ``make sim-gates``   one gated bank per unit on the RTL: it holds
-                                                         while its enable is low, loads on the first
-                                                         enabled cycle, and its gated clock gives no
-                                                         pulse, full or partial, in a disabled cycle
-``tests/formal/lane.ys``            ``make prove-lane``  the mixer lane against its earlier form, which
-                                                         resolves the accumulators in the loop: equal
-                                                         outputs, stage registers and gated clocks in
-                                                         every cycle from an equal start, by induction
-``tests/formal/mixer_reads.sby``    ``make prove-reads`` the mixer from any register state: every read
-                                                         gate opens on exactly every other edge, and a
-                                                         buffer's edge registers take only the word that
-                                                         it launched two edges before
+=================================== ===================== ================================================
+bench                               make target           what it checks
+=================================== ===================== ================================================
+``tests/scan/scan_tb.sv``           ``make sim-scan``     random bits through all 19 chains of the final
+                                                          netlist in shift, each arriving after its
+                                                          chain's length, over 256 cycles after the
+                                                          longest chain has filled
+``tests/capture/capture_tb.sv``     ``make sim-capture``  on the synthesized and final netlists, 8
+                                                          patterns with alternating selects and a new
+                                                          phase of the ``scan_en`` fall each time:
+                                                          exactly two pulses on the selected root and
+                                                          none on the other, spaced by the functional
+                                                          period, no short pulse at either root, and the
+                                                          delay from the fall to the first pulse, at the
+                                                          macro's core period (``+core_period_ns``).
+                                                          In every core pattern each buffer's ``B_CLK``
+                                                          and edge registers take exactly one pulse, the
+                                                          buffer of the loaded read phase first, and
+                                                          both phases must be loaded. On the
+                                                          final netlist also 4 patterns at a gated bank
+                                                          per domain (``u_mixer.word``,
+                                                          ``u_capture.word``): two pulses at a register
+                                                          clock pin with the gate's enable registers
+                                                          loaded by shift to set the enable, none with
+                                                          them loaded to clear it
+``tests/gating/*_gate_tb.sv``       ``make sim-gates``    one gated bank per unit on the RTL: it holds
+                                                          while its enable is low, loads on the first
+                                                          enabled cycle, and its gated clock gives no
+                                                          pulse, full or partial, in a disabled cycle
+``tests/formal/lane.ys``            ``make prove-lane``   the mixer lane against its earlier form, which
+                                                          resolves the accumulators in the loop: equal
+                                                          outputs, stage registers and gated clocks in
+                                                          every cycle from an equal start, by induction
+``tests/formal/mixer_reads.sby``    ``make prove-reads``  the mixer from any register state: every read
+                                                          gate opens on exactly every other edge, and a
+                                                          buffer's edge registers take only the word that
+                                                          it launched two edges before
 ``tests/formal/cordic.ys``          ``make prove-cordic`` the CORDIC unit against its ripple-carry form,
-                                                         register by register
-=================================== ==================== ================================================
+                                                          register by register
+=================================== ===================== ================================================
 
 Before the scan bench runs, ``tests/scan/chain_lengths.py`` checks the chain
 listing against the netlist and against the domains above, and writes the

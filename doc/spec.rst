@@ -1236,6 +1236,47 @@ accumulators to the holding bank            none         +1.18 ns
 The new adder path into the holding bank is about as long as the old loop,
 but it no longer carries the restart select and its fanout.
 
+Trees and repair at 144 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base takes the derivative's tree and repair settings of release 1.4
+where their causes apply to it, and both layouts now run the same flow with
+the values below (``flow/layout.mk``):
+
+* A spare group farther than 40 um from every register of its domain moves
+  to the nearest register, as long as the domain's spare distance stays
+  within its goal (350 um core, 210 um afe and ring). A lone group would get
+  a tree branch of its own, longer than its neighbours'.
+* A leaf whose registers span more than 300 um (width plus height) is split,
+  with the far half on a copy of the leaf driver under the same parent, as
+  long as the parent drives fewer than eight pins. This now applies from two
+  registers, counts SRAM clock pins as registers, and also splits a leaf of
+  any size whose registers lie across a macro from its driver. The builder
+  had left gated banks on leaves of up to 959 um, one reference generator
+  leaf ran round ``u_ref0`` for 1,589 um, and the derivative's four buffer
+  write clocks shared one leaf of 972 um.
+* The repair after routing holds every pin of the trees, not only the
+  register clock pins, to 0.26 ns, because resized late leaves had loaded
+  their branch drivers until the leaf inputs read 0.397 ns at slow.
+* The repair reads late leaves in func at slow, because the latest arrival
+  over all scenes is shift mode's, where ``scan_clk`` reaches the core later
+  than ``core_clk`` does in func. The aims are the capture aims less each
+  layout's capture path through the OCC: 2.80 ns (core) and 2.53 ns (afe)
+  in the base, 2.52 and 2.49 ns in the derivative.
+* The repair also repairs the nets under case analysis, and moves a
+  control-tree sink more than 600 um from its driver to the nearest net of
+  the same tree with room, after a ``scan_en`` leaf drove two clock gates
+  2.5 mm away at 1.234 ns.
+* The repair aims hold at 0.08 ns, because a table's data pin in the
+  derivative read 0.03 ns less hold once routed than on its global route.
+* The buffers' ``B_CLK`` pins take a leaf of their own and arrive with their
+  edge registers, since the read no longer needs a lead. The tables,
+  ``u_store`` and ``u_coef`` keep the lead of release 1.3 in the base
+  (``LEADING_READS``), where balancing them made every core sink about
+  0.29 ns later (3.059 ns of insertion in capture at slow). In the
+  derivative a leading table pin was the earliest core sink, 0.69 ns ahead
+  of the latest register, so every pin there arrives with its registers.
+
 CORDIC adders
 ~~~~~~~~~~~~~
 

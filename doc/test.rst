@@ -191,31 +191,31 @@ slowest transition, and the wait and margin at the pin of least margin.
 .. begin scan-enable (generated)
 
 Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
-commit 1f42aaf. Times are in ns after the tester's scan_en edge, with the
+commit 66aa7e8. Times are in ns after the tester's scan_en edge, with the
 16.000 ns input delay.
 
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
-fall core   10,537 18.903       0.668              32.074     13.205       17.613       14.322       PASS
-fall afe    502    18.447       0.270              33.267     14.945       17.285       15.896       PASS
-fall ring   109    18.192       0.140              41.845     23.653       17.142       23.497       PASS
-rise core   10,537 19.031       0.743              41.277     22.266       17.651       22.799       PASS
-rise afe    502    18.569       0.326              41.130     22.714       17.340       23.169       PASS
-rise ring   109    18.336       0.167              41.848     23.512       17.207       23.435       PASS
+fall core   10,995 18.901       0.382              29.797     11.666       17.625       12.683       PASS
+fall afe    502    18.655       0.190              33.258     15.033       17.450       15.707       PASS
+fall ring   109    18.218       0.154              41.677     23.459       17.137       23.442       PASS
+rise core   10,995 18.975       0.448              40.994     22.281       17.664       22.858       PASS
+rise afe    502    18.772       0.230              41.042     22.714       17.518       23.001       PASS
+rise ring   109    18.372       0.186              41.675     23.302       17.203       23.376       PASS
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 
-The scan_en tree has 1,596 buffers and 0 inverters, at most 6 deep and with a
-fanout of at most 8, and ends at 11,150 pins. At the slow corner the fall
-reaches the core synchronizer at 17.869 ns and the AFE synchronizer at 18.054
-ns, so the first pulse can leave the core root from 30.915 ns and the AFE root
-from 32.915 ns. At the fast corner scan_en reaches a scan-enable pin 0.939 ns
+The scan_en tree has 1,661 buffers and 0 inverters, at most 6 deep and with a
+fanout of at most 8, and ends at 11,608 pins. At the slow corner the fall
+reaches the core synchronizer at 17.884 ns and the AFE synchronizer at 17.969
+ns, so the first pulse can leave the core root from 29.366 ns and the AFE root
+from 32.881 ns. At the fast corner scan_en reaches a scan-enable pin 0.246 ns
 after the block pin at the earliest, and the last shift edge reaches every
-scan flop within 3.073 ns of the scan_clk pin (slow corner).
+scan flop within 2.864 ns of the scan_clk pin (slow corner).
 
 With scan_en low for 160 ns, the second pulse has passed the core shift mux by
-51.418 ns and the AFE one by 54.595 ns at the latest, and the rise leaves
-margins of 126.525 and 123.536 ns there (slow corner, PASS and PASS).
+47.690 ns and the AFE one by 54.558 ns at the latest, and the rise leaves
+margins of 130.274 and 123.497 ns there (slow corner, PASS and PASS).
 
 .. end scan-enable
 
@@ -287,34 +287,34 @@ a core chain like the other registers of the file.
 .. begin chains (generated)
 
 Made by ``make test-doc`` from the scan chain listing of the layout of commit
-1f42aaf.
+66aa7e8.
 
 ===== ====== ====== =============== ================ ====================================================== =====================================================
 chain domain length input           output           first flop (after the input)                           last flop (drives the output)
 ===== ====== ====== =============== ================ ====================================================== =====================================================
-0     core   648    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[2].u_lane.carry_q[11]$_DFF_P_``       ``u_mixer.g_lane[2].u_lane.carry_q[6]$_DFF_P_``
-1     core   649    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[2].u_lane.acc_q[12]$_DFF_P_``         ``u_mixer.g_lane[2].u_lane.acc_q[6]$_DFF_P_``
-2     core   649    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[3].u_lane.acc_q[12]$_DFF_P_``         ``u_mixer.g_hold[3].held_q[7]$_DFF_P_``
-3     core   649    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.g_hold[2].held_q[24]$_DFF_P_``               ``u_mixer.buf_edge[0][9]$_DFF_P_``
-4     core   649    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge[0][10]$_DFF_P_``                    ``u_mixer.buf_edge[0][14]$_DFF_P_``
-5     core   649    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[2].u_lane.carry_i[5]$_DFF_P_``        ``u_mixer.g_lane[2].u_lane.acc_i[9]$_DFF_P_``
-6     core   649    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge[0][18]$_DFF_P_``                    ``u_mixer.buf_edge[0][20]$_DFF_P_``
-7     core   649    ``scan_in[7]``  ``scan_out[7]``  ``u_estimator.g_unit[0].u_cordic.start_y[16]$_DFF_P_`` ``u_estimator.g_unit[0].u_cordic.start_y[3]$_DFF_P_``
-8     core   648    ``scan_in[8]``  ``scan_out[8]``  ``u_estimator.drain_group[0]$_DFFE_PP0P_``             ``u_mixer.buf_rd_en[0]$_DFF_PP0_``
-9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge[1][0]$_DFF_P_``                     ``u_mixer.buf_edge[1][4]$_DFF_P_``
-10    core   649    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][7]$_DFF_P_``                     ``u_mixer.buf_edge[1][12]$_DFF_P_``
-11    core   649    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][13]$_DFF_P_``                    ``u_mixer.g_lane[5].u_lane.acc_q[7]$_DFF_P_``
-12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.g_lane[5].u_lane.carry_q[6]$_DFF_P_``        ``u_mixer.buf_edge[1][20]$_DFF_P_``
-13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.sample_east[9]$_DFF_P_``                     ``u_mixer.g_hold[7].held_q[8]$_DFF_P_``
-14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_hold[6].held_q[3]$_DFF_P_``                ``u_mixer.g_lane[6].u_lane.acc_q[10]$_DFF_P_``
-15    core   649    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[6].u_lane.acc_q[11]$_DFF_P_``         ``u_mixer.g_lane[6].u_lane.carry_q[13]$_DFF_P_``
-16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.in_data[0]$_DFF_P_``                       ``u_capture.g_even[2].sample[6]$_DFF_P_``
-17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.g_even[2].sample[2]$_DFF_P_``              ``u_capture.g_even[12].sample[0]$_DFF_P_``
-18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.u_core_sync.meta[1]$_DFF_PP0_``               ``u_ring.answer_data[16]$_DFFE_PP_``
+0     core   677    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[1].u_lane.acc_carry_q[4]$_DFF_P_``    ``u_mixer.g_lane[1].u_lane.acc_carry_q[1]$_DFF_P_``
+1     core   677    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[2].u_lane.carry_q[2]$_DFF_P_``        ``u_mixer.g_lane[0].u_lane.carry_q[9]$_DFF_P_``
+2     core   677    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[0].u_lane.sum_q[7]$_DFF_P_``          ``u_mixer.g_lane[0].u_lane.acc_carry_q[9]$_DFF_P_``
+3     core   678    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.buf_edge0[0]$_DFF_P_``                       ``u_mixer.buf_edge0[5]$_DFF_P_``
+4     core   677    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge0[9]$_DFF_P_``                       ``u_mixer.buf_edge0[14]$_DFF_P_``
+5     core   677    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.sample_west[15]$_DFF_P_``                    ``u_mixer.buf_edge0[17]$_DFF_P_``
+6     core   677    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge0[18]$_DFF_P_``                      ``u_mixer.buf_edge0[22]$_DFF_P_``
+7     core   678    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.g_lane[2].u_lane.restart_q$_DFF_P_``         ``u_estimator.g_unit[0].u_cordic.start_y[0]$_DFF_P_``
+8     core   677    ``scan_in[8]``  ``scan_out[8]``  ``u_estimator.g_unit[0].u_cordic.start_y[11]$_DFF_P_`` ``u_mixer.buf_edge1[0]$_DFF_P_``
+9     core   677    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge1[2]$_DFF_P_``                       ``u_mixer.buf_edge1[6]$_DFF_P_``
+10    core   677    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge1[9]$_DFF_P_``                       ``u_mixer.buf_edge1[15]$_DFF_P_``
+11    core   678    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.g_hold[5].held_q[0]$_DFF_P_``                ``u_mixer.g_lane[5].u_lane.restart_q$_DFF_P_``
+12    core   677    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.buf_edge1[17]$_DFF_P_``                      ``u_mixer.buf_edge1[23]$_DFF_P_``
+13    core   677    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.g_lane[4].u_lane.sum_q[2]$_DFF_P_``          ``u_mixer.g_lane[4].u_lane.acc_carry_q[6]$_DFF_P_``
+14    core   677    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[4].u_lane.acc_carry_q[7]$_DFF_P_``    ``u_mixer.g_lane[4].u_lane.acc_sum_q[13]$_DFF_P_``
+15    core   678    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[6].u_lane.acc_carry_q[20]$_DFF_P_``   ``u_mixer.g_lane[6].u_lane.acc_carry_q[5]$_DFF_P_``
+16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.g_even[22].sample[5]$_DFF_P_``             ``u_capture.g_even[27].sample[8]$_DFF_P_``
+17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.in_data[6]$_DFF_P_``                       ``u_capture.in_data[1]$_DFF_P_``
+18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.u_core_sync.meta[1]$_DFF_PP0_``               ``u_ring.wdata[4]$_DFFE_PP_``
 ===== ====== ====== =============== ================ ====================================================== =====================================================
 
-The chains hold 10,959 scan flops. The longest has 649, so a full load or
-unload takes 649 shift cycles (25.96 us at 40 ns).
+The chains hold 11,413 scan flops. The longest has 678, so a full load or
+unload takes 678 shift cycles (27.12 us at 40 ns).
 
 .. end chains
 
@@ -383,15 +383,16 @@ proof with an upper sum's carry in dropped.
 .. begin benches (generated)
 
 Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
-the final netlist of the layout of commit 1f42aaf:
+the final netlist of the layout of commit 66aa7e8:
 
 ::
 
-   SCAN PASS: 19 chains, 10959 flops, 905 shift cycles
-   CAPTURE gated banks: 4 patterns loaded in 649 shift cycles, 2604 core and 2604 afe bank pulses measured
-   CAPTURE afe root: first pulse 22.329 to 23.332 ns after scan_en fell (2.68 to 2.80 periods)
-   CAPTURE core root: first pulse 18.006 to 23.094 ns after scan_en fell (2.30 to 2.96 periods)
-   CAPTURE PASS: 8 patterns, 2668 core and 2668 afe root pulses measured
+   SCAN PASS: 19 chains, 11413 flops, 934 shift cycles
+   CAPTURE gated banks: 4 patterns loaded in 678 shift cycles, 2720 core and 2720 afe bank pulses measured
+   CAPTURE afe root: first pulse 18.262 to 22.534 ns after scan_en fell (2.19 to 2.70 periods)
+   CAPTURE core root: first pulse 16.303 to 19.903 ns after scan_en fell (2.35 to 2.87 periods)
+   CAPTURE buffer reads: core patterns with read phase 0 and 1 loaded: 1 and 1, one B_CLK and edge-register pulse per buffer each
+   CAPTURE PASS: 8 patterns, 2788 core and 2788 afe root pulses measured
 
 .. end benches
 
@@ -460,80 +461,81 @@ derivative's listing is handed over as ``build_tall/handoff/scan_chains.txt``.
 .. begin chains-tall (generated)
 
 Made by ``make test-doc`` from the scan chain listing of the layout of commit
-a41b4b8.
+66aa7e8.
 
-===== ====== ====== =============== ================ ============================================== ================================================
-chain domain length input           output           first flop (after the input)                   last flop (drives the output)
-===== ====== ====== =============== ================ ============================================== ================================================
-0     core   648    ``scan_in[0]``  ``scan_out[0]``  ``u_refgen.g_slot[1].data[18]$_DFF_P_``        ``u_refgen.g_slot[1].data[21]$_DFF_P_``
-1     core   649    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[0].u_lane.ref_q[17]$_DFF_P_`` ``u_mixer.buf_edge[0][0]$_DFF_P_``
-2     core   649    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.buf_edge[0][3]$_DFF_P_``             ``u_mixer.buf_edge[0][5]$_DFF_P_``
-3     core   649    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.buf_edge[0][8]$_DFF_P_``             ``u_mixer.buf_edge[0][10]$_DFF_P_``
-4     core   649    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge[0][13]$_DFF_P_``            ``u_mixer.g_lane[0].u_lane.carry_q[10]$_DFF_P_``
-5     core   649    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[0].u_lane.sum_q[8]$_DFF_P_``  ``u_mixer.buf_edge[0][16]$_DFF_P_``
-6     core   649    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge[0][17]$_DFF_P_``            ``u_mixer.buf_edge[0][20]$_DFF_P_``
-7     core   649    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.buf_edge[0][22]$_DFF_P_``            ``u_mixer.g_lane[0].u_lane.acc_q[10]$_DFF_P_``
-8     core   648    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.g_lane[0].u_lane.acc_q[8]$_DFF_P_``  ``u_mixer.buf_rd_addr[8]$_DFF_P_``
-9     core   649    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_rd_addr[6]$_DFF_P_``             ``u_mixer.buf_edge[1][4]$_DFF_P_``
-10    core   649    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge[1][5]$_DFF_P_``             ``u_mixer.buf_edge[1][11]$_DFF_P_``
-11    core   649    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge[1][12]$_DFF_P_``            ``u_mixer.g_hold[1].held_q[9]$_DFF_P_``
-12    core   649    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.g_hold[1].held_q[21]$_DFF_P_``       ``u_mixer.buf_edge[1][16]$_DFF_P_``
-13    core   649    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.buf_edge[1][18]$_DFF_P_``            ``u_mixer.buf_edge[1][21]$_DFF_P_``
-14    core   649    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[6].u_lane.sum_q[5]$_DFF_P_``  ``u_mixer.g_hold[6].held_q[26]$_DFF_P_``
-15    core   649    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_hold[6].held_q[24]$_DFF_P_``       ``u_mixer.g_lane[6].u_lane.acc_q[25]$_DFF_P_``
-16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.g_even[16].sample[10]$_DFF_P_``    ``u_capture.g_even[23].sample[10]$_DFF_P_``
-17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.g_even[21].sample[10]$_DFF_P_``    ``u_capture.in_data[11]$_DFF_P_``
-18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.u_core_sync.meta[1]$_DFF_PP0_``       ``u_ring.answer_data[18]$_DFFE_PP_``
-===== ====== ====== =============== ================ ============================================== ================================================
+===== ====== ====== =============== ================ =================================================== ====================================================
+chain domain length input           output           first flop (after the input)                        last flop (drives the output)
+===== ====== ====== =============== ================ =================================================== ====================================================
+0     core   677    ``scan_in[0]``  ``scan_out[0]``  ``u_refgen.g_slot[1].data[17]$_DFF_P_``             ``u_mixer.g_lane[0].u_lane.ref_q[2]$_DFF_P_``
+1     core   677    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.u_full_sync.meta[0]$_DFF_PP0_``           ``u_mixer.buf_edge0[1]$_DFF_P_``
+2     core   677    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.buf_edge0[2]$_DFF_P_``                    ``u_mixer.last[4]$_DFF_P_``
+3     core   678    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.buf_edge0[7]$_DFF_P_``                    ``u_mixer.buf_edge0[10]$_DFF_P_``
+4     core   677    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge0[13]$_DFF_P_``                   ``u_mixer.g_lane[0].u_lane.carry_i[17]$_DFF_P_``
+5     core   677    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[0].u_lane.carry_i[18]$_DFF_P_``    ``u_mixer.g_lane[0].u_lane.sum_i[19]$_DFF_P_``
+6     core   677    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge0[17]$_DFF_P_``                   ``u_mixer.buf_edge0[20]$_DFF_P_``
+7     core   678    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.buf_edge0[23]$_DFF_P_``                   ``u_mixer.g_lane[0].u_lane.sum_q[17]$_DFF_P_``
+8     core   677    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.g_lane[0].u_lane.carry_q[17]$_DFF_P_``    ``u_mixer.g_lane[0].u_lane.carry_q[15]$_DFF_P_``
+9     core   677    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.g_lane[0].u_lane.carry_q[13]$_DFF_P_``    ``u_mixer.buf_edge1[3]$_DFF_P_``
+10    core   677    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge1[7]$_DFF_P_``                    ``u_mixer.buf_edge1[11]$_DFF_P_``
+11    core   678    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge1[14]$_DFF_P_``                   ``u_mixer.g_lane[0].u_lane.acc_carry_q[6]$_DFF_P_``
+12    core   677    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.g_lane[0].u_lane.acc_carry_q[3]$_DFF_P_`` ``u_mixer.buf_edge1[16]$_DFF_P_``
+13    core   677    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.buf_edge1[19]$_DFF_P_``                   ``u_mixer.g_lane[5].u_lane.carry_q[3]$_DFF_P_``
+14    core   677    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[5].u_lane.acc_carry_q[4]$_DFF_P_`` ``u_mixer.g_lane[5].u_lane.acc_carry_q[10]$_DFF_P_``
+15    core   678    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[5].u_lane.carry_q[7]$_DFF_P_``     ``u_mixer.g_lane[5].u_lane.sum_q[10]$_DFF_P_``
+16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.g_even[12].sample[7]$_DFF_P_``          ``u_capture.g_even[15].sample[6]$_DFF_P_``
+17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.g_even[9].sample[6]$_DFF_P_``           ``u_capture.g_even[11].sample[11]$_DFF_P_``
+18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.addr[1]$_DFFE_PP_``                        ``u_ring.wdata[17]$_DFFE_PP_``
+===== ====== ====== =============== ================ =================================================== ====================================================
 
-The chains hold 10,959 scan flops. The longest has 649, so a full load or
-unload takes 649 shift cycles (25.96 us at 40 ns).
+The chains hold 11,413 scan flops. The longest has 678, so a full load or
+unload takes 678 shift cycles (27.12 us at 40 ns).
 
 .. end chains-tall
 
 .. begin scan-enable-tall (generated)
 
 Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
-commit a41b4b8. Times are in ns after the tester's scan_en edge, with the
+commit 66aa7e8. Times are in ns after the tester's scan_en edge, with the
 16.000 ns input delay.
 
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
-fall core   10,537 18.728       0.290              31.540     13.533       17.440       14.707       PASS
-fall afe    502    18.139       0.112              33.088     14.977       17.100       15.924       PASS
-fall ring   109    18.176       0.120              42.239     24.064       17.137       23.672       PASS
-rise core   10,537 18.819       0.344              40.734     22.630       17.477       23.245       PASS
-rise afe    502    18.294       0.132              41.644     23.425       17.159       23.571       PASS
-rise ring   109    18.322       0.143              42.243     23.921       17.202       23.612       PASS
+fall core   10,995 18.649       0.392              31.671     13.460       17.416       14.680       PASS
+fall afe    502    18.195       0.121              33.066     14.916       17.116       15.903       PASS
+fall ring   109    18.135       0.125              41.692     23.557       17.104       23.475       PASS
+rise core   10,995 18.724       0.448              40.545     22.236       17.450       23.035       PASS
+rise afe    502    18.347       0.145              41.003     22.735       17.180       23.339       PASS
+rise ring   109    18.280       0.150              41.696     23.416       17.161       23.416       PASS
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 
-The scan_en tree has 1,596 buffers and 0 inverters, at most 6 deep and with a
-fanout of at most 8, and ends at 11,150 pins. At the slow corner the fall
-reaches the core synchronizer at 17.787 ns and the AFE synchronizer at 17.862
-ns, so the first pulse can leave the core root from 31.107 ns and the AFE root
-from 32.736 ns. At the fast corner scan_en reaches a scan-enable pin 0.723 ns
+The scan_en tree has 1,661 buffers and 0 inverters, at most 6 deep and with a
+fanout of at most 8, and ends at 11,608 pins. At the slow corner the fall
+reaches the core synchronizer at 17.956 ns and the AFE synchronizer at 17.905
+ns, so the first pulse can leave the core root from 31.238 ns and the AFE root
+from 32.694 ns. At the fast corner scan_en reaches a scan-enable pin 0.256 ns
 after the block pin at the earliest, and the last shift edge reaches every
-scan flop within 3.333 ns of the scan_clk pin (slow corner).
+scan flop within 2.790 ns of the scan_clk pin (slow corner).
 
 With scan_en low for 160 ns, the second pulse has passed the core shift mux by
-51.586 ns and the AFE one by 54.380 ns at the latest, and the rise leaves
-margins of 126.268 and 123.578 ns there (slow corner, PASS and PASS).
+51.734 ns and the AFE one by 54.369 ns at the latest, and the rise leaves
+margins of 126.302 and 123.635 ns there (slow corner, PASS and PASS).
 
 .. end scan-enable-tall
 
 .. begin benches-tall (generated)
 
 Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
-the final netlist of the layout of commit a41b4b8:
+the final netlist of the layout of commit 66aa7e8:
 
 ::
 
-   SCAN PASS: 19 chains, 10959 flops, 905 shift cycles
-   CAPTURE gated banks: 4 patterns loaded in 649 shift cycles, 2604 core and 2604 afe bank pulses measured
-   CAPTURE afe root: first pulse 22.329 to 23.332 ns after scan_en fell (2.68 to 2.80 periods)
-   CAPTURE core root: first pulse 18.006 to 23.094 ns after scan_en fell (2.30 to 2.96 periods)
-   CAPTURE PASS: 8 patterns, 2668 core and 2668 afe root pulses measured
+   SCAN PASS: 19 chains, 11413 flops, 934 shift cycles
+   CAPTURE gated banks: 4 patterns loaded in 678 shift cycles, 2720 core and 2720 afe bank pulses measured
+   CAPTURE afe root: first pulse 18.262 to 22.534 ns after scan_en fell (2.19 to 2.70 periods)
+   CAPTURE core root: first pulse 16.169 to 21.219 ns after scan_en fell (2.07 to 2.72 periods)
+   CAPTURE buffer reads: core patterns with read phase 0 and 1 loaded: 1 and 1, one B_CLK and edge-register pulse per buffer each
+   CAPTURE PASS: 8 patterns, 2788 core and 2788 afe root pulses measured
 
 .. end benches-tall
 

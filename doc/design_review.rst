@@ -210,3 +210,48 @@ W3   low      The plan said that the core_clk pin-to-OCC    The plan states the 
               edge it is about 0.89 mm, against about 0.81                                                from the pin.
               mm in 1.3.
 ==== ======== ============================================= ============================================= ==================================================
+
+Release 1.5 reading
+-------------------
+
+A reading of the 1.5 plan (the base at 6.9444 ns, the derivative at 128 MHz
+from the same RTL) worked the buffer reads, the setup goal, the capture
+pulses and the port budgets through at the new period. An early branch for
+each ``B_CLK`` had already been dropped, because the 0.87 ns lead that it
+needs exceeds the 0.6 ns core skew, which counts the SRAM clock pins. The
+reading found X1 to X6.
+
+==== ======== ============================================= ============================================= ==================================================
+id   severity failing case                                  fix                                           covered by
+==== ======== ============================================= ============================================= ==================================================
+X1   high     Holding only the buffer reads to +0.30 ns     +0.30 ns holds on every path in func and      Sign-off's worst setup slack at slow in func and
+              and the rest to 0 ns relaxes the goal on the  capture. The report FIFO takes report_ready   capture, {X1_SETUP}; the classes before and
+              worst setup slack. The report FIFO (-0.34     only at its last 2:1 select, the accumulators after in runs/release_1_5.rst.
+              ns), M3 (-0.12), M4 (-0.11), the CORDIC       are held in carry-save form, and the CORDIC's
+              (-0.08) and the gain product (-0.06) then     adders are carry-select. M3 and the gain
+              need 0.36 to 0.64 ns more than sizing gives.  product closed by the layout alone.
+X2   medium   Gating only the edge registers, with B_CLK    Each B_CLK and its edge registers share one   make check-clocks in capture at slow, every sink
+              keeping its 1.3 lead, puts a gate in the      gate. The lead is dropped and the pin takes a counted: core insertion / skew 2.783 / 0.439 ns
+              registers' path (insertion about 3.0 ns) or   leaf of its own beside its registers. In the  (base) and 2.631 / 0.345 ns (derivative); make
+              gives about 0.78 ns of skew, and breaks the   derivative the table, u_store and u_coef pins report-reads.
+              rule of one gate for a pin and its registers. lose their lead too.
+X3   medium   A burst started in phase 1 presents word 0    A burst may start in either phase. Started    Assertion read_in_phase in all 16 bench runs at
+              while only macro 1 reads: no read at all, or  in phase 1 it reads each pair in swapped      6.9444 and 7.8125 ns, whose workload and
+              words 2j and 2j+1 swapped against their       order with each word's own table row, so the  lost_race runs check every report and the update
+              reference rows.                               word at the pins always has bit 0 equal to    latency (at most 1,088 cycles).
+                                                            the phase. The plan's wait for phase 0 made
+                                                            the latency follow the free-running phase and
+                                                            failed the bench's lost_race run.
+X4   medium   With B_MEN from its own register and the      One toggle flop (D = not Q) enables the four  make prove-reads (from any register state, each
+              edge-register gate from a phase flop, scan    read gates, each over one B_CLK and its edge  gate opens on exactly every other edge, and the
+              can load them out of step, and the two        registers, so every gate opens on every       registers take only the read of two edges
+              capture pulses launch a read and load it one  other edge. B_MEN is the side's read valid.   before); make prove-reads-case fails with the
+              period later (7.51 ns against 6.944 ns).                                                    phase from the word counter; make sim-capture at
+                                                                                                          6.9444 ns from loaded states in both phases.
+X5   medium   A multicycle of 2 for setup alone moves the   -setup 2 and -hold 1 from each B_CLK pin to   Sign-off's setup at slow and hold at fast on the
+              hold check to the next edge: about -4.6 ns    its own edge registers, in func and capture,  buffer reads; make report-reads gives them two
+              on all 96 endpoints at fast.                  with the written reason.                      periods, +6.435 to +6.444 ns on the base.
+X6   low      The constraints give the core chains 40% of   The base's sign-off configuration takes 40%   Sign-off's constraint check in every mode; the
+              the core period, 2.78 ns at 6.944 ns, while   of the chain's clock for the scan ports, and  specification, integration and test notes give
+              the configuration asks for 3.1 ns.            the derivative keeps 3.1 ns.                  2.78 ns.
+==== ======== ============================================= ============================================= ==================================================

@@ -192,22 +192,22 @@ on the base, which a range below zero would have passed.
 
 The largest credit of each output group, over its ports and over setup and
 hold, is below in ns. It is the pessimism that the models add to the
-group's outputs at the top. The figures are for the layout of release 1.3
-(base) and the derivative's layout of release 1.4, both timed with a core
-period of 7.8125 ns, and they must be measured again on any new layout.
+group's outputs at the top. The figures are for the release 1.5 layouts,
+the base timed at 6.9444 ns and the derivative at 7.8125 ns, and they must be
+measured again on any new layout.
 Every input group has no credit in any mode or corner.
 
 ============= ============= ============= ============= ============= ============= =============
 outputs       func slow     func fast     shift slow    shift fast    capture slow  capture fast
               (base / tall) (base / tall) (base / tall) (base / tall) (base / tall) (base / tall)
 ============= ============= ============= ============= ============= ============= =============
-freq          0.129 / 0.093 0.069 / 0.042 0.146 / 0.169 0.081 / 0.074 0.188 / 0.129 0.074 / 0.057
-coil_out      0.129 / 0.166 0.069 / 0.078 0.146 / 0.169 0.081 / 0.110 0.249 / 0.313 0.074 / 0.078
-report_out    0.129 / 0.093 0.069 / 0.042 0.146 / 0.169 0.081 / 0.074 0.212 / 0.129 0.074 / 0.057
-ring_out      0.089 / 0.085 0.041 / 0.048 0.050 / 0.055 0.026 / 0.026 0.264 / 0.293 0.118 / 0.143
-scan_out_core 0.193 / 0.093 0.130 / 0.042 0.129 / 0.169 0.103 / 0.074 0.161 / 0.129 0.134 / 0.057
-scan_out_afe  0.135 / 0.128 0.061 / 0.059 0.050 / 0.039 0.026 / 0.018 0.134 / 0.132 0.060 / 0.061
-scan_out_ring 0.089 / 0.103 0.041 / 0.037 0.050 / 0.055 0.026 / 0.026 0.264 / 0.311 0.118 / 0.132
+freq          0.203 / 0.138 0.099 / 0.073 0.132 / 0.181 0.061 / 0.063 0.162 / 0.169 0.091 / 0.055
+coil_out      0.182 / 0.138 0.099 / 0.073 0.132 / 0.181 0.061 / 0.063 0.188 / 0.292 0.108 / 0.055
+report_out    0.182 / 0.168 0.086 / 0.073 0.132 / 0.181 0.061 / 0.063 0.162 / 0.169 0.108 / 0.055
+ring_out      0.086 / 0.099 0.040 / 0.044 0.049 / 0.065 0.025 / 0.033 0.245 / 0.227 0.112 / 0.103
+scan_out_core 0.153 / 0.116 0.072 / 0.051 0.312 / 0.136 0.088 / 0.073 0.162 / 0.124 0.077 / 0.065
+scan_out_afe  0.118 / 0.147 0.051 / 0.067 0.049 / 0.051 0.025 / 0.027 0.129 / 0.155 0.070 / 0.071
+scan_out_ring 0.086 / 0.099 0.040 / 0.068 0.049 / 0.065 0.025 / 0.033 0.245 / 0.227 0.112 / 0.127
 ============= ============= ============= ============= ============= ============= =============
 
 ``build/checks/handoff/credits.rst`` holds the same table for the layout
@@ -401,33 +401,35 @@ the block's clock muxes (DINARD-MPS test, "Modes"), so the top sees one clock
 pin per domain. The three functional clocks are asynchronous to each other,
 and the block bounds its own crossings. Insertion is measured from the clock
 pin to every register of the domain, the OCC flops aside, by ``make
-check-clocks`` on the layout of commit 1f42aaf with each corner's SPEF, and
-it counts the registers behind the functional clock gates with the rest. The
-SRAM clock pins count too, so the earliest arrival of the core is a buffer's
-clock pin, which leads its registers (specification, "Read budgets"). The clock pins
+check-clocks`` on the release 1.5 layouts (built at commit 66aa7e8) with
+each corner's SPEF, and it counts the registers behind the functional clock
+gates with the rest. The SRAM clock pins count too. In the base the table,
+``u_store`` and ``u_coef`` pins lead their registers by a leaf (specification,
+"Speed grade"), and in the derivative every SRAM pin arrives with its
+registers. The clock pins
 are driven by ``sg13g2_buf_8``, as in the block's constraints.
 
 ======== ======= ========== ============= ============= ============ ==========
 mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
 ======== ======= ========== ============= ============= ============ ==========
-func     slow    core       core_clk      2.454         2.925        0.471
-func     slow    afe        afe_clk       1.727         2.031        0.304
-func     slow    ring       ring_clk      1.126         1.188        0.062
-func     fast    core       core_clk      1.037         1.343        0.306
-func     fast    afe        afe_clk       0.742         0.886        0.144
-func     fast    ring       ring_clk      0.482         0.515        0.033
-shift    slow    core       scan_clk      2.602         3.073        0.471
-shift    slow    afe        scan_clk      2.627         2.931        0.304
-shift    slow    ring       scan_clk      2.758         2.821        0.062
-shift    fast    core       scan_clk      1.123         1.428        0.306
-shift    fast    afe        scan_clk      1.108         1.252        0.144
-shift    fast    ring       scan_clk      1.164         1.197        0.033
-capture  slow    core       core_clk      2.507         2.978        0.471
-capture  slow    afe        afe_clk       1.752         2.055        0.304
-capture  slow    ring       scan_clk      2.758         2.821        0.062
-capture  fast    core       core_clk      1.057         1.363        0.306
-capture  fast    afe        afe_clk       0.750         0.894        0.144
-capture  fast    ring       scan_clk      1.164         1.197        0.033
+func     slow    core       core_clk      2.285         2.724        0.439
+func     slow    afe        afe_clk       1.702         1.984        0.282
+func     slow    ring       ring_clk      1.065         1.133        0.067
+func     fast    core       core_clk      0.954         1.167        0.212
+func     fast    afe        afe_clk       0.705         0.842        0.137
+func     fast    ring       ring_clk      0.462         0.491        0.029
+shift    slow    core       scan_clk      2.425         2.864        0.439
+shift    slow    afe        scan_clk      2.503         2.785        0.282
+shift    slow    ring       scan_clk      2.562         2.629        0.067
+shift    fast    core       scan_clk      1.028         1.240        0.212
+shift    fast    afe        scan_clk      1.045         1.183        0.137
+shift    fast    ring       scan_clk      1.093         1.122        0.029
+capture  slow    core       core_clk      2.344         2.783        0.439
+capture  slow    afe        afe_clk       1.781         2.063        0.282
+capture  slow    ring       scan_clk      2.562         2.629        0.067
+capture  fast    core       core_clk      0.979         1.191        0.212
+capture  fast    afe        afe_clk       0.734         0.871        0.137
+capture  fast    ring       scan_clk      1.093         1.122        0.029
 ======== ======= ========== ============= ============= ============ ==========
 
 The targets of the specification (section "Clocks, resets and modes") are
@@ -435,7 +437,7 @@ met: at most 3.0 ns of insertion and 0.6 ns of skew for ``core_clk``, and
 2.7 ns and 0.5 ns for ``afe_clk``. In shift every domain runs on
 ``scan_clk``.
 
-The derivative's trees, by the same check on its layout of commit a41b4b8.
+The derivative's trees, by the same check on its layout at 128 MHz.
 Its core OCC stands at the die's centre with ``core_clk`` on the west edge,
 and its ``scan_clk`` path to the core OCC is longer than the base's, so the
 shift arrivals come later:
@@ -443,29 +445,28 @@ shift arrivals come later:
 ======== ======= ========== ============= ============= ============ ==========
 mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
 ======== ======= ========== ============= ============= ============ ==========
-func     slow    core       core_clk      2.122         2.596        0.474
-func     slow    afe        afe_clk       1.674         1.840        0.166
-func     slow    ring       ring_clk      1.240         1.271        0.032
-func     fast    core       core_clk      0.898         1.180        0.282
-func     fast    afe        afe_clk       0.733         0.797        0.064
-func     fast    ring       ring_clk      0.517         0.541        0.025
-shift    slow    core       scan_clk      2.835         3.309        0.474
-shift    slow    afe        scan_clk      3.167         3.333        0.166
-shift    slow    ring       scan_clk      3.165         3.197        0.032
-shift    fast    core       scan_clk      1.191         1.473        0.282
-shift    fast    afe        scan_clk      1.366         1.430        0.064
-shift    fast    ring       scan_clk      1.353         1.378        0.025
-capture  slow    core       core_clk      2.448         2.922        0.474
-capture  slow    afe        afe_clk       1.732         1.898        0.166
-capture  slow    ring       scan_clk      3.165         3.197        0.032
-capture  fast    core       core_clk      1.030         1.312        0.282
-capture  fast    afe        afe_clk       0.756         0.820        0.064
-capture  fast    ring       scan_clk      1.353         1.378        0.025
+func     slow    core       core_clk      2.217         2.561        0.345
+func     slow    afe        afe_clk       1.742         2.023        0.281
+func     slow    ring       ring_clk      1.309         1.353        0.045
+func     fast    core       core_clk      0.945         1.137        0.191
+func     fast    afe        afe_clk       0.744         0.870        0.126
+func     fast    ring       ring_clk      0.543         0.575        0.032
+shift    slow    core       scan_clk      2.415         2.759        0.345
+shift    slow    afe        scan_clk      2.509         2.790        0.281
+shift    slow    ring       scan_clk      2.545         2.590        0.045
+shift    fast    core       scan_clk      1.050         1.241        0.191
+shift    fast    afe        scan_clk      1.084         1.210        0.126
+shift    fast    ring       scan_clk      1.076         1.108        0.032
+capture  slow    core       core_clk      2.287         2.631        0.345
+capture  slow    afe        afe_clk       1.799         2.080        0.281
+capture  slow    ring       scan_clk      2.545         2.590        0.045
+capture  fast    core       core_clk      0.974         1.165        0.191
+capture  fast    afe        afe_clk       0.766         0.892        0.126
+capture  fast    ring       scan_clk      1.076         1.108        0.032
 ======== ======= ========== ============= ============= ============ ==========
 
-The derivative meets the same targets. Its capture insertion of 2.922 ns on
-``core_clk`` misses the derivative's own aim of 2.85 ns, which stays open in
-``tb/pending``.
+The derivative meets the same targets, and its capture insertion of 2.631 ns
+on ``core_clk`` is within its own aim of 2.85 ns.
 
 Sign-off reports two clock figures of its own, ``clock_latency_ns`` and
 ``clock_skew_ns``, which measure other things than the tables above. At
@@ -528,9 +529,9 @@ spare flops included. For the functional mode:
 clock      base, slow     base, fast     derivative,    derivative,
            mean (ns)      mean (ns)      slow mean (ns) fast mean (ns)
 ========== ============== ============== ============== ==============
-core_clk   2.564          1.092          2.246          0.955
-afe_clk    1.814          0.780          1.670          0.717
-ring_clk   1.073          0.463          1.190          0.498
+core_clk   2.397          1.031          2.271          0.967
+afe_clk    1.816          0.763          1.840          0.789
+ring_clk   1.018          0.438          1.262          0.529
 ========== ============== ============== ============== ==============
 
 The models also carry each clock's insertion as ``min_clock_tree_path`` and
@@ -551,19 +552,27 @@ how late an input may arrive after that edge, or how much of the cycle after
 an output the top takes. Every minimum delay is 0 ns. The side is the edge
 of the block where the pins lie (see "Outline and pins").
 
-=================================== ======= =========== ======== =========
-ports                               side    clock       input    output
-=================================== ======= =========== ======== =========
-``sample_*``                        south   afe_clk     3.7 ns
-``freq_*``                          west    core_clk             3.5 ns
-``coil_in_*``                       west    core_clk    3.9 ns
-``coil_out_*``                      east    core_clk             3.9 ns
-``report_ready``                    north   core_clk    4.3 ns
-``report_valid``, ``report_data``   north   core_clk             4.3 ns
-``ring_in_*``                       north   ring_clk    16.0 ns
-``ring_out_*``                      north   ring_clk             16.0 ns
-``scan_in``, ``scan_out``           south   see below   40%      40%
-=================================== ======= =========== ======== =========
+=================================== ======= =========== ======== ========= ==================
+ports                               side    clock       input    output    model pessimism,
+                                                                           base / tall (ns)
+=================================== ======= =========== ======== ========= ==================
+``sample_*``                        south   afe_clk     3.7 ns             0 / 0
+``freq_*``                          west    core_clk             3.5 ns    0.203 / 0.181
+``coil_in_*``                       west    core_clk    3.9 ns             0 / 0
+``coil_out_*``                      east    core_clk             3.9 ns    0.188 / 0.292
+``report_ready``                    north   core_clk    4.3 ns             0 / 0
+``report_valid``, ``report_data``   north   core_clk             4.3 ns    0.182 / 0.181
+``ring_in_*``                       north   ring_clk    16.0 ns            0 / 0
+``ring_out_*``                      north   ring_clk             16.0 ns   0.245 / 0.227
+``scan_in``, ``scan_out``           south   see below   40%      40%       0.312 / 0.227
+=================================== ======= =========== ======== ========= ==================
+
+The last column is the most that a port's timing model reads worse than
+the block's own timing of that port, over every mode and corner, setup and
+hold: the block's clock reconvergence credit on the port's worst path (see
+"Check of the views in a top"). An input has none. Timed through the models,
+an output reaches the top up to that figure later than the block's own
+timing gives, and the difference comes out of the top's share.
 
 The scan ports get 40% of the period of their domain's clock each way, which
 depends on the mode (DINARD-MPS test, "Modes"): 16 ns against ``scan_clk`` for

@@ -707,6 +707,9 @@ release commit   ``ID``       masks
                               register file's sources, scan chains and gate table
 1.4     6b634cb  0x4D505318   ``dinard_mps``: none, the layout of 1.3 unchanged (same
                               routed DEF); ``dinard_mps_tall``: all, a new hard macro
+1.5     pending  0x4D505318   all, for both: ``dinard_mps`` at 144 MHz and
+                              ``dinard_mps_tall`` laid out again at 128 MHz; no
+                              release run yet (README, "Status")
 ======= ======== ============ ========================================================
 
 Release 1.2 made ``reports_lost`` from 13 spare cells of 1.1 and left every

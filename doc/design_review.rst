@@ -225,7 +225,7 @@ reading found X1 to X6.
 id   severity failing case                                  fix                                           covered by
 ==== ======== ============================================= ============================================= ==================================================
 X1   high     Holding only the buffer reads to +0.30 ns     +0.30 ns holds on every path in func and      Sign-off's worst setup slack at slow in func and
-              and the rest to 0 ns relaxes the goal on the  capture. The report FIFO takes report_ready   capture, {X1_SETUP}; the classes before and
+              and the rest to 0 ns relaxes the goal on the  capture. The report FIFO takes report_ready   capture (still running on the base at this commit; flow +0.680 ns); the classes before and
               worst setup slack. The report FIFO (-0.34     only at its last 2:1 select, the accumulators after in runs/release_1_5.rst.
               ns), M3 (-0.12), M4 (-0.11), the CORDIC       are held in carry-save form, and the CORDIC's
               (-0.08) and the gain product (-0.06) then     adders are carry-select. M3 and the gain

@@ -244,6 +244,28 @@ They differ in:
 
 An integrator tells them apart by the macro name and by the LEF's ``SIZE``.
 
+Speed grades
+------------
+
+``dinard_mps`` of release 1.5 is the 144 MHz grade, and every hand-off view
+of it is timed with ``core_clk`` at 6.9444 ns. ``dinard_mps_tall`` stays at
+128 MHz. A chip whose core clock runs at 128 MHz may take either layout of
+``dinard_mps``:
+
+- The 1.5 layout, timed by the top at 7.8125 ns, keeps 0.868 ns more of
+  every core cycle than it was closed with, on top of its +0.30 ns goal,
+  and the same nanosecond budgets at its ports. Its dynamic power falls with
+  the clock from its figure at 144 MHz. It carries 448 more
+  registers than 1.3 (the carry-save accumulators) and one more cycle of
+  update latency (1,088 cycles).
+- The 1.3 layout, built from release 1.3's commit (5787d4c), has the same
+  function, pins and outline, was signed off at 128 MHz with +0.468 ns of
+  setup and draws 42.3 mW on the workload. It has fewer cells and no read
+  gates, and its buffer reads take one cycle.
+
+Both have the same ``ID`` (0x4D505318); the releases table below names the
+masks of each.
+
 Outline and pins
 ----------------
 
@@ -475,7 +497,8 @@ midway between the early and the late arrival, so the 0.95 and 1.05
 derates cancel. SRAM clock pins and clock gates are left out, and the OCC
 flops count. ``clock_latency_ns`` is the largest mean of these arrivals
 over every clock, mode and corner, and ``clock_skew_ns`` the largest spread
-(latest less earliest). The release 1.4 run gave:
+(latest less earliest). The release 1.4 run gave the figures below; those of
+the 1.5 layouts were not traced again:
 
 ================== ========== ========= =============================================== ==========================
 figure             layout     value     what it measures                                our figure for the same

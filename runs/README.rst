@@ -86,6 +86,16 @@ release 1.4, make signoff from an     GDS, sign-off   +0.468   0       +0.076   
 empty folder: base                                    (s.o.)           (s.o.)                      (62.8%)
 release 1.4, same run: tall           GDS, sign-off   +0.450   0       +0.076   0          0       4.12 mm2    release_1_4.rst
 derivative                                            (s.o.)           (s.o.)                      (62.4%)
+1.5 base, 1.3 RTL at 6.9444 ns        route           -0.355   -42.1   -0.005   0          0       62%         release_1_5.rst
+1.5 base, two-cycle reads, CORDIC,    global route    +0.088   0       +0.052   1 edge     n/a     62%         release_1_5.rst
+flow settings (stopped)                               (trees)          (trees)                                 
+1.5 base, report FIFO, carry-save     fill            +0.636   0       +0.076   0          0       62%         release_1_5.rst
+1.5 base, leaves split across macros  fill            +0.533   0       +0.075   0          0       62%         release_1_5.rst
+1.5 tall, same sources                fill            +0.768   0       +0.077   0          0       62%         release_1_5.rst
+1.5 base, every SRAM pin balanced     fill            +0.466   0       +0.075   0          0       63%         release_1_5.rst
+1.5 tall, every SRAM pin balanced     fill            +0.800   0       -0.016   0          0       62%         release_1_5.rst
+1.5 base, final (66aa7e8)             fill, GDS       +0.680   0       +0.113   0          0       63%         release_1_5.rst
+1.5 tall, final (66aa7e8)             fill, GDS       +0.797   0       +0.069   0          0       62%         release_1_5.rst
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
 ``signoff.csv`` holds the main figures of the latest release run for both

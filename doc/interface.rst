@@ -57,7 +57,7 @@ In the functional mode ``test_mode``, ``scan_en``, ``test_occ_core`` and
 ``test_occ_afe`` must be 0 and ``scan_out`` reads 0 in the RTL. While a reset
 port is low, the logic behind it accepts nothing: samples during
 ``afe_rst_n`` low are ignored, ``freq_valid`` and ``report_valid`` are 0
-during ``core_rst_n`` low, and ring frames pass through unanswered during
+during ``core_rst_n`` low, and the ring node forwards no frame during
 ``ring_rst_n`` low (``ring_out_frame`` is 0). ``core_clk`` must run while
 ``core_rst_n`` is low, because the logic at the u_coef and u_store ports
 resets synchronously (specification, "Memory-port resets").
@@ -112,14 +112,19 @@ effect in the core. A frame is not accepted, and its data bytes read 0, when:
 * the previous access's handshake has not finished,
 * the node is reset before byte 20 (the frame is then cut off).
 
+Every other frame that the node takes is accepted, one to an unlisted address
+(status 0x03) and a write to a read-only register included.
+
 The core completes a raised request in at most 24 core cycles, so the answer
 is always ready within the eight turnaround bytes. If the acknowledge has not
 arrived by byte 16 (a core reset in the middle of the access), the status
-reads ``late``, with bit 0 clear; the access may or may not have taken effect.
-A frame that is cut short (``ring_in_frame`` falling before byte 20) is
-forwarded as it came and takes no effect if it falls before byte 7. A frame
-may follow byte 20 of the previous one with no gap, and a frame already
-running when the node leaves reset is forwarded unchanged. Bits 6:0 of the
+reads ``late``, with bit 0 clear, and its data bytes read 0; the access may
+or may not have taken effect. A frame that is cut short (``ring_in_frame``
+falling before byte 20) is forwarded with the bytes that came, each changed as
+in a whole frame. It takes no effect if it falls before byte 7, and otherwise
+its access is made. A frame may follow byte 20 of the previous one with no
+gap. After a ring reset the node forwards and takes frames again from the
+first frame that follows a cycle with ``ring_in_frame`` low. Bits 6:0 of the
 command byte are ignored. The previous access has not finished if its request
 is still raised when byte 0 arrives, or its acknowledge is still seen when
 byte 7 arrives. An acknowledge that comes after byte 16 ends the handshake but

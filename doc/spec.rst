@@ -376,7 +376,8 @@ core_rst_n  Mixer, estimator, tracker and regfile go idle. Configuration
 afe_rst_n   Capture goes idle, both ``full`` levels go low and the burst in
             flight is dropped. A side that the core is reading is finished
             normally, because capture never writes an owned side.
-ring_rst_n  The ring node goes idle and the frame in flight is dropped.
+ring_rst_n  The ring node goes idle, and the frame in flight and the frames
+            right behind it with no gap are not forwarded.
             A request already raised completes in the core with its own
             address and data, because the hold registers have no reset.
 =========== ================================================================

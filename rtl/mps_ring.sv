@@ -31,7 +31,8 @@ module mps_ring (
 
   // FRAME POSITION
   // frame_before resets to 1, so a frame already running when the reset
-  // ends is forwarded untouched instead of being taken from the middle.
+  // ends is neither taken nor forwarded from its middle. The frames right
+  // behind it stay unframed too, and the node frames again after a gap.
   // A frame may follow byte 20 without a gap, so the count restarts there.
   logic       frame_before;
   logic       active;
@@ -155,7 +156,7 @@ module mps_ring (
       ring_out_frame <= 1'b0;
     end else begin
       ring_out_data <= out_byte;
-      ring_out_frame <= ring_in_frame;
+      ring_out_frame <= here;
     end
   end
 

@@ -58,9 +58,10 @@ In the functional mode ``test_mode``, ``scan_en``, ``test_occ_core`` and
 port is low, the logic behind it accepts nothing: samples during
 ``afe_rst_n`` low are ignored, ``freq_valid`` and ``report_valid`` are 0
 during ``core_rst_n`` low, and the ring node forwards no frame during
-``ring_rst_n`` low (``ring_out_frame`` is 0). ``core_clk`` must run while
-``core_rst_n`` is low, because the logic at the u_coef and u_store ports
-resets synchronously (specification, "Memory-port resets").
+``ring_rst_n`` low (``ring_out_frame`` is 0). Samples in the first three
+``afe_clk`` cycles after ``afe_rst_n`` rises may be ignored. ``core_clk`` must
+run while ``core_rst_n`` is low, because the logic at the u_coef and u_store
+ports resets synchronously (specification, "Memory-port resets").
 
 AFE window
 ----------
@@ -78,7 +79,8 @@ counts it in ``WINERR`` when:
   new one starts at that sample).
 
 Samples outside a window are ignored. A correct window whose side is busy at
-its first sample is dropped whole and counted in ``DROPPED``.
+its first sample is dropped whole and counted in ``DROPPED``. An error window
+counts in ``WINERR`` alone, also at a busy side.
 
 Register ring
 -------------
@@ -176,8 +178,10 @@ it is. The bit reads 0 in the first access after a core reset.
 
 ``DROPPED`` and ``WINERR`` count events of the AFE domain and follow them by a
 few core cycles. An AFE reset alone may add one to either of them, and two
-error windows of one sample each in consecutive AFE cycles may count as one. Counters are cleared by ``core_rst_n`` only. ``u_store`` and
-``u_coef`` are not initialised by any reset.
+error windows of one sample each in consecutive AFE cycles may count as one.
+Events while ``core_rst_n`` is low are not counted. Counters are cleared by
+``core_rst_n`` only. ``u_store`` and ``u_coef`` are not initialised by any
+reset.
 
 Where requests meet
 -------------------

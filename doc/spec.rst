@@ -211,8 +211,9 @@ of sub-windows ``k = 0..3``:
 * written to ``u_store`` at ``p * 32 + c`` and passed to the tracker.
 
 Store words are written for every pen, enabled or not. The pen enable gates
-only the steering, the frequency words and the reports. At 9 or 10 pens the
-store needs 512 words, so ``u_store`` becomes a 512 x 32 macro there.
+only the steering, the frequency words and the reports. ``u_store`` holds
+256 words at every ``N_PENS``, so at 9 or 10 pens the words of pens 8 and 9
+are not stored and ``STORE`` covers pens 0 to 7.
 
 Tracker
 -------
@@ -237,6 +238,11 @@ After channel 31 the frequency of each pen is steered:
   with ``THRESH`` at 0),
 * one frequency word per enabled pen then leaves on the frequency port, in pen
   order, one per cycle, carrying the register's value after the update.
+
+The steering is given by this arithmetic alone, and no further accuracy is
+promised. Each 16-sample sum keeps an image at the sum frequency, so even a
+single noiseless pen ringing at its own frequency settles at an offset from
+its reference that depends on the pen's phase.
 
 Ring writes and the tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +303,9 @@ Update latency
 --------------
 
 From the last sample of a window at the AFE port to the last frequency word
-of that burst, at most 1,200 core cycles.
+of that burst, at most 1,200 core cycles. This holds for every window whose
+last sample comes after the bank-0 fill that follows a core reset. An earlier
+window waits for that fill.
 
 =========================================== =======
 step                                        cycles
@@ -375,7 +383,9 @@ core_rst_n  Mixer, estimator, tracker and regfile go idle. Configuration
             is not reset and keeps its two-cycle latency.
 afe_rst_n   Capture goes idle, both ``full`` levels go low and the burst in
             flight is dropped. A side that the core is reading is finished
-            normally, because capture never writes an owned side.
+            normally, because capture never writes an owned side. A window
+            whose last sample came less than 10 core cycles before the reset
+            is mixed whole or dropped whole.
 ring_rst_n  The ring node goes idle, and the frame in flight and the frames
             right behind it with no gap are not forwarded.
             A request already raised completes in the core with its own

@@ -109,6 +109,33 @@ $(addprefix sim-resets-,$(RESET_SEEDS)): sim-resets-%: $(TOP_BENCH)
 sim-resets-x: $(TOP_BENCH)
 	$(call sim_bench,resets_x,mps_tb,$(TOP_BENCH),$(SIM_FUNCTIONAL) +test=random_start)
 
+# RING RESETS
+# The ring-reset bench on the RTL, and on a copy whose node forwards frames that it did not frame from byte 0,
+# where every run must print the bench's failure line
+RING_BENCH := tb/ring_reset_tb.sv
+RING_TESTS := inside boundary cut
+RING_CASE := $(SIMS_DIR)/ring_case
+
+.PHONY: sim-ring-reset sim-ring-reset-case $(addprefix sim-ring-reset-,$(RING_TESTS))
+sim-ring-reset: $(addprefix sim-ring-reset-,$(RING_TESTS))
+
+$(addprefix sim-ring-reset-,$(RING_TESTS)): sim-ring-reset-%: $(RTL_FILES) $(RING_BENCH)
+	$(call sim_bench,ring_$*,mps_ring_reset_tb,$(RTL_FILES) $(RING_BENCH),$(SIM_FUNCTIONAL) +test=$* +period_ns=$(CORE_PERIOD_NS))
+
+sim-ring-reset-case: $(RTL_FILES) $(RING_BENCH) tests/cases/ring_frame_unframed.patch
+	rm -rf $(RING_CASE)
+	mkdir -p $(RING_CASE)
+	cp --parents $(RTL_FILES) $(RING_CASE)
+	patch -d $(RING_CASE) -p1 --quiet <tests/cases/ring_frame_unframed.patch
+	printf '%s\n' $(SIM_MODELS) $(addprefix $(RING_CASE)/,$(RTL_FILES)) $(RING_BENCH) >$(RING_CASE)/files.f
+	for test in $(RING_TESTS); do \
+	  taskset -c $(SIM_CPUS) $(call SIM_RUN,$(RING_CASE)/files.f,mps_ring_reset_tb,$(SIM_FUNCTIONAL) +test=$$test \
+	      +period_ns=$(CORE_PERIOD_NS)) >$(RING_CASE)/$$test.log 2>&1 || true; \
+	  grep -m1 '^BENCH FAIL' $(RING_CASE)/$$test.log || { echo "$$test: the damaged node passed"; exit 1; }; \
+	  ! grep -q '^BENCH PASS' $(RING_CASE)/$$test.log || { echo "$$test: BENCH PASS on the damaged node"; exit 1; }; \
+	done
+	@echo "sim-ring-reset-case: every run failed as expected"
+
 # CLOCK GATES
 # One short bench for each unit with gated banks, tests/gating/UNIT_gate_tb.sv with top UNIT_gate_tb. The
 # cases force the tested gate's enable on and then off, and each must fail.

@@ -31,6 +31,7 @@ step lint make lint
 step function signoff run signoff/dinard_mps.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
 step resets make sim-resets
 step gates make sim-gates sim-gates-cases
+step ring_resets make sim-ring-reset sim-ring-reset-case
 step proofs make prove-reads prove-reads-case prove-lane prove-lane-case prove-cordic prove-cordic-case
 
 # FLOW AT FULL SIZE

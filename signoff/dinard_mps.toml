@@ -68,6 +68,12 @@ top = "mps_tb"
 files = ["model/mps_model_pkg.sv", "tb/mps_tb.sv"]
 plusargs = ["+test=lost_race", "+test=afe_capture", "+test=full_scale", "+test=pen_six_last"]
 
+# The ring node around ring resets in gapless streams of frames
+[[extra_bench]]
+top = "mps_ring_reset_tb"
+files = ["tb/ring_reset_tb.sv"]
+plusargs = ["+test=inside", "+test=boundary", "+test=cut"]
+
 # The 144 MHz speed grade of the base macro
 [[goal]]
 figure = "period_core_clk_ns"

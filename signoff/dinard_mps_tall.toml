@@ -67,6 +67,12 @@ top = "mps_tb"
 files = ["model/mps_model_pkg.sv", "tb/mps_tb.sv"]
 plusargs = ["+test=lost_race", "+test=afe_capture", "+test=full_scale", "+test=pen_six_last"]
 
+# The ring node around ring resets in gapless streams of frames
+[[extra_bench]]
+top = "mps_ring_reset_tb"
+files = ["tb/ring_reset_tb.sv"]
+plusargs = ["+test=inside", "+test=boundary", "+test=cut"]
+
 # Setup margin of the specification's release 1.3 target, set by the buffer reads
 [[goal]]
 figure = "setup_slack_ns"

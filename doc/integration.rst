@@ -225,7 +225,8 @@ They differ in:
 
 - the speed grade. ``dinard_mps`` is synthesized, laid out and timed with
   ``core_clk`` at 6.9444 ns, so its hand-off models and constraints carry
-  that period, and ``dinard_mps_tall`` at 7.8125 ns. ``afe_clk``,
+  that period as a number, and ``dinard_mps_tall`` at 7.8125 ns. A top reads
+  them with no variable of the flow set. ``afe_clk``,
   ``ring_clk`` and ``scan_clk`` keep their periods in both. Each netlist is
   synthesized at its own period, so the two differ in their cells;
 

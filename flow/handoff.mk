@@ -48,9 +48,10 @@ $(HANDOFF_DIR)/%.rst: doc/%.rst
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+# A top reads the constraints without the flow's variables, so the copies carry the core period as a number
+$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc scripts/handoff_sdc.py
 	mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/handoff_sdc.py $< $@ $(CORE_PERIOD_NS)
 
 # ABSTRACT, NETLISTS, PARASITICS AND MODEL CONSTRAINTS
 # The abstract takes the antenna figures of its signal pins from the routed DEF and the kit's cell and SRAM
@@ -106,7 +107,7 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOUR
 	for run in $(HANDOFF_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  for view in block model; do \
-	    $(HANDOFF_CHECK_ENV) CHECK_VIEW=$$view CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    env -u CORE_PERIOD_NS $(HANDOFF_CHECK_ENV) CHECK_VIEW=$$view CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	        CHECK_ODB=$(HANDOFF_SOURCE)/final.odb CHECK_SPEF=$(HANDOFF_SOURCE)/final_$$corner.spef \
 	        CHECK_REPORT=$(HANDOFF_CHECK_DIR)/$${view}_$$run.rpt taskset -c $(HANDOFF_CPUS) $(PNR) \
 	        scripts/check_handoff.tcl >$(HANDOFF_CHECK_DIR)/$${view}_$$run.log 2>&1 \
@@ -123,7 +124,8 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final_slow.spef $(HANDOFF_SOUR
 # The LEF check must fail on each spoiled copy of the LEF with the line of the rule spoiled, among them the
 # abstract as the layout tool writes it, the comparison on a model whose report_ready setup arc is 0.2 ns
 # longer (pessimistic) and whose coil_out_valid clock-to-output arc is 0.1 ns shorter (optimistic), and the
-# name check on each view that names another macro
+# name check on each view that names another macro, and both sessions on views whose constraints read the core
+# period from the environment
 HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)_cases
 
 check-handoff-cases: $(HANDOFF_VIEWS)
@@ -140,7 +142,7 @@ check-handoff-cases: $(HANDOFF_VIEWS)
 	  grep "^FAIL $$rule" $(HANDOFF_CASE_DIR)/$$name.log || { echo "$$name: no failure of $$rule"; exit 1; }; \
 	done <$(HANDOFF_CASE_DIR)/lef_cases.txt
 	for view in block model; do \
-	  $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_CASE_DIR)/views CHECK_WORK=$(HANDOFF_CASE_DIR) CHECK_VIEW=$$view \
+	  env -u CORE_PERIOD_NS $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_CASE_DIR)/views CHECK_WORK=$(HANDOFF_CASE_DIR) CHECK_VIEW=$$view \
 	      CHECK_MODE=func CHECK_CORNER=slow CHECK_ODB=$(HANDOFF_SOURCE)/final.odb \
 	      CHECK_SPEF=$(HANDOFF_SOURCE)/final_slow.spef CHECK_REPORT=$(HANDOFF_CASE_DIR)/$${view}_func_slow.rpt \
 	      taskset -c $(HANDOFF_CPUS) $(PNR) scripts/check_handoff.tcl >$(HANDOFF_CASE_DIR)/$$view.log 2>&1; \
@@ -149,6 +151,16 @@ check-handoff-cases: $(HANDOFF_VIEWS)
 	    >$(HANDOFF_CASE_DIR)/compare.log 2>&1
 	grep -E '^FAIL report_ready \(report_ready\) func slow setup: .* model pessimistic' $(HANDOFF_CASE_DIR)/compare.log
 	grep -E '^FAIL coil_out_valid \(coil_out\) func slow setup: .* model optimistic' $(HANDOFF_CASE_DIR)/compare.log
+	for view in block model; do \
+	  if env -u CORE_PERIOD_NS $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_CASE_DIR)/period CHECK_WORK=$(HANDOFF_CASE_DIR)/period \
+	      CHECK_VIEW=$$view CHECK_MODE=func CHECK_CORNER=slow CHECK_ODB=$(HANDOFF_SOURCE)/final.odb \
+	      CHECK_SPEF=$(HANDOFF_SOURCE)/final_slow.spef CHECK_REPORT=$(HANDOFF_CASE_DIR)/period/$${view}_func_slow.rpt \
+	      taskset -c $(HANDOFF_CPUS) $(PNR) scripts/check_handoff.tcl >$(HANDOFF_CASE_DIR)/period_$$view.log 2>&1; then \
+	    echo "period $$view: the session passed"; exit 1; \
+	  fi; \
+	done
+	grep -m1 'CORE_PERIOD_NS' $(HANDOFF_CASE_DIR)/period_block.log
+	grep -m1 'gives no core_clk period' $(HANDOFF_CASE_DIR)/period_model.log
 	while read name; do \
 	  if $(PYTHON_EXE) scripts/check_view_names.py $(MACRO_NAME) $(HANDOFF_CASE_DIR)/names/$$name \
 	      >$(HANDOFF_CASE_DIR)/names/$$name.log 2>&1; then \

@@ -22,8 +22,10 @@ proc model_sdc {file} {
       lappend kept "# $line" {*}[model_sdc $sourced]
     } elseif {[regexp {^\s*set_driving_cell\M} $line]} {
       lappend kept "# dropped for the timing model: [string trim $line]"
+    } elseif {[regexp {^\s*#.*CORE_PERIOD_NS} $line]} {
+      lappend kept "# The core period of this macro's speed grade, $::env(CORE_PERIOD_NS) ns."
     } else {
-      lappend kept $line
+      lappend kept [regsub -all {\$(::)?env\(CORE_PERIOD_NS\)} $line $::env(CORE_PERIOD_NS)]
     }
   }
   return $kept
@@ -97,9 +99,14 @@ if {$step eq "layout"} {
   file delete $spef
 
   # MODEL CONSTRAINTS
+  # A top reads these without the flow's variables, so the core period is written in as a number
   foreach mode $modes {
+    set text [join [model_sdc constraints/$mode.sdc] \n]
+    if {[string match {*env(*} $text]} {
+      error "${macro_name}_${mode}_model.sdc would still read the environment"
+    }
     set channel [open $out_dir/${macro_name}_${mode}_model.sdc w]
-    puts $channel [join [model_sdc constraints/$mode.sdc] \n]
+    puts $channel $text
     close $channel
   }
   puts "hand-off: abstract, netlists, parasitics and model constraints written"

@@ -4,6 +4,7 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set report_file $::env(CHECK_REPORT)
 set macro_name $::env(MACRO_NAME)
+set handoff_dir $::env(HANDOFF_DIR)
 file delete $report_file
 
 if {$view ni {block model} || $mode ni {func shift capture}} {
@@ -48,12 +49,17 @@ if {$view eq "block"} {
   }
   read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
+
+  # The hand-off's copy of the constraints, read from its folder as a top would, since the files source
+  # each other by relative path
+  set project_dir [pwd]
+  cd $handoff_dir
   read_sdc constraints/$mode.sdc
+  cd $project_dir
 } else {
   # TOP
   # Every block port is a top port of the same name, and the block is placed as a macro in a ring of
   # 100 um. The clocks are ideal at the top ports.
-  set handoff_dir $::env(HANDOFF_DIR)
   set work_dir $::env(CHECK_WORK)
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -126,6 +132,15 @@ if {$view eq "block"} {
   close $channel
   if {[dict size $::block_arrivals] == 0} {
     error "${macro_name}_clocks.txt has no arrivals for $mode at $corner"
+  }
+
+  # The top's core period is the one that the block's model constraints give
+  set channel [open $handoff_dir/${macro_name}_${mode}_model.sdc]
+  set model_constraints [read $channel]
+  close $channel
+  if {![regexp -line {^\s*create_clock\s+-name\s+core_clk\s+-period\s+(\S+)} $model_constraints -> ::core_period]
+      || ![string is double -strict $::core_period]} {
+    error "${macro_name}_${mode}_model.sdc gives no core_clk period as a number"
   }
   read_sdc scripts/handoff_top.sdc
 }

@@ -1,4 +1,4 @@
-set core_period $::env(CORE_PERIOD_NS)
+# core_period comes from the block's model constraints, which the check reads first
 set afe_period 8.333
 set slow_period 40.0
 

@@ -59,8 +59,9 @@ def main():
     # Every setup constraint of report_ready 0.2 ns longer, so that the model is pessimistic there, with the
     # other views as handed off
     views = cases / "views"
-    views.mkdir()
-    for name in (f"{macro}.lef", f"{macro}_clocks.txt"):
+    (views / "constraints").mkdir(parents=True)
+    constraints = [path.relative_to(handoff) for path in sorted((handoff / "constraints").glob("*.sdc"))]
+    for name in [f"{macro}.lef", f"{macro}_clocks.txt", f"{macro}_func_model.sdc", *constraints]:
         (views / name).write_text((handoff / name).read_text())
     model = (handoff / f"{macro}_func_slow.lib").read_text()
     start = model.index('pin("report_ready")')
@@ -92,6 +93,24 @@ def main():
         sys.exit("model: coil_out_valid has no clock-to-output arc to spoil")
     (views / f"{macro}_func_slow.lib").write_text(model[:start] + changed + model[end:])
 
+    # PERIOD CASE
+    # The constraints and the model constraints with the core period read from the environment again, and
+    # the other views as handed off
+    period_views = cases / "period"
+    (period_views / "constraints").mkdir(parents=True)
+    period_line = re.compile(r"^(\s*create_clock\s+-name\s+core_clk\s+-period\s+)[\d.]+", re.M)
+    for name in [f"{macro}.lef", f"{macro}_clocks.txt", f"{macro}_func_slow.lib", f"{macro}_func_model.sdc",
+                 *constraints]:
+        text = (handoff / name).read_text()
+        if str(name).endswith(".sdc"):
+            text, found = period_line.subn(r"\g<1>$::env(CORE_PERIOD_NS)", text)
+            if found > 1:
+                sys.exit(f"{name}: {found} core_clk clocks")
+        (period_views / name).write_text(text)
+    for name in (f"{macro}_func_model.sdc", "constraints/clocks.sdc"):
+        if "$::env(CORE_PERIOD_NS)" not in (period_views / name).read_text():
+            sys.exit(f"{name}: no core_clk period to spoil")
+
     # NAME CASES
     # Views that name another macro, under their own file names. The check reads only the header of the
     # SPEF, so the copy ends there.
@@ -116,7 +135,8 @@ def main():
             sys.exit(f"{name}: the name was not changed")
         (named / name).write_text(text)
     (cases / "name_cases.txt").write_text("\n".join(renamed) + "\n")
-    print(f"wrote {len(spoiled)} spoiled LEFs, one spoiled model and {len(renamed)} views of another name "
+    print(f"wrote {len(spoiled)} spoiled LEFs, one spoiled model, views with the period unset and {len(renamed)} "
+          f"views of another name "
           f"into {cases}")
 
 

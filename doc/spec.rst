@@ -885,9 +885,11 @@ would now bring the block nearer 100,000 instances.
 Floorplan
 ---------
 
-The block is one flat level. The core is sized from the synthesized
+The block is one flat level. The core was sized from the synthesized
 standard-cell area, grown for scan, trees and repair, plus the macros, at 62%
-utilization and 1.3 : 1. Release 1.0 grew its cells by a fifth. Release 1.1
+utilization and 1.3 : 1. Release 1.1 set the core that every later release
+keeps, so that the outline and pins stay those that chip integration placed.
+Release 1.0 grew its cells by a fifth. Release 1.1
 removed the enable multiplexers of the gated banks, which shrank the
 synthesized area, and added the gated trees, the control trees, the split
 tie cells and the spare cells. Its first gated layout ended at 1.25 times the
@@ -905,8 +907,10 @@ die to core margin                  15.36 um in x, 15.12 um in y       15.36 um 
 utilization, placed and final       61% and 63%                        60% and 62%                        60% and 63%
 =================================== ================================== ================================== ======================
 
-The 1.1 die, which 1.3 keeps, is 4,115,843 um2, within the outline goal of at most
-4,190,000 um2 that the locked limits set at the RTL freeze.
+The 1.1 die, which every later release keeps, is 4,115,843 um2, within the
+outline goal of at most 4,190,000 um2 that the locked limits set at the RTL
+freeze. Release 1.5 synthesizes to 1,171,896 um2 of cells at 144 MHz and
+1,173,088 um2 at 128 MHz, so the same growth fills the 1.1 core to 63.5%.
 
 At the RTL freeze the outline is set from the measured area of the first
 whole sign-off run: 1,467,029 um2 of placed standard cells (no fill) and

@@ -48,8 +48,6 @@ foreach inst [$block getInsts] {
 # grew by a fifth; the gated trees and the spare cells of 1.1 add more, and its first gated layout ended at
 # 1.25 times the synthesized area.
 set growth 1.27
-set utilization 0.62
-set core_area [expr {($growth * $cell_area + $macro_area) / $utilization}]
 
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
@@ -61,10 +59,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# The base outline is 1.3 wide by 1 tall, and the tall derivative transposes it
-set aspect 1.3
-set base_core_width [snap_up [expr {sqrt($aspect * $core_area)}] $site_width]
-set base_core_height [snap_up [expr {$base_core_width / $aspect}] $row_height]
+# The core is release 1.1's, sized then from its synthesized cells grown by 1.27 and the twelve macros at
+# 62% and 1.3 : 1: 4,742 sites by 464 rows (2,276.16 x 1,753.92 um). Every later release keeps it, so that
+# the macro's outline and pins stay those that chip integration placed, and a larger netlist fills it more.
+# The tall derivative transposes it.
+set base_core_width [expr {4742 * $site_width}]
+set base_core_height [expr {464 * $row_height}]
 
 # DIE AND CORE
 # The margin carries the port pins and their first jog onto a free track, clear of the followpins and
@@ -96,8 +96,9 @@ proc make_outline {width height} {
   }
   make_tracks TopMetal1
 
-  puts [format "floorplan: cells %.0f um2 (x%.2f), macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $growth $macro_area $core_width $core_height $die_width $die_height]
+  puts [format "floorplan: cells %.0f um2 (x%.2f), macros %.0f um2, core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um" \
+    $cell_area $growth $macro_area $core_width $core_height \
+    [expr {100.0 * ($growth * $cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 }
 
 # MACROS

@@ -120,8 +120,8 @@ proc pin_capacitance {iterm} {
   return [dict get $pin_capacitances $key]
 }
 
-proc tree_cell {entries x y} {
-  global tree_cells wire_capacitance
+proc tree_load {entries x y} {
+  global wire_capacitance
   set xs [concat $x [lmap entry $entries {lindex $entry 1}]]
   set ys [concat $y [lmap entry $entries {lindex $entry 2}]]
   set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
@@ -130,12 +130,24 @@ proc tree_cell {entries x y} {
   foreach entry $entries {
     set load [expr {$load + [pin_capacitance [lindex $entry 0]]}]
   }
+  return $load
+}
+
+proc tree_cell {entries x y} {
+  global tree_cells
+  set load [tree_load $entries $x $y]
   foreach {cell resistance} $tree_cells {
     if {$resistance * $load <= 0.1} {
       return $cell
     }
   }
   return $cell
+}
+
+# Whether the strongest tree cell drives the group from x, y within the sizing rule
+proc within_reach {entries x y} {
+  global tree_cells
+  return [expr {[lindex $tree_cells end] * [tree_load $entries $x $y] <= 0.1}]
 }
 
 # A point inside a macro moves to the nearest edge, so that legalization has a short way to go
@@ -252,19 +264,25 @@ proc build_tree {name net} {
     return $inverted_buffers
   }
 
-  # Leaves and middle levels until one group is left, whose buffer stands at the driver
+  # Leaves and middle levels until one group is left, whose buffer stands at the driver. A last group
+  # that even the strongest cell can't drive from there gets its buffer at its centroid instead, and one
+  # more buffer at the driver feeds it through a single wire. The derivative's scan_en port sits at the
+  # south-west corner of a die 2.3 mm tall, and a root buffer there, driving three branches up to 2 mm
+  # away, gave 1.287 ns of slew at slow.
   set buffers {}
   set counts {}
   for {set level 1} {1} {incr level} {
     set groups [expr {([llength $entries] + $tree_fanout - 1) / $tree_fanout}]
     set driver [net_driver $net]
+    set at_driver 0
     if {$groups == 1} {
       lassign [pin_entry $driver] - x y
+      set at_driver [expr {[llength $entries] == 1 || [within_reach $entries $x $y]}]
     }
     set next {}
     set index 0
     foreach group [bisect $entries $groups] {
-      if {$groups > 1} {
+      if {!$at_driver} {
         set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
       }
@@ -276,7 +294,7 @@ proc build_tree {name net} {
       incr index
     }
     set entries $next
-    if {$groups == 1} {
+    if {$at_driver} {
       [[lindex $buffers end] findITerm A] connect $net
       break
     }

@@ -210,6 +210,8 @@ proc pin_arrival {pin} {
 
 proc late_clock_drivers {aims stronger} {
   set drivers {}
+  set ::latest_register {}
+  set ::spare_arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {![get_property $pin is_register_clock]} {
       continue
@@ -219,7 +221,15 @@ proc late_clock_drivers {aims stronger} {
       continue
     }
     set arrival [pin_arrival $pin]
-    if {$arrival eq "" || $arrival <= [dict get $aims $clocks]} {
+    if {$arrival eq ""} {
+      continue
+    }
+    if {[string match spare_* [get_full_name $pin]]} {
+      lappend ::spare_arrivals [list $pin $clocks $arrival]
+    } elseif {![dict exists $::latest_register $clocks] || $arrival > [dict get $::latest_register $clocks]} {
+      dict set ::latest_register $clocks $arrival
+    }
+    if {$arrival <= [dict get $aims $clocks]} {
       continue
     }
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
@@ -237,6 +247,62 @@ proc late_clock_drivers {aims stronger} {
   return [lmap name [dict keys $drivers] {[ord::get_db_block] findInst $name}]
 }
 
+# SPARE CLOCK GATES
+# A spare group's gate stands where the builder puts a leaf buffer, but the gate and its five flops on one
+# unbuffered net take about 0.1 ns longer than a leaf. In the derivative one group under the latest branch
+# thus came 0.094 ns after every functional register and set the core skew at 0.643 ns. A gate whose flops
+# come after every functional register of their clock, and after the aim, takes its clock one level up,
+# from the net of its driver's input, where that net drives fewer than eight pins. It reads the arrivals
+# of late_clock_drivers.
+proc late_spare_gates {aims} {
+  set gates {}
+  foreach entry $::spare_arrivals {
+    lassign $entry pin clock arrival
+    if {$arrival <= [dict get $aims $clock] || ![dict exists $::latest_register $clock] ||
+        $arrival <= [dict get $::latest_register $clock]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[string match spare_*_gate [get_full_name $driver]]} {
+      dict set gates [get_full_name $driver] 1
+    }
+  }
+  return [lmap name [dict keys $gates] {[ord::get_db_block] findInst $name}]
+}
+
+proc lift_clock_pin {gate} {
+  set clock_pin [$gate findITerm CLK]
+  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  set parent [$input getNet]
+  set loads 0
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads >= 8} {
+    return 0
+  }
+  # Spare cells and clock nets are held from repair, so the hold is lifted for the move
+  set old [$clock_pin getNet]
+  set held [list $gate [$gate isDoNotTouch] $old [$old isDoNotTouch] $parent [$parent isDoNotTouch]]
+  foreach {object hold} $held {
+    $object setDoNotTouch 0
+  }
+  puts "repair: [$gate getName] clock from [$old getName] to [$parent getName]"
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  foreach {object hold} $held {
+    $object setDoNotTouch $hold
+  }
+  return 1
+}
+
 # REPAIR ON EXTRACTED PARASITICS
 # Each round reads the extraction as sign-off scales it, repairs slews with the 12% margin of the
 # earlier stages and setup to 0.35 ns, and routes the changed nets again. The first round always runs,
@@ -251,8 +317,9 @@ for {set round 0} {$round < 2} {incr round} {
   set slews [sta::max_slew_violation_count]
   set clock_drivers [slow_clock_drivers $clock_pin_aim $stronger]
   set late_drivers [late_clock_drivers $insertion_aims $stronger]
-  puts [format "repair: before round %d, setup slow %.3f, hold fast %.3f ns, %d slew violations, %d slow clock leaves, %d late clock leaves" \
-    $round $setup $hold $slews [llength $clock_drivers] [llength $late_drivers]]
+  set late_gates [late_spare_gates $insertion_aims]
+  puts [format "repair: before round %d, setup slow %.3f, hold fast %.3f ns, %d slew violations, %d slow clock leaves, %d late clock leaves, %d late spare gates" \
+    $round $setup $hold $slews [llength $clock_drivers] [llength $late_drivers] [llength $late_gates]]
   if {$round > 0 && $setup >= 0.32 && $hold >= 0.03 && $slews == 0 && [llength $clock_drivers] == 0 &&
       [llength $late_drivers] == 0} {
     break
@@ -269,6 +336,9 @@ for {set round 0} {$round < 2} {incr round} {
     if {[lsearch -exact -index 0 $clock_drivers $inst] < 0} {
       strengthen_clock_driver $inst {} $stronger
     }
+  }
+  foreach gate $late_gates {
+    lift_clock_pin $gate
   }
   repair_design -slew_margin 12 {*}$::layout_repair_design_options
   repair_timing -setup -setup_margin 0.35

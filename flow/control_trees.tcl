@@ -111,6 +111,7 @@ foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
 }
 
 set pin_capacitances {}
+set root_feed $::env(TREE_ROOT_FEED)
 proc pin_capacitance {iterm} {
   global pin_capacitances
   set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
@@ -264,11 +265,12 @@ proc build_tree {name net} {
     return $inverted_buffers
   }
 
-  # Leaves and middle levels until one group is left, whose buffer stands at the driver. A last group
-  # that even the strongest cell can't drive from there gets its buffer at its centroid instead, and one
-  # more buffer at the driver feeds it through a single wire. The derivative's scan_en port sits at the
-  # south-west corner of a die 2.3 mm tall, and a root buffer there, driving three branches up to 2 mm
-  # away, gave 1.287 ns of slew at slow.
+  # Leaves and middle levels until one group is left, whose buffer stands at the driver. With
+  # TREE_ROOT_FEED, a last group that even the strongest cell can't drive from there gets its buffer at
+  # its centroid instead, and one more buffer at the driver feeds it through a single wire. In the
+  # derivative a root buffer at the scan_en port, driving three branches up to 2 mm away, gave 1.287 ns
+  # of slew at slow.
+  global root_feed
   set buffers {}
   set counts {}
   for {set level 1} {1} {incr level} {
@@ -277,7 +279,7 @@ proc build_tree {name net} {
     set at_driver 0
     if {$groups == 1} {
       lassign [pin_entry $driver] - x y
-      set at_driver [expr {[llength $entries] == 1 || [within_reach $entries $x $y]}]
+      set at_driver [expr {!$root_feed || [llength $entries] == 1 || [within_reach $entries $x $y]}]
     }
     set next {}
     set index 0

@@ -59,9 +59,19 @@ else
 LEADING_READS ?= RM_IHPSG13_1P_* A
 endif
 
+# The derivative's scan_en port sits at the south-west corner of a die 2.3 mm tall, so a last tree group
+# out of the driver's reach gets a feed buffer there (flow/control_trees.tcl). The base's scan_en root
+# reads 0.950 ns of slew at slow without it, and with it the base's latest core register moved from 2.972
+# to 3.017 ns in capture at slow, over the 3.0 ns target, so the base keeps its roots at the driver.
+ifeq ($(LAYOUT),tall)
+TREE_ROOT_FEED ?= 1
+else
+TREE_ROOT_FEED ?= 0
+endif
+
 LAYOUT_ENV += SPARE_REACH=$(SPARE_REACH) LEAF_SPAN_UM=$(LEAF_SPAN_UM) TREE_SLEW_AIM=$(TREE_SLEW_AIM) \
               LATE_LEAF_SCENE=$(LATE_LEAF_SCENE) INSERTION_AIMS="$(INSERTION_AIMS)" REPAIR_CASE_NETS=$(REPAIR_CASE_NETS) \
-              LEADING_READS="$(LEADING_READS)"
+              LEADING_READS="$(LEADING_READS)" TREE_ROOT_FEED=$(TREE_ROOT_FEED)
 
 .PHONY: floorplan pdn place cts route repair finish gds
 

@@ -20,9 +20,10 @@ derivative in ``build_tall/``, and its files carry ``dinard_mps_tall`` in
 place of ``dinard_mps``. Setting ``HANDOFF_SOURCE`` to another folder with
 ``final.odb``, ``final.def``, ``final.gds``, ``pin_order.txt`` and
 ``scan_chains.txt`` takes the views from a copy of a layout instead. The tool
-that runs each step is named in ``tools/README.rst``. On two threads the whole
-target took 128 s: 20 s for the abstract, netlists and extraction and 15 s to
-21 s for each of the six models.
+that runs each step is named in ``tools/README.rst``. On three threads the
+abstract, netlists and extraction took 5 s on the base and 19 s on the
+derivative, and each of the six models 5 s to 18 s on the base and 20 s to
+29 s on the derivative.
 
 The slow corner is 1.08 V and 125 C for the cells and the SRAMs. The fast
 corner is 1.32 V and -40 C for the cells and -55 C for the SRAMs, the
@@ -129,7 +130,7 @@ make up for them:
   as crossings.
 - The bound of each reset port to its synchronizer (one period of the
   domain's clock, ``-ignore_clock_latency``) becomes a setup arc that holds
-  the clock's insertion. Read as a bound, it is 0.4 ns to 2.9 ns too loose.
+  the clock's insertion. Read as a bound, it is 0.46 ns to 2.52 ns too loose.
   The bound is met inside the block by its own timing, so the top only
   delivers an asynchronous edge and times its own reset tree. There is no
   hold check on a reset port.
@@ -147,9 +148,9 @@ make up for them:
 - The block credits clock reconvergence between a launching register and
   the reference register of a budget. At the top that credit is lost, so
   each output reads worse through the model than in the block by the
-  credit on its worst path, up to 0.264 ns on the base and 0.313 ns on the
+  credit on its worst path, up to 0.308 ns on the base and 0.259 ns on the
   derivative (table below). The top must budget this pessimism. The inputs
-  earn no credit and match within 0.02 ns.
+  earn no credit and match within 0.023 ns.
 
 The same netlist-and-SPEF route serves any case that the models cannot
 hold, such as a top that needs the exact output slack.
@@ -179,40 +180,44 @@ beyond that fails, whatever the port's credit. The only written reasons left
 are those of the reset ports' setup arcs (previous section), in
 ``scripts/handoff_reasons.txt`` and ``scripts/handoff_reasons_tall.txt``.
 
-On both layouts the rest, after the credit, lies between -25 ps and +15 ps,
-and it is largest in shift at slow. Up to 21 ps of it is common to every
-port of one direction in a run, with opposite signs for inputs and outputs,
-and the part that varies from port to port stays within 10 ps. The 30 ps
-tolerance leaves 5 ps over the largest rest seen. ``make
+On both layouts the rest, after the credit, lies between -30 ps and +20 ps,
+and it is largest in shift at slow, 30 ps on the base and 22 ps on the
+derivative. An output's rest is negative in setup and positive in hold, and
+an input's the other way round, apart from a few rests of 1 ps. In shift
+the rests of one direction and check differ by at most 5 ps from port to
+port, so most of the rest is common to them, while in func and capture they
+spread over up to 25 ps. The largest rest of the base is at the 30 ps
+tolerance, and that of the derivative is 8 ps below it. ``make
 check-handoff-cases`` spoils the func model at slow twice: the
 ``report_ready`` setup arc 0.2 ns longer (pessimistic) and the
 ``coil_out_valid`` clock-to-output arcs 0.1 ns shorter (optimistic). Both
-fail. The optimistic arc moved the port's difference from -0.139 to -0.034 ns
-on the base, which a range below zero would have passed.
+fail. The optimistic arc takes the port's setup difference on the base from
+-0.209 to -0.104 ns, which a range below zero would have passed.
 
 The largest credit of each output group, over its ports and over setup and
 hold, is below in ns. It is the pessimism that the models add to the
-group's outputs at the top. The figures are for the release 1.5 layouts,
-the base timed at 6.9444 ns and the derivative at 7.8125 ns, and they must be
-measured again on any new layout.
+group's outputs at the top. The figures are for the release 1.5 layouts of
+commit 654dec3, the base timed at 6.9444 ns and the derivative at
+7.8125 ns, and they must be measured again on any new layout.
 Every input group has no credit in any mode or corner.
 
 ============= ============= ============= ============= ============= ============= =============
 outputs       func slow     func fast     shift slow    shift fast    capture slow  capture fast
               (base / tall) (base / tall) (base / tall) (base / tall) (base / tall) (base / tall)
 ============= ============= ============= ============= ============= ============= =============
-freq          0.203 / 0.138 0.099 / 0.073 0.132 / 0.181 0.061 / 0.063 0.162 / 0.169 0.091 / 0.055
-coil_out      0.182 / 0.138 0.099 / 0.073 0.132 / 0.181 0.061 / 0.063 0.188 / 0.292 0.108 / 0.055
-report_out    0.182 / 0.168 0.086 / 0.073 0.132 / 0.181 0.061 / 0.063 0.162 / 0.169 0.108 / 0.055
-ring_out      0.086 / 0.099 0.040 / 0.044 0.049 / 0.065 0.025 / 0.033 0.245 / 0.227 0.112 / 0.103
-scan_out_core 0.153 / 0.116 0.072 / 0.051 0.312 / 0.136 0.088 / 0.073 0.162 / 0.124 0.077 / 0.065
-scan_out_afe  0.118 / 0.147 0.051 / 0.067 0.049 / 0.051 0.025 / 0.027 0.129 / 0.155 0.070 / 0.071
-scan_out_ring 0.086 / 0.099 0.040 / 0.068 0.049 / 0.065 0.025 / 0.033 0.245 / 0.227 0.112 / 0.127
+freq          0.194 / 0.131 0.085 / 0.058 0.211 / 0.148 0.106 / 0.069 0.231 / 0.142 0.089 / 0.063
+coil_out      0.222 / 0.131 0.055 / 0.058 0.238 / 0.148 0.066 / 0.069 0.132 / 0.142 0.059 / 0.063
+report_out    0.194 / 0.203 0.055 / 0.071 0.211 / 0.173 0.066 / 0.081 0.132 / 0.168 0.059 / 0.075
+ring_out      0.089 / 0.115 0.041 / 0.052 0.051 / 0.049 0.027 / 0.025 0.252 / 0.259 0.112 / 0.120
+scan_out_core 0.148 / 0.109 0.069 / 0.049 0.165 / 0.126 0.080 / 0.059 0.156 / 0.121 0.072 / 0.054
+scan_out_afe  0.147 / 0.121 0.056 / 0.053 0.051 / 0.049 0.027 / 0.025 0.157 / 0.206 0.082 / 0.052
+scan_out_ring 0.145 / 0.082 0.049 / 0.036 0.051 / 0.049 0.027 / 0.025 0.308 / 0.226 0.120 / 0.105
 ============= ============= ============= ============= ============= ============= =============
 
 ``build/checks/handoff/credits.rst`` holds the same table for the layout
 that was checked, and ``compare.rst`` every port's figures. The LEF check
-and the 12 timing sessions took 36 s to 46 s on two threads.
+and the 12 timing sessions took 15 s on the base and 69 s on the derivative,
+on three threads.
 
 Two hard macros
 ---------------
@@ -333,16 +338,17 @@ Antenna figures
 Every signal pin of the LEF carries the antenna figures of the block's side,
 so that the top's antenna check can judge its own wire to the pin against
 them. ``make handoff`` writes them into the abstract from the routed DEF and
-the kit's cell and SRAM LEFs (``scripts/antenna_lef.py``).
+the kit's cell and SRAM LEFs (``scripts/antenna_lef.py``). The ranges below
+cover both layouts.
 
 =========================== ===================================================== ==================
 keyword                     what it counts                                        range (um2)
 =========================== ===================================================== ==================
 ``ANTENNAGATEAREA``         gate area of every cell or SRAM input on the pin's    0.109 to 1.451
                             net, at each input
-``ANTENNADIFFAREA``         diffusion of the net's driver and of any antenna      0.677 to 2.015
+``ANTENNADIFFAREA``         diffusion of the net's driver and of any antenna      0.632 to 0.709
                             diode, at each output
-``ANTENNAPARTIALMETALAREA`` the net's routed metal in the block on each layer,    2.96 to 167.5
+``ANTENNAPARTIALMETALAREA`` the net's routed metal in the block on each layer,    2.95 to 156.8
                             with the pin shape and via pads (total over layers)
 =========================== ===================================================== ==================
 
@@ -353,14 +359,17 @@ and counts the overlap at bends and via pads twice, so it errs on the large
 side. Wire ends are extended by half a width, as the router draws them. No
 port net carries an antenna diode. The cumulative ratios and cut areas of the
 inputs (``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
-``ANTENNAMAXCUTCAR`` and the one ``ANTENNAPARTIALCUTAREA``) are the layout
-tool's own and are kept as it writes them.
+``ANTENNAMAXCUTCAR`` and the ``ANTENNAPARTIALCUTAREA`` of three pins in the
+base and five in the derivative) are the layout tool's own and are kept as
+it writes them.
 
-Some clock and test ports carry long wires inside the block: ``scan_clk``
-has 167.5 um2 of metal, ``core_clk`` 77.2 um2, ``test_occ_afe`` 56.9 um2
-and ``test_occ_core`` 48.3 um2, so a top that adds much wire to them will
-likely need a diode at the pin. ``scan_en`` now reaches its tree's root
-buffer beside the pin, with 5.8 um2.
+Some clock and test ports carry long wires inside the block. ``scan_clk``
+has 156.8 um2 of metal in the base and 149.5 um2 in the derivative, and
+``core_clk`` 104.5 and 75.4 um2. In the base ``test_occ_core`` has 48.5 um2
+and ``test_occ_afe`` 33.5 um2, against 6.0 and 6.5 um2 in the derivative. A
+top that adds much wire to these ports will likely need a diode at the pin.
+``scan_en`` reaches its tree's root buffer beside the pin, with 4.7 um2 in
+the base and 5.8 um2 in the derivative.
 
 Supplies
 --------
@@ -373,7 +382,7 @@ VSS strap 10 um east of its VDD strap:
 layout              pairs  VDD strap x (um)                       y (um)
 =================== ====== ====================================== ======================
 ``dinard_mps``      23     44.44 + 100 k, k = 0 to 22             14.9 to 1,769.26
-``dinard_mps_tall`` 17     85.32 + 100 k, k = 0 to 16             14.9 to 2,290.9
+``dinard_mps_tall`` 17     83.32 + 100 k, k = 0 to 16             14.9 to 2,290.9
 =================== ====== ====================================== ======================
 
 The top connects them from its TopMetal2 grid. TopMetal2 belongs to the top
@@ -424,7 +433,7 @@ the block's clock muxes (DINARD-MPS test, "Modes"), so the top sees one clock
 pin per domain. The three functional clocks are asynchronous to each other,
 and the block bounds its own crossings. Insertion is measured from the clock
 pin to every register of the domain, the OCC flops aside, by ``make
-check-clocks`` on the release 1.5 layouts (built at commit 66aa7e8) with
+check-clocks`` on the release 1.5 layouts (commit 654dec3) with
 each corner's SPEF, and it counts the registers behind the functional clock
 gates with the rest. The SRAM clock pins count too. In the base the table,
 ``u_store`` and ``u_coef`` pins lead their registers by a leaf (specification,
@@ -435,24 +444,24 @@ are driven by ``sg13g2_buf_8``, as in the block's constraints.
 ======== ======= ========== ============= ============= ============ ==========
 mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
 ======== ======= ========== ============= ============= ============ ==========
-func     slow    core       core_clk      2.285         2.724        0.439
-func     slow    afe        afe_clk       1.702         1.984        0.282
-func     slow    ring       ring_clk      1.065         1.133        0.067
-func     fast    core       core_clk      0.954         1.167        0.212
-func     fast    afe        afe_clk       0.705         0.842        0.137
-func     fast    ring       ring_clk      0.462         0.491        0.029
-shift    slow    core       scan_clk      2.425         2.864        0.439
-shift    slow    afe        scan_clk      2.503         2.785        0.282
-shift    slow    ring       scan_clk      2.562         2.629        0.067
-shift    fast    core       scan_clk      1.028         1.240        0.212
-shift    fast    afe        scan_clk      1.045         1.183        0.137
-shift    fast    ring       scan_clk      1.093         1.122        0.029
-capture  slow    core       core_clk      2.344         2.783        0.439
-capture  slow    afe        afe_clk       1.781         2.063        0.282
-capture  slow    ring       scan_clk      2.562         2.629        0.067
-capture  fast    core       core_clk      0.979         1.191        0.212
-capture  fast    afe        afe_clk       0.734         0.871        0.137
-capture  fast    ring       scan_clk      1.093         1.122        0.029
+func     slow    core       core_clk      2.488         2.944        0.456
+func     slow    afe        afe_clk       1.808         2.017        0.209
+func     slow    ring       ring_clk      1.228         1.270        0.042
+func     fast    core       core_clk      1.057         1.313        0.256
+func     fast    afe        afe_clk       0.781         0.870        0.090
+func     fast    ring       ring_clk      0.534         0.552        0.018
+shift    slow    core       scan_clk      2.646         3.102        0.456
+shift    slow    afe        scan_clk      2.787         2.996        0.209
+shift    slow    ring       scan_clk      2.832         2.873        0.042
+shift    fast    core       scan_clk      1.146         1.402        0.256
+shift    fast    afe        scan_clk      1.196         1.286        0.090
+shift    fast    ring       scan_clk      1.196         1.214        0.018
+capture  slow    core       core_clk      2.516         2.972        0.456
+capture  slow    afe        afe_clk       1.894         2.103        0.209
+capture  slow    ring       scan_clk      2.832         2.873        0.042
+capture  fast    core       core_clk      1.069         1.325        0.256
+capture  fast    afe        afe_clk       0.812         0.902        0.090
+capture  fast    ring       scan_clk      1.196         1.214        0.018
 ======== ======= ========== ============= ============= ============ ==========
 
 The targets of the specification (section "Clocks, resets and modes") are
@@ -461,35 +470,35 @@ met: at most 3.0 ns of insertion and 0.6 ns of skew for ``core_clk``, and
 ``scan_clk``.
 
 The derivative's trees, by the same check on its layout at 128 MHz.
-Its core OCC stands at the die's centre with ``core_clk`` on the west edge,
-and its ``scan_clk`` path to the core OCC is longer than the base's, so the
-shift arrivals come later:
+Its core OCC stands at the die's centre with ``core_clk`` on the west edge.
+In shift at slow its core registers see ``scan_clk`` 0.186 ns later than
+``core_clk`` in func, against 0.158 ns in the base:
 
 ======== ======= ========== ============= ============= ============ ==========
 mode     corner  domain     clock         earliest (ns) latest (ns)  skew (ns)
 ======== ======= ========== ============= ============= ============ ==========
-func     slow    core       core_clk      2.217         2.561        0.345
-func     slow    afe        afe_clk       1.742         2.023        0.281
-func     slow    ring       ring_clk      1.309         1.353        0.045
-func     fast    core       core_clk      0.945         1.137        0.191
-func     fast    afe        afe_clk       0.744         0.870        0.126
-func     fast    ring       ring_clk      0.543         0.575        0.032
-shift    slow    core       scan_clk      2.415         2.759        0.345
-shift    slow    afe        scan_clk      2.509         2.790        0.281
-shift    slow    ring       scan_clk      2.545         2.590        0.045
-shift    fast    core       scan_clk      1.050         1.241        0.191
-shift    fast    afe        scan_clk      1.084         1.210        0.126
-shift    fast    ring       scan_clk      1.076         1.108        0.032
-capture  slow    core       core_clk      2.287         2.631        0.345
-capture  slow    afe        afe_clk       1.799         2.080        0.281
-capture  slow    ring       scan_clk      2.545         2.590        0.045
-capture  fast    core       core_clk      0.974         1.165        0.191
-capture  fast    afe        afe_clk       0.766         0.892        0.126
-capture  fast    ring       scan_clk      1.076         1.108        0.032
+func     slow    core       core_clk      2.224         2.741        0.517
+func     slow    afe        afe_clk       1.520         1.767        0.247
+func     slow    ring       ring_clk      1.330         1.374        0.044
+func     fast    core       core_clk      0.944         1.164        0.219
+func     fast    afe        afe_clk       0.640         0.747        0.106
+func     fast    ring       ring_clk      0.554         0.573        0.020
+shift    slow    core       scan_clk      2.410         2.927        0.517
+shift    slow    afe        scan_clk      2.648         2.895        0.247
+shift    slow    ring       scan_clk      2.636         2.680        0.044
+shift    fast    core       scan_clk      1.038         1.257        0.219
+shift    fast    afe        scan_clk      1.112         1.218        0.106
+shift    fast    ring       scan_clk      1.124         1.143        0.020
+capture  slow    core       core_clk      2.334         2.852        0.517
+capture  slow    afe        afe_clk       1.562         1.809        0.247
+capture  slow    ring       scan_clk      2.636         2.680        0.044
+capture  fast    core       core_clk      0.985         1.204        0.219
+capture  fast    afe        afe_clk       0.655         0.761        0.106
+capture  fast    ring       scan_clk      1.124         1.143        0.020
 ======== ======= ========== ============= ============= ============ ==========
 
-The derivative meets the same targets, and its capture insertion of 2.631 ns
-on ``core_clk`` is within its own aim of 2.85 ns.
+The derivative meets the same targets. Its capture insertion on ``core_clk``
+at slow is 2.852 ns, 2 ps over its own aim of 2.85 ns.
 
 Sign-off reports two clock figures of its own, ``clock_latency_ns`` and
 ``clock_skew_ns``, which measure other things than the tables above. At
@@ -498,8 +507,9 @@ midway between the early and the late arrival, so the 0.95 and 1.05
 derates cancel. SRAM clock pins and clock gates are left out, and the OCC
 flops count. ``clock_latency_ns`` is the largest mean of these arrivals
 over every clock, mode and corner, and ``clock_skew_ns`` the largest spread
-(latest less earliest). The release 1.4 run gave the figures below; those of
-the 1.5 layouts were not traced again:
+(latest less earliest). The figures below and the reasons that follow them
+are those of the release 1.4 layouts. The values of the current layouts have
+not been traced.
 
 ================== ========== ========= =============================================== ==========================
 figure             layout     value     what it measures                                our figure for the same
@@ -515,9 +525,9 @@ clock_skew_ns      derivative 0.567 ns  spread of ``core_clk`` in capture at slo
                                         latest register (2.741 ns)
 ================== ========== ========= =============================================== ==========================
 
-They differ from ``make check-clocks`` (2.978 and 0.471 ns on the base,
-2.922 and 0.474 ns on the derivative, ``core_clk`` in capture at slow) for
-these reasons:
+On the 1.4 layouts they differ from ``make check-clocks`` (2.978 and
+0.471 ns on the base, 2.922 and 0.474 ns on the derivative, ``core_clk`` in
+capture at slow) for these reasons:
 
 - The latency figure is a mean and not the latest arrival, and it belongs
   to ``scan_clk``, not ``core_clk``. The mean of ``core_clk`` in capture at
@@ -533,12 +543,13 @@ these reasons:
   technology LEF, while our checks read the router's SPEF. This moves every
   figure by up to 14 ps.
 
-We reproduced all four figures within 2 ps with OpenSTA on the routed
+We reproduced all four figures within 2 ps with OpenSTA on the routed 1.4
 layouts and sign-off's slow extraction. A top that balances its own tree
 against the block should take the latest and earliest arrivals of the
 tables above, or the mean and reference arrivals of the clock file of the
-hand-off. Sign-off's ``clock_latency_ns`` is no core insertion, and the
-derivative's ``clock_skew_ns`` is set by the OCC flops and not by the tree.
+hand-off. Sign-off's ``clock_latency_ns`` is no core insertion, and in
+release 1.4 the derivative's ``clock_skew_ns`` was set by the OCC flops and
+not by the tree.
 
 The neighbours match the mean arrival, which is what the port budgets count
 from. ``dinard_mps_clocks.txt`` gives it for every mode and corner with a
@@ -553,17 +564,16 @@ spare flops included. For the functional mode:
 clock      base, slow     base, fast     derivative,    derivative,
            mean (ns)      mean (ns)      slow mean (ns) fast mean (ns)
 ========== ============== ============== ============== ==============
-core_clk   2.397          1.031          2.271          0.967
-afe_clk    1.816          0.763          1.840          0.789
-ring_clk   1.018          0.438          1.262          0.529
+core_clk   2.588          1.114          2.320          0.985
+afe_clk    1.806          0.781          1.602          0.678
+ring_clk   1.176          0.507          1.272          0.531
 ========== ============== ============== ============== ==============
 
 The models also carry each clock's insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. A timer that keeps the top's clocks ideal moves
 the block's clock pin early by the latest insertion for setup and by the
-earliest for hold, which the OCC flops pull down to about 0.16 ns at the
-slow corner. The top's own check therefore propagates its clocks from a zero
-arrival at the block's pins.
+earliest for hold. The top's own check therefore propagates its clocks from
+a zero arrival at the block's pins.
 
 Port budgets
 ------------
@@ -581,14 +591,14 @@ ports                               side    clock       input    output    model
                                                                            base / tall (ns)
 =================================== ======= =========== ======== ========= ==================
 ``sample_*``                        south   afe_clk     3.7 ns             0 / 0
-``freq_*``                          west    core_clk             3.5 ns    0.203 / 0.181
+``freq_*``                          west    core_clk             3.5 ns    0.231 / 0.148
 ``coil_in_*``                       west    core_clk    3.9 ns             0 / 0
-``coil_out_*``                      east    core_clk             3.9 ns    0.188 / 0.292
+``coil_out_*``                      east    core_clk             3.9 ns    0.238 / 0.148
 ``report_ready``                    north   core_clk    4.3 ns             0 / 0
-``report_valid``, ``report_data``   north   core_clk             4.3 ns    0.182 / 0.181
+``report_valid``, ``report_data``   north   core_clk             4.3 ns    0.211 / 0.203
 ``ring_in_*``                       north   ring_clk    16.0 ns            0 / 0
-``ring_out_*``                      north   ring_clk             16.0 ns   0.245 / 0.227
-``scan_in``, ``scan_out``           south   see below   40%      40%       0.312 / 0.227
+``ring_out_*``                      north   ring_clk             16.0 ns   0.252 / 0.259
+``scan_in``, ``scan_out``           south   see below   40%      40%       0.308 / 0.226
 =================================== ======= =========== ======== ========= ==================
 
 The last column is the most that a port's timing model reads worse than
@@ -679,14 +689,14 @@ nearest row site 10 um clear of the macros, blockages and fences.
 ``make spare-distance`` gives the distance from every register to the
 nearest group of its domain.
 
-The derivative has the same groups and mix. A group of the derivative that
+The derivative has the same groups and mix. In both layouts a group that
 lands farther than 40 um from every register of its domain moves to the
 nearest register, as long as the domain's worst register stays within the
 spare-distance goal, since a group far from registers gets a longer tree
-branch than theirs. Two core, three afe and three ring groups moved. The
-worst register is 328.9 um from a group in the core, 180.1 um in the afe
-domain and 159.8 um in the ring domain, against 330.1, 171.5 and 204.1 um
-in the base.
+branch than theirs. Two core, two afe and one ring group moved in the base,
+and one core group in the derivative. The worst register of the base is
+332.7 um from a group in the core, 196.8 um in the afe domain and 160.3 um
+in the ring domain, and that of the derivative 324.9, 151.0 and 108.3 um.
 
 ======================= ========= =====
 cell                    per group total

@@ -191,31 +191,31 @@ slowest transition, and the wait and margin at the pin of least margin.
 .. begin scan-enable (generated)
 
 Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
-commit 66aa7e8. Times are in ns after the tester's scan_en edge, with the
+commit 654dec3. Times are in ns after the tester's scan_en edge, with the
 16.000 ns input delay.
 
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
-fall core   10,995 18.901       0.382              29.797     11.666       17.625       12.683       PASS
-fall afe    502    18.655       0.190              33.258     15.033       17.450       15.707       PASS
-fall ring   109    18.218       0.154              41.677     23.459       17.137       23.442       PASS
-rise core   10,995 18.975       0.448              40.994     22.281       17.664       22.858       PASS
-rise afe    502    18.772       0.230              41.042     22.714       17.518       23.001       PASS
-rise ring   109    18.372       0.186              41.675     23.302       17.203       23.376       PASS
+fall core   10,995 18.970       0.492              30.403     11.433       17.642       12.584       PASS
+fall afe    502    18.363       0.347              33.023     14.785       17.182       15.839       PASS
+fall ring   109    18.036       0.138              41.950     23.914       17.052       23.623       PASS
+rise core   10,995 19.118       0.575              41.253     22.135       17.685       22.791       PASS
+rise afe    502    18.553       0.421              41.172     22.820       17.266       23.315       PASS
+rise ring   109    18.175       0.165              41.955     23.780       17.113       23.565       PASS
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 
 The scan_en tree has 1,661 buffers and 0 inverters, at most 6 deep and with a
 fanout of at most 8, and ends at 11,608 pins. At the slow corner the fall
-reaches the core synchronizer at 17.884 ns and the AFE synchronizer at 17.969
-ns, so the first pulse can leave the core root from 29.366 ns and the AFE root
-from 32.881 ns. At the fast corner scan_en reaches a scan-enable pin 0.246 ns
+reaches the core synchronizer at 17.859 ns and the AFE synchronizer at 17.983
+ns, so the first pulse can leave the core root from 29.262 ns and the AFE root
+from 32.669 ns. At the fast corner scan_en reaches a scan-enable pin 0.640 ns
 after the block pin at the earliest, and the last shift edge reaches every
-scan flop within 2.864 ns of the scan_clk pin (slow corner).
+scan flop within 3.102 ns of the scan_clk pin (slow corner).
 
 With scan_en low for 160 ns, the second pulse has passed the core shift mux by
-47.690 ns and the AFE one by 54.558 ns at the latest, and the rise leaves
-margins of 130.274 and 123.497 ns there (slow corner, PASS and PASS).
+47.611 ns and the AFE one by 54.347 ns at the latest, and the rise leaves
+margins of 130.368 and 123.732 ns there (slow corner, PASS and PASS).
 
 .. end scan-enable
 
@@ -287,31 +287,31 @@ a core chain like the other registers of the file.
 .. begin chains (generated)
 
 Made by ``make test-doc`` from the scan chain listing of the layout of commit
-66aa7e8.
+654dec3.
 
-===== ====== ====== =============== ================ ====================================================== =====================================================
-chain domain length input           output           first flop (after the input)                           last flop (drives the output)
-===== ====== ====== =============== ================ ====================================================== =====================================================
-0     core   677    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[1].u_lane.acc_carry_q[4]$_DFF_P_``    ``u_mixer.g_lane[1].u_lane.acc_carry_q[1]$_DFF_P_``
-1     core   677    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[2].u_lane.carry_q[2]$_DFF_P_``        ``u_mixer.g_lane[0].u_lane.carry_q[9]$_DFF_P_``
-2     core   677    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[0].u_lane.sum_q[7]$_DFF_P_``          ``u_mixer.g_lane[0].u_lane.acc_carry_q[9]$_DFF_P_``
-3     core   678    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.buf_edge0[0]$_DFF_P_``                       ``u_mixer.buf_edge0[5]$_DFF_P_``
-4     core   677    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge0[9]$_DFF_P_``                       ``u_mixer.buf_edge0[14]$_DFF_P_``
-5     core   677    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.sample_west[15]$_DFF_P_``                    ``u_mixer.buf_edge0[17]$_DFF_P_``
-6     core   677    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge0[18]$_DFF_P_``                      ``u_mixer.buf_edge0[22]$_DFF_P_``
-7     core   678    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.g_lane[2].u_lane.restart_q$_DFF_P_``         ``u_estimator.g_unit[0].u_cordic.start_y[0]$_DFF_P_``
-8     core   677    ``scan_in[8]``  ``scan_out[8]``  ``u_estimator.g_unit[0].u_cordic.start_y[11]$_DFF_P_`` ``u_mixer.buf_edge1[0]$_DFF_P_``
-9     core   677    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge1[2]$_DFF_P_``                       ``u_mixer.buf_edge1[6]$_DFF_P_``
-10    core   677    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge1[9]$_DFF_P_``                       ``u_mixer.buf_edge1[15]$_DFF_P_``
-11    core   678    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.g_hold[5].held_q[0]$_DFF_P_``                ``u_mixer.g_lane[5].u_lane.restart_q$_DFF_P_``
-12    core   677    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.buf_edge1[17]$_DFF_P_``                      ``u_mixer.buf_edge1[23]$_DFF_P_``
-13    core   677    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.g_lane[4].u_lane.sum_q[2]$_DFF_P_``          ``u_mixer.g_lane[4].u_lane.acc_carry_q[6]$_DFF_P_``
-14    core   677    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[4].u_lane.acc_carry_q[7]$_DFF_P_``    ``u_mixer.g_lane[4].u_lane.acc_sum_q[13]$_DFF_P_``
-15    core   678    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[6].u_lane.acc_carry_q[20]$_DFF_P_``   ``u_mixer.g_lane[6].u_lane.acc_carry_q[5]$_DFF_P_``
-16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.g_even[22].sample[5]$_DFF_P_``             ``u_capture.g_even[27].sample[8]$_DFF_P_``
-17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.in_data[6]$_DFF_P_``                       ``u_capture.in_data[1]$_DFF_P_``
-18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.u_core_sync.meta[1]$_DFF_PP0_``               ``u_ring.wdata[4]$_DFFE_PP_``
-===== ====== ====== =============== ================ ====================================================== =====================================================
+===== ====== ====== =============== ================ =================================================== ====================================================
+chain domain length input           output           first flop (after the input)                        last flop (drives the output)
+===== ====== ====== =============== ================ =================================================== ====================================================
+0     core   677    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[1].u_lane.carry_q[13]$_DFF_P_``    ``u_mixer.g_lane[1].u_lane.acc_sum_q[11]$_DFF_P_``
+1     core   677    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[1].u_lane.acc_sum_q[10]$_DFF_P_``  ``u_mixer.g_lane[1].u_lane.acc_carry_q[7]$_DFF_P_``
+2     core   677    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.g_lane[1].u_lane.acc_sum_q[3]$_DFF_P_``   ``u_mixer.g_lane[0].u_lane.acc_sum_q[13]$_DFF_P_``
+3     core   678    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.buf_edge0[1]$_DFF_P_``                    ``u_mixer.buf_edge0[5]$_DFF_P_``
+4     core   677    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.g_hold[1].held_i[1]$_DFF_P_``             ``u_mixer.g_lane[0].u_lane.acc_carry_i[0]$_DFF_P_``
+5     core   677    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_hold[0].held_i[1]$_DFF_P_``             ``u_mixer.g_lane[0].u_lane.acc_carry_i[27]$_DFF_P_``
+6     core   677    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge0[18]$_DFF_P_``                   ``u_mixer.g_lane[3].u_lane.acc_sum_i[1]$_DFF_P_``
+7     core   678    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.g_hold[3].held_i[1]$_DFF_P_``             ``u_mixer.g_lane[3].u_lane.acc_sum_i[26]$_DFF_P_``
+8     core   677    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.g_lane[3].u_lane.acc_sum_i[27]$_DFF_P_``  ``u_mixer.buf_edge1[0]$_DFF_P_``
+9     core   677    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge1[1]$_DFF_P_``                    ``u_mixer.buf_edge1[3]$_DFF_P_``
+10    core   677    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge1[6]$_DFF_P_``                    ``u_mixer.buf_edge1[10]$_DFF_P_``
+11    core   678    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge1[14]$_DFF_P_``                   ``u_regfile.drop_before$_DFF_PP0_``
+12    core   677    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.buf_edge1[16]$_DFF_P_``                   ``u_mixer.g_hold[4].held_i[2]$_DFF_P_``
+13    core   677    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.g_hold[4].held_i[23]$_DFF_P_``            ``u_mixer.g_lane[4].u_lane.acc_sum_i[6]$_DFF_P_``
+14    core   677    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[4].u_lane.acc_carry_i[7]$_DFF_P_`` ``u_mixer.g_lane[4].u_lane.carry_i[9]$_DFF_P_``
+15    core   678    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[4].u_lane.acc_sum_i[13]$_DFF_P_``  ``u_mixer.g_lane[5].u_lane.acc_carry_i[2]$_DFF_P_``
+16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.in_data[1]$_DFF_P_``                    ``u_capture.g_even[12].sample[1]$_DFF_P_``
+17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.g_even[8].sample[4]$_DFF_P_``           ``u_capture.g_even[25].sample[10]$_DFF_P_``
+18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.u_core_sync.meta[1]$_DFF_PP0_``            ``u_ring.answer_bad$_DFFE_PP_``
+===== ====== ====== =============== ================ =================================================== ====================================================
 
 The chains hold 11,413 scan flops. The longest has 678, so a full load or
 unload takes 678 shift cycles (27.12 us at 40 ns).
@@ -383,7 +383,7 @@ proof with an upper sum's carry in dropped.
 .. begin benches (generated)
 
 Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
-the final netlist of the layout of commit 66aa7e8:
+the final netlist of the layout of commit 654dec3:
 
 ::
 
@@ -461,31 +461,31 @@ derivative's listing is handed over as ``build_tall/handoff/scan_chains.txt``.
 .. begin chains-tall (generated)
 
 Made by ``make test-doc`` from the scan chain listing of the layout of commit
-66aa7e8.
+654dec3.
 
-===== ====== ====== =============== ================ =================================================== ====================================================
-chain domain length input           output           first flop (after the input)                        last flop (drives the output)
-===== ====== ====== =============== ================ =================================================== ====================================================
-0     core   677    ``scan_in[0]``  ``scan_out[0]``  ``u_refgen.g_slot[1].data[17]$_DFF_P_``             ``u_mixer.g_lane[0].u_lane.ref_q[2]$_DFF_P_``
-1     core   677    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.u_full_sync.meta[0]$_DFF_PP0_``           ``u_mixer.buf_edge0[1]$_DFF_P_``
-2     core   677    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.buf_edge0[2]$_DFF_P_``                    ``u_mixer.last[4]$_DFF_P_``
-3     core   678    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.buf_edge0[7]$_DFF_P_``                    ``u_mixer.buf_edge0[10]$_DFF_P_``
-4     core   677    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge0[13]$_DFF_P_``                   ``u_mixer.g_lane[0].u_lane.carry_i[17]$_DFF_P_``
-5     core   677    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[0].u_lane.carry_i[18]$_DFF_P_``    ``u_mixer.g_lane[0].u_lane.sum_i[19]$_DFF_P_``
-6     core   677    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge0[17]$_DFF_P_``                   ``u_mixer.buf_edge0[20]$_DFF_P_``
-7     core   678    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.buf_edge0[23]$_DFF_P_``                   ``u_mixer.g_lane[0].u_lane.sum_q[17]$_DFF_P_``
-8     core   677    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.g_lane[0].u_lane.carry_q[17]$_DFF_P_``    ``u_mixer.g_lane[0].u_lane.carry_q[15]$_DFF_P_``
-9     core   677    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.g_lane[0].u_lane.carry_q[13]$_DFF_P_``    ``u_mixer.buf_edge1[3]$_DFF_P_``
-10    core   677    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge1[7]$_DFF_P_``                    ``u_mixer.buf_edge1[11]$_DFF_P_``
-11    core   678    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge1[14]$_DFF_P_``                   ``u_mixer.g_lane[0].u_lane.acc_carry_q[6]$_DFF_P_``
-12    core   677    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.g_lane[0].u_lane.acc_carry_q[3]$_DFF_P_`` ``u_mixer.buf_edge1[16]$_DFF_P_``
-13    core   677    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.buf_edge1[19]$_DFF_P_``                   ``u_mixer.g_lane[5].u_lane.carry_q[3]$_DFF_P_``
-14    core   677    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[5].u_lane.acc_carry_q[4]$_DFF_P_`` ``u_mixer.g_lane[5].u_lane.acc_carry_q[10]$_DFF_P_``
-15    core   678    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[5].u_lane.carry_q[7]$_DFF_P_``     ``u_mixer.g_lane[5].u_lane.sum_q[10]$_DFF_P_``
-16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.g_even[12].sample[7]$_DFF_P_``          ``u_capture.g_even[15].sample[6]$_DFF_P_``
-17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.g_even[9].sample[6]$_DFF_P_``           ``u_capture.g_even[11].sample[11]$_DFF_P_``
-18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.addr[1]$_DFFE_PP_``                        ``u_ring.wdata[17]$_DFFE_PP_``
-===== ====== ====== =============== ================ =================================================== ====================================================
+===== ====== ====== =============== ================ ================================================== ==================================================
+chain domain length input           output           first flop (after the input)                       last flop (drives the output)
+===== ====== ====== =============== ================ ================================================== ==================================================
+0     core   677    ``scan_in[0]``  ``scan_out[0]``  ``u_mixer.g_lane[0].u_lane.ref_q[1]$_DFF_P_``      ``u_mixer.g_lane[0].u_lane.sum_i[13]$_DFF_P_``
+1     core   677    ``scan_in[1]``  ``scan_out[1]``  ``u_mixer.g_lane[0].u_lane.carry_i[13]$_DFF_P_``   ``u_mixer.g_lane[0].u_lane.acc_sum_i[13]$_DFF_P_``
+2     core   677    ``scan_in[2]``  ``scan_out[2]``  ``u_mixer.buf_edge0[2]$_DFF_P_``                   ``u_mixer.buf_edge0[6]$_DFF_P_``
+3     core   678    ``scan_in[3]``  ``scan_out[3]``  ``u_mixer.buf_edge0[7]$_DFF_P_``                   ``u_mixer.buf_edge0[9]$_DFF_P_``
+4     core   677    ``scan_in[4]``  ``scan_out[4]``  ``u_mixer.buf_edge0[12]$_DFF_P_``                  ``u_mixer.buf_edge0[15]$_DFF_P_``
+5     core   677    ``scan_in[5]``  ``scan_out[5]``  ``u_mixer.g_lane[1].u_lane.ref_q[26]$_DFF_P_``     ``u_refgen.g_slot[2].data[16]$_DFF_P_``
+6     core   677    ``scan_in[6]``  ``scan_out[6]``  ``u_mixer.buf_edge0[16]$_DFF_P_``                  ``u_mixer.buf_edge0[21]$_DFF_P_``
+7     core   678    ``scan_in[7]``  ``scan_out[7]``  ``u_mixer.buf_edge0[22]$_DFF_P_``                  ``u_mixer.g_lane[1].u_lane.carry_i[21]$_DFF_P_``
+8     core   677    ``scan_in[8]``  ``scan_out[8]``  ``u_mixer.g_lane[1].u_lane.sum_i[19]$_DFF_P_``     ``u_mixer.sample_west[21]$_DFF_P_``
+9     core   677    ``scan_in[9]``  ``scan_out[9]``  ``u_mixer.buf_edge1[0]$_DFF_P_``                   ``u_mixer.buf_edge1[4]$_DFF_P_``
+10    core   677    ``scan_in[10]`` ``scan_out[10]`` ``u_mixer.buf_edge1[5]$_DFF_P_``                   ``u_mixer.buf_edge1[13]$_DFF_P_``
+11    core   678    ``scan_in[11]`` ``scan_out[11]`` ``u_mixer.buf_edge1[14]$_DFF_P_``                  ``u_mixer.word[5]$_DFF_PP0_``
+12    core   677    ``scan_in[12]`` ``scan_out[12]`` ``u_mixer.read_word[6]$_DFF_P_``                   ``u_mixer.buf_edge1[18]$_DFF_P_``
+13    core   677    ``scan_in[13]`` ``scan_out[13]`` ``u_mixer.buf_edge1[19]$_DFF_P_``                  ``u_mixer.g_lane[5].u_lane.sum_i[7]$_DFF_P_``
+14    core   677    ``scan_in[14]`` ``scan_out[14]`` ``u_mixer.g_lane[5].u_lane.carry_i[8]$_DFF_P_``    ``u_mixer.g_lane[5].u_lane.acc_sum_i[9]$_DFF_P_``
+15    core   678    ``scan_in[15]`` ``scan_out[15]`` ``u_mixer.g_lane[5].u_lane.acc_sum_i[10]$_DFF_P_`` ``u_mixer.g_lane[5].u_lane.acc_sum_i[13]$_DFF_P_``
+16    afe    234    ``scan_in[16]`` ``scan_out[16]`` ``u_capture.g_even[23].sample[4]$_DFF_P_``         ``u_capture.g_even[9].sample[1]$_DFF_P_``
+17    afe    234    ``scan_in[17]`` ``scan_out[17]`` ``u_capture.in_data[0]$_DFF_P_``                   ``u_capture.buf_wr_en[1]$_DFF_PP0_``
+18    ring   109    ``scan_in[18]`` ``scan_out[18]`` ``u_ring.u_core_sync.meta[1]$_DFF_PP0_``           ``u_ring.answer_data[21]$_DFFE_PP_``
+===== ====== ====== =============== ================ ================================================== ==================================================
 
 The chains hold 11,413 scan flops. The longest has 678, so a full load or
 unload takes 678 shift cycles (27.12 us at 40 ns).
@@ -495,38 +495,38 @@ unload takes 678 shift cycles (27.12 us at 40 ns).
 .. begin scan-enable-tall (generated)
 
 Made by ``make test-doc`` from ``make check-scan-enable`` on the layout of
-commit 66aa7e8. Times are in ns after the tester's scan_en edge, with the
+commit 654dec3. Times are in ns after the tester's scan_en edge, with the
 16.000 ns input delay.
 
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 edge domain pins   latest, slow slowest transition wait, slow margin, slow latest, fast margin, fast result
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
-fall core   10,995 18.649       0.392              31.671     13.460       17.416       14.680       PASS
-fall afe    502    18.195       0.121              33.066     14.916       17.116       15.903       PASS
-fall ring   109    18.135       0.125              41.692     23.557       17.104       23.475       PASS
-rise core   10,995 18.724       0.448              40.545     22.236       17.450       23.035       PASS
-rise afe    502    18.347       0.145              41.003     22.735       17.180       23.339       PASS
-rise ring   109    18.280       0.150              41.696     23.416       17.161       23.416       PASS
+fall core   10,995 19.273       0.335              31.595     13.380       17.785       14.312       PASS
+fall afe    502    18.646       0.150              33.554     14.943       17.393       15.706       PASS
+fall ring   109    18.079       0.139              41.727     23.648       16.997       23.609       PASS
+rise core   10,995 19.367       0.356              40.510     22.196       17.826       22.754       PASS
+rise afe    502    18.776       0.181              41.614     22.838       17.420       23.148       PASS
+rise ring   109    18.223       0.165              41.734     23.510       17.049       23.561       PASS
 ==== ====== ====== ============ ================== ========== ============ ============ ============ ======
 
-The scan_en tree has 1,661 buffers and 0 inverters, at most 6 deep and with a
+The scan_en tree has 1,662 buffers and 0 inverters, at most 7 deep and with a
 fanout of at most 8, and ends at 11,608 pins. At the slow corner the fall
-reaches the core synchronizer at 17.956 ns and the AFE synchronizer at 17.905
-ns, so the first pulse can leave the core root from 31.238 ns and the AFE root
-from 32.694 ns. At the fast corner scan_en reaches a scan-enable pin 0.256 ns
+reaches the core synchronizer at 17.957 ns and the AFE synchronizer at 17.971
+ns, so the first pulse can leave the core root from 31.171 ns and the AFE root
+from 32.968 ns. At the fast corner scan_en reaches a scan-enable pin 0.197 ns
 after the block pin at the earliest, and the last shift edge reaches every
-scan flop within 2.790 ns of the scan_clk pin (slow corner).
+scan flop within 2.872 ns of the scan_clk pin (slow corner).
 
 With scan_en low for 160 ns, the second pulse has passed the core shift mux by
-51.734 ns and the AFE one by 54.369 ns at the latest, and the rise leaves
-margins of 126.302 and 123.635 ns there (slow corner, PASS and PASS).
+51.660 ns and the AFE one by 54.619 ns at the latest, and the rise leaves
+margins of 126.383 and 123.439 ns there (slow corner, PASS and PASS).
 
 .. end scan-enable-tall
 
 .. begin benches-tall (generated)
 
 Made by ``make test-doc`` from ``make sim-scan`` and ``make sim-capture`` on
-the final netlist of the layout of commit 66aa7e8:
+the final netlist of the layout of commit 654dec3:
 
 ::
 

@@ -224,15 +224,15 @@ reading found X1 to X6.
 ==== ======== ============================================= ============================================= ==================================================
 id   severity failing case                                  fix                                           covered by
 ==== ======== ============================================= ============================================= ==================================================
-X1   high     Holding only the buffer reads to +0.30 ns     +0.30 ns holds on every path in func and      Sign-off's worst setup slack at slow in func and
-              and the rest to 0 ns relaxes the goal on the  capture. The report FIFO takes report_ready   capture (still running on the base at this commit; flow +0.680 ns); the classes before and
-              worst setup slack. The report FIFO (-0.34     only at its last 2:1 select, the accumulators after in runs/release_1_5.rst.
-              ns), M3 (-0.12), M4 (-0.11), the CORDIC       are held in carry-save form, and the CORDIC's
-              (-0.08) and the gain product (-0.06) then     adders are carry-select. M3 and the gain
+X1   high     Holding only the buffer reads to +0.30 ns     +0.30 ns holds on every path in func and      Sign-off's worst setup slack at slow on the
+              and the rest to 0 ns relaxes the goal on the  capture. The report FIFO takes report_ready   layouts of 654dec3: +0.595 ns in func and +0.592
+              worst setup slack. The report FIFO (-0.34     only at its last 2:1 select, the accumulators in capture (base), +0.971 and +0.960 ns
+              ns), M3 (-0.12), M4 (-0.11), the CORDIC       are held in carry-save form, and the CORDIC's (derivative); the classes before and after in
+              (-0.08) and the gain product (-0.06) then     adders are carry-select. M3 and the gain      runs/release_1_5.rst.
               need 0.36 to 0.64 ns more than sizing gives.  product closed by the layout alone.
 X2   medium   Gating only the edge registers, with B_CLK    Each B_CLK and its edge registers share one   make check-clocks in capture at slow, every sink
-              keeping its 1.3 lead, puts a gate in the      gate. The lead is dropped and the pin takes a counted: core insertion / skew 2.783 / 0.439 ns
-              registers' path (insertion about 3.0 ns) or   leaf of its own beside its registers. In the  (base) and 2.631 / 0.345 ns (derivative); make
+              keeping its 1.3 lead, puts a gate in the      gate. The lead is dropped and the pin takes a counted: core insertion / skew 2.972 / 0.456 ns
+              registers' path (insertion about 3.0 ns) or   leaf of its own beside its registers. In the  (base) and 2.852 / 0.517 ns (derivative); make
               gives about 0.78 ns of skew, and breaks the   derivative the table, u_store and u_coef pins report-reads.
               rule of one gate for a pin and its registers. lose their lead too.
 X3   medium   A burst started in phase 1 presents word 0    A burst may start in either phase. Started    Assertion read_in_phase in all 16 bench runs at

@@ -403,27 +403,24 @@ budget that the top shares.
 layout              strap     current a   drop at 200 um   drop from one   block's IR at         top's share
                     length    strap       crossings        end             sign-off              of 36 mV
 =================== ========= =========== ================ =============== ===================== ===============
-``dinard_mps``      1,754 um  1.53 mA     0.023 mV         7.1 mV (0.59%)  2.52 mV (0.21%), VSS  33.4 mV (2.78%)
-``dinard_mps_tall`` 2,276 um  2.07 mA     0.024 mV         12.4 mV (1.03%) 0.73 mV (0.061%), VSS 35.2 mV (2.94%)
+``dinard_mps``      1,754 um  1.61 mA     0.024 mV         7.4 mV (0.62%)  0.95 mV (0.079%), VDD 35.0 mV (2.92%)
+``dinard_mps_tall`` 2,276 um  2.02 mA     0.023 mV         12.0 mV (1.00%) 1.19 mV (0.099%), VSS 34.8 mV (2.90%)
 =================== ========= =========== ================ =============== ===================== ===============
 
-The currents are those of 42.3 mW at 1.2 V, the base's workload power of
-release 1.3 (the derivative draws 39.8 mW, so its strap figures err high).
-The IR figures are those of the release 1.4 run. The specification's limit is 3% per rail (36 mV at 1.2 V) for the
+The currents are those of each layout's workload power at sign-off, 44.5 mW
+for the base at 144 MHz and 41.1 mW for the derivative at 128 MHz, at 1.2 V.
+The IR figures are those of the same sign-off runs (layouts of commit
+654dec3). The specification's limit is 3% per rail (36 mV at 1.2 V) for the
 whole chip. In a hierarchy the drops add, so the top's own drop from its pads
 to the strap crossings may take at most 36 mV less the block's IR figure and
 less the strap drop, as in the last column. Release 1.3's notes gave the top
 35 mV, which with the block's 2.52 mV came to 37.5 mV, over the limit.
 
-The block's figure of 2.52 mV sits on one Metal1 VSS rail just east of
-``u_buf1`` (x = 1,875 to 1,944 um, y = 128.52 um). The VSS strap over the SRAM
-joins only the SRAM's Metal5 straps there, so that stretch of rail is fed from
-the next strap, 81 um away, and carries a clock leaf buffer and two flops of
-the capture unit. About 2.0 mV of the figure come from the sign-off tool's
-resistor network, which takes three pieces 5 nm wide at the supply pins of
-one buffer in place of the 3.08 um of rail there (run record of release 1.4,
-"IR drop"). The grid itself has no fault, and the signed-off figure stands
-in the budget.
+The base's figure of 0.95 mV sits at a VDD node at (766.56, 321.79 um), and
+the derivative's 1.19 mV at a VSS node at (1,768.29, 2,056.53 um). Neither
+node was examined further. The run record of release 1.4 ("IR drop") shows
+how the sign-off tool's resistor network can raise such a figure at a
+buffer's supply pins.
 
 Clocks
 ------
@@ -507,9 +504,11 @@ midway between the early and the late arrival, so the 0.95 and 1.05
 derates cancel. SRAM clock pins and clock gates are left out, and the OCC
 flops count. ``clock_latency_ns`` is the largest mean of these arrivals
 over every clock, mode and corner, and ``clock_skew_ns`` the largest spread
-(latest less earliest). The figures below and the reasons that follow them
-are those of the release 1.4 layouts. The values of the current layouts have
-not been traced.
+(latest less earliest). On the layouts of commit 654dec3 sign-off gives
+2.730 ns and 0.444 ns for the base and 2.499 ns and 0.411 ns for the
+derivative, and these values have not been traced to their clock and sinks.
+The figures below and the reasons that follow them are those of the release
+1.4 layouts.
 
 ================== ========== ========= =============================================== ==========================
 figure             layout     value     what it measures                                our figure for the same

@@ -96,6 +96,15 @@ flow settings (stopped)                               (trees)          (trees)
 1.5 tall, every SRAM pin balanced     fill            +0.800   0       -0.016   0          0       62%         release_1_5.rst
 1.5 base, final (66aa7e8)             fill, GDS       +0.680   0       +0.113   0          0       63%         release_1_5.rst
 1.5 tall, final (66aa7e8)             fill, GDS       +0.797   0       +0.069   0          0       62%         release_1_5.rst
+1.5 both, ring node mend, outline     fill, GDS       +0.477   0       +0.114   0          0       4.22 mm2    release_1_5.rst
+from the cells (eb9a2ca, stopped)                     / +0.715         / +0.108                    die
+1.5 base, 1.1 core (2a33c09 and       fill, GDS       +0.367   0       +0.115   0          0       65%         release_1_5.rst
+654dec3, final)
+1.5 tall, 1.1 core (2a33c09)          fill, GDS       +0.766   0       +0.011   0          0       n/a         release_1_5.rst
+1.5 base, scan_en root feed           fill, GDS       +0.438   0       +0.116   0          0       n/a         release_1_5.rst
+(2446e25, not kept)
+1.5 tall, root feed and spare gate    fill, GDS       +0.627   0       +0.113   0          0       64%         release_1_5.rst
+lift (2446e25, final)
 ===================================== =============== ======== ======= ======== ========== ======= =========== ======================
 
 ``signoff.csv`` holds the main figures of the latest release run for both

@@ -171,3 +171,138 @@ and the base had passed bench, RTL, LVS, equivalence, grid, antenna and
 placement, with its timing, power, mutants and the extra DRC still running.
 Their verdicts are not in this record.
 
+
+Ring node, outline and the layouts of 2446e25
+---------------------------------------------
+
+The ring node registered ``ring_out_frame`` from ``ring_in_frame`` alone.
+A ring reset released inside a stream of gapless frames therefore let the
+rest of the running frame, and every frame behind it, leave unchanged with
+``ring_out_frame`` high, so the next node took them with their hop count
+one too low. The node now registers its own framing term (commit 0f8b776),
+and the new bench ``tb/ring_reset_tb.sv`` fails on the old node in all
+three runs::
+
+    BENCH FAIL: 8 mismatches, first: inside/18 frame B (hop 0, write of 0008): byte 0 left with ring_out_frame 1 as 00, sent as 00
+    BENCH FAIL: 7 mismatches, first: boundary/after-p frame Q (hop 0, write of 0008): byte 2 left with ring_out_frame 1 as 00, sent as 00
+    BENCH FAIL: 8 mismatches, first: cut/write frame A (hop 0, write of 0008): byte 12 left with ring_out_frame 1 as 89, sent as 89
+
+The locked bench passes 18 of 18 on the mended RTL, with the three new runs
+as a further bench.
+
+The hand-off copied ``constraints/clocks.sdc`` with its period read from
+``CORE_PERIOD_NS``, and the model SDCs inlined the same line, so a top
+without the flow's variable could not read them. The copies now carry each
+macro's period as a number (commit eb9a2ca). The hand-off check reads them
+with the variable unset, and its case on views with the reference put back
+fails as it should::
+
+    Error: func.sdc, 6 can't read "::env(CORE_PERIOD_NS)": no such element in array
+    Error: check_handoff.tcl, 146 dinard_mps_func_model.sdc gives no core_clk period as a number
+
+Both layouts were then built in empty folders at eb9a2ca. The floorplan
+sized the core from the synthesized cells, and the 1.5 netlist has
+1,171,896 um2 of them at 144 MHz against 1,119,215 um2 in 1.3. The die grew
+to 2,337.12 x 1,806.84 um (4,222,802 um2), over the outline goal of
+4,190,000 um2, and every pin moved. The netlist of a4dd69b, synthesized here
+for comparison, gives the same area (75,260 cells), so the outline of the
+earlier 1.5 builds rested on the same rule; the earlier record did not give
+their die. We stopped that sign-off after 40 minutes. Both configurations had
+passed slack (57 of 57), bench, LVS (derivative) and the other early checks,
+and both had failed ``electrical`` with 25 of 28 items. Those items were not
+read before the next run emptied the folder. The core is now the 1.1 core
+that 1.3 and 1.4 keep, 4,742 sites by 464 rows, transposed for the
+derivative (commit 2a33c09).
+
+In that outline the base closed, but the derivative missed two targets:
+
+- ``scan_en_tree_5_0_net`` read 1.287 ns of slew at slow (limit 1.13 ns).
+  Its root buffer stood at the port in the south-west corner and drove
+  three branches up to 2 mm away.
+- The core skew was 0.643 ns (target 0.6 ns). Without one spare group the
+  registers spread 0.548 ns. Spare group 21 hangs under the latest branch,
+  and its gate and five flops on one unbuffered net take about 0.1 ns more
+  than a leaf buffer, so its flops came 0.094 ns after every functional
+  register.
+
+Commit 2446e25 puts a last tree group that no cell can drive from the
+driver at its centroid, with a feed buffer at the driver, and the repair
+stage lifts the clock of a spare gate whose flops come after every
+functional register to the net above its driver. The derivative's repair
+lifted ``spare_core_13_gate``, and the base had no late spare gate. The
+base's routed DEF with the lift rule in place equals the one built without
+it (sha256 0334cab8...).
+
+=============================== ========== ========== ========== ========== ========== ==========
+figure (flow and make           base       base       base       tall       tall       tall
+check-clocks, slow)             eb9a2ca    2a33c09    2446e25    eb9a2ca    2a33c09    2446e25
+=============================== ========== ========== ========== ========== ========== ==========
+die (um)                        2,337.12 x 2,306.88 x as 2a33c09 1,807.32 x 1,784.64 x as 2a33c09
+                                1,806.84   1,784.16              2,336.04   2,305.80
+setup, func slow (ns)           +0.477     +0.367     +0.438     +0.715     +0.766     +0.627
+hold, fast (ns)                 +0.114     +0.115     +0.116     +0.108     +0.011     +0.113
+core insertion / skew,          2.866 /    2.972 /    3.017 /    2.867 /    2.991 /    2.852 /
+capture (ns)                    0.478      0.456      0.499      0.404      0.643      0.517
+afe insertion / skew,           1.933 /    2.103 /    not kept   1.814 /    not kept   1.809 /
+capture (ns)                    0.092      0.209                 0.276                 0.247
+worst data slew (ns)            0.987      0.950      not kept   1.094      1.287      0.994
+=============================== ========== ========== ========== ========== ========== ==========
+
+With the feed, the base's latest core register came at 3.017 ns in capture
+at slow, over the 3.0 ns target, although its scan_en root had read 0.950 ns
+without it. The feed is therefore the derivative's alone (``TREE_ROOT_FEED``,
+commit 654dec3), and the base's layout is again that of 2a33c09: its
+repair rounds read the same figures. A rebuild of the derivative from
+654dec3 in an empty folder is compared with the signed build below.
+
+The derivative rebuilt from 654dec3 in an empty folder, on 8 threads, gave
+the same routed DEF as the build that was signed off (sha256
+a0954121...). The second sign-off runs of the 66aa7e8 layouts, described
+above, ended with the build machine before their verdicts were read.
+
+Sign-off of the layouts of 654dec3
+----------------------------------
+
+``signoff run signoff/NAME.toml --record`` ran on each layout, with the
+kit's extra DRC rules, beside the own checks of the same build. Both gave
+SIGNOFF PASS, the derivative's in 5,438 s and the base's in 5,746 s::
+
+    PASS  electrical   28 of 28 items passed, 1484 s
+    PASS  slack        57 of 57 items passed, 1499 s
+    PASS  drc          3 of 3 items passed, 4599 s
+    PASS  mutants      2 of 2 items passed, 5746 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS dinard_mps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  electrical   28 of 28 items passed, 2037 s
+    PASS  drc          3 of 3 items passed, 4156 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS dinard_mps_tall: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================== ======================= =======================
+figure (sign-off)               ``dinard_mps``          ``dinard_mps_tall``
+=============================== ======================= =======================
+setup at slow, func / capture   +0.595 / +0.592 ns      +0.971 / +0.960 ns
+hold at fast                    +0.116 ns               +0.114 ns
+power on the workload           44.5 mW (clock 9.1,     41.1 mW (clock 8.1,
+                                registers 17.6)         registers 16.8)
+static IR drop                  0.079%, 0.95 mV, VDD    0.099%, 1.19 mV, VSS
+mutants caught, all / control   28 of 30 / 17 of 20     28 of 30 / 17 of 20
+coverage, lines / branches      99.8% / 98.6%           99.8% / 98.6%
+placed cells, utilization       91,679, 64.7%           89,480, 64.2%
+die area                        4,115,843 um2           4,115,023 um2
+update latency (workload)       1,088 cycles            1,087 cycles
+=============================== ======================= =======================
+
+The worst paths (``scripts/worst_paths.py`` on each run's timing folder)
+are the ``report_ready`` input into the report FIFO, in func and capture::
+
+    dinard_mps       setup +0.595 ns  report_ready -> u_tracker.u_report_fifo.out_data[52]$_DFF_PP0_ (core_clk)
+    dinard_mps_tall  setup +0.971 ns  report_ready -> u_tracker.u_report_fifo.count[0]$_DFF_PP0_ (core_clk)
+
+Every own check of both layouts passed, with the leaf wires and the
+derivative's insertion aim that ``tb/pending`` lists. The base's largest
+hand-off rest is 30 ps, at the check's tolerance. ``runs/signoff.csv``
+holds the recorded figures of both runs. The density rules of the DRC were
+not run, and the release runs (``--release``) were started only after
+these runs.

@@ -996,6 +996,17 @@ The derivative's own layout settings (``flow/layout.mk``) are:
   aims of 2.85 ns (core) and 2.55 ns (afe) less the capture path's extra
   length through the OCC, 0.33 ns and 0.06 ns in the derivative, so 2.52 and
   2.49 ns.
+- A control tree whose last group no cell can drive from the driver gets
+  that group's buffer at its centroid and a feed buffer at the driver
+  (``TREE_ROOT_FEED``). The derivative's ``scan_en`` port sits at the
+  south-west corner of a die 2.3 mm tall, and its root buffer there read
+  1.287 ns of slew. The base keeps its roots at the driver.
+
+In both layouts the repair after routing moves the clock pin of a spare
+group's gate one level up the tree where the group's flops come after every
+functional register of their clock. The gate and its five flops on one
+unbuffered net take about 0.1 ns longer than a leaf buffer and its
+registers, and one such group set the derivative's core skew.
 
 Read budgets
 ~~~~~~~~~~~~

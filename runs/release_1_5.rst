@@ -304,5 +304,12 @@ Every own check of both layouts passed, with the leaf wires and the
 derivative's insertion aim that ``tb/pending`` lists. The base's largest
 hand-off rest is 30 ps, at the check's tolerance. ``runs/signoff.csv``
 holds the recorded figures of both runs. The density rules of the DRC were
-not run, and the release runs (``--release``) were started only after
-these runs.
+not run.
+
+``signoff run signoff/NAME.toml --release`` on the same builds then gave
+SIGNOFF PASS for both, in 3,921 s (base) and 4,008 s (derivative), with the
+recorded figures compared (``record`` 17 of 17) and without the kit's extra
+DRC rules, as the command does for a release of over 10,000 cells::
+
+    SIGNOFF PASS dinard_mps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dinard_mps_tall: 30 passed; not applicable: frozen, rebuilt, levels, faults
